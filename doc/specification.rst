@@ -1,0 +1,597 @@
+Ganymede-PTO specification
+==========================
+
+Ganymede-PTO keeps the RFC 9002 loss-detection state of the 2,048 connections
+of an 800G SmartNIC that have data in flight, and reports each connection's
+loss or probe deadline when it passes. The context manager loads a connection
+when it starts sending and unloads it when it is idle, so the block only ever
+holds the active part of the connection table. Two receive pipelines feed it
+one ACK event each per cycle, and the retransmit scheduler takes its expiry
+records. This document is the plan of the block: what it does, how it is
+built, and how it is floorplanned and clocked. The signals and registers that
+you see at the boundary, with the outcome wherever requests meet, are given in
+the interface description (Ganymede-PTO interface).
+
+Function
+--------
+
+Each loaded connection has one RTT estimate and one timer. The receive
+pipeline folds the three packet-number spaces into that timer before it sends
+an ACK event. It picks the packet that times the timer (the oldest packet
+still waiting to be declared lost, else the ack-eliciting packet whose
+space gives the earliest probe deadline, with application data left out until
+the handshake is confirmed), and sends its age and its space with the event.
+The engine then does the rest.
+
+On every ACK event the lane of the connection's bank:
+
+1. updates the RTT estimate when the event carries a new sample, as RFC 9002
+   section 5 sets it,
+2. resets the probe backoff count to zero,
+3. arms a loss deadline when a loss candidate is pending, else a probe
+   deadline when ack-eliciting data is in flight, else disarms the timer,
+4. reports the deadline at once, and re-arms, when it is already due.
+
+The timing wheel reports each armed deadline once its 16 us tick has come.
+The lane checks the report against the connection's current state, so an
+ACK that moved the deadline in the meantime cancels it. A reported loss
+deadline re-arms as a probe deadline one probe timeout from now, with the
+backoff count unchanged. A reported probe deadline increments the backoff
+count, saturating at 15, and re-arms one doubled probe timeout from now.
+
+Arithmetic
+~~~~~~~~~~
+
+All times inside the lane are whole microseconds, and deadlines are 22-bit
+counts of 16 us ticks. Divisions are right shifts that truncate.
+
+.. list-table:: RTT update, on an event with the sample flag set
+   :header-rows: 1
+
+   * - case
+     - update
+   * - first sample (sampled flag clear)
+     - ``min_rtt = latest``, ``smoothed = latest``, ``rttvar = latest >> 1``,
+       sampled flag set
+   * - later sample
+     - ``min_rtt = min(min_rtt, latest)``; ``delay = handshake_confirmed ?
+       min(ack_delay, max_ack_delay_ms * 1000) : ack_delay``;
+       ``adjusted = latest >= min_rtt + delay ? latest - delay : latest``
+       (with the new ``min_rtt``);
+       ``rttvar = (3 * rttvar + |smoothed - adjusted|) >> 2``;
+       ``smoothed = (7 * smoothed + adjusted) >> 3``
+
+Until the first sample the lane computes with ``smoothed = initial_rtt`` and
+``rttvar = initial_rtt >> 1``, where ``initial_rtt`` is the ring register
+(default 333,000 us). The stored fields are then left as loaded.
+
+.. list-table:: Timer arithmetic
+   :header-rows: 1
+
+   * - quantity
+     - value (us unless stated)
+   * - probe timeout ``pto``
+     - ``smoothed + max(4 * rttvar, granularity) + (space == 2 ? max_ack_delay_ms * 1000 : 0)``
+   * - probe delay at count ``b``
+     - ``min(pto << b, 32,000,000)``
+   * - loss delay
+     - ``r + (r >> 3)`` with ``r = max(smoothed, latest)``, at least ``granularity``
+   * - send time of the timing packet
+     - ``now - 16 * age`` (32-bit, wrapping)
+   * - loss deadline after an ACK
+     - send time + loss delay
+   * - probe deadline after an ACK
+     - send time + probe delay at count 0
+   * - deadline after a report
+     - ``now`` + probe delay at the new count
+   * - deadline tick
+     - bits 25 to 4 of ``(deadline_us + 15)``, so a tick is never earlier than
+       the deadline
+   * - due
+     - ``(now_tick - deadline_tick) mod 2^22 < 2^21``
+
+``now`` is ``time_us`` as registered at the west edge, and ``now_tick`` is its
+bits 25 to 4. A deadline tick is due from the first cycle in which
+``time_us >= 16 * tick``, so it is never reported before the deadline. A
+deadline that re-arms after a report is at least ``now_tick + 1``, so a zero
+probe timeout cannot repeat a report within one tick. The probe delay is
+capped at 32 s, which keeps every armed deadline within the 2^21 ticks
+(33.5 s) that the modulo compare can order.
+
+The deviations from RFC 9002 and every saturation are listed in the
+interface description.
+
+Ordering
+~~~~~~~~
+
+Events and commands on one connection take effect in the order in which they
+enter its bank queue. The dispatch keeps acceptance order between the two
+ACK ports, port 0 first when both are accepted in one cycle. A command waits
+while an ACK event for the same connection is still in an intake buffer, so
+every ACK event accepted before the command takes effect first. Only that
+one lane writes a connection's state, so the state seen by the command
+response, and by every expiry report, is that of a well-defined point in the
+connection's event stream.
+
+Microarchitecture
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - copies
+     - role
+   * - intake
+     - ``pto_intake``
+     - 2
+     - port register, two-entry skid buffer, bank range check
+   * - dispatch
+     - ``pto_dispatch``
+     - 1
+     - routes both ports' events and command markers to bank queues in order
+   * - bank queue
+     - ``pto_bank_queue``
+     - NUM_BANKS
+     - 8 entries, up to two writes and one read a cycle
+   * - lane
+     - ``pto_lane``
+     - NUM_BANKS
+     - RTT and timer pipeline, owns the RTT SRAM, only writer of a connection
+   * - bank port
+     - ``pto_bank_port``
+     - NUM_BANKS
+     - owns the deadline SRAM's port, per-entry lock, link updates for the wheel
+   * - wheel
+     - ``pto_wheel``
+     - 1
+     - list engine, sweep, bucket heads, request slots and pending set
+   * - expiry collector
+     - ``pto_expiry_collector``
+     - 1
+     - round robin over the lanes onto ``exp_*``
+   * - command unit
+     - ``pto_cmd_unit``
+     - 1
+     - one command in flight, response on ``cmd_rsp_*``
+   * - ring node
+     - ``pto_ring_node``
+     - 1
+     - ring frames, configuration registers and counter shadows, ring domain
+   * - counters
+     - ``pto_counters``
+     - 1
+     - event counters in the core domain
+   * - time base
+     - ``pto_timebase``
+     - 1
+     - registers ``time_us``, gives ``now_us`` and ``now_tick``
+   * - reset
+     - ``pto_reset_sync``
+     - 2
+     - reset synchronizer of each domain
+   * - wrappers
+     - ``pto_sram_256x64``, ``pto_sram_64x28``, ``pto_sync2``
+     -
+     - SRAM macros and two-flop synchronizers
+
+NUM_BANKS is the sizing parameter of the top level. It is 8, which gives the
+2,048 connections in eight banks of 256. Connection ``c`` lives in bank
+``c[2:0]`` at entry ``c[10:3]``. A build with fewer banks (4 to 8 are
+accepted) drops every event for a connection whose bank is not built and
+counts it.
+
+Memories
+~~~~~~~~
+
+Each bank has two ``fakeram_256x64`` macros addressed by the entry. Neither
+has a write mask, so every partial update is a read-modify-write. All words
+read zero after the clear pass that follows a core reset, and a zero word is
+an idle connection: not loaded, disarmed and on no list.
+
+.. list-table:: RTT word (RTT SRAM, lane only)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 18:0
+     - ``min_rtt`` (us)
+   * - 37:19
+     - ``smoothed`` (us)
+   * - 56:38
+     - ``rttvar`` (us)
+   * - 60:57
+     - backoff count
+   * - 61
+     - sampled flag
+   * - 62
+     - loaded flag
+   * - 63
+     - zero
+
+.. list-table:: Deadline word (deadline SRAM, shared by the lane and the wheel)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 21:0
+     - deadline tick
+   * - 23:22
+     - kind: 0 none, 1 loss, 2 probe
+   * - 25:24
+     - packet-number space of the timing packet
+   * - 39:26
+     - peer's ``max_ack_delay`` (ms)
+   * - 51:40
+     - ``next`` link
+   * - 63:52
+     - ``prev`` link
+
+A link is 12 bits. With bit 11 set it names connection ``link[10:0]``. With
+bit 11 clear and bit 8 set it names a bucket: level ``link[7:6]`` (0 to 2 for
+the three wheel levels, 3 for the due list, slot 0) and slot ``link[5:0]``.
+Zero is the end of a list in ``next``, and an entry that is on no list has
+``prev`` zero. Only a list head has a bucket in ``prev``, so an entry can be
+unlinked without a search.
+
+The wheel has two ``fakeram7_64x28`` macros, one for the heads of level 2 and
+one for level 3, each word holding a 12-bit link in bits 11:0 (bits 27:12 are
+written zero). The 64 heads of level 1 and the head of the due list are
+flip-flops.
+
+Lane
+~~~~
+
+The lane takes one event at a time from three sources, in this priority: a
+command marker or ACK event at the head of its bank queue, an expiry event from
+the wheel, and its own re-arm. (A re-arm is never needed separately, because
+the report and the re-arm are worked out in the same pass.) An event starts
+only when no event for the same entry is in the pipeline and the bank port
+finds the entry unlocked. The pipeline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - L0 (cycle 2)
+     - read both SRAMs (the bank port grants the deadline SRAM)
+   * - L1 (cycle 3)
+     - read data registered beside the macros
+   * - L2 (cycle 4)
+     - RTT update; ack-delay limit and ``max_ack_delay`` in us
+   * - L3 (cycle 5)
+     - probe timeout, loss delay, send time
+   * - L4 (cycle 6)
+     - probe delays at both counts, deadlines and ticks, kind
+   * - L5 (cycle 7)
+     - due check; writes of both SRAMs; file request; expiry record; command
+       response
+
+A read and its write are five cycles apart, so reads fall on one parity of
+cycle and writes on the other, and the lane can start an event every second
+cycle. Up to three events are in the pipeline, on three different entries.
+
+At L5 the lane sends a file request to the wheel when the new state is armed
+and the entry is on no list, was disarmed, or has moved to an earlier tick. A
+later deadline on a linked entry is written in place, and the wheel files it
+again when it meets it. A disarmed entry is left where it is, and the wheel
+drops it when it meets it.
+
+A command marker takes its data from the command unit, which holds it for the
+whole command.
+
+.. list-table:: Commands in the lane
+   :header-rows: 1
+
+   * - command
+     - response data
+     - new state
+   * - load
+     - zero
+     - RTT word and deadline fields from the command, loaded flag set,
+       links kept; file request if armed
+   * - unload
+     - context before the command
+     - loaded flag, kind and backoff cleared, links kept
+   * - close
+     - zero
+     - as unload
+   * - read
+     - context
+     - unchanged
+
+A command completes only once every expiry record that its lane emitted
+before it has been taken at ``exp_*``. The lane takes no further event until
+then.
+
+Bank port
+~~~~~~~~~
+
+The bank port owns the deadline SRAM's single port. The lane's write at L5
+always has the port. Otherwise the lane's read and the wheel's next access
+alternate when both ask. A lane read or a wheel read opens a read-modify-write
+on its entry, and its write (or, for the wheel, an abort) closes it. At most
+one read-modify-write is open on an entry, and any other access to that entry
+waits. The lock is local to the bank, because only that bank's lane and the
+wheel's accesses to that bank can touch the entry.
+
+.. list-table:: Wheel requests to a bank port
+   :header-rows: 1
+
+   * - request
+     - action
+   * - read
+     - lock the entry, read it, return the word with the request's tag
+   * - write
+     - write the whole word and unlock (closes a read)
+   * - abort
+     - unlock without writing (closes a read)
+   * - set next, set prev
+     - lock, read, replace one link, write, unlock
+   * - clear
+     - write zero (used by the clear pass)
+
+Reads and link updates are taken in order from one queue. Writes and aborts
+come on a second channel that is served first, since they only close a lock
+that their own operation holds. Without that channel a link update queued
+ahead of an operation's own abort would wait on that operation's lock for
+ever.
+
+Wheel
+~~~~~
+
+The wheel keeps three levels of 64 slots (16 us, 1.024 ms and 65.5 ms) and a
+due list, as doubly linked lists through the deadline words with insertion at
+the head. One list engine owns every link, and the sweep is one of its users.
+
+**Filing.** Let ``W`` be the last tick that the sweep has finished and
+``F = W + 1`` the filing base. An entry with deadline tick ``d`` goes
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance ``d - F`` (mod 2^22, signed)
+     - bucket
+   * - below 0
+     - due list
+   * - 0 to 63
+     - level 1, slot ``d mod 64``
+   * - 64 to 4,095
+     - level 2, slot ``(d >> 6) mod 64``
+   * - 4,096 to 262,143
+     - level 3, slot ``(d >> 12) mod 64``
+   * - 262,144 and more
+     - level 3, slot ``((F >> 12) + 63) mod 64``, filed again when swept
+
+**Sweep.** When the sweep has finished tick ``W``, it moves the base to
+``F = W + 1`` at once, before ``F`` is due. If ``F`` is a multiple of 4,096 it
+first empties level-3 slot ``(F >> 12) mod 64``, filing each entry again
+against the new base, and if ``F`` is a multiple of 64 it then empties level-2
+slot ``(F >> 6) mod 64`` the same way. These cascades run during the tick
+before ``F``, one level-1 slot ahead. With distance filing, a deadline in the
+range of a coarser slot that is being or has been cascaded is always filed at
+the finer level, and one a whole turn ahead lands in the same coarser slot for
+its next turn, so no entry waits a full turn of a level. Once ``now_tick``
+reaches ``F``, the sweep files every request that was waiting when ``F``
+became due, then empties the due list and level-1 slot ``F mod 64``, and then
+sets ``W = F``.
+
+To empty a slot the sweep takes its head again and again, each step one list
+operation: a disarmed entry is unlinked, a due entry is unlinked and sent to
+its lane as an expiry event, and any other entry is filed again. Each entry
+not yet swept stays on a consistent list. The sweep waits only when the lane
+of the entry at the head cannot take an expiry event, and requests are served
+meanwhile.
+
+**Requests.** Each lane has one request slot at the wheel. A request that
+finds its lane's slot full sets the connection's bit in the 2,048-bit pending
+set instead, so a lane never waits on the wheel. A file request makes the
+entry's list membership match its current deadline: it unlinks the entry if
+it is linked, and links it at the head of its bucket if it is armed. A repeated
+request is harmless.
+
+**List operations.** Up to four list operations are in flight. An operation
+reads its entry through the bank port, which locks the entry. When the word
+returns, the operation knows its set: the entry, its neighbours, the bucket it
+leaves and the bucket and old head it joins. It commits only if its set
+overlaps no operation that committed while its own read was in flight, and
+otherwise aborts, unlocks its entry and starts again with a new read. An
+operation that committed before another's read was issued needs no check,
+because that read waits behind its link updates in the bank's queue. Once
+committed, an operation writes its own word (which unlocks it), posts link
+updates to its neighbours and updates the bucket heads. The sweep's chain
+issues the read of the next head as soon as the previous read returns.
+
+Expiry collector and commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a two-entry expiry buffer, and the collector moves one record a
+cycle onto the ``exp_*`` register, round robin over the lanes. It tells each
+lane when one of its records has been taken, so the lane knows how many are
+still outstanding.
+
+The command unit takes one command at a time. It checks the bank, passes a
+marker through the dispatch to the connection's bank queue, holds the command
+data for the lane, waits for the lane's response and presents it on
+``cmd_rsp_*``. A command for a bank that is not built is answered at once.
+
+Register ring and clock crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frames enter at ``ring_in_*``, pass the node in exactly two ``ring_clk``
+cycles and leave at ``ring_out_*``. The granularity and the initial RTT live in
+the ring domain. They reach the core through a two-phase handshake: the ring
+side loads a holding register and toggles a request, the core side sees the
+toggle through a two-flop synchronizer, takes the holding register and
+returns the toggle as the acknowledge, and the ring side loads the holding
+register again only once the acknowledge matches. The counters cross the
+other way in the same manner into ring-domain shadows, so a ring read never
+waits on the core. A value reaches the other domain within 16 cycles of the
+slower clock.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - registers
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - every engine register and all SRAMs
+   * - ``ring_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``clk``
+     - ring node, configuration registers, counter shadows
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each passes
+a two-flop synchronizer in its own domain for both assertion and release, so a
+domain enters and leaves reset on its own clock edge, and its ports close on
+that same edge. The raw reset reaches only the synchronizer. ASAP7 has no scan
+flop with an asynchronous reset, so every other register resets synchronously
+and only control state is reset. In ``test_mode`` the synchronizer is
+bypassed and the raw reset drives the domain directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles, clocks running
+     - the core's ports close two ``clk`` edges after ``rst_n`` falls; every
+       queue, pipeline, list and connection is cleared; after release the
+       engine writes zero to every SRAM word (256 cycles) and only then
+       opens its ports; counters restart from zero
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles, clocks running
+     - ``ring_out_valid`` falls and frames in flight are lost; granularity and
+       initial RTT return to their defaults and reach the core within 16
+       ``ring_clk`` cycles of release; the core keeps running
+
+Each ready and valid output is ANDed with its domain's synchronized reset, so no
+transfer completes while the logic behind it is in reset. A reset of one
+domain alone leaves the other domain's state intact. The crossings survive it
+because each side holds its holding register still while it is in reset and
+while its handshake has not settled, and the minimum lengths cover the
+two-flop synchronizers of the other side.
+
+Floorplan
+---------
+
+The block is a rectangle about 4.5 times as long as it is tall, placed between
+the receive pipelines to the north and the retransmit scheduler to the south.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - bank tile width
+     - 45.44 um
+     - 2 x 16.72 um SRAMs plus a 12 um channel
+   * - macro row length
+     - 413.5 um
+     - 8 tiles, 30 um centre gap, 10 um at each end
+   * - core width
+     - about 416 um
+     - macro row rounded up to the placement grid
+   * - macro area
+     - 11,412 um2
+     - 16 x 702.24 um2 (256x64) plus 2 x 87.78 um2 (64x28)
+   * - core height
+     - about 95 um
+     - 50% utilization of cells and macros, about 8,500 um2 of cells
+   * - trim strip
+     - about 10 um
+     - smallest multiple of the 0.048 um M4 pitch that reaches 56%
+
+The 16 bank SRAMs form one row across the middle of the height. In each tile
+the deadline SRAM is mirrored so that its pins face east, the RTT SRAM's pins
+face west, and the lane and bank port sit in the channel between them and in
+the bands above and below it. Neighbouring tiles meet at their pinless edges.
+Banks 0 to 3 lie west of centre and 4 to 7 east of it. The centre gap holds the
+wheel, its two small SRAMs and the expiry collector, so the expiry pins drop
+straight to the south edge and every bank is within 200 um of the wheel. The
+north band carries the intake, the dispatch buses and the bank queues. The
+south band carries the bank ports' buses to the wheel. Both cross the macro
+row only within their own tile's channel.
+
+ACK port 0 sits over the west half of the north edge and port 1 over the east
+half, with ``clk`` and ``rst_n`` at the centre. Expiry pins are centred on the
+south edge. Command, response and ring output pins are on the east edge, and
+``time_us``, the ring input, ``ring_clk``, ``ring_rst_n`` and the test inputs on
+the west. East and west pins use M4 only and lie in the upper 60 um of their
+edges, clear of the strip that the trimmed revision removes. Signals use M1 to
+M7, and M8 and M9 carry the top-level grid.
+
+Clock, power and test
+---------------------
+
+The clock enters at the centre of the north edge. Trunks run along both bands
+and a branch goes down each channel. SRAM clock pins take an early branch
+about 40 ps ahead of the registers at the fast corner, which with the
+registers' clock-to-output covers the SRAMs' 50 ps hold without a buffer on
+each SRAM input. Port registers on all four edges are balanced to the mean
+arrival. Enables become clock gates in synthesis, with their test enable on
+``scan_en``.
+
+The grid uses M1 and M2 rails, M5 and M6 straps over the core and across the
+SRAMs' M4 supply pins, and M7 to M9 straps. The M8 and M9 straps are the block's
+share of the top-level grid and carry its supply pins on M9. Static drop is
+held to 2% of the supply on each rail, with 1.5 mW for each 256x64 SRAM and
+0.4 mW for each 64x28 SRAM added to the simulated power.
+
+Full scan uses 16 chains, 15 on ``clk`` and 1 on ``ring_clk``, stitched by
+placement. No chain mixes clocks or ends on a synchronizer's first stage.
+Cells are LVT, with SLVT only where timing needs it and at most 32% of cells.
+
+Budgets
+-------
+
+**Throughput.** An event costs one read and one write on each of its bank's
+SRAMs, so a lane takes at most one event every second cycle. At 8 banks and two
+events a cycle spread evenly, each SRAM is half busy, and the 8-entry bank
+queues absorb the bursts. The throughput run of the testbench measures the
+accepted rate (``FIGURE ack_per_cycle``), which must be at least 1.99. The
+queue model of the reference model gives about 1.5 at four banks.
+
+**Latency.** Without contention an accepted event's new deadline reaches the
+sweep within 12 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - port register takes the event
+   * - 1
+     - event written into its bank queue
+   * - 2
+     - SRAM reads issued
+   * - 3
+     - read data registered
+   * - 4 to 6
+     - RTT update, timeout, deadline
+   * - 7
+     - due check, SRAM writes, file request or expiry record
+   * - 8 to 9
+     - request in its slot at the wheel, or record at ``exp_*``
+
+From cycle 8 any wheel read of the entry sees the new deadline, and an
+already-due deadline is at ``exp_valid`` by cycle 10.
+
+**Lateness.** A deadline is reported at or after its tick. Without crowding it
+is reported within the next tick. A sweep step costs one read round trip
+through a bank port (about six cycles), so a slot that holds all 2,048
+connections takes about 12,300 of the 12,800 cycles of a tick and may delay the
+next slot by up to one tick.
+
+**Cells.** About 55,000 cells and 14,000 flip-flops at 8 banks, measured at
+each synthesis in the run records.
