@@ -98,6 +98,12 @@ probe timeout cannot repeat a report within one tick. The probe delay is
 capped at 32 s, which keeps every armed deadline within the 2^21 ticks
 (33.5 s) that the modulo compare can order.
 
+An ACK that disarms the timer clears only the kind, and the deadline tick
+and space keep their old values, as an unload or close leaves them. A load
+is filed by the wheel like any other deadline, so a load whose deadline has
+already passed is reported by the sweep within one tick. Kind 3 is reserved,
+and a context that holds it gives undefined results.
+
 The deviations from RFC 9002 and every saturation are listed in the
 interface description.
 
