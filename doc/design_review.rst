@@ -103,10 +103,11 @@ names the testbench run (``+test=NAME``) or flow check that covers it.
        together; each then read the other as a neighbour, and either both
        waited for ever or one wrote a stale link and lost timers.
      - high
-     - An operation commits only if its set overlaps no operation that
-       committed during its own read; otherwise it unlocks its entry without
-       writing and reads again. Link updates queue in order behind commits,
-       and closes use a channel of their own.
+     - At most one list operation per bank; a link update aimed at an entry
+       that another operation holds is applied to that operation's copy of
+       the word, so the holder commits with current links. Link updates
+       queue in order ahead of later reads, and closes use a channel of
+       their own.
      - ``crowd``
    * - P2
      - After a loss deadline expired no timer was armed, so a connection

@@ -285,10 +285,10 @@ Register ring
      - data
 
 Every frame passes the node in exactly two ``ring_clk`` cycles. A read or write
-addressed to node 1 leaves as a reply: a read carries the register's value, a
-write is applied and carries the value written (a read-only or unknown
-register ignores the write and replies with its read value, zero for an
-unknown one). Every other frame, and a frame with ``ring_in_valid`` low, leaves
+addressed to node 1 leaves as a reply carrying the register's value after the
+frame: a write is applied first, so its reply shows the written value masked
+to the register's width. A read-only or unknown register ignores a write and
+replies with its read value, zero for an unknown one. Every other frame, and a frame with ``ring_in_valid`` low, leaves
 unchanged.
 
 .. list-table:: Registers
@@ -351,7 +351,11 @@ unchanged.
      - file requests that went to the pending set
 
 Counters are 32 bits and wrap. A ring read shows a counter as it was at most
-16 ``ring_clk`` cycles earlier. A new granularity or initial RTT reaches the
+16 ``ring_clk`` cycles earlier. After a core reset the shadows keep the
+counts from before the reset until the clear pass has ended, then show the
+restarted counts within 16 ``ring_clk`` cycles. After a ring reset the
+shadows read zero until the next copy arrives, within 16 ``ring_clk``
+cycles. A new granularity or initial RTT reaches the
 lanes within 16 ``ring_clk`` cycles of the reply and applies to events that
 enter a lane after that.
 

@@ -112,9 +112,13 @@ Ordering
 
 Events and commands on one connection take effect in the order in which they
 enter its bank queue. The dispatch keeps acceptance order between the two
-ACK ports, port 0 first when both are accepted in one cycle. A command waits
-while an ACK event for the same connection is still in an intake buffer, so
-every ACK event accepted before the command takes effect first. Only that
+ACK ports, port 0 first when both are accepted in one cycle. A command's marker
+waits while an ACK event for the same connection that was accepted before the
+command is still in an intake buffer, so every such event takes effect first.
+ACK events accepted later do not hold the marker back. The marker takes a
+write place that the ACK events leave free in its bank queue, and once it has
+been clear to go for 8 cycles the dispatch holds back ACK events for that bank
+until the marker is in, so steady traffic cannot starve a command. Only that
 one lane writes a connection's state, so the state seen by the command
 response, and by every expiry report, is that of a well-defined point in the
 connection's event stream.
@@ -398,17 +402,20 @@ entry's list membership match its current deadline: it unlinks the entry if
 it is linked, and links it at the head of its bucket if it is armed. A repeated
 request is harmless.
 
-**List operations.** Up to four list operations are in flight. An operation
-reads its entry through the bank port, which locks the entry. When the word
-returns, the operation knows its set: the entry, its neighbours, the bucket it
-leaves and the bucket and old head it joins. It commits only if its set
-overlaps no operation that committed while its own read was in flight, and
-otherwise aborts, unlocks its entry and starts again with a new read. An
-operation that committed before another's read was issued needs no check,
-because that read waits behind its link updates in the bank's queue. Once
-committed, an operation writes its own word (which unlocks it), posts link
-updates to its neighbours and updates the bucket heads. The sweep's chain
-issues the read of the next head as soon as the previous read returns.
+**List operations.** Up to four list operations are in flight, at most one
+in each bank. An operation reads its entry through the bank port, which
+locks the entry. When the word returns, the operation knows its neighbours
+and the bucket it leaves, and at commit it reads the head of the bucket it
+joins. A link update aimed at an entry that another operation holds is not
+sent to the bank: it is applied to that operation's copy of the word, so the
+holder commits with current links. Link updates to other entries are posted
+to the bank's in-order queue, where a later read of the same entry waits
+behind them. Once committed, an operation writes its own word (which unlocks
+it), posts link updates to its neighbours and updates the bucket heads, and
+a later commit waits for a head write still in flight. An operation aborts
+only when its lane refuses an expiry event, and then unlocks its entry and
+starts again later. The sweep's chain issues the read of the next head as
+soon as the previous read returns.
 
 Expiry collector and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
