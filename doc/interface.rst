@@ -391,6 +391,14 @@ Where requests meet
      - waits (``cmd_ready`` low)
    * - two deadlines due in the same tick
      - reported in the order the sweep meets them, which is free
+   * - deadlines of different ticks while the sweep is behind ``now_tick``
+     - order free: a due entry is reported wherever the sweep meets it,
+       including an entry rewritten in place in an earlier slot and one
+       met while a coarser slot is cascaded
+   * - an ACK event right after a file request of the same connection
+     - waits for the wheel's list operation on that entry (about 15 cycles),
+       so its deadline reaches the sweep up to about 21 cycles after
+       acceptance; the 12-cycle bound holds without such contention
 
 Deviations from RFC 9002
 ------------------------

@@ -1103,6 +1103,11 @@ module pto_wheel #(
 
     always @(posedge clk) begin
         for (i = 0; i < 4; i = i + 1) begin
+            // A request taken from its slot before the tick became due is still waiting for the sweep, so the
+            // advance must hold for it as well.
+            if (snap_now && op_active[i] && !op_sweep[i]) begin
+                op_flag[i] <= 1'b1;
+            end
             if (start_go && (free_index == i[1:0])) begin
                 op_conn[i]     <= start_conn;
                 op_sweep[i]    <= start_sweep;
