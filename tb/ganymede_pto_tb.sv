@@ -1,0 +1,2747 @@
+// Ganymede-PTO top-level testbench
+
+`timescale 1ns/1ps
+
+module ganymede_pto_tb;
+  import ganymede_pto_tb_pkg::*;
+
+  // Clocks and resets
+  real period_ns = 1.25;
+  localparam real RING_HALF_NS = 2.5;
+  localparam real RING_PHASE_NS = 1.37;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+  end
+
+  // Ports
+  logic        ack0_valid = 1'b0;
+  wire         ack0_ready;
+  logic [63:0] ack0_data = '0;
+  logic        ack1_valid = 1'b0;
+  wire         ack1_ready;
+  logic [63:0] ack1_data = '0;
+  logic        cmd_valid = 1'b0;
+  wire         cmd_ready;
+  logic [1:0]  cmd_op = '0;
+  logic [10:0] cmd_conn = '0;
+  logic [127:0] cmd_data = '0;
+  wire         cmd_rsp_valid;
+  logic        cmd_rsp_ready = 1'b1;
+  wire [1:0]   cmd_rsp_status;
+  wire [10:0]  cmd_rsp_conn;
+  wire [127:0] cmd_rsp_data;
+  wire         exp_valid;
+  logic        exp_ready = 1'b1;
+  wire [10:0]  exp_conn;
+  wire         exp_kind;
+  wire [1:0]   exp_space;
+  wire [3:0]   exp_count;
+  logic [31:0] time_us = '0;
+  logic        ring_in_valid = 1'b0;
+  logic [47:0] ring_in_data = '0;
+  wire         ring_out_valid;
+  wire [47:0]  ring_out_data;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire  [15:0] scan_out;
+
+  ganymede_pto dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ack0_valid     (ack0_valid),
+    .ack0_ready     (ack0_ready),
+    .ack0_data      (ack0_data),
+    .ack1_valid     (ack1_valid),
+    .ack1_ready     (ack1_ready),
+    .ack1_data      (ack1_data),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_op         (cmd_op),
+    .cmd_conn       (cmd_conn),
+    .cmd_data       (cmd_data),
+    .cmd_rsp_valid  (cmd_rsp_valid),
+    .cmd_rsp_ready  (cmd_rsp_ready),
+    .cmd_rsp_status (cmd_rsp_status),
+    .cmd_rsp_conn   (cmd_rsp_conn),
+    .cmd_rsp_data   (cmd_rsp_data),
+    .exp_valid      (exp_valid),
+    .exp_ready      (exp_ready),
+    .exp_conn       (exp_conn),
+    .exp_kind       (exp_kind),
+    .exp_space      (exp_space),
+    .exp_count      (exp_count),
+    .time_us        (time_us),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  localparam int NCONN = 2048;
+  localparam int CYCLES_PER_US = 800;
+  localparam int CYCLES_PER_TICK = 12_800;
+
+  // Run knobs
+  string  test_name = "workload";
+  int     seed = 1;
+  longint max_cycles = 2_000_000;
+  int     sup_window = 24;
+  longint last_stall_cyc = -1_000_000;
+  longint last_lane_stall_cyc [8];
+  int     late_ticks = 1;
+  longint late_cycles = CYCLES_PER_TICK;
+  int     cycles_per_tick_max = 8;
+  bit     order_check = 1'b0;
+  int     order_slack = 128;
+  int     backpressure_drain = 4096;
+  int     trace_conn = -1;
+  string  order_msgs[$];
+
+  // Errors and statistics
+  int     errors = 0;
+  longint cyc = 0;
+  longint ring_edges = 0;
+
+  function automatic void err(string msg);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR cyc %0d time_us %0d: %s", cyc, time_us, msg);
+  endfunction
+
+  function automatic void note(string msg);
+    $display("[%0d] %s", cyc, msg);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Scoreboard state
+  //--------------------------------------------------------------------------
+
+  typedef struct {
+    int          uid;
+    bit          kind;
+    logic [1:0]  space;
+    logic [3:0]  count;
+    rtt_t        rtt;
+    logic [13:0] mad;
+    logic [21:0] dlo;
+    logic [21:0] dhi;
+    bit          hi_open;
+    logic [31:0] now_lo;
+    longint      off_hi;
+    bit          sup;
+    bit          sup_open;
+    int          sup_by;
+    logic [21:0] sup_tick;
+    bit          sup_cmd;
+    longint      arm_cyc;
+    longint      due_cyc;
+    bit          evidence;
+    logic [21:0] sf_at_arm;
+    bit          sf_valid_at_arm;
+    bit          flagged;
+    logic [21:0] arm_tick;
+    longint      sup_expire;
+    bit          maybe;
+    int          alt_of;
+  } inst_t;
+
+  typedef struct {
+    int          conn;
+    bit          kind;
+    logic [1:0]  space;
+    logic [3:0]  count;
+    longint      first_cyc;
+    logic [21:0] tick;
+    logic [21:0] deadline;
+    bit          matched;
+  } rec_t;
+
+  typedef struct {
+    int     conn;
+    int     uid;
+    longint due;
+  } open_t;
+
+  typedef struct {
+    logic [1:0]   op;
+    logic [10:0]  conn;
+    logic [127:0] data;
+    int           id;
+  } cmd_t;
+
+  bit          c_loaded   [NCONN];
+  bit          c_ever     [NCONN];
+  rtt_t        c_rtt      [NCONN];
+  logic [13:0] c_mad      [NCONN];
+  logic [3:0]  c_count_idle [NCONN];
+  bit          c_cmd_busy [NCONN];
+  int          c_cmd_queued [NCONN];
+  inst_t       c_inst     [NCONN][$];
+  open_t       open_q[$];
+  int          next_uid = 1;
+
+  // Sweep floor: the highest deadline reported through the wheel
+  logic [21:0] sweep_floor = '0;
+  bit          sweep_floor_valid = 1'b0;
+  logic [21:0] sf_hist [0:255];
+  bit          sf_valid_hist [0:255];
+
+  // Time history: value sampled by the design at each edge
+  logic [31:0] time_hist [0:255];
+  longint      backlog_until = 0;
+  longint      stall_until = 0;
+
+  // Configuration as the core may see it
+  logic [15:0] cfg_gran_lo = GRAN_DEFAULT;
+  logic [15:0] cfg_gran_hi = GRAN_DEFAULT;
+  logic [18:0] cfg_init_lo = INIT_DEFAULT;
+  logic [18:0] cfg_init_hi = INIT_DEFAULT;
+  logic [15:0] ring_gran = GRAN_DEFAULT;
+  logic [18:0] ring_init = INIT_DEFAULT;
+  longint      cfg_settle_cyc = -1;
+
+  // Counts since the last core reset
+  longint n_acks = 0;
+  longint n_dropped = 0;
+  longint n_loss = 0;
+  longint n_probe = 0;
+  longint n_cmds = 0;
+  longint n_acc_window = 0;
+  int     max_late_ticks = -1000;
+  longint n_reports_total = 0;
+
+  function automatic logic [31:0] time_at(longint c);
+    return time_hist[int'(c % 256)];
+  endfunction
+
+  function automatic logic [21:0] now_tick();
+    return now_tick_of(time_us);
+  endfunction
+
+  // First microsecond of a tick near the current time
+  function automatic logic [31:0] tick_start_us(logic [21:0] t);
+    return {time_us[31:4], 4'b0000} + 32'(tick_diff(t, now_tick())) * 32'd16;
+  endfunction
+
+  function automatic int find_uid(int c, int uid);
+    foreach (c_inst[c][i])
+      if (c_inst[c][i].uid == uid)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int current_index(int c);
+    for (int i = c_inst[c].size() - 1; i >= 0; i--)
+      if (!c_inst[c][i].sup)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic inst_t blank_inst();
+    inst_t x;
+    x.uid = 0;
+    x.kind = 1'b0;
+    x.space = '0;
+    x.count = '0;
+    x.rtt = '0;
+    x.mad = '0;
+    x.dlo = '0;
+    x.dhi = '0;
+    x.hi_open = 1'b0;
+    x.now_lo = '0;
+    x.off_hi = 0;
+    x.sup = 1'b0;
+    x.sup_open = 1'b0;
+    x.sup_by = 0;
+    x.sup_tick = '0;
+    x.sup_cmd = 1'b0;
+    x.arm_cyc = cyc;
+    x.due_cyc = -1;
+    x.evidence = 1'b0;
+    x.sf_at_arm = sweep_floor;
+    x.sf_valid_at_arm = sweep_floor_valid;
+    x.flagged = 1'b0;
+    x.arm_tick = now_tick_of(time_us);
+    x.sup_expire = 0;
+    x.maybe = 1'b0;
+    x.alt_of = 0;
+    return x;
+  endfunction
+
+  // Later of two times close to each other
+  function automatic logic [31:0] later_us(logic [31:0] a, logic [31:0] b);
+    logic [31:0] d;
+    d = a - b;
+    return d[31] ? b : a;
+  endfunction
+
+  // Clear every connection, as a core reset does
+  function automatic void sb_core_reset();
+    for (int c = 0; c < NCONN; c++) begin
+      c_loaded[c] = 1'b0;
+      c_ever[c] = 1'b0;
+      c_rtt[c] = '0;
+      c_mad[c] = '0;
+      c_count_idle[c] = '0;
+      c_cmd_busy[c] = 1'b0;
+      c_inst[c].delete();
+    end
+    open_q.delete();
+    sweep_floor_valid = 1'b0;
+    n_acks = 0;
+    n_dropped = 0;
+    n_loss = 0;
+    n_probe = 0;
+    n_cmds = 0;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Scoreboard: ACK accepted
+  //--------------------------------------------------------------------------
+
+  function automatic void sb_ack(int port, logic [63:0] data);
+    ack_t a;
+    int c;
+    rtt_t s;
+    longint off_lo;
+    longint off_hi;
+    logic [1:0] kind;
+    logic [1:0] kind_hi;
+    inst_t x;
+    int uid;
+    a = ack_t'(data);
+    c = a.conn;
+    n_acks++;
+    if (c == trace_conn)
+      note($sformatf("trace: ACK port %0d conn %0d space %0d flags %b age %0d time %0d", port, c, a.space,
+                     {a.confirmed, a.loss, a.in_flight, a.sample}, a.age, time_us));
+    if (!c_loaded[c]) begin
+      n_dropped++;
+      return;
+    end
+    if (c_cmd_busy[c])
+      err($sformatf("bench rule broken: ACK on port %0d for connection %0d while its command is in flight", port, c));
+    s = rtt_update(c_rtt[c], a, c_mad[c]);
+    c_rtt[c] = s;
+    uid = next_uid++;
+    foreach (c_inst[c][i])
+      if (!c_inst[c][i].sup) begin
+        c_inst[c][i].sup = 1'b1;
+        c_inst[c][i].sup_open = 1'b1;
+        c_inst[c][i].sup_by = uid;
+      end
+    off_lo = ack_offset(s, a, c_mad[c], cfg_gran_lo, cfg_init_lo, kind);
+    off_hi = ack_offset(s, a, c_mad[c], cfg_gran_hi, cfg_init_hi, kind_hi);
+    if (kind == 2'd0) begin
+      c_count_idle[c] = '0;
+    end else begin
+      x = blank_inst();
+      x.uid = uid;
+      x.kind = (kind == 2'd2);
+      x.space = a.space;
+      x.count = '0;
+      x.rtt = s;
+      x.mad = c_mad[c];
+      x.now_lo = time_at(cyc - 4);
+      x.dlo = deadline_tick(x.now_lo, off_lo);
+      x.dhi = x.dlo;
+      x.hi_open = 1'b1;
+      x.off_hi = off_hi;
+      c_inst[c].push_back(x);
+    end
+    open_q.push_back('{conn: c, uid: uid, due: cyc + sup_window});
+  endfunction
+
+  // Close the uncertainty of an ACK's timing once it has surely reached its lane
+  function automatic void close_open(open_t o);
+    int c;
+    logic [21:0] t;
+    c = o.conn;
+    t = now_tick();
+    for (int i = 0; i < c_inst[c].size(); i++) begin
+      if (c_inst[c][i].uid == o.uid && c_inst[c][i].hi_open) begin
+        c_inst[c][i].hi_open = 1'b0;
+        c_inst[c][i].dhi = deadline_tick(time_us, c_inst[c][i].off_hi);
+        c_inst[c][i].evidence = (tick_diff(c_inst[c][i].dlo, t) > 0);
+        c_inst[c][i].sf_at_arm = sweep_floor;
+        c_inst[c][i].sf_valid_at_arm = sweep_floor_valid;
+      end
+    end
+    for (int i = 0; i < c_inst[c].size(); i++) begin
+      if (c_inst[c][i].sup && c_inst[c][i].sup_open && c_inst[c][i].sup_by == o.uid) begin
+        c_inst[c][i].sup_open = 1'b0;
+        c_inst[c][i].sup_tick = t;
+        c_inst[c][i].sup_expire = cyc + 1024;
+        if (!c_inst[c][i].sup_cmd && !is_due(c_inst[c][i].sup_tick, c_inst[c][i].dlo)) begin
+          c_inst[c].delete(i);
+          i--;
+        end
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Scoreboard: commands
+  //--------------------------------------------------------------------------
+
+  bit           cmd_inflight = 1'b0;
+  cmd_t         cmd_cur;
+  bit           cmd_snap_has;
+  inst_t        cmd_snap;
+  bit           cmd_was_loaded;
+  bit           cmd_was_ever;
+  bit           cmd_done [int];
+  bit           cmd_lost [int];
+  logic [1:0]   cmd_status_of [int];
+  logic [127:0] cmd_data_of [int];
+
+  function automatic void sb_cmd(cmd_t k);
+    int c;
+    int ci;
+    ctx_t x;
+    inst_t n;
+    c = k.conn;
+    if (c == trace_conn)
+      note($sformatf("trace: command op %0d conn %0d %h", k.op, c, k.data));
+    if (cmd_inflight)
+      err("command accepted while another is in flight");
+    cmd_inflight = 1'b1;
+    cmd_cur = k;
+    c_cmd_busy[c] = 1'b1;
+    cmd_was_loaded = c_loaded[c];
+    cmd_was_ever = c_ever[c];
+    ci = current_index(c);
+    cmd_snap_has = (ci >= 0);
+    if (ci >= 0)
+      cmd_snap = c_inst[c][ci];
+    if (k.op == 2'd0 || k.op == 2'd1 || k.op == 2'd2)
+      foreach (c_inst[c][i])
+        c_inst[c][i].sup_cmd = 1'b1;
+    if (k.op == 2'd0) begin
+      x = ctx_t'(k.data[103:0]);
+      c_loaded[c] = 1'b1;
+      c_ever[c] = 1'b1;
+      c_rtt[c].min_rtt = x.min_rtt;
+      c_rtt[c].smoothed = x.smoothed;
+      c_rtt[c].rttvar = x.rttvar;
+      c_rtt[c].sampled = x.sampled;
+      c_mad[c] = x.mad;
+      foreach (c_inst[c][i])
+        c_inst[c][i].sup = 1'b1;
+      if (x.kind == 2'd1 || x.kind == 2'd2) begin
+        n = blank_inst();
+        n.uid = next_uid++;
+        n.kind = (x.kind == 2'd2);
+        n.space = x.space;
+        n.count = x.count;
+        n.rtt = c_rtt[c];
+        n.mad = x.mad;
+        n.dlo = x.deadline;
+        n.dhi = x.deadline;
+        n.now_lo = time_at(cyc - 4);
+        n.evidence = 1'b0;
+        c_inst[c].push_back(n);
+      end else begin
+        c_count_idle[c] = x.count;
+      end
+    end
+  endfunction
+
+  function automatic void check_ctx(int c, ctx_t got, string what);
+    ctx_t want;
+    int ci;
+    bit has;
+    inst_t cur;
+    bit ok_cur;
+    bit ok_snap;
+    logic [21:0] hi;
+    want = '0;
+    want.min_rtt = c_rtt[c].min_rtt;
+    want.smoothed = c_rtt[c].smoothed;
+    want.rttvar = c_rtt[c].rttvar;
+    want.sampled = c_rtt[c].sampled;
+    want.mad = c_mad[c];
+    if (got.min_rtt != want.min_rtt || got.smoothed != want.smoothed || got.rttvar != want.rttvar ||
+        got.sampled != want.sampled || got.mad != want.mad || got.zero != 2'b00)
+      err($sformatf("%s conn %0d: RTT fields got min %0d srtt %0d var %0d sampled %0d mad %0d, want %0d %0d %0d %0d %0d",
+                    what, c, got.min_rtt, got.smoothed, got.rttvar, got.sampled, got.mad,
+                    want.min_rtt, want.smoothed, want.rttvar, want.sampled, want.mad));
+    ci = current_index(c);
+    has = (ci >= 0);
+    if (has)
+      cur = c_inst[c][ci];
+    ok_cur = 1'b0;
+    if (has) begin
+      hi = cur.hi_open ? deadline_tick(time_us, cur.off_hi) : cur.dhi;
+      ok_cur = (got.kind == (cur.kind ? 2'd2 : 2'd1)) && got.count == cur.count && got.space == cur.space &&
+               tick_diff(got.deadline, cur.dlo) >= 0 && tick_diff(hi, got.deadline) >= 0;
+    end else begin
+      ok_cur = (got.kind == 2'd0) && (got.count == c_count_idle[c]);
+    end
+    if (!ok_cur && has && cur.alt_of != 0) begin
+      ci = find_uid(c, cur.alt_of);
+      if (ci >= 0) begin
+        cur = c_inst[c][ci];
+        ok_cur = (got.kind == (cur.kind ? 2'd2 : 2'd1)) && got.count == cur.count && got.space == cur.space &&
+                 tick_diff(got.deadline, cur.dlo) >= 0 && tick_diff(cur.dhi, got.deadline) >= 0;
+      end
+    end
+    ok_snap = 1'b0;
+    if (cmd_snap_has)
+      ok_snap = (got.kind == (cmd_snap.kind ? 2'd2 : 2'd1)) && got.count == cmd_snap.count &&
+                got.space == cmd_snap.space && tick_diff(got.deadline, cmd_snap.dlo) >= 0 &&
+                tick_diff(cmd_snap.hi_open ? deadline_tick(time_us, cmd_snap.off_hi) : cmd_snap.dhi, got.deadline) >= 0;
+    if (!ok_cur && !ok_snap)
+      err($sformatf("%s conn %0d: timer got kind %0d count %0d space %0d deadline %0d, want kind %0d count %0d space %0d deadline %0d..%0d",
+                    what, c, got.kind, got.count, got.space, got.deadline,
+                    has ? (cur.kind ? 2 : 1) : 0, has ? cur.count : c_count_idle[c], has ? cur.space : 0,
+                    has ? cur.dlo : 0, has ? (cur.hi_open ? deadline_tick(time_us, cur.off_hi) : cur.dhi) : 0));
+  endfunction
+
+  function automatic void sb_rsp(logic [1:0] status, logic [10:0] conn, logic [127:0] data);
+    int c;
+    logic [1:0] want_status;
+    if (!cmd_inflight) begin
+      err("response with no command in flight");
+      return;
+    end
+    c = cmd_cur.conn;
+    n_cmds++;
+    if (conn != cmd_cur.conn)
+      err($sformatf("response names connection %0d, command was for %0d", conn, cmd_cur.conn));
+    want_status = (cmd_cur.op == 2'd0 || cmd_was_loaded) ? 2'd0 : 2'd1;
+    if (status != want_status)
+      err($sformatf("op %0d conn %0d: status %0d, want %0d", cmd_cur.op, c, status, want_status));
+    if (data[127:104] != '0)
+      err($sformatf("op %0d conn %0d: response data bits 127:104 not zero", cmd_cur.op, c));
+    for (int i = 0; i < c_inst[c].size(); i++)
+      if (c_inst[c][i].hi_open) begin
+        c_inst[c][i].hi_open = 1'b0;
+        c_inst[c][i].dhi = deadline_tick(time_us, c_inst[c][i].off_hi);
+      end
+    case (cmd_cur.op)
+      2'd0: begin
+        if (data != '0)
+          err($sformatf("load conn %0d: response data not zero", c));
+        for (int i = 0; i < c_inst[c].size(); i++)
+          if (!c_inst[c][i].sup) begin
+            c_inst[c][i].evidence = (tick_diff(c_inst[c][i].dlo, now_tick()) > 0);
+            c_inst[c][i].sf_at_arm = sweep_floor;
+            c_inst[c][i].sf_valid_at_arm = sweep_floor_valid;
+            c_inst[c][i].arm_cyc = cyc;
+          end
+        for (int i = 0; i < c_inst[c].size(); i++)
+          if (c_inst[c][i].sup_cmd) begin
+            c_inst[c].delete(i);
+            i--;
+          end
+      end
+      2'd1, 2'd3: begin
+        if (cmd_was_loaded) begin
+          for (int i = 0; i < c_inst[c].size(); i++)
+            if (c_inst[c][i].sup) begin
+              c_inst[c].delete(i);
+              i--;
+            end
+          check_ctx(c, ctx_t'(data[103:0]), cmd_cur.op == 2'd1 ? "unload" : "read");
+        end else begin
+          if (data[87:86] != 2'd0 || data[60:57] != 4'd0)
+            err($sformatf("op %0d idle conn %0d: kind or count not clear", cmd_cur.op, c));
+          if (!cmd_was_ever && data != '0)
+            err($sformatf("op %0d never-loaded conn %0d: context not zero", cmd_cur.op, c));
+        end
+        foreach (c_inst[c][i])
+          c_inst[c][i].sup_cmd = 1'b0;
+      end
+      default: begin
+        if (cmd_was_loaded && data != '0)
+          err($sformatf("close conn %0d: response data not zero", c));
+      end
+    endcase
+    if (cmd_cur.op == 2'd1 || cmd_cur.op == 2'd2) begin
+      c_inst[c].delete();
+      c_loaded[c] = 1'b0;
+      c_count_idle[c] = '0;
+    end
+    c_cmd_busy[c] = 1'b0;
+    c_cmd_queued[c]--;
+    cmd_inflight = 1'b0;
+    cmd_done[cmd_cur.id] = 1'b1;
+    cmd_status_of[cmd_cur.id] = status;
+    cmd_data_of[cmd_cur.id] = data;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Scoreboard: expiry record
+  //--------------------------------------------------------------------------
+
+  bit     log_records = 1'b0;
+  rec_t   rec_log[$];
+  logic [21:0] watch_tick = '1;
+  int     watch_reports = 0;
+  longint watch_last_cyc = 0;
+  int     watch_max_late = 0;
+  longint rec_first_cyc;
+  logic [31:0] rec_time_hi;
+
+  function automatic bit inst_fits(inst_t x, logic kind, logic [1:0] space, logic [3:0] count, logic [21:0] t);
+    logic [3:0] want_count;
+    want_count = x.kind ? count_after_probe(x.count) : x.count;
+    if (x.kind != kind || x.space != space || want_count != count)
+      return 1'b0;
+    if (x.sup && !x.sup_open && !x.sup_cmd && !is_due(x.sup_tick, x.dlo))
+      return 1'b0;
+    return is_due(t, x.dlo);
+  endfunction
+
+  // Oldest armed deadline that a record can belong to
+  function automatic int find_match(int c, logic kind, logic [1:0] space, logic [3:0] count, logic [21:0] t,
+                                    output bit early_seen);
+    inst_t x;
+    early_seen = 1'b0;
+    for (int i = 0; i < c_inst[c].size(); i++) begin
+      x = c_inst[c][i];
+      if (inst_fits(x, kind, space, count, t))
+        return i;
+      if (inst_fits(x, kind, space, count, now_tick_of(time_us) + 22'h0F_FFFF))
+        early_seen = 1'b1;
+    end
+    return -1;
+  endfunction
+
+  // Probe re-armed one probe timeout after a report seen at t_hi
+  function automatic inst_t rearm_of(inst_t x, logic [31:0] t_hi);
+    inst_t r;
+    logic [3:0] b_new;
+    logic [31:0] due_us;
+    logic [31:0] lo;
+    longint d_lo;
+    longint d_hi;
+    b_new = x.kind ? count_after_probe(x.count) : x.count;
+    due_us = {t_hi[31:26], x.dlo, 4'b0000};
+    if (due_us - t_hi < 32'h8000_0000 && due_us != t_hi)
+      due_us = due_us - 32'h0400_0000;
+    lo = later_us(due_us, x.now_lo);
+    if (x.hi_open)
+      lo = x.now_lo;
+    d_lo = probe_delay(pto_us(x.rtt, x.space, x.mad, cfg_gran_lo, cfg_init_lo), b_new);
+    d_hi = probe_delay(pto_us(x.rtt, x.space, x.mad, cfg_gran_hi, cfg_init_hi), b_new);
+    r = x;
+    r.uid = next_uid++;
+    r.kind = 1'b1;
+    r.count = b_new;
+    r.dlo = rearm_tick(lo, d_lo);
+    r.dhi = rearm_tick(t_hi, d_hi);
+    r.hi_open = 1'b0;
+    r.now_lo = lo;
+    r.arm_cyc = cyc;
+    r.due_cyc = -1;
+    r.evidence = 1'b1;
+    r.sf_at_arm = sweep_floor;
+    r.sf_valid_at_arm = sweep_floor_valid;
+    r.flagged = 1'b0;
+    r.arm_tick = now_tick_of(t_hi);
+    r.maybe = 1'b0;
+    r.alt_of = 0;
+    return r;
+  endfunction
+
+  function automatic void sb_exp(logic [10:0] conn, logic kind, logic [1:0] space, logic [3:0] count,
+                                 longint first_cyc, logic [31:0] t_hi);
+    int c;
+    int m;
+    logic [21:0] t;
+    int nfit;
+    inst_t x;
+    inst_t r;
+    bit early_seen;
+    int late;
+    logic [21:0] sf_then;
+    bit sf_then_valid;
+    c = conn;
+    t = now_tick_of(t_hi);
+    m = -1;
+    if (c == trace_conn)
+      note($sformatf("trace: record conn %0d kind %0d space %0d count %0d first %0d", c, kind, space, count, first_cyc));
+    early_seen = 1'b0;
+    n_reports_total++;
+    if (kind)
+      n_probe++;
+    else
+      n_loss++;
+    m = find_match(c, kind, space, count, t, early_seen);
+    nfit = 0;
+    if (m >= 0)
+      for (int i = m; i < c_inst[c].size(); i++)
+        if (inst_fits(c_inst[c][i], kind, space, count, t))
+          nfit++;
+    if (m < 0) begin
+      if (log_records)
+        rec_log.push_back('{conn: c, kind: kind, space: space, count: count, first_cyc: first_cyc,
+                            tick: t, deadline: '0, matched: 1'b0});
+      err($sformatf("%s record conn %0d kind %0d space %0d count %0d at tick %0d matches no armed deadline (%0d candidates%s)",
+                    early_seen ? "early" : "unexpected", c, kind, space, count, t, c_inst[c].size(),
+                    c_loaded[c] ? "" : ", connection idle"));
+      foreach (c_inst[c][i])
+        if (errors <= 40)
+          $display("        candidate kind %0d space %0d count %0d deadline %0d..%0d sup %0d/%0d/%0d",
+                   c_inst[c][i].kind, c_inst[c][i].space, c_inst[c][i].count, c_inst[c][i].dlo,
+                   c_inst[c][i].dhi, c_inst[c][i].sup, c_inst[c][i].sup_cmd, c_inst[c][i].sup_tick);
+      return;
+    end
+    x = c_inst[c][m];
+    if (c == trace_conn)
+      foreach (c_inst[c][i])
+        $display("        %s uid %0d kind %0d space %0d count %0d deadline %0d..%0d sup %0d/%0d/%0d/%0d", i == m ? "->" : "  ",
+                 c_inst[c][i].uid, c_inst[c][i].kind, c_inst[c][i].space, c_inst[c][i].count, c_inst[c][i].dlo,
+                 c_inst[c][i].dhi, c_inst[c][i].sup, c_inst[c][i].sup_open, c_inst[c][i].sup_cmd, c_inst[c][i].sup_tick);
+
+    // Check lateness against the sweep's progress
+    late = tick_diff(t, x.hi_open ? x.dlo : x.dhi);
+    if (!x.sup && x.evidence && late > max_late_ticks)
+      max_late_ticks = late;
+    sf_then = sf_hist[int'((first_cyc - order_slack) % 256)];
+    sf_then_valid = sf_valid_hist[int'((first_cyc - order_slack) % 256)];
+    // A lane held by a command or by exp_ready may report out of sweep order
+    if (order_check && !x.sup && !x.hi_open && sf_then_valid && cyc - first_cyc < 100 &&
+        last_lane_stall_cyc[c & 7] < x.arm_cyc && last_stall_cyc < x.arm_cyc && first_cyc - order_slack > x.arm_cyc + order_slack &&
+        tick_diff(sf_then, x.dhi) >= 2 &&
+        (!x.sf_valid_at_arm || tick_diff(sf_then, x.sf_at_arm) > 0))
+      order_msgs.push_back($sformatf("late record conn %0d deadline %0d: the sweep had already reported tick %0d",
+                                     c, x.dhi, sf_then));
+    // Only a deadline that surely went through the wheel shows the sweep's progress
+    if (x.evidence && !x.hi_open && last_lane_stall_cyc[c & 7] < x.arm_cyc && last_stall_cyc < x.arm_cyc) begin
+      if (!sweep_floor_valid || tick_diff(x.dlo, sweep_floor) > 0)
+        sweep_floor = x.dlo;
+      sweep_floor_valid = 1'b1;
+    end
+
+    // Re-arm one probe timeout after the report
+    r = rearm_of(x, t_hi);
+    if (log_records)
+      rec_log.push_back('{conn: c, kind: kind, space: space, count: count, first_cyc: first_cyc,
+                          tick: t, deadline: x.dlo, matched: 1'b1});
+    if (x.dlo == watch_tick && !x.sup) begin
+      watch_reports++;
+      watch_last_cyc = first_cyc;
+      if (tick_diff(t, watch_tick) > watch_max_late)
+        watch_max_late = tick_diff(t, watch_tick);
+    end
+    for (int i = 0; i < m; i++)
+      void'(c_inst[c].pop_front());
+    if (nfit == 1) begin
+      // Drop the alternatives of the deadline now known to be reported
+      if (x.alt_of == 0)
+        for (int i = 1; i < c_inst[c].size(); i++)
+          if (c_inst[c][i].alt_of == x.uid) begin
+            c_inst[c].delete(i);
+            i--;
+          end
+      c_inst[c][0] = r;
+    end else begin
+      // Several deadlines fit: keep the newest few with their re-arms beside them until a later record decides
+      nfit = 0;
+      for (int i = c_inst[c].size() - 1; i >= 0 && nfit < 8; i--)
+        if (inst_fits(c_inst[c][i], kind, space, count, t)) begin
+          nfit++;
+          r = rearm_of(c_inst[c][i], t_hi);
+          r.alt_of = c_inst[c][i].uid;
+          r.maybe = 1'b1;
+          c_inst[c][i].maybe = 1'b1;
+          c_inst[c].insert(i + 1, r);
+        end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Lateness scan
+  //--------------------------------------------------------------------------
+
+  function automatic int overdue_scan(bit final_check);
+    int n;
+    int ci;
+    logic [21:0] t;
+    logic [21:0] ref_tick;
+    n = 0;
+    t = now_tick();
+    for (int c = 0; c < NCONN; c++) begin
+      for (int i = 0; i < c_inst[c].size(); i++)
+        if (c_inst[c][i].sup && !c_inst[c][i].sup_open && !c_inst[c][i].sup_cmd &&
+            cyc > c_inst[c][i].sup_expire && cyc > stall_until) begin
+          c_inst[c].delete(i);
+          i--;
+        end
+      ci = current_index(c);
+      if (ci < 0)
+        continue;
+      if (c_inst[c][ci].hi_open || c_inst[c][ci].sup_cmd || c_inst[c][ci].maybe)
+        continue;
+      if (!is_due(t, c_inst[c][ci].dhi))
+        continue;
+      n++;
+      if (c_inst[c][ci].due_cyc < 0)
+        c_inst[c][ci].due_cyc = (backlog_until > cyc) ? backlog_until : cyc;
+      if (c_inst[c][ci].due_cyc < stall_until)
+        c_inst[c][ci].due_cyc = stall_until;
+      ref_tick = (tick_diff(c_inst[c][ci].dhi, c_inst[c][ci].arm_tick) > 0) ? c_inst[c][ci].dhi : c_inst[c][ci].arm_tick;
+      if (!c_inst[c][ci].flagged &&
+          (final_check || (cyc - c_inst[c][ci].due_cyc > late_cycles &&
+                           tick_diff(t, ref_tick) > late_ticks))) begin
+        c_inst[c][ci].flagged = 1'b1;
+        err($sformatf("deadline not reported: conn %0d kind %0d count %0d deadline %0d..%0d, now tick %0d",
+                      c, c_inst[c][ci].kind, c_inst[c][ci].count, c_inst[c][ci].dlo, c_inst[c][ci].dhi, t));
+      end
+    end
+    return n;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Core-domain monitor
+  //--------------------------------------------------------------------------
+
+  bit     core_fall_flag = 1'b0;
+  bit     core_rise_flag = 1'b0;
+  int     core_fall_edges = 100;
+  int     core_rise_edges = -1;
+  bit     core_open = 1'b0;
+
+  always @(negedge rst_n) core_fall_flag = 1'b1;
+  always @(posedge rst_n) core_rise_flag = 1'b1;
+
+  bit     offer_taken [2];
+  bit     cmd_taken = 1'b0;
+  longint acc_cyc [2];
+  longint first_ready_cyc [3];
+  longint first_acc_cyc [3];
+  bit     exp_pending = 1'b0;
+  longint last_exp_cyc = 0;
+  logic [17:0] exp_seen;
+  bit     rsp_pending = 1'b0;
+  logic [141:0] rsp_seen;
+  bit     measuring = 1'b0;
+
+  always @(posedge clk) begin
+    cyc = cyc + 1;
+    time_hist[int'(cyc % 256)] = time_us;
+    sf_hist[int'(cyc % 256)] = sweep_floor;
+    sf_valid_hist[int'(cyc % 256)] = sweep_floor_valid;
+    monitor_edge();
+    if (cyc > max_cycles) begin
+      err($sformatf("watchdog: %0d cycles", max_cycles));
+      $display("        cmd valid %0d queued %0d in flight %0d, offers %0d %0d, reset edges %0d %0d, open %0d, exp %0d/%0d",
+               cmd_valid, cq.size(), cmd_inflight, offer_valid[0], offer_valid[1], core_fall_edges,
+               core_rise_edges, core_open, exp_valid, exp_ready);
+      finish_run();
+    end
+  end
+
+  function automatic void monitor_edge();
+    bit closed;
+    bit in_window;
+    bit acc0;
+    bit acc1;
+    cmd_t k;
+    open_t o;
+
+    // Track the core reset window
+    if (core_fall_flag) begin
+      core_fall_flag = 1'b0;
+      core_fall_edges = 1;
+      core_rise_edges = -1;
+      core_open = 1'b0;
+      for (int p = 0; p < 3; p++) begin
+        first_ready_cyc[p] = -1;
+        first_acc_cyc[p] = -1;
+      end
+    end else if (core_fall_edges > 0) begin
+      core_fall_edges++;
+    end
+    if (core_rise_flag) begin
+      core_rise_flag = 1'b0;
+      core_rise_edges = 1;
+    end else if (core_rise_edges > 0) begin
+      core_rise_edges++;
+    end
+    in_window = (core_fall_edges > 0);
+    closed = in_window && core_fall_edges >= 3 && (core_rise_edges < 0 || core_rise_edges <= 256);
+    if (closed && (ack0_ready || ack1_ready || cmd_ready || exp_valid || cmd_rsp_valid))
+      err($sformatf("port open in reset: edge %0d after rst_n fell, %0d after release (ready %b%b%b valid %b%b)",
+                    core_fall_edges, core_rise_edges, ack0_ready, ack1_ready, cmd_ready, exp_valid, cmd_rsp_valid));
+    if (in_window && core_fall_edges == 3) begin
+      sb_core_reset();
+      exp_pending = 1'b0;
+      rsp_pending = 1'b0;
+      if (cmd_inflight) begin
+        cmd_lost[cmd_cur.id] = 1'b1;
+        cmd_done[cmd_cur.id] = 1'b1;
+        cmd_inflight = 1'b0;
+        c_cmd_queued[cmd_cur.conn]--;
+      end
+    end
+    if (core_rise_edges > 0 || !in_window) begin
+      if (first_ready_cyc[0] < 0 && ack0_ready) first_ready_cyc[0] = cyc;
+      if (first_ready_cyc[1] < 0 && ack1_ready) first_ready_cyc[1] = cyc;
+      if (first_ready_cyc[2] < 0 && cmd_ready) first_ready_cyc[2] = cyc;
+      if (first_acc_cyc[0] < 0 && ack0_valid && ack0_ready) first_acc_cyc[0] = cyc;
+      if (first_acc_cyc[1] < 0 && ack1_valid && ack1_ready) first_acc_cyc[1] = cyc;
+      if (first_acc_cyc[2] < 0 && cmd_valid && cmd_ready) first_acc_cyc[2] = cyc;
+    end
+    if (in_window && core_rise_edges > 256 && !core_open) begin
+      if (ack0_ready && ack1_ready && cmd_ready) begin
+        core_open = 1'b1;
+        core_fall_edges = -1;
+        note($sformatf("ports open %0d edges after rst_n release", core_rise_edges));
+        core_rise_edges = -1;
+      end else if (core_rise_edges > 256 + 200) begin
+        err("ports did not open after the clear pass");
+        core_fall_edges = -1;
+      end
+    end
+    if (!in_window) begin
+      assert (!$isunknown({ack0_ready, ack1_ready, cmd_ready, exp_valid, cmd_rsp_valid}))
+        else err("ready or valid output unknown");
+    end
+
+    // Response
+    if (cmd_rsp_valid && !(in_window && core_fall_edges >= 3)) begin
+      if (rsp_pending && rsp_seen != {cmd_rsp_status, cmd_rsp_conn, cmd_rsp_data[127:0]})
+        err("response changed while waiting for cmd_rsp_ready");
+      rsp_pending = 1'b1;
+      rsp_seen = {cmd_rsp_status, cmd_rsp_conn, cmd_rsp_data};
+      if (cmd_rsp_ready) begin
+        sb_rsp(cmd_rsp_status, cmd_rsp_conn, cmd_rsp_data);
+        rsp_pending = 1'b0;
+      end
+    end else if (rsp_pending && !in_window) begin
+      err("cmd_rsp_valid fell before the response was taken");
+      rsp_pending = 1'b0;
+    end
+
+    // Expiry record
+    if (exp_ready == 1'b0)
+      stall_until = cyc + backpressure_drain;
+    if (exp_valid && !(in_window && core_fall_edges >= 3)) begin
+      if (exp_pending && exp_seen != {exp_conn, exp_kind, exp_space, exp_count})
+        err("expiry record changed while waiting for exp_ready");
+      if (!exp_pending) begin
+        rec_first_cyc = cyc;
+        rec_time_hi = time_at(cyc - 1);
+      end
+      exp_pending = 1'b1;
+      exp_seen = {exp_conn, exp_kind, exp_space, exp_count};
+      if (exp_ready) begin
+        sb_exp(exp_conn, exp_kind, exp_space, exp_count, rec_first_cyc, rec_time_hi);
+        exp_pending = 1'b0;
+        last_exp_cyc = cyc;
+      end
+    end else if (exp_pending && !in_window) begin
+      err("exp_valid fell before the record was taken");
+      exp_pending = 1'b0;
+    end
+
+    // ACK ports, port 0 first
+    acc0 = ack0_valid && ack0_ready;
+    acc1 = ack1_valid && ack1_ready;
+    if (acc0) begin
+      if (closed)
+        err("ACK accepted on port 0 in reset");
+      sb_ack(0, ack0_data);
+      offer_taken[0] = 1'b1;
+      acc_cyc[0] = cyc;
+    end
+    if (acc1) begin
+      if (closed)
+        err("ACK accepted on port 1 in reset");
+      sb_ack(1, ack1_data);
+      offer_taken[1] = 1'b1;
+      acc_cyc[1] = cyc;
+    end
+    if (measuring)
+      n_acc_window += int'(acc0) + int'(acc1);
+
+    // Command
+    if (cmd_inflight && cmd_ready)
+      err("cmd_ready high while a command is in flight");
+    if (cmd_valid && cmd_ready) begin
+      k.op = cmd_op;
+      k.conn = cmd_conn;
+      k.data = cmd_data;
+      k.id = drv_cmd_id;
+      sb_cmd(k);
+      cmd_taken = 1'b1;
+    end
+
+    // Close settled uncertainty
+    if ((ack0_valid && !ack0_ready) || (ack1_valid && !ack1_ready) || (exp_valid && !exp_ready))
+      last_stall_cyc = cyc;
+    for (int b = 0; b < 8; b++)
+      if ((exp_valid && !exp_ready) || in_window || (cmd_inflight && cmd_cur.conn[2:0] == b))
+        last_lane_stall_cyc[b] = cyc;
+    while (open_q.size() > 0 && open_q[0].due <= cyc) begin
+      o = open_q.pop_front();
+      // Stretch the window while a port stalls, since events then wait in the queues
+      if (last_stall_cyc > o.due - sup_window) begin
+        o.due = (last_stall_cyc + sup_window > cyc) ? last_stall_cyc + sup_window : cyc + 1;
+        open_q.push_back(o);
+      end else begin
+        close_open(o);
+      end
+    end
+    if (cfg_settle_cyc >= 0 && cyc >= cfg_settle_cyc) begin
+      cfg_gran_lo = ring_gran;
+      cfg_gran_hi = ring_gran;
+      cfg_init_lo = ring_init;
+      cfg_init_hi = ring_init;
+      cfg_settle_cyc = -1;
+    end
+    if (cyc % 128 == 0 && !in_window)
+      void'(overdue_scan(1'b0));
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Core-domain stimulus, applied at the falling edge
+  //--------------------------------------------------------------------------
+
+  localparam int GEN_OFF = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_POOL = 2;
+  localparam int GEN_CROWD = 3;
+
+  int     gen_mode = GEN_OFF;
+  int     gen_duty = 100;
+  int     gen_pool[$];
+  int     gen_pct_loss = 20;
+  int     gen_pct_none = 5;
+  int     gen_pct_sample = 50;
+  int     gen_target_min = 1;
+  int     gen_target_max = 8;
+  int     gen_pct_earlier = 3;
+  int     gen_earlier_min = -2;
+  int     gen_earlier_max = 1;
+  int     gen_crowd_lo = 0;
+  int     gen_crowd_hi = 0;
+  int     gen_crowd_pct = 0;
+  int     wl_bank [2];
+  bit     gen_follow = 1'b0;
+  int     gen_pct_idle = 0;
+  int     first_cmd_id = 0;
+  real    reset_fall_ns = 0.0;
+  localparam int MARKER_BASE = 10;
+  int     sweep_markers = 0;
+  int     out_of_order = 0;
+  longint wheel_sweep_cycles = 0;
+  longint wheel_sweep_ticks = 0;
+
+  int     time_div = 0;
+  int     time_step = 1;
+  int     time_phase = 0;
+
+  int     exp_mode = 0;
+  int     exp_pct = 100;
+  int     rsp_mode = 0;
+  int     rsp_pct = 100;
+
+  logic [63:0] dq [2][$];
+  bit     offer_valid [2];
+  logic [63:0] offer_data [2];
+  cmd_t   cq[$];
+  int     drv_cmd_id = 0;
+  int     next_cmd_id = 1;
+
+  event driven;
+
+  always @(negedge clk) begin
+    drive();
+    ->driven;
+  end
+
+  // Wait for the next falling edge, after the stimulus has been applied
+  task automatic tick();
+    @(driven);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) tick();
+  endtask
+
+  function automatic void apply_time(logic [31:0] v);
+    logic [31:0] step;
+    int dt;
+    step = v - time_us;
+    if (step[31])
+      err($sformatf("bench error: time_us would step backwards from %0d to %0d", time_us, v));
+    if (step >= 32'h0200_0000)
+      err("bench error: time_us step of 2^21 ticks or more");
+    dt = tick_diff(now_tick_of(v), now_tick_of(time_us));
+    if (dt > 0)
+      backlog_until = ((backlog_until > cyc) ? backlog_until : cyc) + longint'(dt) * cycles_per_tick_max;
+    time_us = v;
+  endfunction
+
+  function automatic int pick_conn(int p);
+    int c;
+    int other;
+    other = offer_valid[1 - p] ? int'(offer_data[1 - p][10:0]) : -1;
+    for (int tries = 0; tries < 16; tries++) begin
+      if (gen_mode == GEN_WORKLOAD) begin
+        c = ($urandom_range(0, 255) << 3) | ((wl_bank[p] + 4 * p) & 7);
+      end else if (gen_mode == GEN_CROWD && gen_crowd_pct > 0 && $urandom_range(0, 99) < gen_crowd_pct) begin
+        c = $urandom_range(gen_crowd_lo, gen_crowd_hi);
+      end else begin
+        if (gen_pool.size() == 0)
+          return -1;
+        c = gen_pool[$urandom_range(0, gen_pool.size() - 1)];
+      end
+      if (c != other && c_cmd_queued[c] == 0 &&
+          (c_loaded[c] || (gen_pct_idle > 0 && $urandom_range(0, 99) < gen_pct_idle)))
+        return c;
+    end
+    return -1;
+  endfunction
+
+  // Build an ACK that puts the deadline near a tick relative to now
+  function automatic logic [63:0] make_ack(int c, int kind, int target, bit sample);
+    ack_t a;
+    rtt_t s;
+    longint off;
+    longint age;
+    longint excess;
+    logic [1:0] k;
+    longint base;
+    a = '0;
+    a.conn = c;
+    a.space = $urandom_range(0, 2);
+    a.sample = sample;
+    a.confirmed = $urandom_range(0, 1);
+    a.loss = (kind == 1);
+    a.in_flight = (kind == 2) || (kind == 1 && $urandom_range(0, 1));
+    base = c_rtt[c].sampled ? longint'(c_rtt[c].smoothed) : 40;
+    base = base + $urandom_range(0, 8) - 4;
+    if (base < 1)
+      base = 1;
+    if (base > 524287)
+      base = 524287;
+    a.latest = base;
+    a.ack_delay = $urandom_range(0, 6);
+    s = rtt_update(c_rtt[c], a, c_mad[c]);
+    off = ack_offset(s, a, c_mad[c], cfg_gran_hi, cfg_init_hi, k);
+    excess = longint'(time_us[3:0]) + off - longint'(target) * 16;
+    age = (excess > 0) ? (excess + 15) / 16 : 0;
+    if (age > 16383)
+      age = 16383;
+    a.age = age;
+    return 64'(a);
+  endfunction
+
+  function automatic logic [63:0] gen_ack(int p, output bit ok);
+    int c;
+    int kind;
+    int target;
+    int r;
+    int ci;
+    ok = 1'b0;
+    c = pick_conn(p);
+    if (c < 0)
+      return '0;
+    ok = 1'b1;
+    if (gen_mode == GEN_WORKLOAD)
+      wl_bank[p] = (wl_bank[p] + 1) & 7;
+    r = $urandom_range(0, 99);
+    if (r < gen_pct_none)
+      kind = 0;
+    else if (r < gen_pct_none + gen_pct_loss)
+      kind = 1;
+    else
+      kind = 2;
+    if ($urandom_range(0, 99) < gen_pct_earlier ||
+        (gen_mode == GEN_CROWD && c >= gen_crowd_lo && c <= gen_crowd_hi)) begin
+      target = $urandom_range(0, gen_earlier_max - gen_earlier_min) + gen_earlier_min;
+    end else begin
+      target = $urandom_range(gen_target_min, gen_target_max);
+      ci = current_index(c);
+      if (gen_follow && ci >= 0 && tick_diff(c_inst[c][ci].dlo, now_tick()) + 1 > target)
+        target = tick_diff(c_inst[c][ci].dlo, now_tick()) + $urandom_range(0, 1);
+    end
+    return make_ack(c, kind, target, $urandom_range(0, 99) < gen_pct_sample);
+  endfunction
+
+  function automatic void drive();
+    bit ok;
+    logic [63:0] d;
+    bit conflict;
+
+    // Time base
+    if (time_div > 0) begin
+      time_phase++;
+      if (time_phase >= time_div) begin
+        time_phase = 0;
+        apply_time(time_us + time_step);
+      end
+    end
+
+    // ACK ports
+    for (int p = 0; p < 2; p++) begin
+      if (offer_taken[p]) begin
+        offer_valid[p] = 1'b0;
+        offer_taken[p] = 1'b0;
+      end
+      if (!offer_valid[p]) begin
+        if (dq[p].size() > 0) begin
+          offer_data[p] = dq[p].pop_front();
+          offer_valid[p] = 1'b1;
+        end else if (gen_mode != GEN_OFF && $urandom_range(0, 99) < gen_duty) begin
+          d = gen_ack(p, ok);
+          if (ok) begin
+            offer_data[p] = d;
+            offer_valid[p] = 1'b1;
+          end
+        end
+      end
+    end
+    ack0_valid = offer_valid[0];
+    ack0_data = offer_valid[0] ? offer_data[0] : 64'(0);
+    ack1_valid = offer_valid[1];
+    ack1_data = offer_valid[1] ? offer_data[1] : 64'(0);
+
+    // Command port
+    if (cmd_taken) begin
+      cmd_taken = 1'b0;
+      cmd_valid = 1'b0;
+    end
+    if (!cmd_valid && cq.size() > 0) begin
+      conflict = (offer_valid[0] && offer_data[0][10:0] == cq[0].conn) ||
+                 (offer_valid[1] && offer_data[1][10:0] == cq[0].conn);
+      if (!conflict) begin
+        cmd_valid = 1'b1;
+        cmd_op = cq[0].op;
+        cmd_conn = cq[0].conn;
+        cmd_data = cq[0].data;
+        drv_cmd_id = cq[0].id;
+        void'(cq.pop_front());
+      end
+    end
+
+    // Output back-pressure
+    case (exp_mode)
+      0: exp_ready = 1'b1;
+      1: exp_ready = 1'b0;
+      default: exp_ready = ($urandom_range(0, 99) < exp_pct);
+    endcase
+    case (rsp_mode)
+      0: cmd_rsp_ready = 1'b1;
+      1: cmd_rsp_ready = 1'b0;
+      default: cmd_rsp_ready = ($urandom_range(0, 99) < rsp_pct);
+    endcase
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Ring: driver and monitor
+  //--------------------------------------------------------------------------
+
+  typedef struct {
+    bit          valid;
+    logic [47:0] frame;
+    int          id;
+  } ring_req_t;
+
+  ring_req_t   rq[$];
+  bit          ring_noise = 1'b0;
+  int          ring_drv_id = -1;
+  int          next_ring_id = 1;
+  bit          ring_done [int];
+  bit          ring_lost [int];
+  logic [31:0] ring_reply [int];
+
+  bit          rin_valid [0:7];
+  logic [47:0] rin_data [0:7];
+  int          rin_id [0:7];
+  bit          rin_ok [0:7];
+  bit          rexp_valid [0:7];
+  logic [47:0] rexp_data [0:7];
+  bit          rexp_any [0:7];
+  logic [31:0] rexp_alt [0:7];
+
+  bit          ring_fall_flag = 1'b0;
+  bit          ring_rise_flag = 1'b0;
+  int          ring_fall_edges = 100;
+  int          ring_rise_edges = -1;
+  longint      ring_frames_checked = 0;
+
+  always @(negedge ring_rst_n) ring_fall_flag = 1'b1;
+  always @(posedge ring_rst_n) ring_rise_flag = 1'b1;
+
+  always @(negedge ring_clk) begin
+    if (rq.size() > 0) begin
+      ring_in_valid = rq[0].valid;
+      ring_in_data = rq[0].frame;
+      ring_drv_id = rq[0].id;
+      void'(rq.pop_front());
+    end else if (ring_noise && $urandom_range(0, 3) != 0) begin
+      ring_in_valid = $urandom_range(0, 3) != 0;
+      ring_in_data = {$urandom(), $urandom()};
+      // Valid frames for this node go only through requests
+      if (ring_in_valid && ring_in_data[45:40] == 6'd1 && (ring_in_data[47:46] == 2'd1 || ring_in_data[47:46] == 2'd2))
+        ring_in_data[45:40] = 6'd2;
+      ring_drv_id = -1;
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = {$urandom(), $urandom()};
+      ring_drv_id = -1;
+    end
+  end
+
+  function automatic logic [31:0] ring_reg_value(logic [7:0] addr, output bit any);
+    any = 1'b0;
+    case (addr)
+      8'h00: return ID_VALUE;
+      8'h01: return 32'(ring_gran);
+      8'h02: return 32'(ring_init);
+      8'h03: return 32'd8;
+      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15: begin
+        any = 1'b1;
+        return '0;
+      end
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic void cfg_widen(logic [15:0] g, logic [18:0] i);
+    if (g < cfg_gran_lo) cfg_gran_lo = g;
+    if (g > cfg_gran_hi) cfg_gran_hi = g;
+    if (i < cfg_init_lo) cfg_init_lo = i;
+    if (i > cfg_init_hi) cfg_init_hi = i;
+    cfg_settle_cyc = -1;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    int j;
+    int k;
+    bit closed;
+    bit any;
+    logic [1:0] op;
+    logic [7:0] addr;
+    logic [31:0] value;
+    ring_edges++;
+    j = int'((ring_edges - 2) % 8);
+    k = int'(ring_edges % 8);
+
+    // Track the ring reset window
+    if (ring_fall_flag) begin
+      ring_fall_flag = 1'b0;
+      ring_fall_edges = 1;
+      ring_rise_edges = -1;
+      ring_gran = GRAN_DEFAULT;
+      ring_init = INIT_DEFAULT;
+      cfg_widen(GRAN_DEFAULT, INIT_DEFAULT);
+    end else if (ring_fall_edges > 0) begin
+      ring_fall_edges++;
+    end
+    if (ring_rise_flag) begin
+      ring_rise_flag = 1'b0;
+      ring_rise_edges = 1;
+    end else if (ring_rise_edges > 0) begin
+      ring_rise_edges++;
+    end
+    if (ring_rise_edges == 16 + 3)
+      cfg_settle_cyc = cyc + 128;
+    closed = ring_fall_edges >= 3 && (ring_rise_edges < 0 || ring_rise_edges <= 2);
+
+    // Check the frame that entered two edges ago
+    if (ring_edges > 2) begin
+      if (closed) begin
+        if (ring_out_valid)
+          err($sformatf("ring_out_valid high in ring reset (edge %0d after fall)", ring_fall_edges));
+      end else if ((rin_ok[j] && !(ring_fall_edges > 0 && ring_fall_edges <= 2)) || ring_out_valid) begin
+        if (ring_out_valid != rexp_valid[j] ||
+            (rexp_any[j] ? ring_out_data[47:32] != rexp_data[j][47:32] :
+             (ring_out_data != rexp_data[j] && !(rexp_alt[j] != rexp_data[j][31:0] &&
+                                                 ring_out_data == {rexp_data[j][47:32], rexp_alt[j]}))))
+          err($sformatf("ring frame in %0d %h: out %0d %h, want %0d %h", rin_valid[j], rin_data[j],
+                        ring_out_valid, ring_out_data, rexp_valid[j], rexp_data[j]));
+        else if (rin_ok[j])
+          ring_frames_checked++;
+        if (rin_id[j] > 0) begin
+          if (rin_ok[j] && ring_out_valid) begin
+            ring_reply[rin_id[j]] = ring_out_data[31:0];
+            ring_done[rin_id[j]] = 1'b1;
+            if (rin_data[j][47:46] == 2'd2 && (rin_data[j][39:32] == 8'h01 || rin_data[j][39:32] == 8'h02))
+              cfg_settle_cyc = cyc + 64 + 128;
+          end else begin
+            ring_lost[rin_id[j]] = 1'b1;
+            ring_done[rin_id[j]] = 1'b1;
+          end
+        end
+      end else if (rin_id[j] > 0) begin
+        ring_lost[rin_id[j]] = 1'b1;
+        ring_done[rin_id[j]] = 1'b1;
+      end
+    end
+    if (ring_rise_edges > 4)
+      ring_fall_edges = -1;
+
+    // Take the new input frame and work out its reply
+    rin_valid[k] = ring_in_valid;
+    rin_data[k] = ring_in_data;
+    rin_id[k] = ring_drv_id;
+    rin_ok[k] = !(ring_fall_edges > 0 && (ring_rise_edges < 0 || ring_rise_edges <= 2));
+    rexp_valid[k] = ring_in_valid;
+    rexp_data[k] = ring_in_data;
+    rexp_any[k] = 1'b0;
+    rexp_alt[k] = ring_in_data[31:0];
+    op = ring_in_data[47:46];
+    addr = ring_in_data[39:32];
+    if (ring_in_valid && ring_in_data[45:40] == 6'd1 && (op == 2'd1 || op == 2'd2)) begin
+      value = ring_reg_value(addr, any);
+      if (op == 2'd2 && rin_ok[k] && addr == 8'h01) begin
+        ring_gran = ring_in_data[15:0];
+        cfg_widen(ring_gran, ring_init);
+        value = ring_in_data[31:0];
+        rexp_alt[k] = 32'(ring_gran);
+      end else if (op == 2'd2 && rin_ok[k] && addr == 8'h02) begin
+        ring_init = ring_in_data[18:0];
+        cfg_widen(ring_gran, ring_init);
+        value = ring_in_data[31:0];
+        rexp_alt[k] = 32'(ring_init);
+      end else begin
+        rexp_alt[k] = value;
+      end
+      rexp_data[k] = {2'd3, 6'd1, addr, value};
+      rexp_any[k] = any;
+    end
+  end
+
+  task automatic ring_access(logic [1:0] op, logic [7:0] addr, logic [31:0] data,
+                             output logic [31:0] reply, output bit lost);
+    int id;
+    int guard;
+    id = next_ring_id++;
+    ring_done[id] = 1'b0;
+    ring_lost[id] = 1'b0;
+    rq.push_back('{valid: 1'b1, frame: ring_frame(op, 6'd1, addr, data), id: id});
+    guard = 0;
+    while (!ring_done[id]) begin
+      tick();
+      guard++;
+      if (guard > 4000) begin
+        err("ring access timed out");
+        break;
+      end
+    end
+    reply = ring_reply.exists(id) ? ring_reply[id] : '0;
+    lost = ring_lost[id];
+  endtask
+
+  task automatic ring_read(logic [7:0] addr, output logic [31:0] value);
+    bit lost;
+    ring_access(2'd1, addr, '0, value, lost);
+    if (lost)
+      err($sformatf("ring read of 0x%02h lost", addr));
+  endtask
+
+  // Write a configuration register and let it settle in the core
+  task automatic cfg_write(logic [7:0] addr, logic [31:0] value);
+    logic [31:0] reply;
+    bit lost;
+    if (addr == 8'h01)
+      cfg_widen(value[15:0], ring_init);
+    else
+      cfg_widen(ring_gran, value[18:0]);
+    wait_cycles(64);
+    ring_access(2'd2, addr, value, reply, lost);
+    if (lost)
+      err($sformatf("ring write of 0x%02h lost", addr));
+    while (cfg_settle_cyc >= 0)
+      tick();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test helpers
+  //--------------------------------------------------------------------------
+
+  function automatic int cmd_issue(logic [1:0] op, int c, logic [127:0] data);
+    int id;
+    id = next_cmd_id++;
+    cmd_done[id] = 1'b0;
+    cmd_lost[id] = 1'b0;
+    c_cmd_queued[c]++;
+    cq.push_back('{op: op, conn: 11'(c), data: data, id: id});
+    return id;
+  endfunction
+
+  task automatic cmd_wait(int id);
+    longint start;
+    start = cyc;
+    while (!cmd_done[id]) begin
+      tick();
+      if (cyc - start > 200_000) begin
+        err($sformatf("command %0d got no response", id));
+        break;
+      end
+    end
+  endtask
+
+  task automatic cmd_run(logic [1:0] op, int c, logic [127:0] data);
+    int id;
+    id = cmd_issue(op, c, data);
+    cmd_wait(id);
+  endtask
+
+  function automatic logic [127:0] make_ctx(logic [18:0] srtt, logic [18:0] rvar, logic [3:0] count,
+                                            logic sampled, logic [21:0] deadline, logic [1:0] kind,
+                                            logic [1:0] space, logic [13:0] mad);
+    ctx_t x;
+    x = '0;
+    x.min_rtt = (srtt > 2) ? srtt - 2 : srtt;
+    x.smoothed = srtt;
+    x.rttvar = rvar;
+    x.count = count;
+    x.sampled = sampled;
+    x.deadline = deadline;
+    x.kind = kind;
+    x.space = space;
+    x.mad = mad;
+    return 128'(x);
+  endfunction
+
+  task automatic load(int c, logic [127:0] ctx);
+    cmd_run(2'd0, c, ctx);
+  endtask
+
+  // Wait until no ACK is offered and no command is queued or in flight
+  task automatic quiesce(int extra);
+    longint start;
+    start = cyc;
+    while (offer_valid[0] || offer_valid[1] || dq[0].size() > 0 || dq[1].size() > 0 ||
+           cq.size() > 0 || cmd_valid || cmd_inflight) begin
+      tick();
+      if (cyc - start > 200_000) begin
+        err("traffic did not drain");
+        break;
+      end
+    end
+    wait_cycles(extra);
+  endtask
+
+  // Wait until every due deadline has been reported
+  task automatic drain(int limit);
+    longint start;
+    int n;
+    start = cyc;
+    wait_cycles(sup_window + 8);
+    n = overdue_scan(1'b0);
+    while (n > 0 && cyc - start < limit) begin
+      wait_cycles(64);
+      n = overdue_scan(1'b0);
+    end
+    wait_cycles(64);
+    void'(overdue_scan(1'b1));
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] v;
+    int saved_div;
+    int saved_gen;
+    longint start;
+    start = cyc;
+    saved_div = time_div;
+    saved_gen = gen_mode;
+    gen_mode = GEN_OFF;
+    time_div = 0;
+    quiesce(64);
+
+    // Wait for the reports already due to come out, so the counts stand still
+    while (cyc - last_exp_cyc < 400 && cyc - start < 20_000)
+      tick();
+    wait_cycles(160);
+    ring_read(8'h10, v);
+    if (v != 32'(n_acks))
+      err($sformatf("ACKS reads %0d, %0d accepted", v, n_acks));
+    ring_read(8'h11, v);
+    if (v != 32'(n_dropped))
+      err($sformatf("ACKS_DROPPED reads %0d, want %0d", v, n_dropped));
+    ring_read(8'h12, v);
+    if (v != 32'(n_loss))
+      err($sformatf("LOSS_REPORTS reads %0d, want %0d", v, n_loss));
+    ring_read(8'h13, v);
+    if (v != 32'(n_probe))
+      err($sformatf("PROBE_REPORTS reads %0d, want %0d", v, n_probe));
+    ring_read(8'h14, v);
+    if (v != 32'(n_cmds))
+      err($sformatf("COMMANDS reads %0d, want %0d", v, n_cmds));
+    ring_read(8'h15, v);
+    note($sformatf("counters: %0d ACKs, %0d dropped, %0d loss, %0d probe, %0d commands, %0d pending sets",
+                   n_acks, n_dropped, n_loss, n_probe, n_cmds, v));
+    time_div = saved_div;
+    gen_mode = saved_gen;
+  endtask
+
+  task automatic wait_open();
+    longint start;
+    start = cyc;
+    while (!core_open) begin
+      tick();
+      if (cyc - start > 2000) begin
+        err("core ports never opened");
+        break;
+      end
+    end
+  endtask
+
+  // Reset both domains and open the ports
+  task automatic start_bench(logic [31:0] t0);
+    time_us = t0;
+    for (int i = 0; i < 256; i++)
+      time_hist[i] = t0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    tick();
+    wait_open();
+  endtask
+
+  task automatic finish_run();
+    foreach (order_msgs[i])
+      err(order_msgs[i]);
+    $display("FIGURE cycles %0d", cyc);
+    $display("reports %0d, ring frames checked %0d, latest report %0d ticks after its deadline",
+             n_reports_total, ring_frames_checked, max_late_ticks);
+    if (errors > 0)
+      $display("BENCH FAIL %0s: %0d errors", test_name, errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Shared run steps
+  //--------------------------------------------------------------------------
+
+  // Load a range of connections with random RTT state and an armed deadline
+  task automatic load_range(int lo, int hi, int srtt_min, int srtt_max, int var_min, int var_max,
+                            int dl_min, int dl_max, int pct_loss, int mad_max);
+    logic [18:0] srtt;
+    logic [18:0] rvar;
+    logic [1:0] kind;
+    for (int c = lo; c <= hi; c++) begin
+      srtt = $urandom_range(srtt_min, srtt_max);
+      rvar = $urandom_range(var_min, var_max);
+      kind = ($urandom_range(0, 99) < pct_loss) ? 2'd1 : 2'd2;
+      load(c, make_ctx(srtt, rvar, 4'd0, 1'b1, now_tick() + 22'($urandom_range(dl_min, dl_max)), kind,
+                       2'($urandom_range(0, 2)), 14'($urandom_range(0, mad_max))));
+    end
+  endtask
+
+  task automatic pool_range(int lo, int hi);
+    gen_pool.delete();
+    for (int c = lo; c <= hi; c++)
+      gen_pool.push_back(c);
+  endtask
+
+  task automatic stop_traffic();
+    gen_mode = GEN_OFF;
+    quiesce(32);
+    time_div = 0;
+  endtask
+
+  // Offer one ACK on a port and wait until it is accepted
+  task automatic send_ack(int p, logic [63:0] data, output longint accepted);
+    longint start;
+    dq[p].push_back(data);
+    start = cyc;
+    while (dq[p].size() > 0 || offer_valid[p]) begin
+      tick();
+      if (cyc - start > 20_000) begin
+        err($sformatf("ACK on port %0d never accepted", p));
+        break;
+      end
+    end
+    accepted = acc_cyc[p];
+  endtask
+
+  function automatic int find_record(int c, longint after);
+    foreach (rec_log[i])
+      if (rec_log[i].conn == c && rec_log[i].first_cyc > after)
+        return i;
+    return -1;
+  endfunction
+
+  // Step time to a tick and wait for a marker deadline there to be reported
+  task automatic sweep_to(logic [21:0] target, int chunk);
+    logic [21:0] stop;
+    longint start;
+    logic [31:0] pending_before;
+    logic [31:0] pending_after;
+    while (tick_diff(target, now_tick()) > 0) begin
+      stop = (tick_diff(target, now_tick()) > chunk) ? now_tick() + 22'(chunk) : target;
+
+      // Spread deadlines over the step so that the sweep's progress is seen often
+      ring_read(8'h15, pending_before);
+      if (sweep_markers > 0) begin
+        // Pace the markers so that no file request overflows into the pending set
+        for (int k = 1; k < sweep_markers; k++) begin
+          dq[k & 1].push_back(make_ack(MARKER_BASE + k, 2, k * tick_diff(stop, now_tick()) / sweep_markers, 1'b0));
+          wait_cycles(4);
+        end
+        wait_cycles(64);
+      end
+      load(0, make_ctx(19'd500000, 19'd0, 4'd0, 1'b1, stop, 2'd1, 2'd0, 14'd0));
+      watch_tick = stop;
+      watch_reports = 0;
+      tick();
+      apply_time(tick_start_us(stop) + 32'd1);
+      if (now_tick() != stop)
+        err("bench error: sweep_to stepped to the wrong tick");
+      start = cyc;
+      while (watch_reports == 0) begin
+        tick();
+        if (cyc - start > longint'(chunk) * 40 + 20_000) begin
+          err($sformatf("sweep did not reach tick %0d", stop));
+          break;
+        end
+      end
+      wheel_sweep_cycles += cyc - start;
+      wheel_sweep_ticks += chunk;
+
+      // A request that went to the pending set may be filed after the sweep has passed its tick
+      wait_cycles(200);
+      ring_read(8'h15, pending_after);
+      if (order_msgs.size() > 0) begin
+        if (pending_after == pending_before) begin
+          foreach (order_msgs[i])
+            err(order_msgs[i]);
+        end else begin
+          note($sformatf("%0d reports out of sweep order after %0d requests went to the pending set",
+                         order_msgs.size(), pending_after - pending_before));
+          out_of_order += order_msgs.size();
+        end
+        order_msgs.delete();
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // workload: both ports every cycle over all connections
+  //--------------------------------------------------------------------------
+
+  task automatic run_workload();
+    longint w0;
+    real rate;
+    max_cycles = 150_000;
+    start_bench(32'h0001_0000 + $urandom_range(0, 4095));
+    cfg_write(8'h01, 32'd8);
+    note("loading 2048 connections");
+    load_range(0, NCONN - 1, 20, 40, 2, 6, 1, 4, 10, 1);
+    gen_mode = GEN_WORKLOAD;
+    gen_duty = 100;
+    gen_pct_loss = 10;
+    gen_pct_none = 2;
+    gen_pct_sample = 50;
+    gen_target_min = 1;
+    gen_target_max = 3;
+    gen_follow = 1'b1;
+    gen_pct_earlier = 3;
+    gen_earlier_min = -1;
+    gen_earlier_max = 1;
+    time_div = CYCLES_PER_US;
+    time_step = 1;
+    wait_cycles(2000);
+    note("measuring the accepted rate");
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    n_acc_window = 0;
+    w0 = cyc;
+    measuring = 1'b1;
+    wait_cycles(16384);
+    measuring = 1'b0;
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    rate = real'(n_acc_window) / real'(cyc - w0);
+    $display("FIGURE ack_per_cycle %0.3f", rate);
+    stop_traffic();
+    drain(40_000);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // crowd: most connections in one slot under sustained traffic
+  //--------------------------------------------------------------------------
+
+  task automatic run_crowd();
+    logic [21:0] d;
+    longint d0;
+    max_cycles = 200_000;
+    late_ticks = 2;
+    start_bench(32'h0123_0000 + 32'd2);
+    cfg_write(8'h01, 32'd8);
+    d = now_tick() + 22'd2;
+    note("loading 256 busy and 1792 crowded connections");
+    load_range(0, 255, 30, 50, 2, 6, 2, 4, 10, 0);
+    for (int c = 256; c < NCONN; c++)
+      load(c, make_ctx(19'($urandom_range(600, 700)), 19'd100, 4'($urandom_range(0, 3)), 1'b1, d,
+                       $urandom_range(0, 1) ? 2'd1 : 2'd2, 2'($urandom_range(0, 2)), 14'($urandom_range(0, 1))));
+    watch_tick = d;
+    watch_reports = 0;
+    watch_max_late = 0;
+    tick();
+    apply_time(tick_start_us(d) - 32'd3);
+    pool_range(0, 255);
+    gen_mode = GEN_CROWD;
+    gen_duty = 100;
+    gen_pct_loss = 10;
+    gen_pct_none = 2;
+    gen_pct_sample = 50;
+    gen_target_min = 1;
+    gen_target_max = 3;
+    gen_follow = 1'b1;
+    gen_pct_earlier = 0;
+    gen_earlier_min = -1;
+    gen_earlier_max = 1;
+    gen_crowd_lo = 256;
+    gen_crowd_hi = NCONN - 1;
+    gen_crowd_pct = 0;
+    time_div = CYCLES_PER_US;
+    while (now_tick() != d)
+      tick();
+    note("crowded slot due");
+    d0 = cyc;
+    gen_crowd_pct = 3;
+    n_acc_window = 0;
+    measuring = 1'b1;
+    while (tick_diff(now_tick(), d) < 1)
+      tick();
+    measuring = 1'b0;
+    $display("FIGURE crowd_ack_per_cycle %0.3f", real'(n_acc_window) / real'(cyc - d0));
+    while (tick_diff(now_tick(), d) < 3)
+      tick();
+    stop_traffic();
+    drain(60_000);
+    $display("FIGURE crowd_reports %0d", watch_reports);
+    $display("FIGURE crowd_latest_ticks %0d", watch_max_late);
+    $display("FIGURE crowd_last_report_cycles %0d", watch_last_cyc - d0);
+    if (watch_reports < 1000)
+      err($sformatf("only %0d reports of the crowded slot", watch_reports));
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // backpressure: exp_ready low for many ticks under sustained ACKs
+  //--------------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    longint n0;
+    max_cycles = 200_000;
+    order_check = 1'b0;
+    backpressure_drain = 16_000;
+    late_cycles = 4_000;
+    start_bench(32'h0200_0000 + $urandom_range(0, 4095));
+    cfg_write(8'h01, 32'd8);
+
+    // Busy connections take ACKs that keep their deadlines far out, so a
+    // superseded deadline never falls due while the queues are stalled
+    load_range(0, 255, 9000, 11000, 200, 400, 300, 400, 20, 1);
+    load_range(256, 511, 20, 40, 2, 6, 1, 30, 30, 0);
+    pool_range(0, 255);
+    gen_mode = GEN_POOL;
+    gen_duty = 50;
+    gen_pct_loss = 20;
+    gen_pct_none = 5;
+    gen_pct_sample = 0;
+    gen_target_min = 300;
+    gen_target_max = 400;
+    gen_pct_earlier = 0;
+    time_div = 16;
+    wait_cycles(1000);
+    note("exp_ready held low for 100 ticks");
+    n0 = n_acks;
+    exp_mode = 1;
+    wait_cycles(25_600);
+    note($sformatf("%0d ACKs accepted while exp_ready was low", n_acks - n0));
+    exp_mode = 0;
+    n0 = n_acks;
+    wait_cycles(6_000);
+    if (n_acks - n0 < 1000)
+      err($sformatf("only %0d ACKs accepted after exp_ready was released", n_acks - n0));
+    note("exp_ready at 25%");
+    gen_mode = GEN_OFF;
+    quiesce(16);
+    load_range(256, 511, 20, 40, 2, 6, 1, 30, 30, 0);
+    gen_mode = GEN_POOL;
+    exp_mode = 2;
+    exp_pct = 25;
+    wait_cycles(10_000);
+    exp_mode = 0;
+    stop_traffic();
+    drain(80_000);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // commands: load, unload, close and read in mid-traffic
+  //--------------------------------------------------------------------------
+
+  task automatic expiry_held_command(int c, logic [1:0] op);
+    int id;
+    logic [21:0] d;
+    d = now_tick() + 22'd2;
+    load(c, make_ctx(19'd200, 19'd20, 4'd3, 1'b1, d, 2'd2, 2'd1, 14'd0));
+    exp_mode = 1;
+    tick();
+    apply_time(tick_start_us(d) + 32'd20);
+    wait_cycles(400);
+    id = cmd_issue(op, c, op == 2'd0 ? make_ctx(19'd300, 19'd30, 4'd0, 1'b1, now_tick() + 22'd3, 2'd1, 2'd0, 14'd0) : '0);
+    wait_cycles(300);
+    if (cmd_done[id])
+      err($sformatf("op %0d on conn %0d answered while its expiry record was held", op, c));
+    if (!exp_valid)
+      err("no expiry record held at exp_*");
+    exp_mode = 0;
+    cmd_wait(id);
+    if (op != 2'd0) begin
+      exp_mode = 1;
+      id = cmd_issue(2'd0, c, make_ctx(19'd300, 19'd30, 4'd0, 1'b1, now_tick() + 22'd1, 2'd1, 2'd0, 14'd0));
+      wait_cycles(50);
+      exp_mode = 0;
+      cmd_wait(id);
+    end
+    tick();
+    apply_time(time_us + 32'd64);
+    wait_cycles(400);
+  endtask
+
+  task automatic run_commands();
+    int c;
+    int r;
+    int id;
+    logic [1:0] op;
+    logic [127:0] data;
+    max_cycles = 200_000;
+    start_bench(32'h0300_0000 + $urandom_range(0, 4095));
+    cfg_write(8'h01, 32'd8);
+    load_range(0, 255, 20, 60, 2, 8, 2, 10, 20, 1);
+    pool_range(0, 511);
+    gen_mode = GEN_POOL;
+    gen_duty = 50;
+    gen_pct_idle = 5;
+    gen_pct_loss = 20;
+    gen_pct_none = 5;
+    gen_target_min = 1;
+    gen_target_max = 6;
+    gen_pct_earlier = 5;
+    gen_earlier_min = -2;
+    gen_earlier_max = 1;
+    time_div = 8;
+    rsp_mode = 2;
+    rsp_pct = 60;
+    note("random commands in mid-traffic");
+    for (int i = 0; i < 300; i++) begin
+      c = $urandom_range(0, 511);
+      r = $urandom_range(0, 99);
+      op = (r < 30) ? 2'd0 : (r < 50) ? 2'd1 : (r < 65) ? 2'd2 : 2'd3;
+      data = '0;
+      if (op == 2'd0)
+        data = make_ctx(19'($urandom_range(10, 80)), 19'($urandom_range(1, 10)), 4'($urandom_range(0, 15)),
+                        1'($urandom_range(0, 1)), now_tick() + 22'($urandom_range(0, 23)) - 22'd3,
+                        2'($urandom_range(0, 2)), 2'($urandom_range(0, 2)), 14'($urandom_range(0, 3)));
+      cmd_run(op, c, data);
+    end
+    rsp_mode = 0;
+    note("response back-pressure");
+    rsp_mode = 1;
+    id = cmd_issue(2'd3, 17, '0);
+    wait_cycles(200);
+    if (cmd_done[id])
+      err("response taken while cmd_rsp_ready was low");
+    rsp_mode = 0;
+    cmd_wait(id);
+    stop_traffic();
+    drain(20_000);
+    note("unload, close and load with their expiry record held");
+    expiry_held_command(600, 2'd1);
+    expiry_held_command(601, 2'd2);
+    expiry_held_command(602, 2'd0);
+    drain(20_000);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // order: same connection on both ports, ACK against command and report
+  //--------------------------------------------------------------------------
+
+  task automatic run_order();
+    int c;
+    longint a0;
+    int same;
+    logic [21:0] b;
+    int id;
+    int k;
+    int idx;
+    logic [63:0] ack;
+    max_cycles = 200_000;
+    sup_window = 16;
+    start_bench(32'h0400_0000 + $urandom_range(0, 4095));
+    cfg_write(8'h01, 32'd8);
+    load_range(0, 63, 30, 60, 2, 8, 3, 8, 20, 1);
+
+    note("both ports on one connection in one cycle");
+    same = 0;
+    for (int i = 0; i < 24; i++) begin
+      c = $urandom_range(0, 63);
+      dq[0].push_back(make_ack(c, $urandom_range(1, 2), $urandom_range(1, 6), 1'b1));
+      dq[1].push_back(make_ack(c, $urandom_range(0, 2), $urandom_range(1, 6), 1'b1));
+      dq[1][0][35:17] = dq[0][0][35:17] + 19'd25;
+      while (dq[0].size() > 0 || dq[1].size() > 0 || offer_valid[0] || offer_valid[1])
+        tick();
+      same += int'(acc_cyc[0] == acc_cyc[1]);
+      cmd_run(2'd3, c, '0);
+    end
+    note($sformatf("%0d of 24 pairs were accepted in one cycle", same));
+    if (same < 12)
+      err("too few same-cycle pairs");
+
+    note("both ports on one connection in consecutive cycles");
+    for (int i = 0; i < 16; i++) begin
+      c = $urandom_range(0, 63);
+      dq[1].push_back(make_ack(c, $urandom_range(1, 2), $urandom_range(1, 6), 1'b1));
+      tick();
+      dq[0].push_back(make_ack(c, $urandom_range(1, 2), $urandom_range(1, 6), 1'b1));
+      for (int j = 0; j < 6; j++) begin
+        tick();
+        dq[j & 1].push_back(make_ack(c, $urandom_range(0, 2), $urandom_range(1, 6), 1'b1));
+        dq[(j + 1) & 1].push_back(make_ack(c, $urandom_range(1, 2), $urandom_range(1, 6), 1'b1));
+      end
+      while (dq[0].size() > 0 || dq[1].size() > 0 || offer_valid[0] || offer_valid[1])
+        tick();
+      cmd_run(2'd3, c, '0);
+    end
+
+    note("ACK against command");
+    for (int i = 0; i < 12; i++) begin
+      c = $urandom_range(0, 63);
+      if (!c_loaded[c])
+        load(c, make_ctx(19'd40, 19'd4, 4'd0, 1'b1, now_tick() + 22'd4, 2'd2, 2'd0, 14'd0));
+      dq[i & 1].push_back(make_ack(c, $urandom_range(1, 2), $urandom_range(1, 6), 1'b1));
+      id = cmd_issue((i % 3 == 0) ? 2'd1 : 2'd3, c, '0);
+      cmd_wait(id);
+      dq[(i + 1) & 1].push_back(make_ack(c, 2, 3, 1'b1));
+      tick();
+      while (offer_valid[0] || offer_valid[1])
+        tick();
+      if (c_loaded[c])
+        cmd_run(2'd3, c, '0);
+      else
+        load(c, make_ctx(19'd40, 19'd4, 4'd0, 1'b1, now_tick() + 22'd4, 2'd2, 2'd0, 14'd0));
+    end
+
+    note("ACK racing a wheel report");
+    log_records = 1'b1;
+    for (int i = 0; i < 13; i++) begin
+      k = 24 - 4 * i;
+      c = 64 + i;
+      b = now_tick() + 22'd2;
+      load(c, make_ctx(19'd100, 19'd10, 4'd2, 1'b1, b, 2'd2, 2'd1, 14'd0));
+      tick();
+      apply_time(tick_start_us(b) - 32'd1);
+      wait_cycles(200);
+      rec_log.delete();
+      ack = make_ack(c, 2, 6, 1'b0);
+      if (k > 0) begin
+        send_ack(i & 1, ack, a0);
+        wait_cycles(k - 1);
+        apply_time(time_us + 32'd1);
+      end else begin
+        apply_time(time_us + 32'd1);
+        wait_cycles(-k);
+        send_ack(i & 1, ack, a0);
+      end
+      wait_cycles(300);
+      idx = find_record(c, 0);
+      note($sformatf("ACK %0d cycles before the tick: old deadline %s", k, idx >= 0 ? "reported" : "dropped"));
+      cmd_run(2'd2, c, '0);
+    end
+    log_records = 1'b0;
+
+    note("non-zero ages for both kinds");
+    for (int i = 0; i < 8; i++) begin
+      c = 80 + i;
+      load(c, make_ctx(19'(300 + 50 * i), 19'(20 + i), 4'd0, 1'b1, now_tick() + 22'd200, 2'd2, 2'(i % 3), 14'd1));
+      ack = make_ack(c, (i & 1) ? 1 : 2, 3 + i, 1'b1);
+      if (ack[63:50] == 14'd0)
+        err("bench error: age not used");
+      send_ack(i & 1, ack, a0);
+      wait_cycles(20);
+      cmd_run(2'd3, c, '0);
+    end
+    time_div = 16;
+    wait_cycles(16 * 16 * 14);
+    time_div = 0;
+    drain(20_000);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // latency: already-due deadline and an earlier deadline one tick ahead
+  //--------------------------------------------------------------------------
+
+  task automatic run_latency();
+    int c;
+    int p;
+    longint a0;
+    longint b0;
+    int idx;
+    int lat;
+    int max_lat;
+    int max_sweep;
+    int ks[8] = '{400, 100, 40, 24, 16, 8, 4, 1};
+    max_cycles = 150_000;
+    sup_window = 16;
+    start_bench(32'h0500_0000 + 32'd5);
+    cfg_write(8'h01, 32'd8);
+    for (int i = 0; i < 32; i++)
+      load(i, make_ctx(19'd100, 19'd10, 4'd0, 1'b1, now_tick() + 22'd5000, 2'd2, 2'd0, 14'd0));
+    log_records = 1'b1;
+
+    note("already-due deadline to exp_valid");
+    max_lat = 0;
+    for (int i = 0; i < 32; i++) begin
+      c = i & 15;
+      p = (i >> 4) ^ (i & 1);
+      rec_log.delete();
+      send_ack(p, make_ack(c, (i & 2) ? 1 : 2, -3, 1'b0), a0);
+      wait_cycles(40);
+      idx = find_record(c, a0);
+      if (idx < 0) begin
+        err($sformatf("already-due deadline of conn %0d not reported", c));
+      end else begin
+        lat = int'(rec_log[idx].first_cyc - a0);
+        if (lat > max_lat)
+          max_lat = lat;
+        if (lat > 10)
+          err($sformatf("already-due deadline of conn %0d at exp_valid %0d cycles after acceptance", c, lat));
+      end
+      load(c, make_ctx(19'd100, 19'd10, 4'd0, 1'b1, now_tick() + 22'd5000, 2'd2, 2'd0, 14'd0));
+    end
+    $display("FIGURE latency_due_cycles %0d", max_lat);
+
+    note("load with a deadline already due");
+    rec_log.delete();
+    b0 = cyc;
+    load(40, make_ctx(19'd100, 19'd10, 4'd1, 1'b1, now_tick() - 22'd2, 2'd2, 2'd0, 14'd0));
+    tick();
+    apply_time({time_us[31:4], 4'b0000} + 32'd16);
+    wait_cycles(600);
+    if (find_record(40, b0) < 0)
+      err("loaded due deadline not reported within one tick");
+
+    note("earlier deadline one tick ahead");
+    max_sweep = 0;
+    for (int i = 0; i < 8; i++) begin
+      c = 16 + i;
+      tick();
+      apply_time({time_us[31:4], 4'b1111});
+      rec_log.delete();
+      send_ack(i & 1, make_ack(c, 2, 1, 1'b0), a0);
+      wait_cycles(ks[i] - 1);
+      apply_time(time_us + 32'd2);
+      b0 = cyc + 1;
+      wait_cycles(800);
+      idx = find_record(c, a0);
+      if (idx >= 0) begin
+        lat = int'(rec_log[idx].first_cyc - b0);
+        if (ks[i] >= 16 && lat > max_sweep)
+          max_sweep = lat;
+        note($sformatf("ACK %0d cycles before the tick: reported %0d cycles into it", ks[i], lat));
+      end else if (ks[i] >= 16) begin
+        err($sformatf("deadline one tick ahead, ACK %0d cycles before the tick, not reported in that tick", ks[i]));
+      end
+      tick();
+      apply_time({time_us[31:4], 4'b0000} + 32'd17);
+      wait_cycles(800);
+      if (find_record(c, a0) < 0)
+        err($sformatf("deadline one tick ahead, ACK %0d cycles before the tick, not reported by the next tick", ks[i]));
+    end
+    $display("FIGURE latency_tick_cycles %0d", max_sweep);
+    log_records = 1'b0;
+    drain(20_000);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // wheel: every level, cascades and their races, the horizon, backoff
+  //--------------------------------------------------------------------------
+
+  task automatic cascade_race(logic [21:0] f, int first_conn);
+    int offs[10] = '{0, 1, 63, 64, 65, 4095, 4096, 4097, 262143, 262144};
+    sweep_to(f - 22'd1, 2048);
+    for (int i = 0; i < 10; i++)
+      load(first_conn + i, make_ctx(19'd500000, 19'd0, 4'd0, 1'b1, f + 22'(offs[i]),
+                                    (i & 1) ? 2'd1 : 2'd2, 2'(i % 3), 14'd0));
+    wait_cycles(200);
+    for (int i = 0; i < 10; i++)
+      load(first_conn + 10 + i, make_ctx(19'd500000, 19'd0, 4'd1, 1'b1, f + 22'(offs[i]),
+                                         (i & 1) ? 2'd2 : 2'd1, 2'(i % 3), 14'd0));
+  endtask
+
+  task automatic run_wheel();
+    logic [21:0] t0;
+    logic [21:0] f;
+    int span = 60_000;
+    int offs[30] = '{-5, 0, 1, 2, 3, 62, 63, 64, 65, 127, 128, 1000, 4031, 4032, 4095, 4096, 4097,
+                     5000, 8191, 8192, 65536, 99999, 100000, 100001, 200000, 262143, 262144, 262145,
+                     266000, 270000};
+    void'($value$plusargs("wheel_span=%d", span));
+    max_cycles = 200_000 + longint'(span) * 4;
+    start_bench(32'h0 - 32'd480_000 + 32'd3);
+    cfg_write(8'h01, 32'd1);
+    order_check = 1'b1;
+    order_slack = 48;
+    sweep_markers = 64;
+    for (int k = 1; k < sweep_markers; k++)
+      load(MARKER_BASE + k, make_ctx(19'd40000, 19'd0, 4'd0, 1'b1, '0, 2'd0, 2'd0, 14'd0));
+    t0 = now_tick();
+    note("deadlines at every level and past the horizon");
+    for (int i = 0; i < 30; i++)
+      load(100 + i, make_ctx(19'd500000, 19'd0, 4'(i % 3), 1'b1, t0 + 22'(offs[i]),
+                             (i & 1) ? 2'd1 : 2'd2, 2'(i % 3), 14'(i % 2)));
+    load(1, make_ctx(19'd1, 19'd0, 4'd0, 1'b1, t0 + 22'd1, 2'd2, 2'd0, 14'd0));
+    load(2, make_ctx(19'd268750, 19'd0, 4'd3, 1'b1, t0 + 22'd2, 2'd2, 2'd1, 14'd0));
+    load(3, make_ctx(19'd500000, 19'd0, 4'd0, 1'b1, t0 + 22'd3, 2'd2, 2'd2, 14'd16383));
+    load(4, make_ctx(19'd1000, 19'd0, 4'd2, 1'b1, t0 + 22'd4, 2'd1, 2'd0, 14'd0));
+    sweep_to(t0 + 22'd6, 16);
+    note("32 s cap and loss re-arm read back");
+    cmd_run(2'd3, 3, '0);
+    cmd_run(2'd3, 4, '0);
+    f = (now_tick() + 22'd128) & ~22'd63;
+    if (f[11:6] == 6'd0)
+      f = f + 22'd64;
+    note($sformatf("level-2 cascade race at tick %0d", f));
+    cascade_race(f, 200);
+    f = (now_tick() + 22'd8192) & ~22'd4095;
+    note($sformatf("level-3 cascade race at tick %0d", f));
+    cascade_race(f, 230);
+    note($sformatf("sweeping %0d ticks", span));
+    sweep_to(t0 + 22'(span), 2048);
+    $display("FIGURE wheel_cycles_per_tick %0.2f", real'(wheel_sweep_cycles) / real'(wheel_sweep_ticks));
+    $display("FIGURE wheel_out_of_order_reports %0d", out_of_order);
+    for (int i = 0; i < 30; i++)
+      cmd_run(2'd3, 100 + i, '0);
+    for (int c = 1; c <= 4; c++)
+      cmd_run(2'd3, c, '0);
+    drain(20_000);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // arith: reference vectors
+  //--------------------------------------------------------------------------
+
+  logic [383:0] vecs [0:4095];
+
+  function automatic void model_vector(int n, logic [383:0] v);
+    ctx_t x;
+    ctx_t want;
+    ctx_t got;
+    ack_t a;
+    rtt_t s;
+    longint off;
+    logic [1:0] kind;
+    logic [31:0] now;
+    logic [15:0] gran;
+    logic [18:0] init;
+    logic [21:0] d;
+    bit due;
+    logic [3:0] b;
+    x = ctx_t'(v[103:0]);
+    a = ack_t'(v[167:104]);
+    now = v[199:168];
+    gran = v[215:200];
+    init = v[234:216];
+    got = ctx_t'(v[338:235]);
+    s.min_rtt = x.min_rtt;
+    s.smoothed = x.smoothed;
+    s.rttvar = x.rttvar;
+    s.sampled = x.sampled;
+    s = rtt_update(s, a, x.mad);
+    off = ack_offset(s, a, x.mad, gran, init, kind);
+    want = x;
+    want.min_rtt = s.min_rtt;
+    want.smoothed = s.smoothed;
+    want.rttvar = s.rttvar;
+    want.sampled = s.sampled;
+    want.count = '0;
+    want.kind = kind;
+    due = 1'b0;
+    if (kind != 2'd0) begin
+      want.space = a.space;
+      d = deadline_tick(now, off);
+      due = is_due(now_tick_of(now), d);
+      if (due) begin
+        b = (kind == 2'd2) ? 4'd1 : 4'd0;
+        d = rearm_tick(now, probe_delay(pto_us(s, a.space, x.mad, gran, init), b));
+        want.kind = 2'd2;
+        want.count = b;
+      end
+      want.deadline = d;
+    end else begin
+      want.deadline = got.deadline;
+      want.space = got.space;
+    end
+    if (want != got || due != v[339] || (due && (v[340] != (kind == 2'd2) || v[342:341] != a.space ||
+                                                 v[346:343] != ((kind == 2'd2) ? 4'd1 : 4'd0))))
+      err($sformatf("bench model disagrees with vector %0d: ctx %h, vector %h, report %0d/%0d", n, want, got, due, v[339]));
+  endfunction
+
+  // Restart the core so that time may move to any value
+  task automatic core_reset_to(logic [31:0] t);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #(0.1 * period_ns);
+    time_us = t;
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    tick();
+    wait_open();
+  endtask
+
+  task automatic run_arith();
+    int n;
+    int c;
+    int p;
+    int idx;
+    int resets;
+    int max_lat;
+    longint a0;
+    logic [383:0] v;
+    logic [31:0] now;
+    logic [31:0] step;
+    ctx_t got;
+    ctx_t want;
+    max_cycles = 2_000_000;
+    sup_window = 16;
+    for (int i = 0; i < 4096; i++)
+      vecs[i] = '1;
+    $readmemh("tests/cases/arith_vectors.hex", vecs);
+    n = 0;
+    while (n < 4096 && vecs[n] != '1)
+      n++;
+    note($sformatf("%0d arithmetic vectors", n));
+    if (n < 300)
+      err($sformatf("only %0d arithmetic vectors, at least 300 expected", n));
+    if (n == 0)
+      return;
+    start_bench(vecs[0][199:168]);
+    log_records = 1'b1;
+    resets = 0;
+    max_lat = 0;
+    for (int i = 0; i < n; i++) begin
+      v = vecs[i];
+      model_vector(i, v);
+      if (v[215:200] != ring_gran)
+        cfg_write(8'h01, 32'(v[215:200]));
+      if (v[234:216] != ring_init)
+        cfg_write(8'h02, 32'(v[234:216]));
+      now = v[199:168];
+      step = now - time_us;
+      if (step > 32'd512) begin
+        core_reset_to(now);
+        resets++;
+      end else if (step != 0) begin
+        tick();
+        apply_time(now);
+        wait_cycles(64);
+      end
+      c = v[114:104];
+      p = i & 1;
+      load(c, {24'd0, v[103:0]});
+      rec_log.delete();
+      send_ack(p, v[167:104], a0);
+      wait_cycles(40);
+      idx = find_record(c, a0);
+      if (v[339]) begin
+        if (idx >= 0 && rec_log[idx].first_cyc - a0 > max_lat)
+          max_lat = int'(rec_log[idx].first_cyc - a0);
+        if (idx < 0)
+          err($sformatf("vector %0d: no expiry record", i));
+        else if (rec_log[idx].kind != v[340] || rec_log[idx].space != v[342:341] || rec_log[idx].count != v[346:343])
+          err($sformatf("vector %0d: record kind %0d space %0d count %0d, want %0d %0d %0d", i,
+                        rec_log[idx].kind, rec_log[idx].space, rec_log[idx].count, v[340], v[342:341], v[346:343]));
+      end
+      cmd_run(2'd3, c, '0);
+      got = ctx_t'(cmd_data_of[next_cmd_id - 1][103:0]);
+      want = ctx_t'(v[338:235]);
+      if (want.kind == 2'd0)
+        got.deadline = want.deadline;
+      if (got != want)
+        err($sformatf("vector %0d conn %0d: read back %h, want %h", i, c, got, want));
+
+      // Close the connection unless a core reset clears it anyway
+      if (i + 1 < n && vecs[i + 1][199:168] - now <= 32'd512)
+        cmd_run(2'd2, c, '0);
+    end
+    note($sformatf("%0d core resets to move time between vectors", resets));
+    $display("FIGURE arith_report_cycles %0d", max_lat);
+    log_records = 1'b0;
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset_core: rst_n alone, in mid-traffic, at several phases
+  //--------------------------------------------------------------------------
+
+  task automatic random_traffic_start(int cycles);
+    load_range(0, 63, 20, 60, 2, 8, 1, 6, 30, 1);
+    pool_range(0, 63);
+    gen_mode = GEN_POOL;
+    gen_duty = 80;
+    gen_pct_loss = 20;
+    gen_pct_none = 5;
+    gen_target_min = 1;
+    gen_target_max = 4;
+    gen_pct_earlier = 5;
+    time_div = 16;
+    exp_mode = 2;
+    exp_pct = 80;
+    rsp_mode = 2;
+    rsp_pct = 70;
+    for (int i = 0; i < 6; i++)
+      void'(cmd_issue(2'($urandom_range(0, 3)), $urandom_range(0, 127),
+                      make_ctx(19'd40, 19'd4, 4'd0, 1'b1, now_tick() + 22'd3, 2'd2, 2'd0, 14'd0)));
+    wait_cycles(cycles);
+  endtask
+
+  // Offer an ACK on each port and a load while the ports are closed
+  task automatic first_cycle_offers(int c);
+    gen_mode = GEN_OFF;
+    while (core_fall_edges < 3)
+      tick();
+    exp_mode = 0;
+    rsp_mode = 0;
+    cq.delete();
+    for (int i = 0; i < NCONN; i++)
+      c_cmd_queued[i] = 0;
+    if (cmd_valid && !cmd_taken)
+      c_cmd_queued[cmd_conn]++;
+    if (cmd_inflight)
+      c_cmd_queued[cmd_cur.conn]++;
+    dq[0].push_back(make_ack(c + 1, 2, 2, 1'b1));
+    dq[1].push_back(make_ack(c + 2, 1, 2, 1'b1));
+    first_cmd_id = cmd_issue(2'd0, c, make_ctx(19'd40, 19'd4, 4'd0, 1'b1, now_tick() - 22'd1, 2'd2, 2'd1, 14'd0));
+  endtask
+
+  task automatic check_first_cycle();
+    cmd_wait(first_cmd_id);
+    for (int p = 0; p < 3; p++)
+      if (first_acc_cyc[p] < 0 || first_acc_cyc[p] != first_ready_cyc[p])
+        err($sformatf("port %0d: first transfer at cycle %0d, first ready at %0d", p, first_acc_cyc[p], first_ready_cyc[p]));
+  endtask
+
+  task automatic run_reset_core();
+    real phases[5] = '{0.05, 0.3, 0.55, 0.8, 0.95};
+    logic [31:0] v;
+    max_cycles = 200_000;
+    start_bench(32'h0600_0000 + $urandom_range(0, 4095));
+    ring_noise = 1'b1;
+    cfg_write(8'h01, 32'd3000);
+    for (int i = 0; i < 5; i++) begin
+      note($sformatf("rst_n at %0.2f of the cycle in mid-traffic", phases[i]));
+      random_traffic_start(1500 + 300 * i);
+      reset_assert(phases[i]);
+      first_cycle_offers(300 + i * 8);
+      reset_release(4);
+      if (i == 2) begin
+        note("rst_n again during the clear pass");
+        wait_cycles(100);
+        reset_assert(0.5);
+        reset_release(4);
+      end
+      wait_open();
+      check_first_cycle();
+      tick();
+      apply_time(time_us + 32'd40);
+      time_div = 16;
+      wait_cycles(400);
+      time_div = 0;
+      ring_read(8'h01, v);
+      if (v != 32'd3000)
+        err($sformatf("GRANULARITY reads %0d after a core reset", v));
+      check_counters();
+      drain(10_000);
+    end
+  endtask
+
+  // Assert rst_n at a phase of the cycle and release it a whole number of cycles later
+  task automatic reset_assert(real phase);
+    @(posedge clk);
+    #(phase * period_ns);
+    rst_n = 1'b0;
+    reset_fall_ns = $realtime;
+    @(driven);
+  endtask
+
+  task automatic reset_release(int cycles);
+    #(reset_fall_ns + cycles * period_ns - $realtime);
+    rst_n = 1'b1;
+    tick();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset_ring: ring_rst_n alone across a configuration transfer, and both
+  //--------------------------------------------------------------------------
+
+  task automatic run_reset_ring();
+    logic [31:0] v;
+    logic [31:0] value;
+    logic [7:0] addr;
+    int id;
+    max_cycles = 200_000;
+    start_bench(32'h0700_0000 + $urandom_range(0, 4095));
+    ring_noise = 1'b1;
+    load_range(0, 63, 20, 60, 2, 8, 1, 6, 30, 1);
+    pool_range(0, 63);
+    gen_mode = GEN_POOL;
+    gen_duty = 30;
+    gen_pct_sample = 0;
+    time_div = 16;
+    for (int j = -1; j < 8; j++) begin
+      addr = (j % 3 == 2) ? 8'h02 : 8'h01;
+      value = (addr == 8'h02) ? 32'(100_000 + 1000 * j) : 32'(2000 + 37 * j);
+      note($sformatf("ring_rst_n %0d ring cycles after a write of 0x%02h", j, addr));
+      if (addr == 8'h01)
+        cfg_widen(value[15:0], ring_init);
+      else
+        cfg_widen(ring_gran, value[18:0]);
+      wait_cycles(64);
+      id = next_ring_id++;
+      ring_done[id] = 1'b0;
+      ring_lost[id] = 1'b0;
+      rq.push_back('{valid: 1'b1, frame: ring_frame(2'd2, 6'd1, addr, value), id: id});
+      if (j < 0) begin
+        while (rq.size() > 0)
+          @(posedge ring_clk);
+        @(posedge ring_clk);
+      end else begin
+        while (!ring_done[id])
+          @(posedge ring_clk);
+        repeat (j) @(posedge ring_clk);
+      end
+      #(0.9 + 0.37 * (j + 1));
+      ring_rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      #(0.9 + 0.37 * (j + 1));
+      ring_rst_n = 1'b1;
+      tick();
+      wait_cycles(400);
+      ring_read(8'h01, v);
+      if (v != GRAN_DEFAULT)
+        err($sformatf("GRANULARITY reads %0d after a ring reset", v));
+      ring_read(8'h02, v);
+      if (v != INIT_DEFAULT)
+        err($sformatf("INITIAL_RTT reads %0d after a ring reset", v));
+      wait_cycles(500);
+      if (j % 3 == 0) begin
+        gen_mode = GEN_OFF;
+        check_counters();
+        gen_mode = GEN_POOL;
+      end
+    end
+
+    note("both resets together, each at its minimum");
+    cfg_write(8'h01, 32'd2500);
+    reset_both(0);
+    note("both resets together, released together");
+    cfg_write(8'h02, 32'd150_000);
+    reset_both(1);
+  endtask
+
+  task automatic reset_both(bit together);
+    logic [31:0] v;
+    random_traffic_start(1000);
+    @(posedge clk);
+    #(0.45 * period_ns);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    reset_fall_ns = $realtime;
+    @(driven);
+    first_cycle_offers(400);
+    if (together) begin
+      #(reset_fall_ns + 4 * 2 * RING_HALF_NS - $realtime);
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+    end else begin
+      #(reset_fall_ns + 4 * period_ns - $realtime);
+      rst_n = 1'b1;
+      #(reset_fall_ns + 4 * 2 * RING_HALF_NS - $realtime);
+      ring_rst_n = 1'b1;
+    end
+    for (int i = 0; i < 6; i++)
+      rq.push_back('{valid: 1'b1, frame: ring_frame(2'd1, 6'd1, 8'h00, 32'd0), id: 0});
+    tick();
+    wait_open();
+    check_first_cycle();
+    tick();
+    apply_time(time_us + 32'd40);
+    wait_cycles(400);
+    ring_read(8'h01, v);
+    if (v != GRAN_DEFAULT)
+      err($sformatf("GRANULARITY reads %0d after both resets", v));
+    check_counters();
+    drain(10_000);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // ring: registers, latency, pass-through, configuration effect
+  //--------------------------------------------------------------------------
+
+  task automatic ring_send(bit valid, logic [47:0] frame);
+    rq.push_back('{valid: valid, frame: frame, id: 0});
+  endtask
+
+  task automatic run_ring();
+    logic [31:0] v;
+    logic [31:0] reply;
+    bit lost;
+    logic [7:0] regs[16] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15,
+                            8'h04, 8'h0F, 8'h16, 8'h20, 8'h7F, 8'hFF};
+    longint a0;
+    max_cycles = 150_000;
+    start_bench(32'h0800_0000 + $urandom_range(0, 4095));
+    note("read every register");
+    foreach (regs[i])
+      ring_read(regs[i], v);
+    ring_read(8'h00, v);
+    if (v != ID_VALUE)
+      err($sformatf("ID reads %h", v));
+    ring_read(8'h03, v);
+    if (v != 32'd8)
+      err($sformatf("BANKS reads %0d", v));
+
+    note("write every register");
+    ring_access(2'd2, 8'h01, 32'd1234, reply, lost);
+    ring_access(2'd2, 8'h02, 32'd4567, reply, lost);
+    ring_read(8'h01, v);
+    ring_read(8'h02, v);
+    ring_access(2'd2, 8'h01, 32'hFFFF_FFFF, reply, lost);
+    ring_access(2'd2, 8'h02, 32'hFFFF_FFFF, reply, lost);
+    ring_read(8'h01, v);
+    if (v != 32'h0000_FFFF)
+      err($sformatf("GRANULARITY written with all ones reads %h", v));
+    ring_read(8'h02, v);
+    if (v != 32'h0007_FFFF)
+      err($sformatf("INITIAL_RTT written with all ones reads %h", v));
+    foreach (regs[i])
+      if (regs[i] != 8'h01 && regs[i] != 8'h02)
+        ring_access(2'd2, regs[i], 32'h5A5A_0000 + 32'(i), reply, lost);
+    foreach (regs[i])
+      ring_read(regs[i], v);
+
+    note("pass-through and invalid cycles");
+    for (int i = 0; i < 64; i++)
+      ring_send(1'b1, ring_frame(2'($urandom_range(0, 3)), (i % 3 == 0) ? 6'd0 : (i % 3 == 1) ? 6'd2 : 6'd63,
+                                 8'($urandom_range(0, 3)), $urandom()));
+    for (int i = 0; i < 16; i++) begin
+      ring_send(1'b1, ring_frame((i & 1) ? 2'd0 : 2'd3, 6'd1, 8'h01, $urandom()));
+      ring_send(1'b0, ring_frame(2'd2, 6'd1, 8'($urandom_range(1, 2)), $urandom()));
+    end
+    wait_cycles(600);
+    ring_read(8'h01, v);
+    if (v != 32'h0000_FFFF)
+      err("GRANULARITY changed by a frame that was not valid or not addressed to this node");
+
+    note("back-to-back frames");
+    for (int i = 0; i < 32; i++) begin
+      if (i % 4 == 0)
+        ring_send(1'b1, ring_frame(2'd2, 6'd1, 8'h01, 32'(100 + i)));
+      else if (i % 4 == 1)
+        ring_send(1'b1, ring_frame(2'd1, 6'd1, 8'h01, 32'd0));
+      else if (i % 4 == 2)
+        ring_send(1'b1, ring_frame(2'd1, 6'd1, 8'($urandom_range(0, 3)), 32'd0));
+      else
+        ring_send($urandom_range(0, 1), ring_frame(2'd1, 6'd5, 8'h01, $urandom()));
+    end
+    wait_cycles(600);
+    ring_noise = 1'b1;
+
+    note("zero granularity and initial RTT: a probe every tick");
+    cfg_write(8'h01, 32'd0);
+    cfg_write(8'h02, 32'd0);
+    load(5, make_ctx(19'd0, 19'd0, 4'd0, 1'b0, now_tick() + 22'd100, 2'd0, 2'd0, 14'd0));
+    send_ack(0, 64'(ack_t'{age: 14'd1, ack_delay: 14'd0, latest: 19'd0, confirmed: 1'b0, loss: 1'b0,
+                           in_flight: 1'b1, sample: 1'b0, space: 2'd0, conn: 11'd5}), a0);
+    time_div = 16;
+    wait_cycles(40 * 256);
+    time_div = 0;
+    if (n_probe < 30)
+      err($sformatf("only %0d probes with a zero probe timeout over 40 ticks", n_probe));
+    send_ack(1, 64'(ack_t'{age: 14'd0, ack_delay: 14'd0, latest: 19'd0, confirmed: 1'b0, loss: 1'b0,
+                           in_flight: 1'b0, sample: 1'b0, space: 2'd0, conn: 11'd5}), a0);
+
+    note("configuration changes taking effect");
+    for (int k = 0; k < 3; k++) begin
+      cfg_write(8'h01, (k == 0) ? 32'd5000 : (k == 1) ? 32'd20 : 32'd777);
+      cfg_write(8'h02, (k == 0) ? 32'd200_000 : (k == 1) ? 32'd50 : 32'd9999);
+      for (int c = 8; c < 24; c++) begin
+        if (k == 0)
+          load(c, make_ctx(19'd30, 19'd3, 4'd0, 1'(c & 1), now_tick() + 22'd20000, 2'd2, 2'(c % 3), 14'd1));
+        send_ack(c & 1, make_ack(c, 1 + (c & 1), 3, 1'(c % 3 == 0)), a0);
+        wait_cycles(16);
+        cmd_run(2'd3, c, '0);
+      end
+    end
+    drain(10_000);
+    check_counters();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%d", trace_conn));
+    void'($urandom(seed));
+    for (int c = 0; c < NCONN; c++) begin
+      c_cmd_queued[c] = 0;
+    end
+    for (int b = 0; b < 8; b++)
+      last_lane_stall_cyc[b] = -1_000_000;
+    wl_bank[0] = 0;
+    wl_bank[1] = 0;
+    $display("run %0s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":     run_workload();
+      "arith":        run_arith();
+      "wheel":        run_wheel();
+      "crowd":        run_crowd();
+      "order":        run_order();
+      "commands":     run_commands();
+      "backpressure": run_backpressure();
+      "latency":      run_latency();
+      "reset_core":   run_reset_core();
+      "reset_ring":   run_reset_ring();
+      "ring":         run_ring();
+      default:        err($sformatf("unknown test %0s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
