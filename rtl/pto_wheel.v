@@ -64,12 +64,12 @@ module pto_wheel #(
 
     localparam [11:0] DUE_CODE = 12'h1c0;
 
+    // Each bank port's in-order queue holds this many requests.
+    localparam [2:0] BANK_CREDITS = 3'd4;
+
     // Expiry events are not sent to a lane for this many cycles after the last one, so that its registered
     // wx_ready has fallen before it is looked at again.
     localparam [2:0] WX_HOLD = 3'd5;
-
-    integer i;
-    integer j;
     genvar  g;
 
     // input registers
@@ -113,7 +113,6 @@ module pto_wheel #(
     wire [7:0]   bank_return;
     wire [15:0]  bank_return_tag;
     wire [7:0]   lane_ready;
-    wire [7:0]   bank_built;
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_widen
             if (g < NB) begin : g_built
@@ -121,13 +120,11 @@ module pto_wheel #(
                 assign bank_return[g]             = wr_valid_q[g];
                 assign bank_return_tag[g*2 +: 2]  = wr_tag_q[g*2 +: 2];
                 assign lane_ready[g]              = wx_ready_q[g];
-                assign bank_built[g]              = 1'b1;
             end else begin : g_absent
                 assign bank_word[g*64 +: 64]      = 64'd0;
                 assign bank_return[g]             = 1'b0;
                 assign bank_return_tag[g*2 +: 2]  = 2'd0;
                 assign lane_ready[g]              = 1'b0;
-                assign bank_built[g]              = 1'b0;
             end
         end
     endgenerate
@@ -258,7 +255,7 @@ module pto_wheel #(
     reg  [7:0]  post_entry [0:2];
     reg  [11:0] post_link  [0:2];
 
-    reg  [3:0]  credit [0:7];
+    reg  [2:0]  credit [0:7];
 
     // close and expiry output registers
     reg         wc_abort_q;
@@ -272,7 +269,8 @@ module pto_wheel #(
     reg  [7:0]  bank_busy;
     reg  [1:0]  free_index;
     reg  [2:0]  free_count;
-    always @* begin
+    always @* begin : b_loop1
+        integer i;
         bank_busy  = 8'd0;
         free_index = 2'd0;
         free_count = 3'd0;
@@ -294,7 +292,8 @@ module pto_wheel #(
     wire        any_free = (free_count != 3'd0);
 
     reg  [7:0]  wx_ok;
-    always @* begin
+    always @* begin : b_loop2
+        integer i;
         for (i = 0; i < 8; i = i + 1) begin
             wx_ok[i] = lane_ready[i] && (wx_hold[i] == 3'd0);
         end
@@ -353,8 +352,7 @@ module pto_wheel #(
     ) u_pending (
         .clk         (clk),
         .rst         (rst),
-        .clear_valid (clearing && !clear_count[5]),
-        .clear_word  (clear_count[4:0]),
+        .clear       (clearing && !clear_count[5]),
         .set_valid   (pending_set_valid),
         .set_entry   (fr_entry_q),
         .set_seen    (pending_seen),
@@ -370,7 +368,8 @@ module pto_wheel #(
     // count the requests that went to the pending set, one pulse a cycle
     reg [5:0] pending_backlog;
     reg [3:0] pending_new;
-    always @* begin
+    always @* begin : b_loop3
+        integer i;
         pending_new = 4'd0;
         for (i = 0; i < NB; i = i + 1) begin
             pending_new = pending_new + {3'd0, pending_seen[i]};
@@ -424,7 +423,8 @@ module pto_wheel #(
     reg         slot_any;
     reg         slot_flag_any;
     reg  [7:0]  slot_after;
-    always @* begin
+    always @* begin : b_loop4
+        integer i;
         slot_ok = 8'd0;
         for (i = 0; i < NB; i = i + 1) begin
             slot_ok[i] = slot_valid[i] && !bank_busy[i];
@@ -458,7 +458,8 @@ module pto_wheel #(
     end
 
     reg [3:0] arrive;
-    always @* begin
+    always @* begin : b_loop5
+        integer i;
         for (i = 0; i < 4; i = i + 1) begin
             arrive[i] = (op_state[i] == ST_WAIT) && bank_return[op_conn[i][2:0]]
                         && (bank_return_tag[op_conn[i][2:0]*2 +: 2] == i[1:0]);
@@ -535,7 +536,8 @@ module pto_wheel #(
 
     // request slots
     reg [NB-1:0] slot_valid_next;
-    always @* begin
+    always @* begin : b_loop6
+        integer i;
         for (i = 0; i < NB; i = i + 1) begin
             slot_valid_next[i]   = (fr_valid_q[i] && !slot_valid[i]) || (slot_valid[i] && !slot_taken[i]);
             pending_set_valid[i] = fr_valid_q[i] && slot_valid[i];
@@ -560,7 +562,8 @@ module pto_wheel #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : b_loop7
+        integer i;
         for (i = 0; i < NB; i = i + 1) begin
             if (fr_valid_q[i] && !slot_valid[i]) begin
                 slot_entry[i*8 +: 8] <= fr_entry_q[i*8 +: 8];
@@ -574,9 +577,11 @@ module pto_wheel #(
     reg  [7:0]  credit_ok;
     reg  [7:0]  bank_has_post;
     reg         post_clear;
-    always @* begin
+    always @* begin : b_loop8
+        integer i;
+        integer j;
         for (i = 0; i < 8; i = i + 1) begin
-            credit_ok[i] = (credit[i] != 4'd0);
+            credit_ok[i] = (credit[i] != 3'd0);
         end
         bank_has_post = 8'd0;
         for (i = 0; i < 3; i = i + 1) begin
@@ -595,7 +600,8 @@ module pto_wheel #(
     end
 
     reg [3:0] read_go;
-    always @* begin
+    always @* begin : b_loop9
+        integer i;
         for (i = 0; i < 4; i = i + 1) begin
             read_go[i] = (op_state[i] == ST_ISSUE) && !bank_has_post[op_conn[i][2:0]] && credit_ok[op_conn[i][2:0]];
         end
@@ -603,7 +609,8 @@ module pto_wheel #(
 
     // load the in-order request registers
     reg [7:0] bank_sent;
-    always @(posedge clk) begin
+    always @(posedge clk) begin : b_loop10
+        integer i;
         if (rst) begin
             wq_valid <= {NB{1'b0}};
         end else begin
@@ -613,7 +620,8 @@ module pto_wheel #(
         end
     end
 
-    always @* begin
+    always @* begin : b_loop11
+        integer i;
         bank_sent = 8'd0;
         for (i = 0; i < 3; i = i + 1) begin
             if (post_go[i]) begin
@@ -627,32 +635,39 @@ module pto_wheel #(
         end
     end
 
-    always @(posedge clk) begin
-        for (i = 0; i < 4; i = i + 1) begin
-            if (read_go[i] && bank_built[op_conn[i][2:0]]) begin
-                wq_op[op_conn[i][2:0]*2 +: 2]     <= OP_READ;
-                wq_entry[op_conn[i][2:0]*8 +: 8]  <= op_conn[i][10:3];
-                wq_link[op_conn[i][2:0]*12 +: 12] <= 12'd0;
-                wq_tag[op_conn[i][2:0]*2 +: 2]    <= i[1:0];
+    // Each bank's request register is written with a constant index, so a
+    // link update and a read never race on one dynamically indexed slice.
+    always @(posedge clk) begin : b_loop12
+        integer b;
+        integer i;
+        for (b = 0; b < NB; b = b + 1) begin
+            for (i = 0; i < 4; i = i + 1) begin
+                if (read_go[i] && (op_conn[i][2:0] == b[2:0])) begin
+                    wq_op[b*2 +: 2]     <= OP_READ;
+                    wq_entry[b*8 +: 8]  <= op_conn[i][10:3];
+                    wq_link[b*12 +: 12] <= 12'd0;
+                    wq_tag[b*2 +: 2]    <= i[1:0];
+                end
             end
-        end
-        for (i = 0; i < 3; i = i + 1) begin
-            if (post_go[i] && bank_built[post_bank[i]]) begin
-                wq_op[post_bank[i]*2 +: 2]     <= post_op[i];
-                wq_entry[post_bank[i]*8 +: 8]  <= post_entry[i];
-                wq_link[post_bank[i]*12 +: 12] <= post_link[i];
-                wq_tag[post_bank[i]*2 +: 2]    <= 2'd0;
+            for (i = 0; i < 3; i = i + 1) begin
+                if (post_go[i] && (post_bank[i] == b[2:0])) begin
+                    wq_op[b*2 +: 2]     <= post_op[i];
+                    wq_entry[b*8 +: 8]  <= post_entry[i];
+                    wq_link[b*12 +: 12] <= post_link[i];
+                    wq_tag[b*2 +: 2]    <= 2'd0;
+                end
             end
         end
     end
 
     // count credits
-    always @(posedge clk) begin
+    always @(posedge clk) begin : b_loop13
+        integer i;
         for (i = 0; i < 8; i = i + 1) begin
             if (rst || (i >= NB)) begin
-                credit[i] <= (i < NB) ? 4'd8 : 4'd0;
+                credit[i] <= (i < NB) ? BANK_CREDITS : 3'd0;
             end else begin
-                credit[i] <= credit[i] - {3'd0, bank_sent[i]} + {3'd0, credit_back[i]};
+                credit[i] <= credit[i] - {2'd0, bank_sent[i]} + {2'd0, credit_back[i]};
             end
         end
     end
@@ -669,7 +684,8 @@ module pto_wheel #(
     wire        stall_b;
     wire        front_move = !stall_a && !stall_b;
 
-    always @* begin
+    always @* begin : b_loop14
+        integer i;
         select_valid = 1'b0;
         select_probe = 1'b0;
         select_slot  = 2'd0;
@@ -823,7 +839,8 @@ module pto_wheel #(
     reg  [3:0]  forward_a;
     reg  [3:0]  forward_b;
     reg  [3:0]  forward_c;
-    always @* begin
+    always @* begin : b_loop15
+        integer i;
         for (i = 0; i < 4; i = i + 1) begin
             forward_a[i] = post_a_valid && op_active[i] && (i[1:0] != s4_slot) && (op_conn[i] == post_a_conn);
             forward_b[i] = post_b_valid && op_active[i] && (i[1:0] != s4_slot) && (op_conn[i] == post_b_conn);
@@ -1022,7 +1039,8 @@ module pto_wheel #(
     end
 
     // close channel and expiry events
-    always @(posedge clk) begin
+    always @(posedge clk) begin : b_loop16
+        integer i;
         if (rst) begin
             wc_valid <= {NB{1'b0}};
             wx_valid <= {NB{1'b0}};
@@ -1052,7 +1070,8 @@ module pto_wheel #(
         end
     endgenerate
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : b_loop17
+        integer i;
         for (i = 0; i < 8; i = i + 1) begin
             if (rst) begin
                 wx_hold[i] <= 3'd0;
@@ -1065,7 +1084,8 @@ module pto_wheel #(
     end
 
     // list operation slots
-    always @(posedge clk) begin
+    always @(posedge clk) begin : b_loop18
+        integer i;
         for (i = 0; i < 4; i = i + 1) begin
             if (rst) begin
                 op_state[i] <= ST_IDLE;
@@ -1101,7 +1121,8 @@ module pto_wheel #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : b_loop19
+        integer i;
         for (i = 0; i < 4; i = i + 1) begin
             // A request taken from its slot before the tick became due is still waiting for the sweep, so the
             // advance must hold for it as well.
