@@ -27,7 +27,10 @@ early: $(FLOW_BUILD)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/4_place.odb
 
 # Everything that CI runs on a landing
-ci: model function place check-floorplan early
+# Placement there skips the timing-driven passes, which take most of an hour.
+ci:
+	$(MAKE) model function
+	$(MAKE) place check-floorplan early FLOW_PLACE_MODE=quick
 
 clean:
 	rm -rf build/flow build/signoff

@@ -267,6 +267,16 @@ module ganymede_pto #(
             wire        dl_wr_valid;
             wire [7:0]  dl_wr_entry;
             wire [63:0] dl_wr_data;
+            reg  [15:0] gran_q;
+            reg  [18:0] init_rtt_q;
+
+            // Copy the configuration beside each lane
+            // Both values are quasi-static, and one register driving all
+            // eight lanes set the slowest placed paths.
+            always @(posedge clk) begin
+                gran_q     <= cfg_gran_us;
+                init_rtt_q <= cfg_init_rtt_us;
+            end
 
             pto_bank_queue u_queue (
                 .clk        (clk),
@@ -289,8 +299,8 @@ module ganymede_pto #(
             ) u_lane (
                 .clk             (clk),
                 .rst             (rst),
-                .cfg_gran_us     (cfg_gran_us),
-                .cfg_init_rtt_us (cfg_init_rtt_us),
+                .cfg_gran_us     (gran_q),
+                .cfg_init_rtt_us (init_rtt_q),
                 .now_us          (now_us),
                 .now_tick        (now_tick),
                 .q_valid         (q_valid),

@@ -1,0 +1,86 @@
+# Ganymede-PTO scan shift constraints
+
+# Units are those of the ASAP7 Liberty: ps and fF.
+
+# Shift clocks on both clock ports
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 40 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# Propagate the clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold the design in shift
+# scan_en selects every flop's scan input and opens every clock gate, and
+# test_mode bypasses both reset synchronizers, for the whole of shift.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Keep both resets released
+# The tester holds rst_n and ring_rst_n high while the chains shift, since with
+# the synchronizers bypassed a low reset would clear flops in mid-shift.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Derate cells and nets
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the SRAMs
+# The SRAM macros have only a typical view, so their delays get 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# Count port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Scan chains 0 to 14 on clk
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_clock -max 2500 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 2500 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+
+# Scan chain 15 on ring_clk
+set_input_delay {*}$ring_clock -max 2500 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_clock -max 2500 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
+
+# Functional ports on clk
+set core_inputs [get_ports {ack0_valid ack0_data* ack1_valid ack1_data* cmd_valid cmd_op* cmd_conn* cmd_data* cmd_rsp_ready exp_ready time_us*}]
+set core_outputs [get_ports {ack0_ready ack1_ready cmd_ready cmd_rsp_valid cmd_rsp_status* cmd_rsp_conn* cmd_rsp_data* exp_valid exp_conn* exp_kind exp_space* exp_count*}]
+set_input_delay {*}$core_clock -max 2500 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 2500 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# Functional ports on ring_clk
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring_clock -max 2500 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 2500 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# Bound the clock crossings
+# clk and ring_clk come from separate tester channels, no chain mixes the two,
+# and every functional crossing passes a two-flop synchronizer, so the paths
+# between them keep the functional mode's bound of one core period and have no
+# hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

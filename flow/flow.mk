@@ -1,0 +1,79 @@
+# Ganymede-PTO flow stages
+#
+# Include from the project's Makefile, which runs from the project's root.
+# Each stage reruns when the content of its inputs changes: a stage's .sig
+# file holds their checksums and is rewritten only when one of them differs.
+
+FLOW_BUILD   ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_PLACE_MODE ?= full
+ORFS_FLOW    ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+OPENROAD     ?= openroad
+
+flow_config   := $(abspath flow/config.mk)
+flow_results  := $(FLOW_BUILD)/results/asap7/ganymede_pto/base
+flow_netlist  := $(flow_results)/1_synth.v
+flow_sdc      := constraints/ganymede_pto.sdc
+flow_rtl      := $(or $(RTL_FILES),$(sort $(wildcard rtl/*.v)))
+flow_setup    := flow/scripts/setup.tcl
+
+# Keep DFFHQx4 out, so every flop maps to a DFFHQN with a scan twin
+# The platform sets DONT_USE_CELLS itself, so only make's command line wins.
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+flow_orfs = $(MAKE) --no-print-directory -C $(ORFS_FLOW) \
+	DESIGN_CONFIG=$(flow_config) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(flow_dont_use)' \
+	RTL_FILES='$(abspath $(flow_rtl))'
+
+flow_openroad = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(flow_netlist) FLOW_DONT_USE='$(flow_dont_use)' \
+	FLOW_SDC=$(flow_sdc) FLOW_THREADS=$(FLOW_THREADS) FLOW_PLACE_MODE=$(FLOW_PLACE_MODE) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+# Write the checksums of files $(1) and settings $(2), keeping the old file
+# and its date when nothing changed
+flow_sign = @mkdir -p $(@D); \
+	{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: $(@F) changed"; fi
+
+.PHONY: synth floorplan pdn place check-floorplan flow-sign
+synth: $(flow_netlist)
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn: $(FLOW_BUILD)/3_pdn.odb
+place: $(FLOW_BUILD)/4_place.odb
+
+flow-sign:
+
+# Synthesis
+$(FLOW_BUILD)/synth.sig: flow-sign
+	$(call flow_sign,$(flow_rtl) flow/config.mk flow/scripts/synth.tcl $(flow_sdc),$(flow_dont_use))
+
+$(flow_netlist): $(FLOW_BUILD)/synth.sig
+	$(flow_orfs) clean_synth
+	$(flow_orfs) synth
+	cp $(flow_results)/1_2_yosys.v $@
+
+# Floorplan
+$(FLOW_BUILD)/floorplan.sig: $(flow_netlist) flow-sign
+	$(call flow_sign,$(flow_netlist) $(flow_sdc) $(flow_setup) flow/scripts/floorplan.tcl)
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.sig
+	$(flow_openroad) -log $(FLOW_BUILD)/2_floorplan.log flow/scripts/floorplan.tcl
+
+# Power grid
+$(FLOW_BUILD)/pdn.sig: $(FLOW_BUILD)/2_floorplan.odb flow-sign
+	$(call flow_sign,$(FLOW_BUILD)/2_floorplan.odb $(flow_setup) flow/scripts/pdn.tcl)
+
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.sig
+	$(flow_openroad) -log $(FLOW_BUILD)/3_pdn.log flow/scripts/pdn.tcl
+
+# Placement
+$(FLOW_BUILD)/place.sig: $(FLOW_BUILD)/3_pdn.odb flow-sign
+	$(call flow_sign,$(FLOW_BUILD)/3_pdn.odb $(flow_sdc) $(flow_setup) flow/scripts/place.tcl,$(flow_dont_use) $(FLOW_PLACE_MODE))
+
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/place.sig
+	$(flow_openroad) -log $(FLOW_BUILD)/4_place.log flow/scripts/place.tcl
+
+# Floorplan and scan rules on the placed design
+check-floorplan: $(FLOW_BUILD)/4_place.odb
+	FLOW_DB=$(FLOW_BUILD)/4_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -1,0 +1,275 @@
+# Ganymede-PTO placement
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build_dir/3_pdn.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
+
+# Insert taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2.0 -halo_width_y 1.0
+
+# Swap every flop for its scan twin
+# SDFH has the DFFHQN's CLK, D and QN plus SE and SI, so each flop is rebuilt
+# in place under its own name with the same nets.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$flop findITerm $pin] connect $net
+        }
+    }
+    [$flop findITerm SE] connect $scan_enable
+    lappend scan_flops $flop
+}
+puts "flow: [llength $scan_flops] flops swapped for scan flops"
+
+# Enable every clock gate in shift
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SE]
+    $enable disconnect
+    $enable connect $scan_enable
+    incr gates
+}
+puts "flow: $gates clock gates take scan_en"
+
+global_connect
+read_constraints $::env(FLOW_SDC)
+
+# Place globally, driven by timing
+# A quick placement without timing serves the checks in CI, where the
+# timing-driven passes would take most of an hour.
+if {[info exists ::env(FLOW_PLACE_MODE)] && $::env(FLOW_PLACE_MODE) eq "quick"} {
+    global_placement -density 0.60
+} else {
+    global_placement -timing_driven -density 0.60
+}
+
+# Stitch the chains by location
+# Flops on clk fill chains 0 to 14 as horizontal bands, each running from the
+# west edge to the east, and the ring_clk flops form chain 15. A clock is
+# traced back through gates and buffers to its port.
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc source_port {net} {
+    set key [$net getId]
+    if {![info exists ::clock_ports($key)]} {
+        set ::clock_ports($key) [trace_port $net]
+    }
+    return $::clock_ports($key)
+}
+proc trace_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set from [driver $net]
+        if {$from eq ""} {
+            return ""
+        }
+        set inst [$from getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+            if {[llength $inputs] != 1} {
+                return ""
+            }
+            set input [lindex $inputs 0]
+        }
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+set domain {}
+set core_flops {}
+set ring_flops {}
+foreach flop $scan_flops {
+    set clock [source_port [[$flop findITerm CLK] getNet]]
+    dict set domain $flop $clock
+    switch $clock {
+        clk      { lappend core_flops [list $flop {*}[$flop getLocation]] }
+        ring_clk { lappend ring_flops [list $flop {*}[$flop getLocation]] }
+        default  { error "[$flop getName] is clocked from '$clock'" }
+    }
+}
+
+# Tell a synchronizer's first stage by its data, which comes from the other
+# clock's flops or from a raw reset
+proc first_stage {flop} {
+    set net [[$flop findITerm D] getNet]
+    set clock [dict get $::domain $flop]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] in {rst_n ring_rst_n}}]
+        }
+        set from [driver $net]
+        if {$from eq ""} {
+            return 0
+        }
+        set inst [$from getInst]
+        if {[dict exists $::domain $inst]} {
+            return [expr {[dict get $::domain $inst] ne $clock}]
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return 0
+}
+
+proc stitch {chain flops} {
+    # Move a synchronizer's first stage away from the chain's end
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        if {![first_stage [lindex $flops $index]]} break
+    }
+    if {$index < 0} {
+        error "chain $chain holds only synchronizer first stages"
+    }
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+
+    set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $flops {
+        [$flop findITerm SI] connect $net
+        set output [$flop findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $::block "[$flop getName]_scan_out"]
+            $output connect $net
+        }
+    }
+    set port [$::block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $net
+    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+        odb::dbNet_destroy $tied
+    }
+}
+
+set core_chains 15
+set core_flops [lsort -integer -index 2 [lsort -integer -index 1 $core_flops]]
+set length [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set band [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set band [lsort -integer -index 1 $band]
+    stitch $chain [lmap entry $band {lindex $entry 0}]
+}
+stitch 15 [lmap entry [lsort -integer -index 1 $ring_flops] {lindex $entry 0}]
+puts "flow: 16 chains, $length flops at most on clk and [llength $ring_flops] on ring_clk"
+
+# Remove tie cells left without loads
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        puts "flow: removed [$inst getName], which drove nothing"
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# Buffer the ports
+# buffer_ports leaves out inputs under case analysis, so scan_en and test_mode
+# get their buffers by name.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach name {scan_en test_mode} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$block findBTerm $name] getNet] getName] \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
+# Repair slew, capacitance and fanout
+# The resizer leaves nets under case analysis alone, so scan_en and test_mode
+# are released for the repair and held low again afterwards, as in function.
+# Otherwise scan_en would drive all scan flops and clock gates from one buffer.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+set timing_report $build_dir/4_place_timing.rpt
+report_worst_slack -max > $timing_report
+report_tns >> $timing_report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} >> $timing_report
+report_worst_slack -max
+report_tns
+
+# List the worst paths with their logic levels
+set paths_report [open $build_dir/4_place_paths.rpt w]
+puts $paths_report [format "%8s %6s  %-56s %s" slack levels startpoint endpoint]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+    set path [$path_end path]
+    set start [[$path start_path] pin]
+    set pins [lreverse [$path pins]]
+    set pins [lrange $pins [lsearch -exact $pins $start] end]
+    set levels [llength [lsort -unique [lmap pin [lrange $pins 1 end] {get_full_name [$pin instance]}]]]
+    puts $paths_report [format "%8.1f %6d  %-56s %s" [sta::time_sta_ui [$path_end slack]] $levels \
+        [get_full_name $start] [get_full_name [$path_end pin]]]
+}
+close $paths_report
+
+# Count the cells and their threshold voltages
+set cells 0
+set fast 0
+set flops 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} { incr fast }
+    if {[string match SDFH* $name]} { incr flops }
+}
+puts [format "flow: %d cells, %d scan flops, %.1f%% SLVT" $cells $flops [expr {100.0 * $fast / $cells}]]
+
+write_db $build_dir/4_place.odb
+puts "flow: wrote $build_dir/4_place.odb"
+
+# Take a picture without the supply nets
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/place.png
+puts "flow: wrote $build_dir/place.png"
