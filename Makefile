@@ -4,7 +4,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CONFIG       := signoff/ganymede_pto.toml
 
-.PHONY: all ci model bench function early signoff clean
+.PHONY: all ci model bench function early signoff clean picture
 
 all: place
 
@@ -20,7 +20,7 @@ bench:
 
 # Bench, mutants and coverage
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/4_place.odb
@@ -34,3 +34,7 @@ ci:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# Scaled-down layout picture of the placed design for the README
+picture: $(FLOW_BUILD)/4_place.odb
+	convert $(FLOW_BUILD)/place.png -resize 1000x runs/place.png

@@ -505,24 +505,32 @@ the receive pipelines to the north and the retransmit scheduler to the south.
    * - quantity
      - value
      - derivation
-   * - bank tile width
-     - 45.44 um
-     - 2 x 16.72 um SRAMs plus a 12 um channel
-   * - macro row length
-     - 413.5 um
-     - 8 tiles, 30 um centre gap, 10 um at each end
-   * - core width
-     - about 416 um
-     - macro row rounded up to the placement grid
+   * - cell area
+     - 14,934 um2
+     - synthesized netlist with every flop counted as its scan twin
    * - macro area
-     - 11,412 um2
+     - 11,411 um2
      - 16 x 702.24 um2 (256x64) plus 2 x 87.78 um2 (64x28)
-   * - core height
-     - about 95 um
-     - 50% utilization of cells and macros, about 8,500 um2 of cells
+   * - core
+     - 496.0 x 106.4 um
+     - 50% utilization of cells and macros at a 4.5:1 outline, the width
+       rounded up to the 16 um pitch of the M8 and M9 straps and the height
+       to whole row pairs (4.66:1, 49.9%)
+   * - bank tile width
+     - 55.7 um
+     - 2 x 16.72 um SRAMs plus a 22.2 um channel
+   * - macro row
+     - 10 um at each end, a 30.1 um centre gap
+     - the channels take the rest of the width
    * - trim strip
      - about 10 um
      - smallest multiple of the 0.048 um M4 pitch that reaches 56%
+
+The plan sized the core from the macro row, at about 416 um with 12 um
+channels, for about 8,500 um2 of cells. The cells came out nearly twice as
+large, and that core would have been 3.0:1, so the outline's proportions set
+the width instead and the channels are wider. The figures above are from the
+floorplan of commit 34fd66b and move with the netlist.
 
 The 16 bank SRAMs form one row across the middle of the height. In each tile
 the deadline SRAM is mirrored so that its pins face east, the RTT SRAM's pins

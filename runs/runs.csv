@@ -1,1 +1,6 @@
-run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+run,date,rtl commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+place-1,2026-12-24,4f59c70 (wheel still in progress),detailed placement,-65.7,-2343,not run,not run,not run,16952,108898,core 416 x 137 um; 8.0% SLVT
+place-3,2026-12-25,648a28b,detailed placement,+8.7,0,not run,not run,not run,17229,114926,core 416 x 138 um (3.0:1); 6.0% SLVT; 50.8% utilization
+function-1,2026-12-25,b58de7e,bench and mutants,,,,,,,,bench and coverage pass; mutant bench hangs with no mutant on
+function-2,2026-12-25,2bd02b6,bench and mutants,,,,,,,,bench and coverage pass; 24 of 30 mutants (all) caught; control part passes
+place-4,2026-12-25,34fd66b,power grid,,,,,,14934,,core 496 x 106 um (4.66:1); 49.9% utilization; placement stopped at landing

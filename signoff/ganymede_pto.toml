@@ -18,6 +18,22 @@ sdc = ["constraints/ganymede_pto.sdc"]
 name = "shift"
 sdc = ["constraints/ganymede_pto_shift.sdc"]
 
+# Scan ports in function, and every port in scan shift
+# The specification budgets only the functional interfaces. Scan ports get the
+# command port's budget in function, and a quarter of the 10 ns shift period
+# in shift mode, as the SDC of each mode sets them.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["ack0_*", "ack1_*", "cmd_*", "exp_*", "time_us*", "ring_in_*", "ring_out_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
