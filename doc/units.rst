@@ -144,12 +144,13 @@ Lane side as above. Wheel side:
      - in-order queue: op 0 read and lock, 1 set next, 2 set prev
    * - ``wq_credit``
      - out
-     - pulse when an in-order request leaves the queue (the queue holds 8;
-       the wheel starts with 8 credits a bank)
+     - pulse when an in-order request leaves the queue (the queue holds 4;
+       the wheel starts with 4 credits a bank)
    * - ``wc_valid``, ``wc_abort``, ``wc_entry[7:0]``, ``wc_data[63:0]``
      - in
      - close channel: write the word and unlock, or unlock only; never
-       refused (it holds four)
+       refused (it holds one, since the wheel keeps at most one list
+       operation in flight in each bank)
    * - ``wr_valid``, ``wr_tag[1:0]``, ``wr_data[63:0]``
      - out
      - read data for a wheel read

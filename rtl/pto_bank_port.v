@@ -32,6 +32,10 @@ module pto_bank_port (
     output reg         clear_done
 );
 
+    // Must match the credits that the wheel gives each bank.
+    localparam QUEUE_DEPTH = 4;
+    localparam QUEUE_BITS  = 2;
+
     localparam OWNER_NONE  = 2'd0;
     localparam OWNER_LANE  = 2'd1;
     localparam OWNER_WHEEL = 2'd2;
@@ -41,40 +45,38 @@ module pto_bank_port (
     localparam LINK_READ = 2'd1;
     localparam LINK_HELD = 2'd2;
 
-    integer i;
-
     // clear pass
     reg  [7:0]  clear_addr;
 
-    // in-order queue
-    reg  [1:0]  queue_op    [0:7];
-    reg  [7:0]  queue_entry [0:7];
-    reg  [11:0] queue_link  [0:7];
-    reg  [1:0]  queue_tag   [0:7];
-    reg  [2:0]  queue_rd_ptr;
-    reg  [2:0]  queue_wr_ptr;
-    reg  [3:0]  queue_count;
+    // in-order queue, where a read keeps its tag in the low link bits
+    reg         queue_set   [0:QUEUE_DEPTH-1];
+    reg         queue_prev  [0:QUEUE_DEPTH-1];
+    reg  [7:0]  queue_entry [0:QUEUE_DEPTH-1];
+    reg  [11:0] queue_field [0:QUEUE_DEPTH-1];
+    reg  [QUEUE_BITS:0] queue_rd_ptr;
+    reg  [QUEUE_BITS:0] queue_wr_ptr;
 
     // close channel
-    reg         close_abort [0:3];
-    reg  [7:0]  close_entry [0:3];
-    reg  [63:0] close_data  [0:3];
-    reg  [1:0]  close_rd_ptr;
-    reg  [1:0]  close_wr_ptr;
-    reg  [2:0]  close_count;
+    // The wheel keeps one list operation per bank and sends its read only after the previous close, so one
+    // close entry and one wheel lock suffice.
+    reg         close_valid;
+    reg         close_abort;
+    reg  [7:0]  close_entry;
+    reg  [63:0] close_data;
 
     // entry locks
     reg  [2:0]  lane_lock_valid;
     reg  [7:0]  lane_lock_entry [0:2];
-    reg  [3:0]  wheel_lock_valid;
-    reg  [7:0]  wheel_lock_entry [0:3];
+    reg         wheel_lock_valid;
+    reg  [7:0]  wheel_lock_entry;
 
-    // link update in progress
+    // link update in progress, keeping only the fields it does not replace
     reg  [1:0]  link_state;
     reg  [7:0]  link_entry;
     reg         link_prev;
     reg  [11:0] link_value;
-    reg  [63:0] link_word;
+    reg  [11:0] link_other;
+    reg  [39:0] link_low;
 
     // read return
     reg  [1:0]  read_owner;
@@ -84,106 +86,98 @@ module pto_bank_port (
 
     wire [63:0] sram_rdata;
 
-    // queue and close heads
-    wire [1:0]  head_op    = queue_op[queue_rd_ptr];
-    wire [7:0]  head_entry = queue_entry[queue_rd_ptr];
-    wire [11:0] head_link  = queue_link[queue_rd_ptr];
-    wire [1:0]  head_tag   = queue_tag[queue_rd_ptr];
-    wire        head_read  = (head_op == 2'd0);
-    wire        queue_any  = (queue_count != 4'd0);
+    // queue head
+    wire [QUEUE_BITS-1:0] head_index = queue_rd_ptr[QUEUE_BITS-1:0];
+    wire        head_read  = !queue_set[head_index];
+    wire        head_prev  = queue_prev[head_index];
+    wire [7:0]  head_entry = queue_entry[head_index];
+    wire [11:0] head_field = queue_field[head_index];
+    wire        queue_any  = (queue_rd_ptr != queue_wr_ptr);
+    wire        link_idle  = (link_state == LINK_IDLE);
 
-    wire        close_any       = (close_count != 3'd0);
-    wire        close_head_abort = close_abort[close_rd_ptr];
-    wire [7:0]  close_head_entry = close_entry[close_rd_ptr];
-    wire [63:0] close_head_data  = close_data[close_rd_ptr];
-
-    // check both requesters against every lock
+    // compare the lane's entry against every lock
     reg         lane_entry_locked;
-    reg         head_entry_locked;
-    always @* begin
-        lane_entry_locked = (link_state != LINK_IDLE) && (link_entry == dl_rd_entry);
-        head_entry_locked = (link_state != LINK_IDLE) && (link_entry == head_entry);
+    always @* begin : b_lane_match
+        integer i;
+        lane_entry_locked = (!link_idle && (link_entry == dl_rd_entry))
+                          || (wheel_lock_valid && (wheel_lock_entry == dl_rd_entry));
         for (i = 0; i < 3; i = i + 1) begin
-            lane_entry_locked = lane_entry_locked | (lane_lock_valid[i] && (lane_lock_entry[i] == dl_rd_entry));
-            head_entry_locked = head_entry_locked | (lane_lock_valid[i] && (lane_lock_entry[i] == head_entry));
-        end
-        for (i = 0; i < 4; i = i + 1) begin
-            lane_entry_locked = lane_entry_locked | (wheel_lock_valid[i] && (wheel_lock_entry[i] == dl_rd_entry));
-            head_entry_locked = head_entry_locked | (wheel_lock_valid[i] && (wheel_lock_entry[i] == head_entry));
+            lane_entry_locked = lane_entry_locked || (lane_lock_valid[i] && (lane_lock_entry[i] == dl_rd_entry));
         end
     end
 
-    // arbitrate the port
+    // compare the queue head against every lock
+    reg         head_entry_locked;
+    always @* begin : b_head_match
+        integer i;
+        head_entry_locked = (!link_idle && (link_entry == head_entry))
+                          || (wheel_lock_valid && (wheel_lock_entry == head_entry));
+        for (i = 0; i < 3; i = i + 1) begin
+            head_entry_locked = head_entry_locked || (lane_lock_valid[i] && (lane_lock_entry[i] == head_entry));
+        end
+    end
+
+    wire do_abort        = clear_done && close_valid && close_abort;
     wire lane_lock_free  = ~&lane_lock_valid;
-    wire wheel_lock_free = ~&wheel_lock_valid;
     wire port_free       = clear_done && !dl_wr_valid;
 
-    wire lane_wants  = dl_rd_req && lane_lock_free && !lane_entry_locked;
-    wire close_wants = close_any && !close_head_abort;
+    // wheel requests, from registers only
+    wire close_wants = close_valid && !close_abort;
     wire link_wants  = (link_state == LINK_HELD);
-    wire queue_wants = queue_any && !head_entry_locked && (head_read ? wheel_lock_free : (link_state == LINK_IDLE));
+    wire queue_wants = queue_any && !head_entry_locked && (head_read ? !wheel_lock_valid : link_idle);
     wire wheel_wants = close_wants || link_wants || queue_wants;
+    wire lane_turn   = port_free && (!wheel_wants || !lane_last);
 
-    wire lane_grant  = port_free && lane_wants && (!wheel_wants || !lane_last);
+    // arbitrate the port
+    wire lane_wants  = dl_rd_req && lane_lock_free && !lane_entry_locked;
+    wire lane_grant  = lane_turn && lane_wants;
     wire wheel_grant = port_free && wheel_wants && !lane_grant;
     wire do_close    = wheel_grant && close_wants;
-    wire do_link     = wheel_grant && !close_wants && link_wants;
     wire do_queue    = wheel_grant && !close_wants && !link_wants;
-    wire do_abort    = clear_done && close_any && close_head_abort;
     wire close_pop   = do_close || do_abort;
 
     assign dl_rd_grant = lane_grant;
     assign dl_rd_data  = read_word;
     assign wr_data     = read_word;
 
-    // drive the macro
-    reg         sram_ce;
-    reg         sram_we;
-    reg  [7:0]  sram_addr;
-    reg  [63:0] sram_wdata;
+    // pick the address without the late lane request, then let the grant override it
+    reg  [7:0]  base_addr;
+    reg  [63:0] base_wdata;
     always @* begin
-        sram_ce    = 1'b0;
-        sram_we    = 1'b0;
-        sram_addr  = head_entry;
-        sram_wdata = dl_wr_data;
         if (!clear_done) begin
-            sram_ce    = 1'b1;
-            sram_we    = 1'b1;
-            sram_addr  = clear_addr;
-            sram_wdata = 64'd0;
+            base_addr = clear_addr;
         end else if (dl_wr_valid) begin
-            sram_ce    = 1'b1;
-            sram_we    = 1'b1;
-            sram_addr  = dl_wr_entry;
-        end else if (lane_grant) begin
-            sram_ce    = 1'b1;
-            sram_addr  = dl_rd_entry;
-        end else if (do_close) begin
-            sram_ce    = 1'b1;
-            sram_we    = 1'b1;
-            sram_addr  = close_head_entry;
-            sram_wdata = close_head_data;
-        end else if (do_link) begin
-            sram_ce    = 1'b1;
-            sram_we    = 1'b1;
-            sram_addr  = link_entry;
-            if (link_prev) begin
-                sram_wdata = {link_value, link_word[51:0]};
-            end else begin
-                sram_wdata = {link_word[63:52], link_value, link_word[39:0]};
-            end
-        end else if (do_queue) begin
-            sram_ce    = 1'b1;
-            sram_addr  = head_entry;
+            base_addr = dl_wr_entry;
+        end else if (close_wants) begin
+            base_addr = close_entry;
+        end else if (link_wants) begin
+            base_addr = link_entry;
+        end else begin
+            base_addr = head_entry;
+        end
+        if (!clear_done) begin
+            base_wdata = 64'd0;
+        end else if (dl_wr_valid) begin
+            base_wdata = dl_wr_data;
+        end else if (close_wants) begin
+            base_wdata = close_data;
+        end else if (link_prev) begin
+            base_wdata = {link_value, link_other, link_low};
+        end else begin
+            base_wdata = {link_other, link_value, link_low};
         end
     end
+
+    wire        sram_ce   = !clear_done || dl_wr_valid || lane_grant || wheel_grant;
+    wire        sram_we   = !clear_done || dl_wr_valid || (wheel_grant && (close_wants || link_wants));
+    wire [7:0]  sram_addr = lane_grant ? dl_rd_entry : base_addr;
 
     pto_sram_256x64 u_dl_sram (
         .clk   (clk),
         .ce    (sram_ce),
         .we    (sram_we),
         .addr  (sram_addr),
-        .wdata (sram_wdata),
+        .wdata (base_wdata),
         .rdata (sram_rdata)
     );
 
@@ -203,76 +197,61 @@ module pto_bank_port (
     // push and pop the in-order queue
     always @(posedge clk) begin
         if (wq_valid) begin
-            queue_op[queue_wr_ptr]    <= wq_op;
-            queue_entry[queue_wr_ptr] <= wq_entry;
-            queue_link[queue_wr_ptr]  <= wq_link;
-            queue_tag[queue_wr_ptr]   <= wq_tag;
+            queue_set[queue_wr_ptr[QUEUE_BITS-1:0]]   <= (wq_op != 2'd0);
+            queue_prev[queue_wr_ptr[QUEUE_BITS-1:0]]  <= wq_op[1];
+            queue_entry[queue_wr_ptr[QUEUE_BITS-1:0]] <= wq_entry;
+            queue_field[queue_wr_ptr[QUEUE_BITS-1:0]] <= {wq_link[11:2], (wq_op != 2'd0) ? wq_link[1:0] : wq_tag};
         end
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            queue_rd_ptr <= 3'd0;
-            queue_wr_ptr <= 3'd0;
-            queue_count  <= 4'd0;
+            queue_rd_ptr <= {(QUEUE_BITS+1){1'b0}};
+            queue_wr_ptr <= {(QUEUE_BITS+1){1'b0}};
             wq_credit    <= 1'b0;
         end else begin
             if (wq_valid) begin
-                queue_wr_ptr <= queue_wr_ptr + 3'd1;
+                queue_wr_ptr <= queue_wr_ptr + {{QUEUE_BITS{1'b0}}, 1'b1};
             end
             if (do_queue) begin
-                queue_rd_ptr <= queue_rd_ptr + 3'd1;
+                queue_rd_ptr <= queue_rd_ptr + {{QUEUE_BITS{1'b0}}, 1'b1};
             end
-            queue_count <= queue_count + {3'd0, wq_valid} - {3'd0, do_queue};
-            wq_credit   <= do_queue;
+            wq_credit <= do_queue;
         end
     end
 
-    // push and pop the close channel
-    always @(posedge clk) begin
-        if (wc_valid) begin
-            close_abort[close_wr_ptr] <= wc_abort;
-            close_entry[close_wr_ptr] <= wc_entry;
-            close_data[close_wr_ptr]  <= wc_data;
-        end
-    end
-
+    // hold the close
     always @(posedge clk) begin
         if (rst) begin
-            close_rd_ptr <= 2'd0;
-            close_wr_ptr <= 2'd0;
-            close_count  <= 3'd0;
+            close_valid <= 1'b0;
         end else begin
-            if (wc_valid) begin
-                close_wr_ptr <= close_wr_ptr + 2'd1;
-            end
-            if (close_pop) begin
-                close_rd_ptr <= close_rd_ptr + 2'd1;
-            end
-            close_count <= close_count + {2'd0, wc_valid} - {2'd0, close_pop};
+            close_valid <= wc_valid || (close_valid && !close_pop);
         end
     end
 
-    // take the lowest free lock of each side
+    always @(posedge clk) begin
+        if (wc_valid) begin
+            close_abort <= wc_abort;
+            close_entry <= wc_entry;
+            close_data  <= wc_data;
+        end
+    end
+
+    // take the lowest free lane lock
     reg [1:0] lane_free_index;
-    reg [1:0] wheel_free_index;
-    always @* begin
+    always @* begin : b_free_lock
+        integer i;
         lane_free_index = 2'd0;
         for (i = 2; i >= 0; i = i - 1) begin
             if (!lane_lock_valid[i]) begin
                 lane_free_index = i[1:0];
             end
         end
-        wheel_free_index = 2'd0;
-        for (i = 3; i >= 0; i = i - 1) begin
-            if (!wheel_lock_valid[i]) begin
-                wheel_free_index = i[1:0];
-            end
-        end
     end
 
     // lock on a granted read, unlock on its write or close
-    always @(posedge clk) begin
+    always @(posedge clk) begin : b_lane_unlock
+        integer i;
         if (rst) begin
             lane_lock_valid <= 3'd0;
         end else begin
@@ -287,30 +266,29 @@ module pto_bank_port (
         end
     end
 
-    always @(posedge clk) begin
-        if (lane_grant) begin
-            lane_lock_entry[lane_free_index] <= dl_rd_entry;
+    // Free lock entries follow the requests, so that the late grant only sets a valid bit.
+    always @(posedge clk) begin : b_lane_follow
+        integer i;
+        for (i = 0; i < 3; i = i + 1) begin
+            if (!lane_lock_valid[i]) begin
+                lane_lock_entry[i] <= dl_rd_entry;
+            end
         end
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            wheel_lock_valid <= 4'd0;
-        end else begin
-            for (i = 0; i < 4; i = i + 1) begin
-                if (close_pop && wheel_lock_valid[i] && (wheel_lock_entry[i] == close_head_entry)) begin
-                    wheel_lock_valid[i] <= 1'b0;
-                end
-            end
-            if (do_queue && head_read) begin
-                wheel_lock_valid[wheel_free_index] <= 1'b1;
-            end
+            wheel_lock_valid <= 1'b0;
+        end else if (do_queue && head_read) begin
+            wheel_lock_valid <= 1'b1;
+        end else if (close_pop) begin
+            wheel_lock_valid <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (do_queue && head_read) begin
-            wheel_lock_entry[wheel_free_index] <= head_entry;
+        if (!wheel_lock_valid) begin
+            wheel_lock_entry <= head_entry;
         end
     end
 
@@ -322,19 +300,20 @@ module pto_bank_port (
             link_state <= LINK_READ;
         end else if (link_state == LINK_READ) begin
             link_state <= LINK_HELD;
-        end else if (do_link) begin
+        end else if (link_wants && wheel_grant && !close_wants) begin
             link_state <= LINK_IDLE;
         end
     end
 
     always @(posedge clk) begin
-        if (do_queue && !head_read) begin
+        if (link_idle) begin
             link_entry <= head_entry;
-            link_prev  <= head_op[1];
-            link_value <= head_link;
+            link_prev  <= head_prev;
+            link_value <= head_field;
         end
         if (read_owner == OWNER_LINK) begin
-            link_word <= sram_rdata;
+            link_other <= link_prev ? sram_rdata[51:40] : sram_rdata[63:52];
+            link_low   <= sram_rdata[39:0];
         end
     end
 
@@ -360,7 +339,7 @@ module pto_bank_port (
     end
 
     always @(posedge clk) begin
-        read_tag <= head_tag;
+        read_tag <= head_field[1:0];
         if ((read_owner == OWNER_LANE) || (read_owner == OWNER_WHEEL)) begin
             read_word <= sram_rdata;
         end

@@ -7,8 +7,7 @@ module pto_pending_set #(
     input  wire                   clk,
     input  wire                   rst,
 
-    input  wire                   clear_valid,
-    input  wire [4:0]             clear_word,
+    input  wire                   clear,
 
     input  wire [NUM_BANKS-1:0]   set_valid,
     input  wire [NUM_BANKS*8-1:0] set_entry,
@@ -26,215 +25,211 @@ module pto_pending_set #(
 
     localparam NB = NUM_BANKS;
 
-    integer i;
+    genvar  p;
+    genvar  b;
 
-    // Word entry[7:3] holds bit {entry[2:0], lane}, so one word serves every bank.
-    reg  [NB*8-1:0]  set_entry_q;
-    wire [2047:0]    pending;
-    reg  [31:0]      summary;
-    reg  [31:0]      pass_mask;
+    // The 32 words of 64 bits circulate one place a cycle, so the word at place 0 is read without a multiplexer.
+    // Word w holds bit {entry[2:0], lane} of every entry with entry[7:3] = w, and head_word is the word at place 0.
+    // Bits of banks that are not built are constant zero, and only those at place 0 are read.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [2047:0] ring;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [4:0]    head_word;
+    reg           ring_used;
+    reg  [4:0]    empty_run;
+    reg           pass_round;
+    reg  [4:0]    pass_count;
+    reg  [31:0]   pass_mask;
 
-    reg              load_valid;
-    reg  [4:0]       load_word;
-    reg              load_flag;
-    reg  [63:0]      work_bits;
-    reg  [4:0]       work_word;
-    reg              work_flag;
+    reg  [63:0]   work_bits;
+    reg  [4:0]    work_word;
+    reg           work_flag;
+    reg           cand_valid;
+    reg  [5:0]    cand_bit;
 
-    // register the set requests
+    wire [63:0]   head_bits  = ring[63:0];
+    wire          head_any   = |head_bits;
+    wire          set_any    = |set_valid;
+    wire          work_empty = ~|work_bits;
+    wire          pass_any   = |pass_mask;
+    wire          pass_now   = pass_start || pass_round;
+    wire          load       = !clear && work_empty && head_any && (pass_now || pass_mask[0] || !pass_any);
+    wire          wipe       = clear || load;
+
+    // count the sets for the wheel
     always @(posedge clk) begin
         if (rst) begin
             set_seen <= {NB{1'b0}};
         end else begin
             set_seen <= set_valid;
         end
-        set_entry_q <= set_entry;
     end
 
-    // words touched by the registered and the incoming sets
-    reg [31:0] set_words_q;
-    reg [31:0] set_words_in;
-    always @* begin
-        set_words_q  = 32'd0;
-        set_words_in = 32'd0;
-        for (i = 0; i < NB; i = i + 1) begin
-            if (set_seen[i]) begin
-                set_words_q[set_entry_q[i*8+3 +: 5]] = 1'b1;
-            end
-            if (set_valid[i]) begin
-                set_words_in[set_entry[i*8+3 +: 5]] = 1'b1;
-            end
-        end
-    end
-
-    wire        load_now  = load_valid;
-    wire [31:0] clear_now = (load_now ? (32'd1 << load_word) : 32'd0) | (clear_valid ? (32'd1 << clear_word) : 32'd0);
-
-    // decode each lane's set into a word and a bit group
-    reg [NB*32-1:0] set_word_hot;
+    // decode each lane's set into the place its word takes next cycle, and a bit group
+    reg [NB*32-1:0] set_place_hot;
     reg [NB*8-1:0]  set_group_hot;
-    integer word_index;
-    integer group_index;
-    always @* begin
-        set_word_hot  = {NB*32{1'b0}};
+    reg [4:0]       set_place;
+    always @* begin : b_set_decode
+        integer i;
+        integer place_index;
+        integer group_index;
+        set_place_hot = {NB*32{1'b0}};
         set_group_hot = {NB*8{1'b0}};
         for (i = 0; i < NB; i = i + 1) begin
-            word_index  = {27'd0, set_entry_q[i*8+3 +: 5]};
-            group_index = {29'd0, set_entry_q[i*8 +: 3]};
-            if (set_seen[i]) begin
-                set_word_hot[i*32 + word_index] = 1'b1;
+            set_place   = set_entry[i*8+3 +: 5] + ~head_word;
+            place_index = {27'd0, set_place};
+            group_index = {29'd0, set_entry[i*8 +: 3]};
+            if (set_valid[i]) begin
+                set_place_hot[i*32 + place_index] = 1'b1;
             end
             set_group_hot[i*8 + group_index] = 1'b1;
         end
     end
 
-    // keep the bits
-    genvar w;
-    genvar b;
+    // move the ring, setting requested bits and emptying the word taken at place 0
     generate
-        for (w = 0; w < 32; w = w + 1) begin : g_word
+        for (p = 0; p < 32; p = p + 1) begin : g_place
             for (b = 0; b < 64; b = b + 1) begin : g_bit
                 if ((b % 8) < NB) begin : g_used
                     reg  bit_q;
-                    wire set_here = set_word_hot[(b % 8)*32 + w] && set_group_hot[(b % 8)*8 + (b / 8)];
-                    always @(posedge clk) begin
-                        if (set_here) begin
-                            bit_q <= 1'b1;
-                        end else if (clear_now[w]) begin
-                            bit_q <= 1'b0;
+                    wire set_here = set_place_hot[(b % 8)*32 + p] && set_group_hot[(b % 8)*8 + (b / 8)];
+                    if (p < 31) begin : g_shift
+                        always @(posedge clk) begin
+                            if (set_here) begin
+                                bit_q <= 1'b1;
+                            end else begin
+                                bit_q <= ring[(p+1)*64 + b];
+                            end
+                        end
+                    end else begin : g_wrap
+                        always @(posedge clk) begin
+                            if (set_here) begin
+                                bit_q <= 1'b1;
+                            end else begin
+                                bit_q <= ring[b] && !wipe;
+                            end
                         end
                     end
-                    assign pending[w*64+b] = bit_q;
+                    assign ring[p*64 + b] = bit_q;
                 end else begin : g_unused
-                    assign pending[w*64+b] = 1'b0;
+                    assign ring[p*64 + b] = 1'b0;
                 end
             end
         end
     endgenerate
 
-    // keep the word summary
-    wire [31:0] summary_next = set_words_q | (summary & ~clear_now);
+    // The ring is known to be empty after 32 empty words in a row with no set.
     always @(posedge clk) begin
         if (rst) begin
-            summary <= 32'd0;
+            ring_used <= 1'b1;
+            empty_run <= 5'd0;
+        end else if (clear || set_any || head_any) begin
+            ring_used <= ring_used || clear || set_any;
+            empty_run <= 5'd0;
+        end else if (empty_run == 5'd31) begin
+            ring_used <= 1'b0;
         end else begin
-            summary <= summary_next;
+            empty_run <= empty_run + 5'd1;
         end
     end
 
-    // choose the next word, snapshot words first
-    wire [31:0] pass_ready  = pass_mask & summary;
-    wire [31:0] choose_from = (|pass_ready) ? pass_ready : summary;
-    wire [31:0] choose_one;
-    reg  [4:0]  choose_word;
-    always @* begin
-        choose_word = 5'd0;
-        for (i = 0; i < 32; i = i + 1) begin
-            if (choose_one[i]) begin
-                choose_word = choose_word | i[4:0];
-            end
-        end
-    end
-
-    wire work_empty = ~|work_bits;
-    wire choose     = !load_valid && work_empty && (|summary) && !clear_valid;
-
-    // pick the lowest bit whose bank is free
-    wire [63:0] free_mask   = {8{bank_free}};
-    wire [63:0] pick_from   = work_bits & free_mask;
-    wire [63:0] pick_one;
-    reg  [5:0]  pick_bit;
-
-    // keep only the lowest set bit, through a log-depth prefix OR
-    reg [64*7-1:0] pick_prefix;
-    reg [32*6-1:0] choose_prefix;
-    integer level;
-    integer bit_index;
-    always @* begin
-        pick_prefix[63:0] = pick_from;
-        for (level = 0; level < 6; level = level + 1) begin
-            for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin
-                if (((bit_index >> level) & 1) == 1) begin
-                    pick_prefix[(level+1)*64 + bit_index] = pick_prefix[level*64 + bit_index]
-                                                          | pick_prefix[level*64 + ((bit_index >> level) << level) - 1];
-                end else begin
-                    pick_prefix[(level+1)*64 + bit_index] = pick_prefix[level*64 + bit_index];
-                end
-            end
-        end
-        choose_prefix[31:0] = choose_from;
-        for (level = 0; level < 5; level = level + 1) begin
-            for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
-                if (((bit_index >> level) & 1) == 1) begin
-                    choose_prefix[(level+1)*32 + bit_index] = choose_prefix[level*32 + bit_index]
-                                                            | choose_prefix[level*32 + ((bit_index >> level) << level) - 1];
-                end else begin
-                    choose_prefix[(level+1)*32 + bit_index] = choose_prefix[level*32 + bit_index];
-                end
-            end
-        end
-    end
-
-    assign pick_one   = pick_from & ~{pick_prefix[6*64 +: 63], 1'b0};
-    assign choose_one = choose_from & ~{choose_prefix[5*32 +: 31], 1'b0};
-
-    always @* begin
-        pick_bit = 6'd0;
-        for (i = 0; i < 64; i = i + 1) begin
-            if (pick_one[i]) begin
-                pick_bit = pick_bit | i[5:0];
-            end
-        end
-    end
-
-    assign pick_valid = |pick_from;
-    assign pick_conn  = {work_word, pick_bit[5:3], pick_bit[2:0]};
-    assign pick_flag  = work_flag;
-
-    // load a word into the work register
+    // A pass visits every place once from its start, taking each word it meets or marking it when the work
+    // register is busy, and then takes the marked words.
     always @(posedge clk) begin
         if (rst) begin
-            load_valid <= 1'b0;
-            load_flag  <= 1'b0;
-            work_bits  <= 64'd0;
-            work_flag  <= 1'b0;
+            head_word  <= 5'd0;
+            pass_round <= 1'b0;
             pass_mask  <= 32'd0;
         end else begin
-            load_valid <= choose;
-            if (choose) begin
-                load_flag <= pass_start | (|pass_ready);
-            end else if (pass_start) begin
-                load_flag <= 1'b1;
+            head_word <= head_word + 5'd1;
+            if (pass_start) begin
+                pass_round <= ring_used || set_any;
+            end else if (pass_count == 5'd0) begin
+                pass_round <= 1'b0;
             end
-            if (load_now) begin
-                work_bits <= pending[load_word*64 +: 64];
-                work_flag <= load_flag | pass_start;
+            pass_mask <= {(pass_mask[0] || (pass_now && head_any)) && !load, pass_mask[31:1]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pass_start) begin
+            pass_count <= 5'd30;
+        end else if (pass_round) begin
+            pass_count <= pass_count - 5'd1;
+        end
+    end
+
+    // Offer the lowest bit of a free bank, so that lanes take turns within a group and consecutive
+    // requests are filed in different banks.
+    wire        cand_ok   = cand_valid && bank_free[cand_bit[2:0]];
+    wire [63:0] cand_hot  = 64'd1 << cand_bit;
+    wire [63:0] free_bits = work_bits & {8{bank_free}};
+
+    reg  [7:0]  group_any;
+    reg  [2:0]  group_pick;
+    reg  [7:0]  lane_bits;
+    reg  [2:0]  lane_pick;
+    always @* begin : b_pick
+        integer i;
+        for (i = 0; i < 8; i = i + 1) begin
+            group_any[i] = |free_bits[i*8 +: 8];
+        end
+        group_pick = 3'd0;
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (group_any[i]) begin
+                group_pick = i[2:0];
+            end
+        end
+        lane_bits = free_bits[group_pick*8 +: 8];
+        lane_pick = 3'd0;
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (lane_bits[i]) begin
+                lane_pick = i[2:0];
+            end
+        end
+    end
+
+    assign pick_valid = cand_ok;
+    assign pick_conn  = {work_word, cand_bit};
+    assign pick_flag  = work_flag;
+
+    // hold the taken word and the bit on offer
+    always @(posedge clk) begin
+        if (rst) begin
+            work_bits  <= 64'd0;
+            work_flag  <= 1'b0;
+            cand_valid <= 1'b0;
+        end else begin
+            if (load) begin
+                work_bits <= head_bits;
+                work_flag <= pass_now || pass_mask[0];
             end else begin
                 if (pick_take) begin
-                    work_bits[pick_bit] <= 1'b0;
+                    work_bits <= work_bits & ~cand_hot;
                 end
                 if (pass_start) begin
                     work_flag <= 1'b1;
                 end
             end
-            if (pass_start) begin
-                pass_mask <= (summary_next | set_words_in) & ~(choose ? choose_one : 32'd0);
-            end else if (choose) begin
-                pass_mask <= pass_mask & ~choose_one;
+            // A taken bit leaves the word at the clock edge, so the next offer waits a cycle.
+            if (pick_take) begin
+                cand_valid <= 1'b0;
+            end else if (!cand_ok) begin
+                cand_valid <= |group_any;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (choose) begin
-            load_word <= choose_word;
+        if (!cand_ok) begin
+            cand_bit <= {group_pick, lane_pick};
         end
-        if (load_now) begin
-            work_word <= load_word;
+        if (load) begin
+            work_word <= head_word;
         end
     end
 
-    assign pass_busy = (|pass_mask) || (work_flag && !work_empty) || (load_valid && load_flag);
+    assign pass_busy = pass_round || pass_any || (work_flag && !work_empty);
 
 endmodule
 
