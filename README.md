@@ -29,9 +29,9 @@ sign-off timing is its flat timing.
 | already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-2`, `+test=latency`, 2bd02b6 |
 | placed setup at SS, ideal clocks, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +8.7 ps, TNS 0 | `place-3`, 648a28b |
 | SLVT share | at most 32% of cells | 6.0% | `place-3`, 648a28b |
-| utilization, base outline | 50% | 49.9% (floorplan) | `place-4`, 34fd66b |
-| outline | about 4.5:1 | 4.66:1, core 496 x 106 um (floorplan) | `place-4`, 34fd66b |
-| cells | about 50,000 | 114,926 (open) | `place-3`, 648a28b |
+| utilization, base outline | 50% | 49.9% at the floorplan, 52.0% placed | `place-4`, c6d8445 |
+| outline | about 4.5:1 | 4.66:1, core 496 x 106 um | `place-4`, c6d8445 |
+| cells | about 50,000 | 103,849 placed (open) | `place-4`, c6d8445 |
 | line and branch coverage | 90% | passes | `function-2`, 2bd02b6 |
 | mutants, all modules | 26 of 30 | 24 of 30 (open) | `function-2`, 2bd02b6 |
 | mutants, control logic | 14 of 20 | passes | `function-2`, 2bd02b6 |
@@ -42,8 +42,11 @@ Open items, also in `signoff/pending` where the sign-off tool judges them:
 - The design has about twice the planned cells at every bank count
   (`runs/synth-banks.rst`).
 - Six mutants survive (`runs/function-2.rst`).
-- The per-lane configuration copies (commit 34fd66b) and the 4.5:1 floorplan
-  have not yet been through timing-driven placement.
+- The per-lane configuration copies, the smaller bank port and pending set,
+  and the 4.5:1 floorplan have only been through the quick placement that CI
+  runs, without the timing-driven passes, which gave WNS -530 ps
+  (`runs/place-4.rst`). Timing at the 4.5:1 outline is therefore not known
+  yet.
 - The queue model gives 1.26 ACK events a cycle at four banks
   (`python3 model/queue_model.py`), below the specification's "about 1.5";
   the block is built with eight banks, where the bench measures 2.000.
