@@ -21,7 +21,10 @@ the two tools gave them different priority. Writing each bank's slice with a
 constant index (commit 2bd02b6) made the Yosys-read wheel match the RTL cycle
 for cycle in all eleven runs.
 
-function-2 (commit 2bd02b6):
+function-2 ran on the tree of commit 2bd02b6 with the bank port and pending
+set of commit c6d8445 already in place. It was repeated on commit c6d8445
+itself (``--out build/signoff/landing``) with the same verdicts, counts and
+survivors:
 
 .. code-block:: text
 

@@ -2,5 +2,5 @@ run,date,rtl commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 place-1,2026-12-24,4f59c70 (wheel still in progress),detailed placement,-65.7,-2343,not run,not run,not run,16952,108898,core 416 x 137 um; 8.0% SLVT
 place-3,2026-12-25,648a28b,detailed placement,+8.7,0,not run,not run,not run,17229,114926,core 416 x 138 um (3.0:1); 6.0% SLVT; 50.8% utilization
 function-1,2026-12-25,b58de7e,bench and mutants,,,,,,,,bench and coverage pass; mutant bench hangs with no mutant on
-function-2,2026-12-25,2bd02b6,bench and mutants,,,,,,,,bench and coverage pass; 24 of 30 mutants (all) caught; control part passes
+function-2,2026-12-25,c6d8445,bench and mutants,,,,,,,,bench and coverage pass; 24 of 30 mutants (all) caught; control part passes
 place-4,2026-12-25,c6d8445,placement without timing-driven passes (CI mode),-530.5,-192901,not run,not run,not run,14934,103849,core 496 x 106 um (4.66:1); 52.0% after placement; 10.5% SLVT; timing-driven placement stopped unfinished at landing

@@ -25,16 +25,16 @@ sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| ACK events accepted per cycle, 8 banks | at least 1.99 | 2.000 | `function-2`, `+test=workload`, 2bd02b6 |
-| already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-2`, `+test=latency`, 2bd02b6 |
+| ACK events accepted per cycle, 8 banks | at least 1.99 | 2.000 | `function-2`, `+test=workload`, c6d8445 |
+| already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-2`, `+test=latency`, c6d8445 |
 | placed setup at SS, ideal clocks, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +8.7 ps, TNS 0 | `place-3`, 648a28b |
 | SLVT share | at most 32% of cells | 6.0% | `place-3`, 648a28b |
 | utilization, base outline | 50% | 49.9% at the floorplan, 52.0% placed | `place-4`, c6d8445 |
 | outline | about 4.5:1 | 4.66:1, core 496 x 106 um | `place-4`, c6d8445 |
 | cells | about 50,000 | 103,849 placed (open) | `place-4`, c6d8445 |
-| line and branch coverage | 90% | passes | `function-2`, 2bd02b6 |
-| mutants, all modules | 26 of 30 | 24 of 30 (open) | `function-2`, 2bd02b6 |
-| mutants, control logic | 14 of 20 | passes | `function-2`, 2bd02b6 |
+| line and branch coverage | 90% | passes | `function-2`, c6d8445 |
+| mutants, all modules | 26 of 30 | 24 of 30 (open) | `function-2`, c6d8445 |
+| mutants, control logic | 14 of 20 | passes | `function-2`, c6d8445 |
 | hold, clock tree, routing, IR drop, DRC, LVS, scan shift, four-state reset | as specified | not run | |
 
 Open items, also in `signoff/pending` where the sign-off tool judges them:
