@@ -1474,7 +1474,7 @@ module ganymede_pto_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // Test helpers
+  // Command and record utilities
   //--------------------------------------------------------------------------
 
   function automatic int cmd_issue(logic [1:0] op, int c, logic [127:0] data);
