@@ -4,3 +4,4 @@ place-3,2026-12-25,648a28b,detailed placement,+8.7,0,not run,not run,not run,172
 function-1,2026-12-25,b58de7e,bench and mutants,,,,,,,,bench and coverage pass; mutant bench hangs with no mutant on
 function-2,2026-12-25,c6d8445,bench and mutants,,,,,,,,bench and coverage pass; 24 of 30 mutants (all) caught; control part passes
 place-4,2026-12-25,c6d8445,placement without timing-driven passes (CI mode),-530.5,-192901,not run,not run,not run,14934,103849,core 496 x 106 um (4.66:1); 52.0% after placement; 10.5% SLVT; timing-driven placement stopped unfinished at landing
+place-5,2026-12-25,c6d8445 (tree f98eca3),detailed placement (timing-driven),+17.2,0,not run,not run,not run,14934,98776,core 496 x 106 um (4.66:1); 50.6% after placement; 6.0% SLVT
