@@ -143,8 +143,9 @@ if {$intruders >= 10} {
 puts "check_floorplan: keep-outs of 2 um beside and 1 um above and below each macro checked"
 
 # Check the pins
-# Each port's edge follows its interface. East and west pins are on M4 within
-# the upper 60 um, north and south pins within M1 to M7.
+# Each port's edge follows its interface, and its pin lies inside the die.
+# East and west pins are on M4 within the upper 60 um and lie along their
+# tracks, north and south pins within M1 to M7.
 set sides {
     ack0_* north-west ack1_* north-east clk north-centre rst_n north-centre
     exp_* south-centre
@@ -174,6 +175,10 @@ foreach bterm [$block getBTerms] {
     }
     set box [lindex [[lindex $pins 0] getBoxes] 0]
     set layer [[$box getTechLayer] getName]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        miss [format "port %s at %.2f, %.2f lies outside the die" $name [um [$box xMin]] [um [$box yMin]]]
+        continue
+    }
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {[$box xMin] <= [$die xMin]} {
@@ -195,6 +200,7 @@ foreach bterm [$block getBTerms] {
     }
     if {$side in {east west}} {
         if {$layer ne "M4"} { miss "port $name is on $layer, not M4" }
+        if {[$box getDY] > [$box getDX]} { miss "port $name runs along its edge, across its M4 track" }
         if {$y < $die_height - 60.0} { miss [format "port %s at y %.2f is below the upper 60 um" $name $y] }
     } elseif {[[$box getTechLayer] getRoutingLevel] > $top_level} {
         miss "port $name is on $layer, above M7"

@@ -179,7 +179,9 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # The pins of each group are spread evenly over a span of one edge, in the
 # order given, on the track grid of their layer. East and west pins use M4 and
 # stay in the upper 60 um, clear of the strip that the trimmed revision takes
-# from the south. North and south pins use M5.
+# from the south. North and south pins use M5. Each pin is one track wide along
+# its edge and 0.24 um deep, so a pin on the east or west edge lies along its
+# horizontal M4 track.
 proc ports {args} {
     set found {}
     foreach pattern $args {
@@ -199,6 +201,7 @@ proc ports {args} {
 suppress_message PPL 70
 proc place_edge {side from to names} {
     set layer [expr {$side in {east west} ? "M4" : "M5"}]
+    set size [expr {$side in {east west} ? {0.240 0.024} : {0.024 0.240}}]
     set pitch 0.048
     set offset 0.012
     set count [llength $names]
@@ -212,7 +215,7 @@ proc place_edge {side from to names} {
             east  { set location [list $::die_width $position] }
             west  { set location [list 0 $position] }
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.240} -force_to_die_boundary
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         incr index
     }
     puts "flow: $count pins on the $side edge from [format %.2f $from] to [format %.2f $to] um on $layer"

@@ -176,8 +176,24 @@ proc stitch {chain flops} {
     set tied [$port getNet]
     $port disconnect
     $port connect $net
-    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+
+    # Remove the tie and buffers that drove the port before
+    while {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
+        set loads [lmap iterm [$tied getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+        if {[llength $loads]} break
+        set from [driver $tied]
+        set next NULL
+        if {$from ne ""} {
+            set inst [$from getInst]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set next [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $inst
+        }
         odb::dbNet_destroy $tied
+        set tied $next
     }
 }
 

@@ -13,18 +13,31 @@ set macro_lefs [list \
 
 suppress_message STA 1212
 
-# Read the slow corner, LVT then SLVT
-# The sequential library comes first, so the session's units are its ps and fF.
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    foreach group {AO OA SIMPLE} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
-    }
+# Read the libraries, LVT then SLVT
+# Stages up to placement read the slow corner alone. A stage that repairs hold
+# sets corners to {slow fast} before it sources this file. The sequential
+# library comes first, so the session's units are its ps and fF. The SRAMs have
+# only a typical view, which serves every corner under the SDC's derate.
+if {![info exists corners]} {
+    set corners slow
 }
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_64x28.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+set lib_dir $platform_dir/lib/NLDM
+foreach corner $corners {
+    set pvt [dict get {slow SS typical TT fast FF} $corner]
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT SLVT} {
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
+        foreach group {AO OA SIMPLE} {
+            read_liberty {*}$scope $lib_dir/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_211120.lib.gz
+        }
+    }
+    read_liberty {*}$scope $lib_dir/fakeram_256x64.lib
+    read_liberty {*}$scope $lib_dir/fakeram7_64x28.lib
+}
 
 # Read an SDC, failing on any name that matches nothing
 proc read_constraints {file} {
