@@ -5,3 +5,6 @@ function-1,2026-12-25,b58de7e,bench and mutants,,,,,,,,bench and coverage pass; 
 function-2,2026-12-25,c6d8445,bench and mutants,,,,,,,,bench and coverage pass; 24 of 30 mutants (all) caught; control part passes
 place-4,2026-12-25,c6d8445,placement without timing-driven passes (CI mode),-530.5,-192901,not run,not run,not run,14934,103849,core 496 x 106 um (4.66:1); 52.0% after placement; 10.5% SLVT; timing-driven placement stopped unfinished at landing
 place-5,2026-12-25,c6d8445 (tree f98eca3),detailed placement (timing-driven),+17.2,0,not run,not run,not run,14934,98776,core 496 x 106 um (4.66:1); 50.6% after placement; 6.0% SLVT
+cts-1..3,2026-12-25,c6d8445 (tree f98eca3),clock tree on place-5 (pins off the die),-0.9,-0.9,-1.1,not run,not run,,,12862 hold buffers; SRAM branch rules changed; not routed because of the pins
+place-6,2026-12-25,c6d8445 (tree c9d6382),detailed placement (timing-driven),+2.2,0,not run,not run,not run,14934,98804,pins on their tracks inside the die; 50.6% after placement; 6.0% SLVT
+cts-6,2026-12-25,c6d8445 (tree c9d6382 + clock tree stage),clock tree and repair,+1.0,0,-0.6,not run,not run,,,5986 hold buffers; chains reordered by leaf net

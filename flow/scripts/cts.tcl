@@ -1,0 +1,368 @@
+# Ganymede-PTO clock tree
+
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build_dir/4_place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
+read_constraints $::env(FLOW_SDC)
+
+# Estimate clock wires on M5
+# The platform's default clock wire is far more resistive than M5, where the
+# tree's trunks are routed.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own with a
+# latency of its choosing. They go back on the register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    dict set srams $inst [$pin getNet]
+    $pin disconnect
+}
+puts "flow: [dict size $srams] SRAM clock pins taken off the tree"
+
+# Build the tree
+# BUFx12 at every level keeps the clock-pin slew low across the 500 um length,
+# and sink clusters of at most 24 flops within 30 um keep the leaf nets short.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_db $build_dir/5_1_tree.odb
+
+# Hang each SRAM on an early branch
+# A fakeram needs 50 ps of hold on every input at every corner. Its clock pin
+# goes on a new buffer fed from a net of the ungated register tree, chosen so
+# that the SRAM is clocked at least 40 ps before the registers that drive it at
+# the fast corner, which covers the hold with their clock-to-output. A branch
+# is chosen from the arrival at its driver, with 12 ps for the new buffer.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc early_arrival {iterm} {
+    set pin [sta::find_pin [$iterm getName]]
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] min]
+    if {$path eq "NULL"} {
+        error "[$iterm getName] has no clock arrival"
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+proc distance {from to} {
+    lassign [$from getAvgXY] found x1 y1
+    lassign [$to getAvgXY] found x2 y2
+    return [expr {double(abs($x1 - $x2) + abs($y1 - $y2)) / $::dbu}]
+}
+sta::worst_slack_cmd max
+
+# Collect the ungated tree, from the clock port through buffers only
+set tree {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set from [driver_of $net]
+    if {$from ne "NULL"} {
+        dict set tree $net [list $from [early_arrival $from]]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            lappend pending $output
+        }
+    }
+}
+puts "flow: [dict size $tree] nets in the ungated clock tree"
+
+# Find the registers that drive each SRAM's inputs, and the SRAM's target
+set targets {}
+dict for {sram old_net} $srams {
+    set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
+    set earliest {}
+    foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+            lappend earliest [early_arrival $clock]
+        }
+    }
+    if {![llength $earliest]} {
+        error "[$sram getName] has no register at its inputs"
+    }
+    dict set targets $sram [expr {[tcl::mathfunc::min {*}$earliest] - 40.0}]
+}
+
+# Insert the branch buffers at the SRAM clock pins
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set buffers {}
+set hung 0
+dict for {sram old_net} $srams {
+    set buffer [odb::dbInst_create $block $buffer_master "clock_early_buffer_$hung"]
+    set pin_box [[$sram findITerm clk] getBBox]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set early_net [odb::dbNet_create $block "clock_early_net_$hung"]
+    $early_net setSigType CLOCK
+    [$buffer findITerm Y] connect $early_net
+    [$sram findITerm clk] connect $early_net
+    if {$old_net ne "NULL" && ![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
+        odb::dbNet_destroy $old_net
+    }
+    dict set buffers $sram $buffer
+    incr hung
+}
+
+# Choose the nearest branch that is early enough, with a margin for the wire
+# that grows by 10 ps a round for each SRAM that is still late. Each SRAM keeps
+# the latest branch that met its target, or else the earliest, and one that is
+# far too early is padded below.
+set late [dict keys $srams]
+set chosen {}
+for {set round 1} {$round <= 6 && [llength $late]} {incr round} {
+    set margin [expr {10.0 * $round}]
+    foreach sram $late {
+        set buffer [dict get $buffers $sram]
+        set latest [expr {[dict get $targets $sram] - 12.0 - $margin}]
+        set best ""
+        set best_distance 1e9
+        dict for {net driver} $tree {
+            lassign $driver from arrival
+            set length [distance $from [$buffer findITerm A]]
+            if {$arrival <= $latest && $length < $best_distance} {
+                set best $net
+                set best_distance $length
+            }
+        }
+        if {$best eq ""} {
+            error "no branch of the tree is early enough for [$sram getName]"
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $best
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set late {}
+    dict for {sram buffer} $buffers {
+        set arrival [early_arrival [$sram findITerm clk]]
+        set net [[$buffer findITerm A] getNet]
+        set limit [dict get $targets $sram]
+        if {![dict exists $chosen $sram]} {
+            dict set chosen $sram [list $net $arrival]
+        } else {
+            set kept [lindex [dict get $chosen $sram] 1]
+            if {$kept > $limit ? $arrival < $kept : $arrival <= $limit && $arrival > $kept} {
+                dict set chosen $sram [list $net $arrival]
+            }
+        }
+        if {$arrival > [dict get $targets $sram]} {
+            lappend late $sram
+        }
+    }
+    puts "flow: round $round with a $margin ps wire margin leaves [llength $late] SRAMs late"
+}
+dict for {sram branch} $chosen {
+    set input [[dict get $buffers $sram] findITerm A]
+    $input disconnect
+    $input connect [lindex $branch 0]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Pad an SRAM that came out too early
+# A branch much earlier than needed would break the hold of the registers that
+# take the SRAM's read data, so buffers are put in series ahead of its branch
+# buffer, about 15 ps each at the fast corner, until it lies within 30 ps of
+# its target.
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set padding 0
+for {set round 1} {$round <= 4} {incr round} {
+    set added 0
+    dict for {sram buffer} $buffers {
+        set early [expr {[dict get $targets $sram] - 30.0 - [early_arrival [$sram findITerm clk]]}]
+        if {$early <= 0} continue
+        set input [$buffer findITerm A]
+        for {set count [expr {max(1, int($early / 15.0))}]} {$count > 0} {incr count -1} {
+            set delay [odb::dbInst_create $block $delay_master "clock_early_delay_$padding"]
+            $delay setLocation {*}[$buffer getLocation]
+            $delay setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "clock_early_delay_net_$padding"]
+            $net setSigType CLOCK
+            [$delay findITerm A] connect [$input getNet]
+            $input disconnect
+            [$delay findITerm Y] connect $net
+            $input connect $net
+            set input [$delay findITerm A]
+            incr padding
+            incr added
+        }
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+puts "flow: $padding delay buffers pad the SRAM branches"
+
+# Report each SRAM against its target
+# An SRAM that stays later than its target keeps less hold margin at its
+# inputs, which the hold repair below makes up.
+set late_count 0
+dict for {sram buffer} $buffers {
+    set arrival [early_arrival [$sram findITerm clk]]
+    set target [dict get $targets $sram]
+    puts [format "flow: %s clocked at %.1f ps, target %.1f ps" [$sram getName] $arrival $target]
+    if {$arrival > $target} {
+        incr late_count
+    }
+}
+puts "flow: $late_count SRAMs are clocked later than their targets"
+detailed_placement
+
+# Reorder the scan chains by clock branch
+# Each chain keeps its flops, its ends and its last flop, which placement chose
+# clear of any synchronizer. The others are grouped by the leaf net of the tree
+# that clocks them, groups run from west to east, and each flop's scan input is
+# taken straight from its new predecessor. Neighbours on one leaf net share their
+# clock, so few shift paths need hold buffers. Buffers left driving nothing are
+# removed.
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [list port $net]
+        }
+        set from [driver_of $net]
+        if {$from eq "NULL"} {
+            return [list none $net]
+        }
+        set inst [$from getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+            return [list flop $inst]
+        }
+        set inputs [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+        if {[llength $inputs] != 1} {
+            return [list none $net]
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return [list none $net]
+}
+set successor {}
+set heads {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} continue
+    lassign [scan_source [$inst findITerm SI]] kind source
+    switch $kind {
+        flop { dict set successor $source $inst }
+        port { lappend heads $inst }
+        none { error "the scan input of [$inst getName] comes from no flop or port" }
+    }
+}
+if {[llength $heads] != 16} {
+    error "found [llength $heads] scan chain heads, expected 16"
+}
+set reordered 0
+set released {}
+foreach head $heads {
+    set chain [list $head]
+    while {[dict exists $successor [lindex $chain end]]} {
+        lappend chain [dict get $successor [lindex $chain end]]
+    }
+    set head_net [[$head findITerm SI] getNet]
+    set last [lindex $chain end]
+    set groups {}
+    foreach flop [lrange $chain 0 end-1] {
+        dict lappend groups [[$flop findITerm CLK] getNet] $flop
+    }
+    set ordered {}
+    dict for {net flops} $groups {
+        set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
+        set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
+        lappend ordered [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $flops]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $ordered] {
+        lappend order {*}[lindex $group 1]
+    }
+    lappend order $last
+    set net $head_net
+    foreach flop $order {
+        set input [$flop findITerm SI]
+        if {[$input getNet] ne $net} {
+            lappend released [$input getNet]
+            $input disconnect
+            $input connect $net
+            incr reordered
+        }
+        set net [[$flop findITerm QN] getNet]
+    }
+}
+set removed 0
+while {[llength $released]} {
+    set net [lindex $released 0]
+    set released [lrange $released 1 end]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend released $input
+    incr removed
+}
+puts "flow: $reordered scan inputs reconnected, $removed idle buffers removed"
+
+# Time the ports against the built tree
+# Sourcing the SDC again moves each port budget onto the register nearest the
+# mean clock arrival.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold at both corners
+# Hold is repaired with scan_en and test_mode free, so the chains' shift paths
+# and the reset bypass get their delay here too. The scan flops' hold checks
+# at SI hold in function as well, since the library gives them no condition.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0 -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report timing at both corners
+estimate_parasitics -placement
+set timing_report $build_dir/5_cts_timing.rpt
+report_clock_skew > $timing_report
+report_worst_slack -max >> $timing_report
+report_tns >> $timing_report
+report_worst_slack -min >> $timing_report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded >> $timing_report
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded >> $timing_report
+report_clock_skew
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+write_db $build_dir/5_cts.odb
+puts "flow: wrote $build_dir/5_cts.odb"
