@@ -71,7 +71,8 @@
    "+test=latency",
    "+test=reset_core",
    "+test=reset_ring",
-   "+test=ring"
+   "+test=ring",
+   "+test=pending"
   ]
  },
  "spec": "doc/specification.rst",

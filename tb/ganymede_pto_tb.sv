@@ -818,16 +818,18 @@ module ganymede_pto_tb;
   // Core-domain monitor
   //--------------------------------------------------------------------------
 
-  bit     core_fall_flag = 1'b0;
+  // rst_n is low from time zero, which counts as its first fall
+  bit     core_fall_flag = 1'b1;
   bit     core_rise_flag = 1'b0;
-  int     core_fall_edges = 100;
+  int     core_fall_edges = 0;
   int     core_rise_edges = -1;
   bit     core_open = 1'b0;
+  bit     core_judged = 1'b0;
 
   always @(negedge rst_n) core_fall_flag = 1'b1;
   always @(posedge rst_n) core_rise_flag = 1'b1;
 
-  bit     offer_taken [2];
+  bit     offer_taken [2] = '{1'b0, 1'b0};
   bit     cmd_taken = 1'b0;
   longint acc_cyc [2];
   longint first_ready_cyc [3];
@@ -882,6 +884,14 @@ module ganymede_pto_tb;
       core_rise_edges++;
     end
     in_window = (core_fall_edges > 0);
+    if (in_window && core_fall_edges >= 3)
+      core_judged = 1'b1;
+
+    // Judge no core port before rst_n has been low for two clk edges, because
+    // the ports are promised closed only once the synchronizer has taken the
+    // reset and its flops power up at random in gate-level runs
+    if (!core_judged)
+      return;
     closed = in_window && core_fall_edges >= 3 && (core_rise_edges < 0 || core_rise_edges <= 256);
     if (closed && (ack0_ready || ack1_ready || cmd_ready || exp_valid || cmd_rsp_valid))
       err($sformatf("port open in reset: edge %0d after rst_n fell, %0d after release (ready %b%b%b valid %b%b)",
@@ -1061,8 +1071,8 @@ module ganymede_pto_tb;
   int     rsp_pct = 100;
 
   logic [63:0] dq [2][$];
-  bit     offer_valid [2];
-  logic [63:0] offer_data [2];
+  bit     offer_valid [2] = '{1'b0, 1'b0};
+  logic [63:0] offer_data [2] = '{64'd0, 64'd0};
   cmd_t   cq[$];
   int     drv_cmd_id = 0;
   int     next_cmd_id = 1;
@@ -1280,9 +1290,9 @@ module ganymede_pto_tb;
   bit          rexp_any [0:7];
   logic [31:0] rexp_alt [0:7];
 
-  bit          ring_fall_flag = 1'b0;
+  bit          ring_fall_flag = 1'b1;
   bit          ring_rise_flag = 1'b0;
-  int          ring_fall_edges = 100;
+  int          ring_fall_edges = 0;
   int          ring_rise_edges = -1;
   longint      ring_frames_checked = 0;
 
@@ -1365,7 +1375,8 @@ module ganymede_pto_tb;
       cfg_settle_cyc = cyc + 128;
     closed = ring_fall_edges >= 3 && (ring_rise_edges < 0 || ring_rise_edges <= 2);
 
-    // Check the frame that entered two edges ago
+    // Check the frame that entered two edges ago, judging the port only once
+    // ring_rst_n has been low for two edges since power-up
     if (ring_edges > 2) begin
       if (closed) begin
         if (ring_out_valid)
@@ -1897,6 +1908,49 @@ module ganymede_pto_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // pending: file requests that overflow into the pending set, on every bit
+  //--------------------------------------------------------------------------
+
+  task automatic run_pending();
+    logic [31:0] sets_before;
+    logic [31:0] sets_after;
+    int c;
+    int rounds = 4;
+    max_cycles = 60_000 + longint'(rounds) * 60_000;
+    late_cycles = 100_000;
+    start_bench(32'h0900_0000 + $urandom_range(0, 4095));
+    cfg_write(8'h01, 32'd8);
+    note("loading 2048 connections with deadlines far ahead");
+    for (int k = 0; k < NCONN; k++)
+      load(k, make_ctx(19'd40000, 19'd100, 4'd0, 1'b1, now_tick() + 22'd3000, 2'd2, 2'(k % 3), 14'd0));
+    wait_cycles(2000);
+
+    for (int r = 0; r < rounds; r++) begin
+      note($sformatf("round %0d: every connection moved to a deadline a few ticks ahead", r));
+      ring_read(8'h15, sets_before);
+      wait_cycles(1 + 5 * r);
+
+      // Offer both ports every cycle, so that each lane files a request every
+      // fourth cycle and walks the words of one bit group after the other
+      for (int k = 0; k < NCONN; k++) begin
+        c = ((((k / 8) + 7 * r) % 32) << 6) | ((k / 256) << 3) | (k % 8);
+        dq[k & 1].push_back(make_ack(c, 1 + (((k / 8) + k) & 1), 4 + ((k / 8) & 3), 1'b0));
+      end
+      quiesce(200);
+      ring_read(8'h15, sets_after);
+      note($sformatf("%0d requests went to the pending set", sets_after - sets_before));
+      if (sets_after - sets_before < 512)
+        err($sformatf("only %0d of 2048 requests went to the pending set", sets_after - sets_before));
+
+      // A request lost in the pending set leaves its entry thousands of ticks away
+      tick();
+      apply_time(tick_start_us(now_tick() + 22'd8) + 32'd1);
+      drain(80_000);
+    end
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
   // commands: load, unload, close and read in mid-traffic
   //--------------------------------------------------------------------------
 
@@ -2181,6 +2235,30 @@ module ganymede_pto_tb;
         err($sformatf("deadline one tick ahead, ACK %0d cycles before the tick, not reported by the next tick", ks[i]));
     end
     $display("FIGURE latency_tick_cycles %0d", max_sweep);
+
+    note("already-due deadline over one far ahead, then its re-arm");
+    for (int i = 0; i < 8; i++)
+      load(48 + i, make_ctx(19'd40, 19'd4, 4'd0, 1'b1, now_tick() + 22'd3000, 2'd2, 2'd0, 14'd0));
+    wait_cycles(200);
+    rec_log.delete();
+    b0 = cyc;
+    for (int i = 0; i < 8; i++) begin
+      send_ack(i & 1, make_ack(48 + i, (i & 2) ? 1 : 2, -3, 1'b0), a0);
+      wait_cycles(40);
+      if (find_record(48 + i, a0) < 0)
+        err($sformatf("already-due deadline of conn %0d over a far deadline not reported", 48 + i));
+    end
+
+    // The re-arm is one or two probe timeouts (4 or 7 ticks) after the report
+    time_div = 16;
+    wait_cycles(12 * 256);
+    time_div = 0;
+    wait_cycles(800);
+    for (int i = 0; i < 8; i++) begin
+      idx = find_record(48 + i, b0);
+      if (idx < 0 || find_record(48 + i, rec_log[idx].first_cyc) < 0)
+        err($sformatf("re-arm of conn %0d after a due ACK over a far deadline not reported", 48 + i));
+    end
     log_records = 1'b0;
     drain(20_000);
     check_counters();
@@ -2490,6 +2568,44 @@ module ganymede_pto_tb;
       check_counters();
       drain(10_000);
     end
+
+    note("rst_n in test mode, which bypasses the synchronizer");
+    random_traffic_start(1500);
+    test_mode = 1'b1;
+    reset_assert_bypassed();
+    first_cycle_offers(340);
+    reset_release(4);
+    wait_open();
+    check_first_cycle();
+    tick();
+    apply_time(time_us + 32'd40);
+    time_div = 16;
+    wait_cycles(400);
+    time_div = 0;
+    check_counters();
+    drain(10_000);
+    test_mode = 1'b0;
+  endtask
+
+  // Assert rst_n between two edges while both ACK ports are ready, and check
+  // that every port has closed before the next edge
+  task automatic reset_assert_bypassed();
+    int tries;
+    tries = 0;
+    do begin
+      @(posedge clk);
+      #(0.3 * period_ns);
+      tries++;
+    end while (!(ack0_ready && ack1_ready) && tries < 1000);
+    if (!(ack0_ready && ack1_ready))
+      err("bench error: ACK ports never ready before the test-mode reset");
+    rst_n = 1'b0;
+    reset_fall_ns = $realtime;
+    #(0.1 * period_ns);
+    if (ack0_ready || ack1_ready || cmd_ready || exp_valid || cmd_rsp_valid)
+      err($sformatf("test mode: ports open after rst_n fell, before the next edge (ready %b%b%b valid %b%b)",
+                    ack0_ready, ack1_ready, cmd_ready, exp_valid, cmd_rsp_valid));
+    @(driven);
   endtask
 
   // Assert rst_n at a phase of the cycle and release it a whole number of cycles later
@@ -2574,6 +2690,35 @@ module ganymede_pto_tb;
     note("both resets together, released together");
     cfg_write(8'h02, 32'd150_000);
     reset_both(1);
+
+    note("ring_rst_n in test mode, which bypasses the synchronizer");
+    cfg_write(8'h01, 32'd2200);
+    test_mode = 1'b1;
+    ring_noise = 1'b0;
+    for (int i = 0; i < 16; i++)
+      rq.push_back('{valid: 1'b1, frame: ring_frame(2'd1, 6'd2, 8'h00, 32'(i)), id: 0});
+    repeat (4) @(posedge ring_clk);
+    do begin
+      @(posedge ring_clk);
+      #(1.0);
+    end while (!ring_out_valid && rq.size() > 0);
+    if (!ring_out_valid)
+      err("bench error: no frame at ring_out before the test-mode reset");
+    ring_rst_n = 1'b0;
+    #(0.5);
+    if (ring_out_valid)
+      err("test mode: ring_out_valid high after ring_rst_n fell, before the next ring_clk edge");
+    repeat (4) @(posedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b1;
+    ring_noise = 1'b1;
+    tick();
+    wait_cycles(400);
+    ring_read(8'h01, v);
+    if (v != GRAN_DEFAULT)
+      err($sformatf("GRANULARITY reads %0d after a ring reset in test mode", v));
+    test_mode = 1'b0;
+    check_counters();
   endtask
 
   task automatic reset_both(bit together);
@@ -2739,6 +2884,7 @@ module ganymede_pto_tb;
       "reset_core":   run_reset_core();
       "reset_ring":   run_reset_ring();
       "ring":         run_ring();
+      "pending":      run_pending();
       default:        err($sformatf("unknown test %0s", test_name));
     endcase
     finish_run();
