@@ -4,11 +4,16 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CONFIG       := signoff/ganymede_pto.toml
 
-.PHONY: all ci model bench function early signoff clean picture
+.PHONY: all ci model bench function early signoff own-checks clean picture
 
-all: place
+all: finish views
+
+# The finishing stage takes the database after the routed ECO
+FLOW_ROUTED = $(FLOW_BUILD)/8_eco.odb
 
 include flow/flow.mk
+include flow/finish.mk
+include flow/checks.mk
 
 # Reference model self-test, vectors and queue model
 model:
@@ -31,6 +36,16 @@ early: $(FLOW_BUILD)/4_place.odb
 ci:
 	$(MAKE) model function
 	$(MAKE) place check-floorplan early FLOW_PLACE_MODE=quick
+
+# Full sign-off: the layout to GDS with its views, every check of the
+# sign-off tool in both modes, and the project's own scan, reset and layout
+# checks, which fail the target on a miss
+signoff: finish views
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) -k scan-shift reset-xsim layout-figures
 
 clean:
 	rm -rf build/flow build/signoff

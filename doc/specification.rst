@@ -522,15 +522,38 @@ the receive pipelines to the north and the retransmit scheduler to the south.
    * - macro row
      - 10 um at each end, a 30.1 um centre gap
      - the channels take the rest of the width
+   * - die
+     - 500.364 x 110.700 um
+     - core plus 40 sites (2.16 um) at each side and 8 rows (2.16 um) at the
+       top and bottom for the pin stubs
    * - trim strip
-     - about 10 um
-     - smallest multiple of the 0.048 um M4 pitch that reaches 56%
+     - 11.568 um (241 M4 pitches)
+     - smallest multiple of the 0.048 um M4 pitch that takes the core to 56%
+   * - trimmed core
+     - 496.0 x 94.77 um (351 rows), 56.04%
+     - the core height less the strip, cut to whole rows
+   * - trimmed die
+     - 500.364 x 99.132 um
+     - the die less the strip, so the south margin grows to 2.20 um
 
 The plan sized the core from the macro row, at about 416 um with 12 um
 channels, for about 8,500 um2 of cells. The cells came out nearly twice as
-large, and that core would have been 3.0:1, so the outline's proportions set
-the width instead and the channels are wider. The figures above are from the
-floorplan of commit 34fd66b and move with the netlist.
+large. At the shortest macro row (413.5 um with 12 um channels) the core would
+be 127 um tall at 50%, a 3.2:1 outline, so the outline's proportions set the
+width instead and the channels are wider.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the design of commit c6d8445. Every figure in the table
+above comes from its scan-inserted netlist, the synthesized netlist with every
+flop counted as its scan twin (19,575 scan flops), and both revisions are built
+from that netlist. The base core is 496.044 x 106.380 um at 49.9% (cells and
+macros over the core). The trimmed revision keeps the north edge and the macro
+row where they are and removes a strip of 11.568 um along the south edge, which
+gives 56.02% over the core less the strip and 56.04% once the core is cut to
+351 whole rows. Placement, clock tree and repairs add cells on top of these
+figures (50.6% after placement in run place-5).
 
 The 16 bank SRAMs form one row across the middle of the height. In each tile
 the deadline SRAM is mirrored so that its pins face east, the RTT SRAM's pins
@@ -548,19 +571,33 @@ half, with ``clk`` and ``rst_n`` at the centre. Expiry pins are centred on the
 south edge. Command, response and ring output pins are on the east edge, and
 ``time_us``, the ring input, ``ring_clk``, ``ring_rst_n`` and the test inputs on
 the west. East and west pins use M4 only and lie in the upper 60 um of their
-edges, clear of the strip that the trimmed revision removes. Signals use M1 to
+edges, clear of the strip that the trimmed revision removes. Each pin is one
+track wide and reaches 0.24 um into the die along its M4 track, and the pins of
+an edge are spread evenly over 58 um, so the 351 east pins take every third or
+fourth track. Signals use M1 to
 M7, and M8 and M9 carry the top-level grid.
 
 Clock, power and test
 ---------------------
 
-The clock enters at the centre of the north edge. Trunks run along both bands
-and a branch goes down each channel. SRAM clock pins take an early branch
-about 40 ps ahead of the registers at the fast corner, which with the
+The clock enters at the centre of the north edge. The tree is built by the
+tool's clock tree builder from that pin, with BUFx12 buffers at every level
+and leaf clusters of at most 24 flops within 30 um, and its wires are
+estimated on M5. The tree does not yet follow the plan's structure of trunks
+along both bands and a branch down each channel. The clock gates form their
+own level, and the tool balances their branches against the ungated ones.
+
+SRAM clock pins are taken off the tree while it is built and then hang on an
+early branch. Each SRAM gets a buffer at its clock pin, fed from the nearest
+net of the ungated tree whose arrival leaves the SRAM at least 40 ps ahead of
+the registers that drive its inputs at the fast corner. That margin with the
 registers' clock-to-output covers the SRAMs' 50 ps hold without a buffer on
-each SRAM input. Port registers on all four edges are balanced to the mean
-arrival. Enables become clock gates in synthesis, with their test enable on
-``scan_en``.
+each SRAM input. An SRAM that comes out more than 30 ps earlier than needed
+gets delay buffers ahead of its branch buffer, because its read data would
+otherwise reach the capturing registers too early. Port registers on all four
+edges are timed from the mean clock arrival, and the skew between them is read
+at sign-off. Enables become clock gates in synthesis, with their test enable
+on ``scan_en``.
 
 The grid uses M1 and M2 rails, M5 and M6 straps over the core and across the
 SRAMs' M4 supply pins, and M7 to M9 straps. The M8 and M9 straps are the block's
@@ -569,7 +606,13 @@ held to 2% of the supply on each rail, with 1.5 mW for each 256x64 SRAM and
 0.4 mW for each 64x28 SRAM added to the simulated power.
 
 Full scan uses 16 chains, 15 on ``clk`` and 1 on ``ring_clk``, stitched by
-placement. No chain mixes clocks or ends on a synchronizer's first stage.
+placement. No chain mixes clocks or ends on a synchronizer's first stage. The
+clock-domain chains are horizontal bands of 1,281 flops at most. Once the tree
+is built, each chain is reordered so that flops on one leaf net of the tree
+follow each other, keeping its ends and its last flop. The scan flops' hold
+check at their scan input holds in function too, because the library gives it
+no condition on ``SE``, so shift paths between flops on different leaf nets
+need hold buffers, and the reorder keeps those few.
 Cells are LVT, with SLVT only where timing needs it and at most 32% of cells.
 
 Budgets
@@ -616,3 +659,37 @@ next slot by up to one tick.
 
 **Cells.** About 55,000 cells and 14,000 flip-flops at 8 banks, measured at
 each synthesis in the run records.
+
+Project checks at sign-off
+--------------------------
+
+The sign-off tool judges function, equivalence, crossings, timing, layout,
+power and the decks. Three checks of the project's own cover the rest, and
+``make signoff`` fails when one of them misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what passes
+   * - scan shift (``make scan-shift``)
+     - a pattern shifted through every chain of the final netlist, in shift
+       mode with zero-delay cells, comes out of each ``scan_out`` after the
+       chain's length, with the inversion of each ``QN`` stage counted, and
+       the trace finds every scan flop on exactly one chain of one clock
+   * - four-state reset (``make reset-xsim``)
+     - in Icarus, from all flops unknown, both resets at their minimum
+       lengths, no ``*_valid`` or ``*_ready`` output is unknown after the
+       core's ports open; ``cmd_rsp_status`` and the other response data
+       are read only with their valid and are not judged
+   * - layout figures (``make layout-figures``)
+     - utilization of the frozen scan-inserted netlist and the macros over
+       the core within 2 points of 50%; SLVT at most 32% of the layout's
+       cells; at the slow and typical corners, register insertion delay at
+       most 400 ps and skew between registers at most 60 ps on each clock,
+       skew between SRAM clock pins at most 60 ps, and clock-pin slew at most
+       60 ps at the typical corner
+
+The insertion and skew limits are the project's own. They follow from the
+port budgets, which count from the mean arrival, and from hold at the fast
+corner, and they are the figures that the clock tree is built to.

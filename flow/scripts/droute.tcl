@@ -1,0 +1,20 @@
+# Ganymede-PTO detailed routing
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build_dir/6_groute.odb
+if {![grt::have_routes]} {
+    error "6_groute.odb holds no global routes"
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Route in detail on M2 to M7
+# ASAP7 has no antenna rules, so no diodes are inserted.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $build_dir/7_droute_drc.rpt -output_maze $build_dir/7_droute_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+
+set violations [detailed_route_num_drvs]
+puts "flow: $violations routing violations left"
+
+write_db $build_dir/7_droute.odb
+puts "flow: wrote $build_dir/7_droute.odb"

@@ -1,0 +1,52 @@
+Runs groute-1 and groute-2: global routing of cts-6
+===================================================
+
+groute-1 routed the cts-6 database with half of every layer's tracks held
+back, as the platform does by default. After pin access the router kept
+overflow, and each round of its extra iterations ended by taking the double
+spacing off one more clock root net and starting again:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 11/50
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__093706_
+
+It had made no visible progress after 35 minutes and was stopped. A separate
+global route of the same database, with the non-default rules taken off all
+706 clock nets first and only two extra iterations, finished in under two
+minutes and showed where the overflow lay:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              736523        349480           47.45%             5 /  0 / 2352
+   M3             1006422        441893           43.91%             1 /  4 / 50
+   M4              775323        426931           55.06%             5 /  0 / 3428
+   M5              832477        290417           34.89%             1 /  3 / 79
+   M6              603845        355492           58.87%             3 /  0 / 2530
+   M7              609222         62386           10.24%             0 /  1 / 14
+   Total          4563812       1926599           42.21%            15 /  8 / 8453
+
+Of the overflow, 8,228 was horizontal and 121 vertical. Summed in 50 um by
+10 um bins it lay in two columns, x = 150 to 200 um (banks 2 and 3) and
+x = 300 to 350 um (banks 4 and 5), at every height of the macro row and the
+north band. Those are the columns that every bus between the outer banks and
+the wheel at the centre crosses, along the block, and placement put most of
+the cells between x = 100 and 420 um. The vertical layers were lightly used
+(M5 35%, M7 10%).
+
+The stage now takes the non-default rules off the clock nets before it routes,
+and holds back 30% instead of 50% on the horizontal layers M4 and M6. The same
+two-iteration route then left 213 overflow:
+
+.. code-block:: text
+
+   M4             1043833        443943           42.53%             2 /  1 / 74
+   M6              874459        400333           45.78%             3 /  0 / 96
+   Total          5102936       1828095           35.82%             6 /  7 / 213
+
+Not done: a routability-driven placement that would spread the cells into the
+empty ends of the core, which would also relieve the two columns. It needs a
+new placement and tree, and is the next step if detailed routing does not
+close.

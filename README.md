@@ -9,60 +9,74 @@ It is one flat ASAP7 block, `ganymede_pto`, clocked at 800 MHz, with 16
 
 ![Placed design](runs/place.png)
 
-The picture is the placed database of run `place-3` (RTL of commit
-648a28b), written by `flow/scripts/place.tcl` and scaled down by
-`make picture`. It still has the plan's 416 um core, which gave a 3.0:1
-outline; the floorplan has since been changed to the specification's 4.5:1
-(run `place-4`, placement not finished).
+The picture is the placed database of run `place-6` (commit c9d6382, RTL of
+c6d8445), written by `flow/scripts/place.tcl` and scaled down by
+`make picture`: a 496 x 106 um core with the 16 bank SRAMs in one row and the
+wheel's two SRAMs in the centre gap.
 
 ## Status
 
+RTL freeze is declared at the design of commit c6d8445: later RTL changes need
+a reason from a report, a review or a failing test. The outline figures of
+both revisions, from the frozen scan-inserted netlist, are in the
+specification (Floorplan, Outline at RTL freeze).
+
 The RTL, its testbench, the reference model, the constraints of both modes
-and the flow through detailed placement are in place. The clock tree,
-routing, GDS and a full sign-off run have not been done, so nothing is signed
-off, and RTL freeze has not been declared. The block is flat, so its
-sign-off timing is its flat timing.
+and the flow through the clock tree are in place, and the global and detailed
+routing, ECO, finishing and view stages are written. The design has not been
+routed through to GDS yet, and no full sign-off run has been made, so nothing
+is signed off. The block is flat, so its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| ACK events accepted per cycle, 8 banks | at least 1.99 | 2.000 | `function-2`, `+test=workload`, c6d8445 |
+| ACK events accepted per cycle, 8 banks | at least 1.99 | 2.000 | `function-3`, `+test=workload`, 48c81e4 |
 | already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-2`, `+test=latency`, c6d8445 |
-| placed setup at SS, ideal clocks, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +8.7 ps, TNS 0 | `place-3`, 648a28b |
-| SLVT share | at most 32% of cells | 6.0% | `place-3`, 648a28b |
-| utilization, base outline | 50% | 49.9% at the floorplan, 52.0% placed | `place-4`, c6d8445 |
-| outline | about 4.5:1 | 4.66:1, core 496 x 106 um | `place-4`, c6d8445 |
-| cells | about 50,000 | 103,849 placed (open) | `place-4`, c6d8445 |
-| line and branch coverage | 90% | passes | `function-2`, c6d8445 |
-| mutants, all modules | 26 of 30 | 24 of 30 (open) | `function-2`, c6d8445 |
-| mutants, control logic | 14 of 20 | passes | `function-2`, c6d8445 |
-| hold, clock tree, routing, IR drop, DRC, LVS, scan shift, four-state reset | as specified | not run | |
+| placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +2.2 ps, TNS 0 | `place-6`, c9d6382 |
+| setup and hold after the clock tree, SS and FF | met | +1.0 ps setup, -0.6 ps hold | `cts-6`, 000e28f |
+| SLVT share | at most 32% of cells | 6.0% placed | `place-6`, c9d6382 |
+| utilization, base outline | 50% | 49.9% from the netlist, 50.6% placed | `place-6`, c9d6382 |
+| outline | about 4.5:1 | 4.66:1, core 496 x 106 um | `place-6`, c9d6382 |
+| cells | about 50,000 | 98,804 placed (open) | `place-6`, c9d6382 |
+| line and branch coverage | 90% | 100% of lines and branches | `function-3`, 48c81e4 |
+| mutants, all modules | 26 of 30 | 27 of 30 | `function-3`, 48c81e4 |
+| mutants, control logic | 14 of 20 | 20 of 20 | `function-3`, 48c81e4 |
+| routing, IR drop, DRC, LVS, port skew, gate-level bench, scan shift, four-state reset | as specified | not run on this design | |
 
-Open items, also in `signoff/pending` where the sign-off tool judges them:
+Open items, also in `signoff/pending` once a sign-off run judges them:
 
+- No routed database, GDS or full sign-off run yet. Global routing of run
+  `cts-6` overflowed on the horizontal layers between the outer banks and the
+  centre (`runs/groute.rst`); the routing stage now holds back fewer M4 and M6
+  tracks and takes the non-default rules off the clock nets.
 - The design has about twice the planned cells at every bank count
-  (`runs/synth-banks.rst`).
-- Six mutants survive (`runs/function-2.rst`).
-- The per-lane configuration copies, the smaller bank port and pending set,
-  and the 4.5:1 floorplan have only been through the quick placement that CI
-  runs, without the timing-driven passes, which gave WNS -530 ps
-  (`runs/place-4.rst`). Timing at the 4.5:1 outline is therefore not known
-  yet.
+  (`runs/synth-banks.rst`); 5,986 hold buffers came on top at the clock tree
+  (`runs/cts.rst`).
+- The clock tree is the tool's balanced tree from the north-centre pin, not
+  the plan's trunks along both bands with a branch down each channel. Eight
+  SRAMs are clocked up to 22 ps later than their 40 ps early target, which
+  hold repair makes up.
+- Three mutants survive (`runs/function-3.rst`); two of them change only the
+  sweep's speed, for which the specification gives no bound under request
+  load.
+- `PENDING_SETS` reads low under bursts of pending-set requests from several
+  banks; the interface description lists this saturation.
 - The queue model gives 1.26 ACK events a cycle at four banks
   (`python3 model/queue_model.py`), below the specification's "about 1.5";
   the block is built with eight banks, where the bench measures 2.000.
 - No sign-off run reaches a deadline past the 4.19 s horizon; the bench's
   `+wheel_span=272000` does, outside the sign-off set, and has not been run
   on this commit.
-- Under random start states the bench's port check flags a ready output in
-  the first two cycles of power-up, before the reset synchronizer has acted;
-  the gate-level runs will need the bench to wait for reset there.
+- `cmd_rsp_status` is unknown after reset until the first response. It is
+  response data read only with `cmd_rsp_valid`, so the four-state reset check
+  leaves it out.
+- The trimmed revision (`ganymede_pto_trim`) has not been started.
 
 ## Building
 
 You need the machine's sign-off tool `signoff` on the PATH, OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Icarus Verilog and Python 3. The ASAP7 views come from the flow's platform
-folder; nothing of the kit is copied here.
+Icarus Verilog, KLayout and Python 3. The ASAP7 views come from the flow's
+platform folder; nothing of the kit is copied here.
 
 | command | what it does |
 |---|---|
@@ -70,10 +84,15 @@ folder; nothing of the kit is copied here.
 | `make model` | model self-test, vector check, throughput table |
 | `make bench` | `signoff run` of the bench alone |
 | `make place` | synthesis through timing-driven detailed placement |
+| `make cts`, `make groute`, `make droute`, `make eco` | clock tree, global routing, detailed routing, repairs on the routed database |
+| `make finish`, `make views` | fill, final database, netlists, SDC and GDS; abstract, timing models and parasitics of both corners |
+| `make signoff` | everything to GDS, a whole `signoff run` in both modes and corners, then the scan shift, four-state reset and layout checks |
+| `make own-checks` | the scan shift, four-state reset and layout checks alone, on `build/flow/final.odb` |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
 | `make picture` | the scaled-down layout picture in `runs/` |
 
-`build/` holds every output and may be a link to a scratch folder.
+Each flow stage reruns when the content of its inputs changes. `build/` holds
+every output and may be a link to a scratch folder.
 
 ## Layout of the repository
 
@@ -81,11 +100,11 @@ folder; nothing of the kit is copied here.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the two SRAM macros |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench, and the benches of the scan shift and four-state reset checks |
 | `model/` | reference model, vector generator and queue model |
 | `tests/cases/` | test inputs written here (generated vectors) |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | synthesis settings and the floorplan, power grid and placement stages |
+| `flow/` | synthesis settings and the stages from floorplan to views |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, unit interfaces, design review |
