@@ -9,3 +9,4 @@ cts-1..3,2026-12-25,c6d8445 (tree f98eca3),clock tree on place-5 (pins off the d
 place-6,2026-12-25,c6d8445 (tree c9d6382),detailed placement (timing-driven),+2.2,0,not run,not run,not run,14934,98804,pins on their tracks inside the die; 50.6% after placement; 6.0% SLVT
 cts-6,2026-12-25,c6d8445 (tree c9d6382 + clock tree stage),clock tree and repair,+1.0,0,-0.6,not run,not run,,,5986 hold buffers; chains reordered by leaf net
 function-3,2026-12-25,c6d8445 (tree 48c81e4),bench and mutants,,,,,,,,bench and coverage pass; 27 of 30 mutants (all) and 20 of 20 (control) caught
+groute-1,2026-12-25,c6d8445 (tree 000e28f),global routing of cts-6 (stopped),,,,"8453 (diagnostic route, 2 iterations)",not run,,,stopped after 35 min of NDR retries; overflow on M2 M4 M6 between the outer banks and the centre
