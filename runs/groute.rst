@@ -50,3 +50,29 @@ Not done: a routability-driven placement that would spread the cells into the
 empty ends of the core, which would also relieve the two columns. It needs a
 new placement and tree, and is the next step if detailed routing does not
 close.
+
+groute-2 (commit 370ab5b) removed the overflow completely in its extra
+iterations, then read the timing on global-route parasitics and repaired it:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Total          5102936       1902013           37.27%             0 /  0 /  0
+   worst slack max -318.83        (before repair)
+   worst slack min -58.03
+   [INFO RSZ-0094] Found 1923 endpoints with setup violations.
+       final |  10 |  523 |  201 |  3 |  51 |  +0.1% |  0.065 | ...
+   [INFO RSZ-0046] Found 2957 endpoints with hold violations.
+        2200 |   0 |  418 |    0 |  +1.1% | -63.505 | -3048.384 | g_bank[2].u_lane.diff3[0]$_DFF_P_/SI
+
+Setup read 320 ps worse on global-route parasitics than on the placement
+estimates of cts-6, and the repair brought it back to +0.07 ps. Hold read
+2,957 endpoints short, most of them scan inputs again, and its repair was much
+slower than at the clock tree, about 2,200 steps in 45 minutes. The likely
+cause is that each step also updates the incremental global route, which the
+clock tree stage, 5,986 buffers in a few minutes, does not have open. One scan input, bank 2's
+``diff3[0]``, stayed at -63.5 ps throughout. The run was still repairing hold
+when the work stopped, so it wrote no database, and detailed routing, the
+routed ECO, GDS and the full sign-off run have not been made. The next run
+should repair hold before the incremental route is opened, as the clock tree
+stage does, and find why that one scan input takes no buffer.

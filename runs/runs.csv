@@ -10,3 +10,4 @@ place-6,2026-12-25,c6d8445 (tree c9d6382),detailed placement (timing-driven),+2.
 cts-6,2026-12-25,c6d8445 (tree c9d6382 + clock tree stage),clock tree and repair,+1.0,0,-0.6,not run,not run,,,5986 hold buffers; chains reordered by leaf net
 function-3,2026-12-25,c6d8445 (tree 48c81e4),bench and mutants,,,,,,,,bench and coverage pass; 27 of 30 mutants (all) and 20 of 20 (control) caught
 groute-1,2026-12-25,c6d8445 (tree 000e28f),global routing of cts-6 (stopped),,,,"8453 (diagnostic route, 2 iterations)",not run,,,stopped after 35 min of NDR retries; overflow on M2 M4 M6 between the outer banks and the centre
+groute-2,2026-12-25,c6d8445 (tree 370ab5b),global routing of cts-6 (hold repair unfinished),+0.1,,-63.5 (repair unfinished),0,not run,,,setup -318.8 ps before repair; no database written

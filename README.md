@@ -33,6 +33,8 @@ is signed off. The block is flat, so its sign-off timing is its flat timing.
 | already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-2`, `+test=latency`, c6d8445 |
 | placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +2.2 ps, TNS 0 | `place-6`, c9d6382 |
 | setup and hold after the clock tree, SS and FF | met | +1.0 ps setup, -0.6 ps hold | `cts-6`, 000e28f |
+| global routing overflow | none | 0 | `groute-2`, 370ab5b |
+| four-state reset, scan shift through all 16 chains | pass | pass on the clock tree database | `cts-6`, 370ab5b |
 | SLVT share | at most 32% of cells | 6.0% placed | `place-6`, c9d6382 |
 | utilization, base outline | 50% | 49.9% from the netlist, 50.6% placed | `place-6`, c9d6382 |
 | outline | about 4.5:1 | 4.66:1, core 496 x 106 um | `place-6`, c9d6382 |
@@ -40,14 +42,22 @@ is signed off. The block is flat, so its sign-off timing is its flat timing.
 | line and branch coverage | 90% | 100% of lines and branches | `function-3`, 48c81e4 |
 | mutants, all modules | 26 of 30 | 27 of 30 | `function-3`, 48c81e4 |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-3`, 48c81e4 |
-| routing, IR drop, DRC, LVS, port skew, gate-level bench, scan shift, four-state reset | as specified | not run on this design | |
+| detailed routing, IR drop, DRC, LVS, port skew, gate-level bench | as specified | not run on this design | |
 
 Open items, also in `signoff/pending` once a sign-off run judges them:
 
-- No routed database, GDS or full sign-off run yet. Global routing of run
-  `cts-6` overflowed on the horizontal layers between the outer banks and the
-  centre (`runs/groute.rst`); the routing stage now holds back fewer M4 and M6
-  tracks and takes the non-default rules off the clock nets.
+- No routed database, GDS or full sign-off run yet. The second global route
+  of run `cts-6` (`groute-2`, `runs/groute.rst`) reached zero overflow and
+  repaired setup to +0.07 ps on global-route parasitics, but its hold repair
+  was still running, at -63.5 ps and a total of -3,048 ps, when the work
+  stopped. Detailed routing, the routed ECO, GDS, the views and the full
+  sign-off run in both modes follow from there.
+- The layout check misses its clock limits on the `cts-6` database: skew
+  between registers 198 ps at SS against 60 ps, insertion up to 608 ps
+  against 400 ps, and clock-pin slew up to 370 ps at TT at the SRAM branch
+  buffers against 60 ps, which the sign-off tool also judges (ASAP7, 60 ps at
+  the typical corner). The SRAM branches need buffering along their long
+  wires, and the gated and ungated branches need closer balance.
 - The design has about twice the planned cells at every bank count
   (`runs/synth-banks.rst`); 5,986 hold buffers came on top at the clock tree
   (`runs/cts.rst`).
