@@ -26,7 +26,7 @@ views: $(finish_views)/$(finish_design)_slow.lib $(finish_views)/$(finish_design
 # Fill and final database
 # finish.tcl writes final.odb last, after the DEF, netlists and SDC.
 $(FLOW_BUILD)/finish.sig: $(FLOW_ROUTED) flow-sign
-	$(call flow_sign,$(FLOW_ROUTED) $(flow_sdc) $(flow_setup) flow/scripts/finish.tcl)
+	$(call flow_sign,$(FLOW_ROUTED) $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/finish.tcl)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.sig
 	FLOW_ROUTED=$(FLOW_ROUTED) $(flow_openroad) -log $(FLOW_BUILD)/finish.log flow/scripts/finish.tcl

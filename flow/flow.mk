@@ -36,13 +36,14 @@ flow_sign = @mkdir -p $(@D); \
 	{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: $(@F) changed"; fi
 
-.PHONY: synth floorplan pdn place cts groute droute eco check-floorplan flow-sign
+.PHONY: synth floorplan pdn place cts groute grepair droute eco check-floorplan flow-sign
 synth: $(flow_netlist)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
-groute: $(FLOW_BUILD)/6_groute.odb
+groute: $(FLOW_BUILD)/6_1_route.odb
+grepair: $(FLOW_BUILD)/6_groute.odb
 droute: $(FLOW_BUILD)/7_droute.odb
 eco: $(FLOW_BUILD)/8_eco.odb
 
@@ -89,19 +90,26 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/cts.sig
 $(FLOW_BUILD)/groute.sig: $(FLOW_BUILD)/5_cts.odb flow-sign
 	$(call flow_sign,$(FLOW_BUILD)/5_cts.odb $(flow_sdc) $(flow_setup) flow/scripts/groute.tcl,$(flow_dont_use))
 
-$(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/groute.sig
-	$(flow_openroad) -log $(FLOW_BUILD)/6_groute.log flow/scripts/groute.tcl
+$(FLOW_BUILD)/6_1_route.odb: $(FLOW_BUILD)/groute.sig
+	$(flow_openroad) -log $(FLOW_BUILD)/6_1_route.log flow/scripts/groute.tcl
+
+# Repairs on global-route parasitics
+$(FLOW_BUILD)/grepair.sig: $(FLOW_BUILD)/6_1_route.odb flow-sign
+	$(call flow_sign,$(FLOW_BUILD)/6_1_route.odb $(flow_sdc) $(flow_setup) flow/scripts/grepair.tcl,$(flow_dont_use))
+
+$(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/grepair.sig
+	$(flow_openroad) -log $(FLOW_BUILD)/6_groute.log flow/scripts/grepair.tcl
 
 # Detailed routing
 $(FLOW_BUILD)/droute.sig: $(FLOW_BUILD)/6_groute.odb flow-sign
-	$(call flow_sign,$(FLOW_BUILD)/6_groute.odb $(flow_setup) flow/scripts/droute.tcl)
+	$(call flow_sign,$(FLOW_BUILD)/6_groute.odb $(flow_setup) flow/scripts/fill.tcl flow/scripts/droute.tcl)
 
 $(FLOW_BUILD)/7_droute.odb: $(FLOW_BUILD)/droute.sig
 	$(flow_openroad) -log $(FLOW_BUILD)/7_droute.log flow/scripts/droute.tcl
 
 # Repairs on the routed database
 $(FLOW_BUILD)/eco.sig: $(FLOW_BUILD)/7_droute.odb flow-sign
-	$(call flow_sign,$(FLOW_BUILD)/7_droute.odb $(flow_sdc) $(flow_setup) flow/scripts/eco.tcl,$(flow_dont_use))
+	$(call flow_sign,$(FLOW_BUILD)/7_droute.odb $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/eco.tcl,$(flow_dont_use))
 
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/eco.sig
 	$(flow_openroad) -log $(FLOW_BUILD)/8_eco.log flow/scripts/eco.tcl

@@ -110,3 +110,66 @@ The tool's skew report, which counts the SRAM clock pins, gives
 295 ps on ``clk`` (506 ps at a lane register, 251 ps at bank 7's deadline
 SRAM) and 130 ps on ``ring_clk``. Both figures are read again at sign-off on
 the routed design.
+
+Trials cts-7a and cts-7b: clock slew (not in the flow)
+-------------------------------------------------------
+
+The layout check read cts-6's clock-pin slew up to 370 ps at the typical
+corner, worst at the inputs of the SRAM branch buffers, and 198 tree pins over
+the 60 ps limit. Two trials on the place-6 database, each with a copy of
+``cts.tcl`` that stops once the SRAMs are hung, measured what two changes do.
+Their figures come from ``scripts/layout_figures.tcl`` on the trial databases,
+with placement estimates, before hold repair, which does not touch the tree.
+
+- cts-7a: an SRAM branch longer than 60 um is carried to the SRAM's buffer by
+  BUFx12 repeaters at most 60 um apart, each counted at 16 ps when the branch
+  is chosen. All 18 SRAMs then found a branch within their targets by the
+  fifth round, 3 of them up to 6 ps late after legalization, against 8 up to
+  22 ps late in cts-6; 12 repeaters were kept.
+- cts-7b: cts-7a, and ``repair_clock_nets -max_wire_length 60`` right after
+  the tree is built, which put 53 buffers into 43 long clock wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (typical corner unless named)
+     - cts-6
+     - cts-7a
+     - cts-7b
+   * - clock-pin slew, worst
+     - 369.8 ps
+     - 236.0 ps
+     - 105.2 ps
+   * - clock pins over 60 ps, typical / slow
+     - 198 / 290
+     - 189 / 284
+     - 32 / 107
+   * - register skew on ``clk``, slow
+     - 198.1 ps
+     - 174.6 ps
+     - 167.3 ps
+   * - register insertion on ``clk``, slow
+     - 409.7 to 607.8 ps
+     - 412.2 to 586.8 ps
+     - 415.1 to 582.4 ps
+   * - SRAM skew, slow
+     - 147.4 ps
+     - 108.3 ps
+     - 104.4 ps
+   * - ``ring_clk`` slew, worst
+     - 201.4 ps
+     - 201.4 ps
+     - 48.6 ps
+
+Setting the tree builder's characterization slew to 50 ps
+(``configure_cts_characterization -max_slew 50``) built the same tree as
+cts-7a, buffer for buffer, so the builder's own slew target does not reach
+the limit. A trial with ``-balance_levels`` and ``-distance_between_buffers
+60`` stopped, because one SRAM then found no branch early enough.
+
+cts-7b is the better tree, but it was measured after the routed run below had
+started from cts-6, and there was no time left for a second tree, route and
+sign-off run. Neither change is in ``cts.tcl`` yet; the register skew and
+insertion stay well over their limits in both trials, since the gated branches
+and the ungated register tree that the builder balances against them differ
+by about 100 ps.

@@ -76,3 +76,61 @@ when the work stopped, so it wrote no database, and detailed routing, the
 routed ECO, GDS and the full sign-off run have not been made. The next run
 should repair hold before the incremental route is opened, as the clock tree
 stage does, and find why that one scan input takes no buffer.
+
+groute-3 and grepair-1 to grepair-2: repairs outside the router's loop
+-----------------------------------------------------------------------
+
+groute-3 (the stage as in commit 4ee6626, with the repairs moved after the
+route as the platform's flow orders them) routed cts-6 again and reproduced
+groute-2 exactly: zero overflow, 1,332,508 um of wire, setup -318.83 ps and
+hold -58.03 ps on global-route parasitics. It wrote ``6_1_route.odb`` before
+its repairs. Its hold repair was as slow as before. A stack trace of the
+running process showed why: with global-route parasitics as the source, each
+hold buffer makes the resizer route the design again::
+
+   grt::FastRouteCore::run()
+   grt::GlobalRouter::updateDirtyRoutes(bool)
+   est::EstimateParasitics::updateParasitics()
+   rsz::RepairHold::makeHoldDelay(...)
+
+It was stopped, and the stage was split in two. ``groute.tcl`` now ends with
+``6_1_route.odb``; ``grepair.tcl`` loads it, times every net on its global
+route, and then sets the source of new estimates to placement
+(``est::set_parasitics_src placement``), so the routed nets, every clock net
+among them, keep their global-route parasitics, and only the nets that a
+repair creates or changes are estimated from placement. Setup repair then
+took about 10 minutes and hold repair about 8.
+
+grepair-1 opened the incremental route only after the repairs, and the saved
+database had 2,061 new nets without a global route, which detailed routing
+would have left open. ``check_global_routes`` (in ``setup.tcl``) now fails the
+stage on any net of two or more pins without a route; it failed on that
+database (``2061 nets have no global route``) and passes on
+``6_1_route.odb``. grepair-2 opens the incremental route before the repairs:
+
+.. code-block:: text
+
+   worst slack max -318.83        (6_1_route.odb, before repair)
+   worst slack min -58.03
+   [INFO RSZ-0038] Inserted 105 buffers in 130 nets.          (slew)
+       final |  5 | 411 | 132 | 1 | 23 | +0.0% | -3.831 | ... | _173966_/ENA
+   [INFO RSZ-0046] Found 2962 endpoints with hold violations.
+       final |  0 | 6057 |  0 | +1.6% |  5.003 |  0.000 | ...
+   flow: every net has a global route
+   worst slack max -269.79        (after the incremental route)
+   tns max -35293.65
+   worst slack min -18.83
+
+After the incremental route, setup read -269.8 ps again, on the same path as
+before the repair. Two gates on it take 242 and 280 ps at the slow corner on
+global-route parasitics. One of them, ``_094044_``, drives a 2 um two-pin net
+with 0.5 fF of wire; on placement estimates the worst path through the
+second gate misses by 2.2 ps. A delay of
+that size on such a net is not physical, so the global-route figures of
+single nets are not trusted here: setup and hold are judged on the extracted
+routed design, and the ECO stage repairs what remains there. The cause of the
+large global-route delays was not found.
+
+``6_1_route.odb`` in the build folder is groute-3's database, written by the
+same commands that ``groute.tcl`` now holds; the stage's checksum file was
+renewed for the split script without routing again.

@@ -2,15 +2,17 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/6_groute.odb
-if {![grt::have_routes]} {
-    error "6_groute.odb holds no global routes"
-}
+check_global_routes
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Fill the rows before routing
+source [file join [file dirname [info script]] fill.tcl]
+fill_rows
+check_placement -verbose
 
 # Route in detail on M2 to M7
 # ASAP7 has no antenna rules, so no diodes are inserted.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $build_dir/7_droute_drc.rpt -output_maze $build_dir/7_droute_maze.log \
+detailed_route -output_drc $build_dir/7_droute_drc.rpt \
     -drc_report_iter_step 5 -verbose 1
 
 set violations [detailed_route_num_drvs]

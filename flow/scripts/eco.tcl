@@ -11,21 +11,38 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 
 # Extract the routed design
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The platform has one set of extraction rules, and the parasitics go to each
+# corner by a SPEF of their own, since one read serves only one corner.
+define_process_corner -ext_model_index 0 X
+proc extract_corners {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/$name.spef
+    }
+}
+extract_corners 8_eco_before
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "flow: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
 
 # Repair what the routed parasitics show
-# Hold repair runs with scan_en and test_mode free, as in global routing.
-# Unchanged cells are locked while the new and resized ones are legalized, and the nets that changed are routed again. With nothing to
-# repair the database passes through unchanged.
+# Hold repair runs with scan_en and test_mode free, as in global routing. The
+# routed nets keep their extracted parasitics, and the nets that a repair
+# creates or changes are estimated from their placement, so that the resizer
+# does not route the design again after each step. The incremental route is
+# opened before the repairs, so that it records every changed net. Unchanged
+# cells are locked while the new and resized ones are legalized, the wires of
+# every net with a new, resized or moved cell are removed, and those nets are
+# routed again. The fill is taken out for the repairs and put back before the
+# route. With nothing to repair the database passes through unchanged.
 if {$setup_slack < 0 || $hold_slack < 0} {
+    source [file join [file dirname [info script]] fill.tcl]
+    remove_fillers
+    est::set_parasitics_src placement
     set placed {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            dict set placed [$inst getName] [[$inst getMaster] getName]
-        }
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     global_route -start_incremental
     if {$setup_slack < 0} {
@@ -37,9 +54,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
         set_case_analysis 0 [get_ports {scan_en test_mode}]
     }
     set unchanged {}
-    dict for {name master} $placed {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend unchanged $inst
         }
@@ -48,15 +66,33 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     foreach inst $unchanged {
         $inst setPlacementStatus PLACED
     }
+    fill_rows
     check_placement -verbose
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "flow: [dict size $touched] nets routed again"
     global_route -end_incremental
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-        -output_drc $build_dir/8_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build_dir/8_eco_drc.rpt -verbose 1
     global_connect
     check_supplies
     puts "flow: [detailed_route_num_drvs] routing violations left"
 
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_corners 8_eco_after
     puts [format "flow: after the ECO setup slack %.1f ps, hold slack %.1f ps" \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }

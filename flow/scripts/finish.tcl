@@ -5,22 +5,9 @@ read_db $::env(FLOW_ROUTED)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Fill the rows
-# These are the platform's fill cells in both threshold voltages, since the
-# placer fills each gap with cells of its neighbours' implant. The decaps carry
-# M1 inside the cell that the router did not see when it placed its
-# pin-access patches, so the routing check must read final.odb.
-set fill_cells {}
-foreach vt {L SL} {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        set master ${name}_ASAP7_75t_$vt
-        if {[$db findMaster $master] eq "NULL"} {
-            error "fill cell $master is not in the database"
-        }
-        lappend fill_cells $master
-    }
-}
-filler_placement $fill_cells
+# Fill what is still open in the rows
+source [file join [file dirname [info script]] fill.tcl]
+fill_rows
 
 # Connect and check
 global_connect

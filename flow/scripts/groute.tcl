@@ -30,37 +30,5 @@ set_global_routing_layer_adjustment M6 0.3
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion.rpt -verbose
 
-# Repair on global-route parasitics
-# The nets that the repairs touch are routed again incrementally. Hold repair
-# runs with scan_en and test_mode free, so the chains' shift paths and the
-# reset bypass are repaired with the functional paths.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 5 -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/6_congestion_repair.rpt
-check_placement -verbose
-global_connect
-check_supplies
-
-# Report timing at both corners
-estimate_parasitics -global_routing
-set timing_report $build_dir/6_groute_timing.rpt
-report_worst_slack -max > $timing_report
-report_tns >> $timing_report
-report_worst_slack -min >> $timing_report
-report_tns -min >> $timing_report
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded >> $timing_report
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded >> $timing_report
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-
-write_db $build_dir/6_groute.odb
-puts "flow: wrote $build_dir/6_groute.odb"
+write_db $build_dir/6_1_route.odb
+puts "flow: wrote $build_dir/6_1_route.odb"

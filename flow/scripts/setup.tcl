@@ -106,3 +106,20 @@ proc check_supplies {} {
     }
     puts "flow: every supply pin is connected"
 }
+
+# Fail on a signal net of two or more pins that has no global route
+proc check_global_routes {} {
+    set missing 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {![llength [$net getGuides]]} {
+            if {$missing < 10} { puts "flow: [$net getName] has no global route" }
+            incr missing
+        }
+    }
+    if {$missing} {
+        error "$missing nets have no global route"
+    }
+    puts "flow: every net has a global route"
+}

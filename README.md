@@ -94,7 +94,7 @@ platform folder; nothing of the kit is copied here.
 | `make model` | model self-test, vector check, throughput table |
 | `make bench` | `signoff run` of the bench alone |
 | `make place` | synthesis through timing-driven detailed placement |
-| `make cts`, `make groute`, `make droute`, `make eco` | clock tree, global routing, detailed routing, repairs on the routed database |
+| `make cts`, `make groute`, `make grepair`, `make droute`, `make eco` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, repairs on the routed database |
 | `make finish`, `make views` | fill, final database, netlists, SDC and GDS; abstract, timing models and parasitics of both corners |
 | `make signoff` | everything to GDS, a whole `signoff run` in both modes and corners, then the scan shift, four-state reset and layout checks |
 | `make own-checks` | the scan shift, four-state reset and layout checks alone, on `build/flow/final.odb` |
