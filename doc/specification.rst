@@ -583,7 +583,8 @@ Clock, power and test
 The clock enters at the centre of the north edge. The tree is built by the
 tool's clock tree builder from that pin, with BUFx12 buffers at every level
 and leaf clusters of at most 24 flops within 30 um, and its wires are
-estimated on M5. The tree does not yet follow the plan's structure of trunks
+estimated on M5. Buffers then go into every clock wire longer than 60 um, for
+the 60 ps limit on clock-pin slew. The tree does not yet follow the plan's structure of trunks
 along both bands and a branch down each channel. The clock gates form their
 own level, and the tool balances their branches against the ungated ones.
 
@@ -592,7 +593,8 @@ early branch. Each SRAM gets a buffer at its clock pin, fed from the nearest
 net of the ungated tree whose arrival leaves the SRAM at least 40 ps ahead of
 the registers that drive its inputs at the fast corner. That margin with the
 registers' clock-to-output covers the SRAMs' 50 ps hold without a buffer on
-each SRAM input. An SRAM that comes out more than 30 ps earlier than needed
+each SRAM input. A branch more than 60 um from its SRAM reaches it through
+repeaters at most 60 um apart, whose delay counts in the choice. An SRAM that comes out more than 30 ps earlier than needed
 gets delay buffers ahead of its branch buffer, because its read data would
 otherwise reach the capturing registers too early. Port registers on all four
 edges are timed from the mean clock arrival, and the skew between them is read

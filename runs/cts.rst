@@ -167,9 +167,36 @@ cts-7a, buffer for buffer, so the builder's own slew target does not reach
 the limit. A trial with ``-balance_levels`` and ``-distance_between_buffers
 60`` stopped, because one SRAM then found no branch early enough.
 
-cts-7b is the better tree, but it was measured after the routed run below had
-started from cts-6, and there was no time left for a second tree, route and
-sign-off run. Neither change is in ``cts.tcl`` yet; the register skew and
-insertion stay well over their limits in both trials, since the gated branches
-and the ungated register tree that the builder balances against them differ
-by about 100 ps.
+cts-7b was measured after the global and detailed routing of cts-6
+(``runs/groute.rst``, ``runs/droute.rst``) had started, and there was no time
+left for a second tree, route and sign-off run. Both changes
+are now in ``cts.tcl``, and the clock tree stage builds the cts-7b tree.
+The register skew and insertion stay well over their limits in both trials,
+since the gated branches and the ungated register tree that the builder
+balances against them differ by about 100 ps.
+
+Run cts-8: the stage with both changes
+--------------------------------------
+
+cts-8 ran the whole clock tree stage of the commit that adds both changes on
+the place-6 database, with 6 threads, into a folder of its own. It builds the
+cts-7b tree, then the reorder and the repairs:
+
+.. code-block:: text
+
+   flow: 2 SRAMs are clocked later than their targets        (by 1.1 and 5.6 ps)
+   flow: 14930 scan inputs reconnected, 0 idle buffers removed
+   worst slack max -102.24        (before repair)
+   worst slack min -99.21
+   [INFO RSZ-0046] Found 2645 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5229 hold buffers.
+   worst slack max 0.41           (after repair)
+   tns max 0.00
+   worst slack min -0.19
+
+The layout check on its database gives the cts-7b clock figures above (the
+repairs do not touch the tree): worst clock-pin slew 105.2 ps at the typical
+corner with 32 pins over 60 ps, register skew 167.3 ps and insertion up to
+582.4 ps at the slow corner, SRAM skew 104.4 ps, and ``ring_clk`` within every
+limit. Against cts-6 it needs 757 fewer hold buffers. Utilization of the netlist
+is 49.92% and SLVT 6.03% of 107,646 cells. cts-8's database was not routed.

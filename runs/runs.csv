@@ -11,3 +11,10 @@ cts-6,2026-12-25,c6d8445 (tree c9d6382 + clock tree stage),clock tree and repair
 function-3,2026-12-25,c6d8445 (tree 48c81e4),bench and mutants,,,,,,,,bench and coverage pass; 27 of 30 mutants (all) and 20 of 20 (control) caught
 groute-1,2026-12-25,c6d8445 (tree 000e28f),global routing of cts-6 (stopped),,,,"8453 (diagnostic route, 2 iterations)",not run,,,stopped after 35 min of NDR retries; overflow on M2 M4 M6 between the outer banks and the centre
 groute-2,2026-12-25,c6d8445 (tree 370ab5b),global routing of cts-6 (hold repair unfinished),+0.1,,-63.5 (repair unfinished),0,not run,,,setup -318.8 ps before repair; no database written
+cts-7a,2026-12-25,c6d8445 (tree 4ee6626 + trial cts.tcl),clock tree trial: repeaters on SRAM branches (stopped after the SRAMs),,,,,,,,clock-pin slew 236 ps TT; 189 pins over 60 ps; register skew 174.6 ps SS; not in the flow
+cts-7b,2026-12-25,c6d8445 (tree 4ee6626 + trial cts.tcl),clock tree trial: cts-7a and repair_clock_nets 60 um (stopped after the SRAMs),,,,,,,,clock-pin slew 105 ps TT; 32 pins over 60 ps; register skew 167.3 ps SS; not in the flow
+groute-3,2026-12-25,c6d8445 (tree 4ee6626 + repairs after the route),global routing of cts-6 (repair stopped),-318.8,,-58.0,0,not run,,,route identical to groute-2; each hold buffer rerouted the design; wrote 6_1_route.odb
+grepair-1,2026-12-25,c6d8445 (tree 47bd21f without the early incremental route),repairs on global-route parasitics,,,,,,,,2061 new nets left without a global route; check_global_routes fails on it
+grepair-2,2026-12-25,c6d8445 (tree 47bd21f),repairs on global-route parasitics,-269.8,-35294,-18.8,0,not run,,114627,6057 hold buffers; setup -3.8 ps before the incremental route; single-net global-route delays not physical
+droute-1,2026-12-25,c6d8445 (tree 47bd21f),fill and detailed routing of grepair-2 (12 threads; stopped in iteration 30),,,,,232 (iteration 29),,,no database written; all violations at the west pin edge of u_head2_sram; peak memory 46 GB of 47
+cts-8,2026-12-25,c6d8445 (tree 47bd21f + cts.tcl of the next commit),clock tree and repair with SRAM repeaters and 60 um clock wires,+0.4,0,-0.2,not run,not run,,107646,5229 hold buffers; clock-pin slew 105 ps TT (32 pins over 60); register skew 167 ps SS; not routed

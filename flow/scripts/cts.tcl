@@ -34,6 +34,13 @@ puts "flow: [dict size $srams] SRAM clock pins taken off the tree"
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
     -repair_clock_nets
+
+# Buffer the tree's long wires
+# After the builder and its own wire repair, clock pins read up to 236 ps of
+# slew at the typical corner, worst at the ends of long wires. With buffers at
+# most 60 um apart the worst read 105 ps, and 32 pins stayed over the 60 ps
+# limit, against 189 without them (trials cts-7a and cts-7b).
+repair_clock_nets -max_wire_length 60
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_db $build_dir/5_1_tree.odb
@@ -129,21 +136,64 @@ dict for {sram old_net} $srams {
 }
 
 # Choose the nearest branch that is early enough, with a margin for the wire
-# that grows by 10 ps a round for each SRAM that is still late. Each SRAM keeps
-# the latest branch that met its target, or else the earliest, and one that is
-# far too early is padded below.
+# that grows by 10 ps a round for each SRAM that is still late. A branch that
+# lies more than 60 um from the SRAM is carried there by BUFx12 repeaters at
+# most 60 um apart, each counted at 16 ps, so that no clock wire is long enough
+# to break the clock slew limit. Each SRAM keeps the latest branch that met its
+# target, or else the earliest, and one that is far too early is padded below.
+set repeater_master [$db findMaster BUFx12_ASAP7_75t_L]
+set repeater_pitch 60.0
+set repeater_delay 16.0
+set repeaters {}
+set repeater_count 0
+proc hang {sram net} {
+    global block buffers repeaters repeater_master repeater_pitch repeater_count dbu tree
+    set buffer [dict get $buffers $sram]
+    set input [$buffer findITerm A]
+    if {[dict exists $repeaters $sram]} {
+        $input disconnect
+        foreach inst [dict get $repeaters $sram] {
+            set output [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+        }
+    }
+    dict set repeaters $sram {}
+    $input disconnect
+    lassign [dict get $tree $net] from arrival
+    set count [expr {int([distance $from $input] / $repeater_pitch)}]
+    lassign [$from getAvgXY] found x0 y0
+    lassign [$input getAvgXY] found x1 y1
+    set source $net
+    for {set i 1} {$i <= $count} {incr i} {
+        set fraction [expr {double($i) / ($count + 1)}]
+        set inst [odb::dbInst_create $block $repeater_master "clock_early_repeater_$repeater_count"]
+        $inst setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+        $inst setPlacementStatus PLACED
+        set wire [odb::dbNet_create $block "clock_early_repeater_net_$repeater_count"]
+        $wire setSigType CLOCK
+        [$inst findITerm A] connect $source
+        [$inst findITerm Y] connect $wire
+        set source $wire
+        dict lappend repeaters $sram $inst
+        incr repeater_count
+    }
+    $input connect $source
+}
 set late [dict keys $srams]
 set chosen {}
 for {set round 1} {$round <= 6 && [llength $late]} {incr round} {
     set margin [expr {10.0 * $round}]
     foreach sram $late {
         set buffer [dict get $buffers $sram]
-        set latest [expr {[dict get $targets $sram] - 12.0 - $margin}]
         set best ""
         set best_distance 1e9
         dict for {net driver} $tree {
             lassign $driver from arrival
             set length [distance $from [$buffer findITerm A]]
+            set latest [expr {[dict get $targets $sram] - 12.0 - $margin - $repeater_delay * int($length / $repeater_pitch)}]
             if {$arrival <= $latest && $length < $best_distance} {
                 set best $net
                 set best_distance $length
@@ -152,15 +202,15 @@ for {set round 1} {$round <= 6 && [llength $late]} {incr round} {
         if {$best eq ""} {
             error "no branch of the tree is early enough for [$sram getName]"
         }
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $best
+        hang $sram $best
     }
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set late {}
     dict for {sram buffer} $buffers {
         set arrival [early_arrival [$sram findITerm clk]]
-        set net [[$buffer findITerm A] getNet]
+        set net [lindex [dict get $repeaters $sram] 0]
+        set net [expr {$net eq "" ? [[$buffer findITerm A] getNet] : [[$net findITerm A] getNet]}]
         set limit [dict get $targets $sram]
         if {![dict exists $chosen $sram]} {
             dict set chosen $sram [list $net $arrival]
@@ -177,10 +227,9 @@ for {set round 1} {$round <= 6 && [llength $late]} {incr round} {
     puts "flow: round $round with a $margin ps wire margin leaves [llength $late] SRAMs late"
 }
 dict for {sram branch} $chosen {
-    set input [[dict get $buffers $sram] findITerm A]
-    $input disconnect
-    $input connect [lindex $branch 0]
+    hang $sram [lindex $branch 0]
 }
+puts "flow: $repeater_count repeaters made, [llength [concat {*}[dict values $repeaters]]] kept on the SRAM branches"
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 

@@ -1,0 +1,63 @@
+Run droute-1: fill and detailed routing of grepair-2
+=====================================================
+
+droute-1 ran ``flow/scripts/droute.tcl`` of commit 47bd21f on the grepair-2
+database, with 12 threads: fill (161,592 decap and fill cells in both
+threshold voltages) before routing, then ``detailed_route`` on M2 to M7 with
+the default 64 iterations. Figures are from the run's log,
+``build/flow/droute_run1.out``.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 35320.   (iteration 0, 30.6 min)
+   [INFO DRT-0199]   Number of violations = 4415.    (iteration 1, 34.4 min)
+   [INFO DRT-0199]   Number of violations = 2849.    (iteration 2, 18.1 min)
+   [INFO DRT-0199]   Number of violations = 365.     (iteration 3, 8.0 min)
+   [INFO DRT-0199]   Number of violations = 266.     (iteration 4)
+   [INFO DRT-0199]   Number of violations = 259.     (iterations 7 to 14)
+   [INFO DRT-0199]   Number of violations = 258.     (iteration 21)
+   [INFO DRT-0199]   Number of violations = 232.     (iteration 29)
+   Total wire length = 1093867 um.                    (after iteration 1)
+   peak = 46320.12 (MB)
+
+The run was stopped in its 30th iteration, 2 h 20 min in, with 232
+violations. Iterations then took 1.5 to 2.7 minutes each, so the remaining 34
+would have run past the end of the working window, and the router writes its
+database only at the end: droute-1 left no routed database. ``droute.tcl``
+now ends the router after 20 iterations, so that a run that stops improving
+still hands its database to the routed ECO and the routing check.
+
+Memory. The router's resident size reached 46 GB of the machine's 47 GB in
+iterations 1 and 2. Nothing else could run beside it; a CI check of the
+commit that had been started beside it was stopped to keep the router alive.
+Routing this design with 12 threads leaves no margin, and a later run should
+use 8.
+
+Diagnosis. From iteration 7 the count stays at 259. The router's report of
+iteration 10 (``7_droute_drc.rpt-10.rpt``) puts all of them at the west edge of
+the wheel's SRAM ``u_head2_sram`` (x = 242.9 um, y = 57 to 63 um), between
+its own pin nets:
+
+.. code-block:: text
+
+   141 Lef58EolKeepOut    60 Lef58CutSpacingTable    43 Short
+    10 Metal Spacing       3 Lef58SpacingEndOfLine    2 Cut Short
+   215 on u_wheel.head2_wdata[*], 201 on u_wheel.head2_rdata[*],
+    10 on u_wheel.head2_addr[*], 8 on u_wheel.u_head2_sram.ce, the rest on
+    the nets of the buffers beside those pins
+
+The 64x28 SRAM is 14.63 by 6.0 um and carries all 66 signal pins on M4 along
+its 6 um west edge, one on nearly every M4 track. ``u_head2_sram`` is placed
+unmirrored, so its pins face west into the centre gap, and the violations
+lie on M5 and V4 in one column at that pin edge, x = 242.9 um. Its twin
+``u_head3_sram`` is mirrored, faces east, and none of its nets is in the
+report. The bank SRAMs, with longer pin edges, show no violation either. Read
+from the grepair-2 database, the two edges look alike: 56 cells stand within
+3 um of the head2 pin edge and 46 of the head3 edge, and the nearest M5 supply
+straps lie 2.6 um west of the head2 edge (x = 240.0 to 240.3 um) and 1.0 um
+west of the head3 edge. Why only the head2 edge fails was not found. The routing check will fail on
+these 259 until the pin edge has room: a keep-out for cells along it, or the
+SRAM turned so that the pins face the wheel's logic with free M4 tracks in
+front of them, or the two wheel SRAMs placed side by side with their pin edges
+apart. That is a floorplan change, and needs placement, the clock tree and
+routing again.

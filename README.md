@@ -22,10 +22,14 @@ both revisions, from the frozen scan-inserted netlist, are in the
 specification (Floorplan, Outline at RTL freeze).
 
 The RTL, its testbench, the reference model, the constraints of both modes
-and the flow through the clock tree are in place, and the global and detailed
-routing, ECO, finishing and view stages are written. The design has not been
-routed through to GDS yet, and no full sign-off run has been made, so nothing
-is signed off. The block is flat, so its sign-off timing is its flat timing.
+and the flow through detailed routing are in place, and the routed ECO,
+finishing and view stages are written; finishing and the views were tried
+only on an unrouted database. Run `droute-1` routed the design in detail
+down to 232 violations, all at the pin edge of one wheel SRAM, and was
+stopped in its 30th iteration without writing a database
+(`runs/droute.rst`). The routed ECO, GDS of the routed design and the full
+sign-off run have not been made yet, so nothing is signed off. The block is
+flat, so its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -33,7 +37,8 @@ is signed off. The block is flat, so its sign-off timing is its flat timing.
 | already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-2`, `+test=latency`, c6d8445 |
 | placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +2.2 ps, TNS 0 | `place-6`, c9d6382 |
 | setup and hold after the clock tree, SS and FF | met | +1.0 ps setup, -0.6 ps hold | `cts-6`, 000e28f |
-| global routing overflow | none | 0 | `groute-2`, 370ab5b |
+| global routing overflow | none | 0 | `groute-3`, 47bd21f (route identical to `groute-2`) |
+| detailed routing violations | none | 232 in iteration 29, all at the west pin edge of `u_head2_sram`; run stopped, no database (open) | `droute-1`, 47bd21f |
 | four-state reset, scan shift through all 16 chains | pass | pass on the clock tree database | `cts-6`, 370ab5b |
 | SLVT share | at most 32% of cells | 6.0% placed | `place-6`, c9d6382 |
 | utilization, base outline | 50% | 49.9% from the netlist, 50.6% placed | `place-6`, c9d6382 |
@@ -42,22 +47,33 @@ is signed off. The block is flat, so its sign-off timing is its flat timing.
 | line and branch coverage | 90% | 100% of lines and branches | `function-3`, 48c81e4 |
 | mutants, all modules | 26 of 30 | 27 of 30 | `function-3`, 48c81e4 |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-3`, 48c81e4 |
-| detailed routing, IR drop, DRC, LVS, port skew, gate-level bench | as specified | not run on this design | |
+| IR drop, DRC, LVS, port skew, gate-level bench, routed timing | as specified | not run on this design | |
 
 Open items, also in `signoff/pending` once a sign-off run judges them:
 
-- No routed database, GDS or full sign-off run yet. The second global route
-  of run `cts-6` (`groute-2`, `runs/groute.rst`) reached zero overflow and
-  repaired setup to +0.07 ps on global-route parasitics, but its hold repair
-  was still running, at -63.5 ps and a total of -3,048 ps, when the work
-  stopped. Detailed routing, the routed ECO, GDS, the views and the full
-  sign-off run in both modes follow from there.
+- No routed database, GDS of the routed design or full sign-off run yet.
+  Detailed routing (`droute-1`) reached 259 violations by its seventh
+  iteration and only 232 by its 29th, all between the pin nets at the west
+  edge of the wheel's SRAM `u_head2_sram`, whose 66 pins sit on nearly every
+  M4 track of a 6 um edge. It was stopped unfinished, and the router now ends
+  after 20 iterations so that its database is kept. The pin edge needs room
+  in the floorplan (`runs/droute.rst`), which means placement, the clock tree
+  and routing again. The router took 46 GB of the machine's 47 GB at 12
+  threads.
+- Timing after routing is not yet known. On global-route parasitics
+  (`grepair-2`) setup read -269.8 ps and hold -18.8 ps, but single
+  two-pin nets there show delays that are not physical (242 ps on a 2 um
+  net), so the routed design is to be judged on extracted parasitics, with
+  the ECO stage repairing what remains (`runs/groute.rst`).
 - The layout check misses its clock limits on the `cts-6` database: skew
   between registers 198 ps at SS against 60 ps, insertion up to 608 ps
   against 400 ps, and clock-pin slew up to 370 ps at TT at the SRAM branch
   buffers against 60 ps, which the sign-off tool also judges (ASAP7, 60 ps at
-  the typical corner). The SRAM branches need buffering along their long
-  wires, and the gated and ungated branches need closer balance.
+  the typical corner). Two trials (`cts-7a`, `cts-7b`, `runs/cts.rst`) with
+  repeaters on the SRAM branches and buffers in the tree's long wires cut the
+  worst slew to 105 ps and the pins over the limit from 198 to 32. Both
+  changes are in `cts.tcl` now but have not run through hold repair; skew
+  and insertion stay over their limits in both trials.
 - The design has about twice the planned cells at every bank count
   (`runs/synth-banks.rst`); 5,986 hold buffers came on top at the clock tree
   (`runs/cts.rst`).
