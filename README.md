@@ -36,7 +36,7 @@ flat, so its sign-off timing is its flat timing.
 | ACK events accepted per cycle, 8 banks | at least 1.99 | 2.000 | `function-3`, `+test=workload`, 48c81e4 |
 | already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-2`, `+test=latency`, c6d8445 |
 | placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +2.2 ps, TNS 0 | `place-6`, c9d6382 |
-| setup and hold after the clock tree, SS and FF | met | +1.0 ps setup, -0.6 ps hold | `cts-6`, 000e28f |
+| setup and hold after the clock tree, SS and FF | met | +0.4 ps setup, -0.2 ps hold (open) | `cts-8`, bb6717e |
 | global routing overflow | none | 0 | `groute-3`, 47bd21f (route identical to `groute-2`) |
 | detailed routing violations | none | 232 in iteration 29, all at the west pin edge of `u_head2_sram`; run stopped, no database (open) | `droute-1`, 47bd21f |
 | four-state reset, scan shift through all 16 chains | pass | pass on the clock tree database | `cts-6`, 370ab5b |
@@ -65,18 +65,17 @@ Open items, also in `signoff/pending` once a sign-off run judges them:
   two-pin nets there show delays that are not physical (242 ps on a 2 um
   net), so the routed design is to be judged on extracted parasitics, with
   the ECO stage repairing what remains (`runs/groute.rst`).
-- The layout check misses its clock limits on the `cts-6` database: skew
-  between registers 198 ps at SS against 60 ps, insertion up to 608 ps
-  against 400 ps, and clock-pin slew up to 370 ps at TT at the SRAM branch
-  buffers against 60 ps, which the sign-off tool also judges (ASAP7, 60 ps at
-  the typical corner). Two trials (`cts-7a`, `cts-7b`, `runs/cts.rst`) with
-  repeaters on the SRAM branches and buffers in the tree's long wires cut the
-  worst slew to 105 ps and the pins over the limit from 198 to 32. Both
-  changes are in `cts.tcl` now but have not run through hold repair; skew
-  and insertion stay over their limits in both trials.
+- The layout check misses its clock limits on the clock tree of the current
+  stage (`cts-8`, `runs/cts.rst`): skew between registers 167 ps at SS
+  against 60 ps, insertion up to 582 ps against 400 ps, SRAM skew 104 ps
+  against 60 ps, and clock-pin slew up to 105 ps at TT against 60 ps at 32
+  pins, which the sign-off tool also judges (ASAP7, 60 ps at the typical
+  corner). The stage now buffers clock wires over 60 um and the SRAM
+  branches, which took the slew down from 370 ps at 198 pins (`cts-6`). The
+  gated and ungated branches need closer balance for the skew.
 - The design has about twice the planned cells at every bank count
-  (`runs/synth-banks.rst`); 5,986 hold buffers came on top at the clock tree
-  (`runs/cts.rst`).
+  (`runs/synth-banks.rst`); 5,229 hold buffers came on top at the clock tree
+  (`cts-8`), and on `cts-6` another 6,057 at global routing (`grepair-2`).
 - The clock tree is the tool's balanced tree from the north-centre pin, not
   the plan's trunks along both bands with a branch down each channel. Eight
   SRAMs are clocked up to 22 ps later than their 40 ps early target, which
