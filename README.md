@@ -77,9 +77,9 @@ Open items, also in `signoff/pending` once a sign-off run judges them:
   (`runs/synth-banks.rst`); 5,229 hold buffers came on top at the clock tree
   (`cts-8`), and on `cts-6` another 6,057 at global routing (`grepair-2`).
 - The clock tree is the tool's balanced tree from the north-centre pin, not
-  the plan's trunks along both bands with a branch down each channel. Eight
-  SRAMs are clocked up to 22 ps later than their 40 ps early target, which
-  hold repair makes up.
+  the plan's trunks along both bands with a branch down each channel. Two
+  SRAMs are clocked up to 5.6 ps later than their 40 ps early target
+  (`cts-8`), which hold repair makes up.
 - Three mutants survive (`runs/function-3.rst`); two of them change only the
   sweep's speed, for which the specification gives no bound under request
   load.
