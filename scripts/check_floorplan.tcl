@@ -111,6 +111,59 @@ foreach inst $macros {
 }
 puts [format "check_floorplan: %d macros, centre gap %.2f um" [llength $macros] [expr {$gap_right - $gap_left}]]
 
+# Check that the macros' signal pins lie on their routing tracks
+# A pin across the preferred direction of its layer must be centred on one of
+# that layer's tracks, or the router reaches it off the grid. An SRAM placed
+# 6 nm off the M4 grid left 259 routing violations at its pin edge.
+set pins_checked 0
+set pins_off 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set layers {}
+        foreach mpin [$mterm getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set layer [$geometry getTechLayer]
+                if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                    lappend layers $layer
+                }
+            }
+        }
+        set layers [lsort -unique $layers]
+        if {[llength $layers] != 1} {
+            miss "pin [$mterm getName] of [plain [$inst getName]] has shapes on [llength $layers] routing layers"
+            continue
+        }
+        set layer [lindex $layers 0]
+        set rect [$iterm getBBox]
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+            miss "layer [$layer getName] has no track grid"
+            continue
+        }
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set centre_2 [expr {[$rect yMin] + [$rect yMax]}]
+            set tracks [$grid getGridY]
+        } else {
+            set centre_2 [expr {[$rect xMin] + [$rect xMax]}]
+            set tracks [$grid getGridX]
+        }
+        incr pins_checked
+        if {$centre_2 % 2 || [lsearch -sorted -integer $tracks [expr {$centre_2 / 2}]] < 0} {
+            if {$pins_off < 10} {
+                miss [format "pin %s of %s is off the %s tracks (centre at %.3f um)" [$mterm getName] \
+                    [plain [$inst getName]] [$layer getName] [expr {$centre_2 / 2.0 / $dbu}]]
+            }
+            incr pins_off
+        }
+    }
+}
+if {$pins_off >= 10} {
+    miss "$pins_off macro pins in all are off their tracks"
+}
+puts "check_floorplan: $pins_checked macro signal pins checked against their tracks"
+
 # Check the keep-outs around the macros
 set halo_x [expr {int(2.0 * $dbu)}]
 set halo_y [expr {int(1.0 * $dbu)}]

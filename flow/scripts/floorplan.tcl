@@ -117,10 +117,22 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Each tile has its deadline SRAM mirrored so the pins face east into the
 # channel, and its RTT SRAM unmirrored with the pins facing west. Banks 0 to 3
 # lie west of the centre gap and 4 to 7 east of it.
+proc gcd {a b} {
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return $a
+}
 proc snap {value origin pitch} {
     return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
 }
-set macro_y [snap [expr {$margin_y + ($core_height - $sram_height) / 2}] $margin_y $row_height]
+# Macros stand on a row boundary that is also on the M4 track grid, since
+# their signal pins are M4 bars one track apart: the common pitch of rows and
+# M4 tracks is 2.16 um, and the M4 tracks start 12 nm above each multiple of
+# 48 nm, as the pins do above the macro's origin.
+set m4_pitch 0.048
+set macro_pitch_y [expr {$row_height * $m4_pitch / [gcd [expr {round($row_height * 1000)}] [expr {round($m4_pitch * 1000)}]] * 1000}]
+set macro_y [snap [expr {$margin_y + ($core_height - $sram_height) / 2}] $margin_y $macro_pitch_y]
 for {set bank 0} {$bank < $bank_count} {incr bank} {
     set tile [expr {$end_sites + $bank * $tile_sites + ($bank >= $bank_count / 2 ? $gap_sites : 0)}]
     set x [expr {$margin_x + $tile * $site_width}]
@@ -137,8 +149,8 @@ set head_height [expr {double([[$head2_sram getMaster] getHeight]) / $dbu}]
 set gap_x [expr {$margin_x + ($end_sites + $bank_count / 2 * $tile_sites) * $site_width}]
 set x [snap [expr {$gap_x + ($gap_sites * $site_width - $head_width) / 2}] $margin_x $site_width]
 set middle [expr {$margin_y + $core_height / 2}]
-place_macro -macro_name [$head2_sram getName] -location [list $x [snap [expr {$middle + 2.0}] $margin_y $row_height]] -orientation R0 -exact
-place_macro -macro_name [$head3_sram getName] -location [list $x [snap [expr {$middle - 2.0 - $head_height}] $margin_y $row_height]] -orientation MY -exact
+place_macro -macro_name [$head2_sram getName] -location [list $x [snap [expr {$middle + 2.0}] $margin_y $macro_pitch_y]] -orientation R0 -exact
+place_macro -macro_name [$head3_sram getName] -location [list $x [snap [expr {$middle - 2.0 - $head_height}] $margin_y $macro_pitch_y]] -orientation MY -exact
 
 # Check the macros
 # Each must lie in the core on the row and site grid, apart from every other.
