@@ -50,6 +50,7 @@ own-checks:
 clean:
 	rm -rf build/flow build/signoff
 
-# Scaled-down layout picture of the placed design for the README
-picture: $(FLOW_BUILD)/4_place.odb
+# Scaled-down layout pictures of the placed and the final design
+picture: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/final.odb
 	convert $(FLOW_BUILD)/place.png -resize 1000x runs/place.png
+	convert $(FLOW_BUILD)/final.png -resize 1000x runs/final.png

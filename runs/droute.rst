@@ -55,9 +55,22 @@ report. The bank SRAMs, with longer pin edges, show no violation either. Read
 from the grepair-2 database, the two edges look alike: 56 cells stand within
 3 um of the head2 pin edge and 46 of the head3 edge, and the nearest M5 supply
 straps lie 2.6 um west of the head2 edge (x = 240.0 to 240.3 um) and 1.0 um
-west of the head3 edge. Why only the head2 edge fails was not found. The routing check will fail on
-these 259 until the pin edge has room: a keep-out for cells along it, or the
-SRAM turned so that the pins face the wheel's logic with free M4 tracks in
-front of them, or the two wheel SRAMs placed side by side with their pin edges
-apart. That is a floorplan change, and needs placement, the clock tree and
-routing again.
+west of the head3 edge.
+
+Cause. The SRAM's pins are M4 bars 24 nm tall on a 48 nm pitch, whose
+centres lie 60 nm above the macro's origin plus a whole number of pitches,
+and the M4 tracks lie 12 nm above each multiple of 48 nm. A macro therefore
+has its pins on the tracks only when its origin is a multiple of 48 nm.
+Every bank SRAM stands at y = 34.56 um and ``u_head3_sram`` at 47.52 um, both
+multiples, but the floorplan snapped ``u_head2_sram`` to the row grid alone,
+at y = 57.51 um, 6 nm off the M4 grid. Each of its 66 pins was then reached
+by a wire off its own track, which ran into the next pin's end-of-line
+keep-out and cut spacing.
+
+Fix. The floorplan now places every macro on a multiple of 2.16 um, the
+common pitch of the rows (0.27 um) and the M4 tracks, which moves
+``u_head2_sram`` to y = 58.32 um. The floorplan check fails on any macro
+signal pin that is not centred on a track of its layer; on the place-6
+database it reports 65 pins of ``u_head2_sram`` off the M4 tracks, and on the
+new floorplan none. The change needs placement, the clock tree and routing
+again.

@@ -18,3 +18,7 @@ grepair-1,2026-12-25,c6d8445 (tree 47bd21f without the early incremental route),
 grepair-2,2026-12-25,c6d8445 (tree 47bd21f),repairs on global-route parasitics,-269.8,-35294,-18.8,0,not run,,114627,6057 hold buffers; setup -3.8 ps before the incremental route; single-net global-route delays not physical
 droute-1,2026-12-25,c6d8445 (tree 47bd21f),fill and detailed routing of grepair-2 (12 threads; stopped in iteration 30),,,,,232 (iteration 29),,,no database written; all violations at the west pin edge of u_head2_sram; peak memory 46 GB of 47
 cts-8,2026-12-25,c6d8445 (tree 47bd21f + cts.tcl of the next commit),clock tree and repair with SRAM repeaters and 60 um clock wires,+0.4,0,-0.2,not run,not run,,107646,5229 hold buffers; clock-pin slew 105 ps TT (32 pins over 60); register skew 167 ps SS; not routed
+place-7,2026-12-25,c6d8445 (tree 552601a),detailed placement (timing-driven),+30.0,0,not run,not run,not run,,98809,wheel SRAMs on the M4 track grid; 50.6% after placement; 5.9% SLVT
+cts-9,2026-12-25,c6d8445 (tree 552601a),clock tree and repair,-7.1,-23.7,-0.8,not run,not run,,109116,6706 hold buffers; placement estimates: register skew 243.5 ps SS; insertion 437-680 ps SS; clock-pin slew 77.9 ps TT (45 pins over 60)
+groute-4,2026-12-25,c6d8445 (tree 552601a),global routing of cts-9,,,,0,not run,,,1347389 um; 9 min 56 s
+grepair-3,2026-12-25,c6d8445 (tree 552601a),repairs on global-route parasitics,-191.0,-21997,-29.5,0,not run,,115294,5958 hold buffers and 111 setup buffers; setup +5 ps before the incremental route

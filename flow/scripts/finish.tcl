@@ -60,3 +60,8 @@ puts "finish: wrote $build_dir/final.sdc"
 
 write_db $build_dir/final.odb
 puts "finish: wrote $build_dir/final.odb"
+
+# Take a picture of the routed design without the supply nets and fill
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Instances/Physical/Fill cell} false} $build_dir/final.png
+puts "finish: wrote $build_dir/final.png"
