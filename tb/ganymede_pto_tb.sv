@@ -2029,7 +2029,17 @@ module ganymede_pto_tb;
     rsp_mode = 0;
     cmd_wait(id);
     stop_traffic();
+
+    // Disarm every connection and let the sweep catch up first. Another lane filled while exp_ready is
+    // low may legally hold the sweep in an earlier slot, and the held record would then never reach its lane.
+    note("disarming every connection");
+    for (int k = 0; k < NCONN; k++)
+      if (c_loaded[k])
+        dq[k & 1].push_back(make_ack(k, 0, 8, 1'b0));
+    quiesce(64);
+    sweep_to(now_tick() + 22'd1, 16);
     drain(20_000);
+
     note("unload, close and load with their expiry record held");
     expiry_held_command(600, 2'd1);
     expiry_held_command(601, 2'd2);
