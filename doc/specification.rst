@@ -566,6 +566,11 @@ north band carries the intake, the dispatch buses and the bank queues. The
 south band carries the bank ports' buses to the wheel. Both cross the macro
 row only within their own tile's channel.
 
+Every macro stands on a multiple of 2.16 um in y, the common pitch of the rows
+(0.27 um) and the M4 tracks (48 nm). Both SRAM types carry their signal pins
+as M4 bars one track apart, so a macro off that grid has every pin between
+two tracks and cannot be routed cleanly at its pin edge.
+
 ACK port 0 sits over the west half of the north edge and port 1 over the east
 half, with ``clk`` and ``rst_n`` at the centre. Expiry pins are centred on the
 south edge. Command, response and ring output pins are on the east edge, and

@@ -3,10 +3,14 @@ include = "signoff/ganymede_pto.limits.toml"
 design = "design.json"
 patience = 4
 
+# Folder of the final database and GDS, for example -D layout=build/other
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/flow/results/asap7/ganymede_pto/base/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # Functional mode: scan off, both clocks at speed
 [[mode]]
