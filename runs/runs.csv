@@ -23,3 +23,4 @@ cts-9,2026-12-25,c6d8445 (tree 552601a),clock tree and repair,-7.1,-23.7,-0.8,no
 groute-4,2026-12-25,c6d8445 (tree 552601a),global routing of cts-9,,,,0,not run,,,1347389 um; 9 min 56 s
 grepair-3,2026-12-25,c6d8445 (tree 552601a),repairs on global-route parasitics,-191.0,-21997,-29.5,0,not run,,115294,5958 hold buffers and 111 setup buffers; setup +5 ps before the incremental route
 function-4,2026-12-25,c6d8445 (tree e920d3b + bench change),bench and mutants,,,,,,,,bench and coverage pass (100% lines and branches); 27 of 30 mutants (all) and 20 of 20 (control) caught; survivors 3 25 30 analysed and not killed
+droute-2,2026-12-25,c6d8445 (tree 552601a),fill and detailed routing of grepair-3 (8 threads),,,,,0 (iteration 7),,,1098775 um; 2 h 31 min; violations 36406 4355 2903 48 11 7 7 0 in iterations 0 to 7; peak memory 44.9 GB

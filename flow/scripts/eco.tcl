@@ -26,33 +26,68 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "flow: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
 
+# Find tie cells that drive more than one pin
+# Synthesis leaves one TIELO for every constant bit of the design, and a tie
+# cell spread over the die misses the slew limit by far.
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 2} {
+            lappend tie_nets [$net getName]
+        }
+    }
+}
+puts "flow: [llength $tie_nets] tie cells drive more than one pin"
+
 # Repair what the routed parasitics show
-# Hold repair runs with scan_en and test_mode free, as in global routing. The
-# routed nets keep their extracted parasitics, and the nets that a repair
+# The routed nets keep their extracted parasitics, and the nets that a repair
 # creates or changes are estimated from their placement, so that the resizer
 # does not route the design again after each step. The incremental route is
 # opened before the repairs, so that it records every changed net. Unchanged
-# cells are locked while the new and resized ones are legalized, the wires of
-# every net with a new, resized or moved cell are removed, and those nets are
-# routed again. The fill is taken out for the repairs and put back before the
-# route. With nothing to repair the database passes through unchanged.
-if {$setup_slack < 0 || $hold_slack < 0} {
+# cells are locked while the new ones are legalized, the wires of every net
+# with a new, resized or moved cell are removed, and those nets are routed
+# again. The fill is taken out for the repairs and put back before the route.
+# With nothing to repair the database passes through unchanged.
+#
+# Setup is not repaired here. The setup misses come from clock skew between
+# gated and ungated branches, which sizing cannot remove, and repair_timing
+# -setup on the routed database stopped with RSZ-0074 (a net whose kept global
+# route misses pins), with and without rebuffering. Hold repair runs with
+# scan_en and test_mode free, as in global routing, and what it has inserted
+# is kept if it stops on the same error.
+if {$hold_slack < 0 || [llength $tie_nets]} {
     source [file join [file dirname [info script]] fill.tcl]
     remove_fillers
-    est::set_parasitics_src placement
     set placed {}
     foreach inst [$block getInsts] {
         dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     global_route -start_incremental
-    if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin 5 -verbose
+    est::set_parasitics_src placement
+
+    # Give every tied pin a tie cell of its own
+    if {[llength $tie_nets]} {
+        repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+        repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+        foreach name $tie_nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
     }
+
+    # Repair hold
     if {$hold_slack < 0} {
         unset_case_analysis [get_ports {scan_en test_mode}]
-        repair_timing -hold -hold_margin 5 -verbose
+        if {[catch {repair_timing -hold -hold_margin 5 -verbose} message]} {
+            puts "flow: hold repair stopped early: $message"
+        }
         set_case_analysis 0 [get_ports {scan_en test_mode}]
     }
+
     set unchanged {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
