@@ -1,0 +1,27 @@
+name,figure,value
+ganymede_pto,bench_ack_per_cycle,2
+ganymede_pto,bench_arith_report_cycles,21
+ganymede_pto,bench_crowd_ack_per_cycle,1.989
+ganymede_pto,bench_crowd_last_report_cycles,25549
+ganymede_pto,bench_crowd_latest_ticks,1
+ganymede_pto,bench_crowd_reports,1878
+ganymede_pto,bench_cycles,47988
+ganymede_pto,bench_latency_due_cycles,10
+ganymede_pto,bench_latency_tick_cycles,32
+ganymede_pto,bench_wheel_cycles_per_tick,2.61
+ganymede_pto,bench_wheel_out_of_order_reports,16
+ganymede_pto,bench_window_end_ns,56964
+ganymede_pto,bench_window_start_ns,36484
+ganymede_pto,cell_area_um2,16730.3
+ganymede_pto,core_area_um2,52769.2
+ganymede_pto,die_area_um2,55390.3
+ganymede_pto,excepted_endpoints,932
+ganymede_pto,exceptions,16
+ganymede_pto,hold_slack_ns,-0.0537
+ganymede_pto,max_delays_ns,1.25
+ganymede_pto,period_ns,1.25
+ganymede_pto,power_mw,84.1459
+ganymede_pto,setup_slack_ns,-0.165422
+ganymede_pto,synth_cells,99934
+ganymede_pto,timed_endpoints,81820
+ganymede_pto,wire_length_um,1.09878e+06

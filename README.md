@@ -7,12 +7,13 @@ reports each deadline to the retransmit scheduler when its 16 us tick comes.
 It is one flat ASAP7 block, `ganymede_pto`, clocked at 800 MHz, with 16
 `fakeram_256x64` and 2 `fakeram7_64x28` SRAM macros.
 
-![Placed design](runs/place.png)
+![Routed design](runs/final.png)
 
-The picture is the placed database of run `place-6` (commit c9d6382, RTL of
-c6d8445), written by `flow/scripts/place.tcl` and scaled down by
-`make picture`: a 496 x 106 um core with the 16 bank SRAMs in one row and the
-wheel's two SRAMs in the centre gap.
+The picture is the routed design of run `droute-2` (commit 552601a, RTL of
+c6d8445) as written by `flow/scripts/finish.tcl`, without supply nets and
+fill, scaled down as `make picture` does: a 496 x 106 um core with the 16
+bank SRAMs in one row and the wheel's two SRAMs in the centre gap.
+`runs/place.png` shows the placed design of `place-7`.
 
 ## Status
 
@@ -21,68 +22,78 @@ a reason from a report, a review or a failing test. The outline figures of
 both revisions, from the frozen scan-inserted netlist, are in the
 specification (Floorplan, Outline at RTL freeze).
 
-The RTL, its testbench, the reference model, the constraints of both modes
-and the flow through detailed routing are in place, and the routed ECO,
-finishing and view stages are written; finishing and the views were tried
-only on an unrouted database. Run `droute-1` routed the design in detail
-down to 232 violations, all at the pin edge of one wheel SRAM, and was
-stopped in its 30th iteration without writing a database
-(`runs/droute.rst`). The routed ECO, GDS of the routed design and the full
-sign-off run have not been made yet, so nothing is signed off. The block is
-flat, so its sign-off timing is its flat timing.
+The full design has been taken to a routed GDS with the committed scripts
+(`place-7` to `droute-2`, `runs/route-2.rst`), and one whole sign-off run,
+`signoff-1`, has judged that GDS in both modes at the slow, typical and fast
+corners (`runs/signoff-1.rst`). Nothing is signed off: the run ends in
+SIGNOFF FAIL, and its misses stand in `signoff/pending`. The routed database
+of `signoff-1` is `7_droute.odb` finished directly
+(`make finish FLOW_BUILD=build/flowdr FLOW_ROUTED=build/flow/7_droute.odb`,
+then `signoff run ... -D layout=build/flowdr`), since the routed ECO stage
+had not finished when the run started. `make signoff` takes the ECO's
+database. The block is flat, so its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | ACK events accepted per cycle, 8 banks | at least 1.99 | 2.000 | `function-3`, `+test=workload`, 48c81e4 |
 | already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-2`, `+test=latency`, c6d8445 |
-| placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +2.2 ps, TNS 0 | `place-6`, c9d6382 |
-| setup and hold after the clock tree, SS and FF | met | +0.4 ps setup, -0.2 ps hold (open) | `cts-8`, bb6717e |
-| global routing overflow | none | 0 | `groute-3`, 47bd21f (route identical to `groute-2`) |
-| detailed routing violations | none | 232 in iteration 29, all at the west pin edge of `u_head2_sram`; run stopped, no database (open) | `droute-1`, 47bd21f |
-| four-state reset, scan shift through all 16 chains | pass | pass on the clock tree database | `cts-6`, 370ab5b |
-| SLVT share | at most 32% of cells | 6.0% placed | `place-6`, c9d6382 |
-| utilization, base outline | 50% | 49.9% from the netlist, 50.6% placed | `place-6`, c9d6382 |
-| outline | about 4.5:1 | 4.66:1, core 496 x 106 um | `place-6`, c9d6382 |
-| cells | about 50,000 | 98,804 placed (open) | `place-6`, c9d6382 |
-| line and branch coverage | 90% | 100% of lines and branches | `function-3`, 48c81e4 |
-| mutants, all modules | 26 of 30 | 27 of 30 | `function-3`, 48c81e4 |
-| mutants, control logic | 14 of 20 | 20 of 20 | `function-3`, 48c81e4 |
-| IR drop, DRC, LVS, port skew, gate-level bench, routed timing | as specified | not run on this design | |
+| placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +30.0 ps, TNS 0 | `place-7`, 552601a |
+| routed setup, func, SS | met | -165.4 ps, 322 endpoints (open) | `signoff-1`, 51ceb3d |
+| routed hold, func and shift | met | -53.7 ps SS, -43.3 ps FF, 222 endpoints at FF (open) | `signoff-1`, 51ceb3d |
+| global routing overflow | none | 0 | `groute-4`, 552601a |
+| detailed routing | no violation | 0 from the router; 1 M4 corner spacing in sign-off (open) | `droute-2`, `signoff-1` |
+| DRC, LVS, IR drop | as specified | see `runs/signoff-1.rst` | `signoff-1`, 51ceb3d |
+| gate-level bench, equivalence with the synthesized netlist | pass | pass | `signoff-1`, 51ceb3d |
+| scan shift through all 16 chains, four-state reset | pass | pass on the routed design | `signoff-1` layout, 51ceb3d |
+| clock skew, insertion, clock-pin slew | 60 ps, 400 ps, 60 ps | 242.4 ps, 693.4 ps at SS, 144.2 ps at TT (open) | `signoff-1` layout, 51ceb3d |
+| SLVT share | at most 32% of cells | 5.8% routed | `signoff-1` layout, 51ceb3d |
+| utilization, base outline | 50% | 49.9% from the netlist, 53.7% routed with taps | `signoff-1` layout, 51ceb3d |
+| outline | about 4.5:1 | 4.66:1, core 496 x 106 um | `place-7`, 552601a |
+| cells | about 50,000 | 115,294 routed (open) | `droute-2`, 552601a |
+| line and branch coverage | 90% | 100% of lines and branches | `function-4`, c1b1881 |
+| mutants, all modules | 26 of 30 | 27 of 30 | `function-4`, c1b1881 |
+| mutants, control logic | 14 of 20 | 20 of 20 | `function-4`, c1b1881 |
 
-Open items, also in `signoff/pending` once a sign-off run judges them:
+Open items, each also in `signoff/pending` where a sign-off check judges it:
 
-- No routed database, GDS of the routed design or full sign-off run yet.
-  Detailed routing (`droute-1`) reached 259 violations by its seventh
-  iteration and only 232 by its 29th, all between the pin nets at the west
-  edge of the wheel's SRAM `u_head2_sram`, whose 66 pins sit on nearly every
-  M4 track of a 6 um edge. It was stopped unfinished, and the router now ends
-  after 20 iterations so that its database is kept. The pin edge needs room
-  in the floorplan (`runs/droute.rst`), which means placement, the clock tree
-  and routing again. The router took 46 GB of the machine's 47 GB at 12
-  threads.
-- Timing after routing is not yet known. On global-route parasitics
-  (`grepair-2`) setup read -269.8 ps and hold -18.8 ps, but single
-  two-pin nets there show delays that are not physical (242 ps on a 2 um
-  net), so the routed design is to be judged on extracted parasitics, with
-  the ECO stage repairing what remains (`runs/groute.rst`).
-- The layout check misses its clock limits on the clock tree of the current
-  stage (`cts-8`, `runs/cts.rst`): skew between registers 167 ps at SS
-  against 60 ps, insertion up to 582 ps against 400 ps, SRAM skew 104 ps
-  against 60 ps, and clock-pin slew up to 105 ps at TT against 60 ps at 32
-  pins, which the sign-off tool also judges (ASAP7, 60 ps at the typical
-  corner). The stage now buffers clock wires over 60 um and the SRAM
-  branches, which took the slew down from 370 ps at 198 pins (`cts-6`). The
-  gated and ungated branches need closer balance for the skew.
+- Setup misses by 165.4 ps at SS on the routed design. The worst paths are
+  clock skew: a launching flop below a clock gate with four more buffer
+  levels than the capturing flop's branch gets its clock 164 ps later. The
+  tree is the tool's balanced tree from the north-centre pin, with gated and
+  ungated branches balanced coarsely, not the plan's trunks along both bands
+  with a branch down each channel. Register skew is 242.4 ps at SS against
+  60 ps, insertion up to 693.4 ps against 400 ps, clock-pin slew 144.2 ps at
+  TT against 60 ps, and four port registers miss the port skew bar (89.4 ps
+  at SS against 62.5 ps).
+- Hold misses by 53.7 ps at SS from `scan_in[0]` into a chain's first flop,
+  and 222 endpoints at FF. The routed ECO stage repairs hold and tie fanout
+  on the routed database, and its first run was still routing when this was
+  written. Setup repair there stops with RSZ-0074 (a net whose kept global
+  route misses pins) and is left out (`runs/route-2.rst`).
+- One TIELO cell drives 66 pins across the die, with a slew of 4.8 ns. The
+  ECO stage gives every tied pin its own tie cell; the placement stage does
+  not yet.
+- The `rtl` check finds 3,100 registers whose next state differs from the
+  RTL. Synthesis merged the per-bank copies of the ring configuration and
+  left 99 wheel registers without names, so 2,854 RTL registers have no
+  partner and the cones that read them differ. The equivalence of the
+  final and synthesized netlists and the gate-level bench pass. Keeping
+  register names in synthesis needs a new netlist and layout.
+- One M4 corner spacing violation that the router does not report, at
+  (204.38, 82.12) um between `_037007_` and `net14298`.
 - The design has about twice the planned cells at every bank count
-  (`runs/synth-banks.rst`); 5,229 hold buffers came on top at the clock tree
-  (`cts-8`), and on `cts-6` another 6,057 at global routing (`grepair-2`).
-- The clock tree is the tool's balanced tree from the north-centre pin, not
-  the plan's trunks along both bands with a branch down each channel. Two
-  SRAMs are clocked up to 5.6 ps later than their 40 ps early target
-  (`cts-8`), which hold repair makes up.
-- Three mutants survive (`runs/function-3.rst`); two of them change only the
-  sweep's speed, for which the specification gives no bound under request
-  load.
+  (`runs/synth-banks.rst`), and 115,294 after routing with 12,664 hold
+  buffers, above the 100,000 ceiling of the specification. The placer also
+  leaves the corners of the core nearly empty and packs the cells toward
+  its middle (`runs/final.png`).
+- Three mutants survive (`runs/function-4.rst`). Survivor 3 changes link
+  bits that no port sees, by a reading of the RTL. Survivors 25 and 30
+  change only the sweep's rate, which the specification does not bound
+  under request load.
+- A waiting sweep does not resume when an entry of a free lane becomes the
+  head of its slot while `exp_ready` is low, against the specification
+  (Wheel); found by the bench work of `function-4`, not yet changed in the
+  frozen RTL.
 - `PENDING_SETS` reads low under bursts of pending-set requests from several
   banks; the interface description lists this saturation.
 - The queue model gives 1.26 ACK events a cycle at four banks
@@ -94,6 +105,7 @@ Open items, also in `signoff/pending` once a sign-off run judges them:
 - `cmd_rsp_status` is unknown after reset until the first response. It is
   response data read only with `cmd_rsp_valid`, so the four-state reset check
   leaves it out.
+- The detailed router needs 45 GB of the machine's 47 GB at 8 threads.
 - The trimmed revision (`ganymede_pto_trim`) has not been started.
 
 ## Building
