@@ -8,8 +8,9 @@ CONFIG       := signoff/ganymede_pto.toml
 
 all: finish views
 
-# The finishing stage takes the database after the routed ECO
-FLOW_ROUTED = $(FLOW_BUILD)/8_eco.odb
+# The finishing stage takes the detailed-routed database. The routed ECO
+# stage (make eco) has not yet routed cleanly, so it stays out of this path.
+FLOW_ROUTED = $(FLOW_BUILD)/7_droute.odb
 
 include flow/flow.mk
 include flow/finish.mk

@@ -93,3 +93,19 @@ stage now
 repairs hold only, with its stop caught, and gives every tied pin its own
 tie cell (see below). Setup stays open until the clock tree balances its
 gated branches.
+
+Run eco-5, the stage as committed in fe6cc1e, found the one tie net, gave
+its 66 pins a ``TIELOx1`` each, and inserted 19 hold buffers, which took
+hold to +5.0 ps on the mixed parasitics. Legalizing moved 486 cells by 9.1
+um at most, and 894 nets lost their wires for the incremental route. Its
+detailed route then reported violations far beyond any earlier run:
+
+.. code-block:: text
+
+   Completing 20% with 0 violations.
+   Completing 30% with 1682252 violations.
+
+It was stopped there, 25 minutes in. The cause was not found: the wires of
+the untouched nets were kept and the fill was placed again before the
+route, as in ``droute.tcl``. Until the stage routes cleanly, finishing and
+``make signoff`` take ``7_droute.odb``.

@@ -30,8 +30,8 @@ SIGNOFF FAIL, and its misses stand in `signoff/pending`. The routed database
 of `signoff-1` is `7_droute.odb` finished directly
 (`make finish FLOW_BUILD=build/flowdr FLOW_ROUTED=build/flow/7_droute.odb`,
 then `signoff run ... -D layout=build/flowdr`), since the routed ECO stage
-had not finished when the run started. `make signoff` takes the ECO's
-database. The block is flat, so its sign-off timing is its flat timing.
+has no routed result yet. `make signoff` finishes the same routed database,
+in `build/flow`, until the ECO stage routes cleanly. The block is flat, so its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -67,12 +67,15 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
   at SS against 62.5 ps).
 - Hold misses by 53.7 ps at SS from `scan_in[0]` into a chain's first flop,
   and 222 endpoints at FF. The routed ECO stage repairs hold and tie fanout
-  on the routed database, and its first run was still routing when this was
-  written. Setup repair there stops with RSZ-0074 (a net whose kept global
-  route misses pins) and is left out (`runs/route-2.rst`).
+  on the routed database. Its run `eco-5` inserted 66 tie cells and 19 hold
+  buffers, but its detailed route reported 1,682,252 violations at 30% of
+  the first iteration and was stopped; the cause was not found, so the
+  stage has no routed result yet. Setup repair there stops with RSZ-0074 (a
+  net whose kept global route misses pins) and is left out
+  (`runs/route-2.rst`).
 - One TIELO cell drives 66 pins across the die, with a slew of 4.8 ns. The
-  ECO stage gives every tied pin its own tie cell; the placement stage does
-  not yet.
+  ECO stage gives every tied pin its own tie cell, but has not yet routed
+  (above); the placement stage does not split tie fanout.
 - The `rtl` check finds 3,100 registers whose next state differs from the
   RTL. Synthesis merged the per-bank copies of the ring configuration and
   left 99 wheel registers without names, so 2,854 RTL registers have no
