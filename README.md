@@ -31,7 +31,8 @@ of `signoff-1` is `7_droute.odb` finished directly
 (`make finish FLOW_BUILD=build/flowdr FLOW_ROUTED=build/flow/7_droute.odb`,
 then `signoff run ... -D layout=build/flowdr`), since the routed ECO stage
 has no routed result yet. `make signoff` finishes the same routed database,
-in `build/flow`, until the ECO stage routes cleanly. The block is flat, so its sign-off timing is its flat timing.
+in `build/flow`, until the ECO stage routes cleanly. The block is flat, so
+its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -42,7 +43,7 @@ in `build/flow`, until the ECO stage routes cleanly. The block is flat, so its s
 | routed hold, func and shift | met | -53.7 ps SS, -43.3 ps FF, 222 endpoints at FF (open) | `signoff-1`, 51ceb3d |
 | global routing overflow | none | 0 | `groute-4`, 552601a |
 | detailed routing | no violation | 0 from the router; 1 M4 corner spacing in sign-off (open) | `droute-2`, `signoff-1` |
-| DRC, LVS, IR drop | as specified | see `runs/signoff-1.rst` | `signoff-1`, 51ceb3d |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | DRC clean on 123 of 612 windows the tool drew, LVS clean on 115,784 nets, 1.57% on VDD | `signoff-1`, 51ceb3d |
 | gate-level bench, equivalence with the synthesized netlist | pass | pass | `signoff-1`, 51ceb3d |
 | scan shift through all 16 chains, four-state reset | pass | pass on the routed design | `signoff-1` layout, 51ceb3d |
 | clock skew, insertion, clock-pin slew | 60 ps, 400 ps, 60 ps | 242.4 ps, 693.4 ps at SS, 144.2 ps at TT (open) | `signoff-1` layout, 51ceb3d |
