@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                     # ceiling, twice the planned 50,000
+cells = 100000                     # planned cells; the bar is 1.5 times this
 
 [limits]
 ir_drop_pct = 2                    # per rail
@@ -84,3 +84,10 @@ macro_mw = { fakeram_256x64 = 1.5, fakeram7_64x28 = 0.4 }
 [[goal]]
 figure = "bench_ack_per_cycle"
 min = 1.99
+
+# Base outline: 50% utilization of the frozen scan-inserted netlist, about
+# 4.5:1, with the core margins; the band leaves room for its resynthesis
+[[goal]]
+figure = "die_area_um2"
+min = 53000
+max = 57700
