@@ -111,6 +111,51 @@ foreach inst $macros {
 }
 puts [format "check_floorplan: %d macros, centre gap %.2f um" [llength $macros] [expr {$gap_right - $gap_left}]]
 
+# Check that each bank's lane and port stand at their own SRAM pair
+# A bank's registers are told by name. Their centre must lie within the tile
+# from the deadline SRAM's west edge to the RTT SRAM's east edge, and most of
+# them within half a tile of it.
+for {set bank 0} {$bank < 8} {incr bank} {
+    set west ""
+    set east ""
+    foreach inst $macros {
+        set name [plain [$inst getName]]
+        if {$name eq "g_bank\[$bank\].u_port.u_dl_sram.u_macro"} { set west [um [[$inst getBBox] xMin]] }
+        if {$name eq "g_bank\[$bank\].u_lane.u_rtt_sram.u_macro"} { set east [um [[$inst getBBox] xMax]] }
+    }
+    if {$west eq "" || $east eq ""} {
+        miss "bank $bank has no SRAM pair"
+        continue
+    }
+    set reach [expr {($east - $west) / 2}]
+    foreach unit {u_lane u_port} {
+        set xs {}
+        foreach inst $cells {
+            if {![string match "g_bank\\\[$bank\\\].$unit.*" [plain [$inst getName]]]} continue
+            if {[$inst findITerm CLK] eq "NULL"} continue
+            lappend xs [um [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]
+        }
+        if {![llength $xs]} {
+            miss "bank $bank has no $unit registers"
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set near 0
+        foreach x $xs {
+            if {$x >= $west - $reach && $x <= $east + $reach} { incr near }
+        }
+        set share [expr {100.0 * $near / [llength $xs]}]
+        puts [format "check_floorplan: bank %d %s, %d registers centred at %.1f um, tile %.1f to %.1f um, %.0f%% within half a tile" \
+            $bank $unit [llength $xs] $mean $west $east $share]
+        if {$mean < $west || $mean > $east} {
+            miss [format "bank %d %s is centred at %.1f um, outside its tile %.1f to %.1f um" $bank $unit $mean $west $east]
+        }
+        if {$share < 80.0} {
+            miss [format "bank %d %s has %.0f%% of its registers within half a tile of its SRAMs" $bank $unit $share]
+        }
+    }
+}
+
 # Check that the macros' signal pins lie on their routing tracks
 # A pin across the preferred direction of its layer must be centred on one of
 # that layer's tracks, or the router reaches it off the grid. An SRAM placed

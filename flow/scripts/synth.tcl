@@ -1,13 +1,30 @@
-# Synthesis with clock gates
+# Synthesis with register names kept
 
-# Gate enabled flops ahead of flop mapping
-# The stock script is run unchanged, with dfflibmap taken over here so that
-# Yosys's clockgate sees the enables before they turn into multiplexers. The
-# gate's test enable is tied low and reconnected to scan_en at placement.
+# Keep every register of the RTL
+# Flattening puts equal registers side by side, such as the per-bank copies of
+# the ring configuration, and opt_merge would fold them into one flop. Each
+# copy is kept, so that the netlist holds the RTL's registers one for one and
+# the copies still drive their own bank. FSM extraction is left out, since it
+# crashes on kept state registers and would recode them anyway.
+proc synth {args} {
+    set at [lsearch -exact $args -run]
+    if {$at < 0 || [lindex $args [expr {$at + 1}]] ne ":fine"} {
+        yosys synth {*}$args
+        return
+    }
+    set options [lreplace $args $at [expr {$at + 1}]]
+    yosys synth {*}$options -run :coarse
+    yosys proc
+    yosys flatten
+    yosys setattr -set keep 1 t:\$*dff* t:\$*dffe* t:\$dlatch*
+    yosys synth {*}$options -nofsm -run coarse:fine
+}
+
+# Name each flop after its register bit
+# Flops that drive a private net keep an automatic name otherwise.
 proc dfflibmap {args} {
-    set gate ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)
-    yosys log "Clock gating with $gate"
-    yosys clockgate -pos $gate ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+    yosys splitnets
+    yosys rename -wire t:*DFF*
     yosys dfflibmap {*}$args
 }
 
