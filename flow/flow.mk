@@ -4,14 +4,27 @@
 # Each stage reruns when the content of its inputs changes: a stage's .sig
 # file holds their checksums and is rewritten only when one of them differs.
 
-FLOW_BUILD   ?= build/flow
+# The trimmed revision (FLOW_REVISION=trim) has its own build folder and
+# takes the base revision's synthesized netlist.
+FLOW_REVISION   ?= base
+FLOW_BASE_BUILD ?= build/flow
+FLOW_TRIM_BUILD ?= build/trim
+ifeq ($(FLOW_REVISION),trim)
+FLOW_BUILD   ?= $(FLOW_TRIM_BUILD)
+flow_synth_build = $(FLOW_BASE_BUILD)
+else ifeq ($(FLOW_REVISION),base)
+FLOW_BUILD   ?= $(FLOW_BASE_BUILD)
+flow_synth_build = $(FLOW_BUILD)
+else
+$(error FLOW_REVISION is '$(FLOW_REVISION)', not base or trim)
+endif
 FLOW_THREADS ?= 8
 FLOW_PLACE_MODE ?= full
 ORFS_FLOW    ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 OPENROAD     ?= openroad
 
 flow_config   := $(abspath flow/config.mk)
-flow_results  := $(FLOW_BUILD)/results/asap7/ganymede_pto/base
+flow_results  := $(flow_synth_build)/results/asap7/ganymede_pto/base
 flow_netlist  := $(flow_results)/1_synth.v
 flow_sdc      := constraints/ganymede_pto.sdc
 flow_rtl      := $(or $(RTL_FILES),$(sort $(wildcard rtl/*.v)))
@@ -22,11 +35,11 @@ flow_setup    := flow/scripts/setup.tcl
 flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 flow_orfs = $(MAKE) --no-print-directory -C $(ORFS_FLOW) \
-	DESIGN_CONFIG=$(flow_config) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	DESIGN_CONFIG=$(flow_config) WORK_HOME=$(abspath $(flow_synth_build)) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(flow_dont_use)' \
 	RTL_FILES='$(abspath $(flow_rtl))'
 
-flow_openroad = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(flow_netlist) FLOW_DONT_USE='$(flow_dont_use)' \
+flow_openroad = FLOW_BUILD=$(FLOW_BUILD) FLOW_REVISION=$(FLOW_REVISION) FLOW_NETLIST=$(flow_netlist) FLOW_DONT_USE='$(flow_dont_use)' \
 	FLOW_SDC=$(flow_sdc) FLOW_THREADS=$(FLOW_THREADS) FLOW_PLACE_MODE=$(FLOW_PLACE_MODE) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
@@ -50,17 +63,17 @@ eco: $(FLOW_BUILD)/8_eco.odb
 flow-sign:
 
 # Synthesis
-$(FLOW_BUILD)/synth.sig: flow-sign
+$(flow_synth_build)/synth.sig: flow-sign
 	$(call flow_sign,$(flow_rtl) flow/config.mk flow/scripts/synth.tcl $(flow_sdc),$(flow_dont_use))
 
-$(flow_netlist): $(FLOW_BUILD)/synth.sig
+$(flow_netlist): $(flow_synth_build)/synth.sig
 	$(flow_orfs) clean_synth
 	$(flow_orfs) synth
 	cp $(flow_results)/1_2_yosys.v $@
 
 # Floorplan
 $(FLOW_BUILD)/floorplan.sig: $(flow_netlist) flow-sign
-	$(call flow_sign,$(flow_netlist) $(flow_sdc) $(flow_setup) flow/scripts/floorplan.tcl)
+	$(call flow_sign,$(flow_netlist) $(flow_sdc) $(flow_setup) flow/scripts/floorplan.tcl,$(FLOW_REVISION))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.sig
 	$(flow_openroad) -log $(FLOW_BUILD)/2_floorplan.log flow/scripts/floorplan.tcl

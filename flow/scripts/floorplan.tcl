@@ -94,22 +94,90 @@ set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_area / $core_width}]
 set core_height [expr {2 * ceil($core_height / $row_height / 2) * $row_height}]
 
+# Cut the strip of the trimmed revision
+# The trimmed revision takes the smallest multiple of the M4 pitch off the
+# south edge that brings the same cells and macros to 56%, so the east and
+# west pins keep their M4 tracks measured from the north-west corner. The core
+# is cut to whole rows below the unchanged north margin, and the south margin
+# takes the remainder of a row. Rows, tracks, macros and the north, east and
+# west pins keep their places measured from that corner. The base has no strip.
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "base"}]
+set m4_pitch 0.048
+set strip 0.0
+set trimmed_height $core_height
+if {$revision eq "trim"} {
+    set shortest [expr {($cell_area + $macro_area) / 0.56 / $core_width}]
+    set strip_pitches [expr {int(ceil(($core_height - $shortest) / $m4_pitch - 1e-6))}]
+    set strip [expr {$strip_pitches * $m4_pitch}]
+    set trimmed_height [expr {floor(($core_height - $strip) / $row_height + 1e-6) * $row_height}]
+} elseif {$revision ne "base"} {
+    error "FLOW_REVISION is '$revision', not base or trim"
+}
+
 puts [format "flow: cell area %.1f um2 with scan flops, macro area %.1f um2" $cell_area $macro_area]
 puts [format "flow: tile %.3f um, macro row %.3f um, centre gap %.3f um" [expr {$tile_sites * $site_width}] \
     [expr {$row_sites * $site_width}] [expr {$gap_sites * $site_width}]]
 puts [format "flow: core %.3f x %.3f um, aspect %.2f, channel %.3f um, utilization %.1f%%" $core_width $core_height \
     [expr {$core_width / $core_height}] [expr {$channel_sites * $site_width}] \
     [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+if {$revision eq "trim"} {
+    puts [format "flow: trimmed revision, strip %.3f um (%d M4 pitches), %.2f%% over the core less the strip" \
+        $strip $strip_pitches [expr {100 * ($cell_area + $macro_area) / $core_width / ($core_height - $strip)}]]
+    puts [format "flow: trimmed core %.3f x %.3f um (%d rows), utilization %.2f%%" $core_width $trimmed_height \
+        [expr {round($trimmed_height / $row_height)}] [expr {100 * ($cell_area + $macro_area) / $core_width / $trimmed_height}]]
+}
 
 # Make the die and rows
 # The margin is 40 sites by 8 rows, wide enough for the pin stubs.
 set margin_x [expr {40 * $site_width}]
 set margin_y [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_height [expr {$core_height + 2 * $margin_y - $strip}]
+set core_bottom [expr {$die_height - $margin_y - $trimmed_height}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+    -core_area [list $margin_x $core_bottom [expr {$margin_x + $core_width}] [expr {$die_height - $margin_y}]]
+
+# Make the rows of the trimmed core again
+# initialize_floorplan snaps the core's corner to whole rows counted from the
+# die's south edge (IFP-0028), which would move every row off its base place.
+# The rows are made again from the south margin up, each with the orientation
+# of the base row in its place, and the core area follows them.
+if {$strip > 0} {
+    set rows [$block getRows]
+    set row_x [lindex [[lindex $rows 0] getOrigin] 0]
+    set row_sites [[lindex $rows 0] getSiteCount]
+    foreach row $rows {
+        odb::dbRow_destroy $row
+    }
+    set row_count [expr {round($trimmed_height / $row_height)}]
+    set rows_cut [expr {round($core_height / $row_height) - $row_count}]
+    set row_bottom [expr {round($core_bottom * $dbu)}]
+    for {set row 0} {$row < $row_count} {incr row} {
+        set orient [expr {($row + $rows_cut) % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block ROW_$row $site $row_x [expr {$row_bottom + $row * [$site getHeight]}] $orient \
+            HORIZONTAL $row_sites [$site getWidth]
+    }
+    $block setCoreArea [odb::new_Rect $row_x $row_bottom [expr {$row_x + $row_sites * [$site getWidth]}] \
+        [expr {$row_bottom + $row_count * [$site getHeight]}]]
+    puts [format "flow: trimmed die %.3f x %.3f um, %d rows, south margin %.3f um" $die_width $die_height \
+        $row_count $core_bottom]
+}
+
+# Make the tracks
+# The platform's track offsets count from the die's south edge. The trimmed
+# die's south edge lies higher by the strip, so each layer's offset in y is
+# moved back by the strip, which keeps every track where the base has it,
+# measured from the north edge. The rows stay on the M2 track pattern that way.
+if {$strip > 0} {
+    rename make_tracks platform_make_tracks
+    proc make_tracks {layer args} {
+        set offset [expr {round([dict get $args -y_offset] * 1000)}]
+        set pitch [expr {round([dict get $args -y_pitch] * 1000)}]
+        dict set args -y_offset [expr {(($offset - round($::strip * 1000)) % $pitch) / 1000.0}]
+        platform_make_tracks $layer {*}$args
+    }
+}
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -130,9 +198,8 @@ proc snap {value origin pitch} {
 # their signal pins are M4 bars one track apart: the common pitch of rows and
 # M4 tracks is 2.16 um, and the M4 tracks start 12 nm above each multiple of
 # 48 nm, as the pins do above the macro's origin.
-set m4_pitch 0.048
 set macro_pitch_y [expr {$row_height * $m4_pitch / [gcd [expr {round($row_height * 1000)}] [expr {round($m4_pitch * 1000)}]] * 1000}]
-set macro_y [snap [expr {$margin_y + ($core_height - $sram_height) / 2}] $margin_y $macro_pitch_y]
+set macro_y [expr {[snap [expr {$margin_y + ($core_height - $sram_height) / 2}] $margin_y $macro_pitch_y] - $strip}]
 for {set bank 0} {$bank < $bank_count} {incr bank} {
     set tile [expr {$end_sites + $bank * $tile_sites + ($bank >= $bank_count / 2 ? $gap_sites : 0)}]
     set x [expr {$margin_x + $tile * $site_width}]
@@ -149,8 +216,10 @@ set head_height [expr {double([[$head2_sram getMaster] getHeight]) / $dbu}]
 set gap_x [expr {$margin_x + ($end_sites + $bank_count / 2 * $tile_sites) * $site_width}]
 set x [snap [expr {$gap_x + ($gap_sites * $site_width - $head_width) / 2}] $margin_x $site_width]
 set middle [expr {$margin_y + $core_height / 2}]
-place_macro -macro_name [$head2_sram getName] -location [list $x [snap [expr {$middle + 2.0}] $margin_y $macro_pitch_y]] -orientation R0 -exact
-place_macro -macro_name [$head3_sram getName] -location [list $x [snap [expr {$middle - 2.0 - $head_height}] $margin_y $macro_pitch_y]] -orientation MY -exact
+set y [expr {[snap [expr {$middle + 2.0}] $margin_y $macro_pitch_y] - $strip}]
+place_macro -macro_name [$head2_sram getName] -location [list $x $y] -orientation R0 -exact
+set y [expr {[snap [expr {$middle - 2.0 - $head_height}] $margin_y $macro_pitch_y] - $strip}]
+place_macro -macro_name [$head3_sram getName] -location [list $x $y] -orientation MY -exact
 
 # Check the macros
 # Each must lie in the core on the row and site grid, apart from every other.
