@@ -129,4 +129,4 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/eco.sig
 
 # Floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_BUILD)/4_place.odb
-	FLOW_DB=$(FLOW_BUILD)/4_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	FLOW_DB=$(FLOW_BUILD)/4_place.odb FLOW_REVISION=$(FLOW_REVISION) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -1,6 +1,12 @@
 # Floorplan and scan rules of the placed design
 
 set database [expr {[info exists ::env(FLOW_DB)] ? $::env(FLOW_DB) : "build/flow/4_place.odb"}]
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "base"}]
+if {$revision ni {base trim}} {
+    puts "check_floorplan: FLOW_REVISION is '$revision', not base or trim"
+    exit 1
+}
+puts "check_floorplan: $revision revision, $database"
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -41,16 +47,36 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+set target [expr {$revision eq "trim" ? 56.0 : 50.0}]
 puts [format "check_floorplan: core %.2f x %.2f um, utilization %.1f%%" [um [$core dx]] [um [$core dy]] $utilization]
-if {$utilization < 47.0 || $utilization > 53.0} {
-    miss [format "utilization %.1f%% is not within 47%% to 53%%" $utilization]
+if {abs($utilization - $target) > 3.0} {
+    miss [format "utilization %.1f%% is not within 3 points of %.0f%%" $utilization $target]
 }
 
-# Check the outline's proportions, about 4.5 to 1
+# Check the outline's proportions, about 4.5 to 1 in the base
+# The trimmed revision keeps the base's width and loses a strip of its
+# height, so only the base is held to the proportions.
 set aspect [expr {[um [$core dx]] / [um [$core dy]]}]
 puts [format "check_floorplan: core aspect %.2f" $aspect]
-if {$aspect < 4.2 || $aspect > 4.8} {
+if {$revision eq "base" && ($aspect < 4.2 || $aspect > 4.8)} {
     miss [format "core aspect %.2f is not within 4.2 to 4.8" $aspect]
+}
+
+# Check the margins
+# The north margin is 8 rows in both revisions. The south margin equals it in
+# the base and takes less than one row more in the trimmed revision.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set north_margin [expr {[$die yMax] - [$core yMax]}]
+set south_margin [expr {[$core yMin] - [$die yMin]}]
+puts [format "check_floorplan: margins %.3f um north, %.3f um south" [um $north_margin] [um $south_margin]]
+if {$north_margin != 8 * $row_height} {
+    miss [format "north margin %.3f um is not 8 rows" [um $north_margin]]
+}
+if {$revision eq "base" && $south_margin != $north_margin} {
+    miss [format "south margin %.3f um differs from the north margin" [um $south_margin]]
+}
+if {$revision eq "trim" && ($south_margin < $north_margin || $south_margin >= $north_margin + $row_height)} {
+    miss [format "south margin %.3f um is not the north margin and less than a row" [um $south_margin]]
 }
 
 # Check every macro's place and orientation
