@@ -2,9 +2,20 @@
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
-CONFIG       := signoff/ganymede_pto.toml
 
-.PHONY: all ci model bench function early signoff own-checks clean picture
+# Revision, base or trim (the outline less the south strip)
+# FLOW_REVISION=trim selects the trimmed revision's build folder, sign-off
+# configuration and layout targets for every target below.
+FLOW_REVISION ?= base
+ifeq ($(FLOW_REVISION),trim)
+CONFIG       := signoff/ganymede_pto_trim.toml
+SIGNOFF_OUT  := build/signoff/trim
+else
+CONFIG       := signoff/ganymede_pto.toml
+SIGNOFF_OUT  := build/signoff/full
+endif
+
+.PHONY: all ci model bench function early signoff signoff-trim own-checks clean picture
 
 all: finish views
 
@@ -41,9 +52,14 @@ ci:
 # Full sign-off: the layout to GDS with its views, every check of the
 # sign-off tool in both modes, and the project's own scan, reset and layout
 # checks, which fail the target on a miss
-signoff: finish views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+signoff: finish revision-views
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(FLOW_BUILD) --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
+
+# The same for the trimmed revision, then its pins against the base's
+signoff-trim:
+	$(MAKE) signoff FLOW_REVISION=trim FLOW_BUILD=$(FLOW_TRIM_BUILD)
+	$(MAKE) compare-pins
 
 own-checks:
 	$(MAKE) -k scan-shift reset-xsim layout-figures
