@@ -188,6 +188,11 @@ for {set index 1} {$index < min([llength $base_row], [llength $trim_row])} {incr
 puts "compare_pins: [llength $trim_row] south pins, order and $gaps_checked spacings compared"
 
 # Compare the supply straps
+foreach net [dict keys [dict get $trim supplies]] {
+    if {![dict exists $base supplies $net]} {
+        miss "supply $net has no pin in the base"
+    }
+}
 foreach net [lsort [dict keys [dict get $base supplies]]] {
     set old [dict get $base supplies $net]
     if {![dict exists $trim supplies $net]} {
