@@ -7,6 +7,8 @@ FLOW_VIEW_PARASITICS ?= extract
 finish_design   := ganymede_pto
 finish_platform := $(ORFS_FLOW)/platforms/asap7
 finish_views    := $(FLOW_BUILD)/views
+finish_spefs    := $(if $(filter extract,$(FLOW_VIEW_PARASITICS)),$(finish_views)/$(finish_design)_slow.spef \
+	$(finish_views)/$(finish_design)_fast.spef)
 
 finish_lefs := $(finish_platform)/lef/asap7_tech_1x_201209.lef \
 	$(finish_platform)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -16,12 +18,19 @@ finish_lefs := $(finish_platform)/lef/asap7_tech_1x_201209.lef \
 finish_gds := $(finish_platform)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(finish_platform)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: finish views
+.PHONY: finish views revision-views
 finish: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
-views: $(finish_views)/$(finish_design)_slow.lib $(finish_views)/$(finish_design)_fast.lib \
-	$(finish_views)/$(finish_design).lef $(finish_views)/$(finish_design).v \
+revision-views: $(finish_views)/$(finish_design).odb $(finish_views)/$(finish_design).gds \
+	$(finish_views)/$(finish_design).lef \
+	$(finish_views)/$(finish_design)_slow.lib $(finish_views)/$(finish_design)_fast.lib \
+	$(finish_spefs) $(finish_views)/$(finish_design).v \
 	$(finish_views)/$(finish_design).sdc $(finish_views)/$(finish_design)_shift.sdc \
-	$(finish_views)/$(finish_design).gds
+	$(finish_views)/$(finish_design)_pins.csv
+
+# Views of both revisions, each in the views folder of its own build
+views:
+	$(MAKE) revision-views FLOW_REVISION=base FLOW_BUILD=$(FLOW_BASE_BUILD)
+	$(MAKE) revision-views FLOW_REVISION=trim FLOW_BUILD=$(FLOW_TRIM_BUILD)
 
 # Fill and final database
 # finish.tcl writes final.odb last, after the DEF, netlists and SDC.
@@ -67,10 +76,22 @@ $(finish_views)/$(finish_design)_%.lib: $(FLOW_BUILD)/views.sig
 
 $(finish_views)/$(finish_design).lef: $(finish_views)/$(finish_design)_slow.lib
 
-# Netlist, constraints and GDS
+$(finish_views)/$(finish_design)_%.spef: $(finish_views)/$(finish_design)_%.lib
+	@test -f $@ || { echo "views: $@ was not written"; exit 1; }
+
+# Pin table
+$(finish_views)/$(finish_design)_pins.csv: $(FLOW_BUILD)/final.odb flow/scripts/pins.tcl
+	@mkdir -p $(@D)
+	$(flow_openroad) -log $(finish_views)/pins.log flow/scripts/pins.tcl
+
+# Database, netlist, constraints and GDS
 # The scan shift constraints are copied as written, because a session holds
 # one mode. Unlike final.sdc, they still find their reference registers
 # through the sign-off tool's SDC procedures that they source.
+$(finish_views)/$(finish_design).odb: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(finish_views)/$(finish_design).v: $(FLOW_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
