@@ -553,7 +553,11 @@ macros over the core). The trimmed revision keeps the north edge and the macro
 row where they are and removes a strip of 11.568 um along the south edge, which
 gives 56.02% over the core less the strip and 56.04% once the core is cut to
 351 whole rows. Placement, clock tree and repairs add cells on top of these
-figures (50.6% after placement in run place-5).
+figures (50.6% after placement in run place-5). The floorplan stage derives
+the strip from the netlist each time it runs. In the trimmed die the rows
+and the routing tracks of every layer keep their places measured from the
+north edge, so the rows stay on the M2 track pattern, whose offsets the
+platform counts from the south edge.
 
 The 16 bank SRAMs form one row across the middle of the height. In each tile
 the deadline SRAM is mirrored so that its pins face east, the RTT SRAM's pins

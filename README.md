@@ -110,7 +110,11 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
   response data read only with `cmd_rsp_valid`, so the four-state reset check
   leaves it out.
 - The detailed router needs 45 GB of the machine's 47 GB at 8 threads.
-- The trimmed revision (`ganymede_pto_trim`) has not been started.
+- The trimmed revision (`ganymede_pto_trim`) has been taken through
+  floorplan, power grid and the quick placement of CI only
+  (`runs/trim-place-1.rst`). It has no routed layout, views or sign-off run
+  yet, and the pin comparison has run only on placed databases
+  (`runs/pins-1.rst`).
 
 ## Building
 
@@ -126,14 +130,20 @@ platform folder; nothing of the kit is copied here.
 | `make bench` | `signoff run` of the bench alone |
 | `make place` | synthesis through timing-driven detailed placement |
 | `make cts`, `make groute`, `make grepair`, `make droute`, `make eco` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, repairs on the routed database |
-| `make finish`, `make views` | fill, final database, netlists, SDC and GDS; abstract, timing models and parasitics of both corners |
+| `make finish` | fill, final database, netlists, SDC and GDS |
+| `make views` | the hand-off views of both revisions: routed database, GDS, abstract, timing models and parasitics of both corners, netlist, SDC of both modes, pin placement |
 | `make signoff` | everything to GDS, a whole `signoff run` in both modes and corners, then the scan shift, four-state reset and layout checks |
+| `make signoff-trim` | the same for the trimmed revision, then `make compare-pins` |
+| `make compare-pins` | the trimmed revision's pins against the base's, on both final databases |
 | `make own-checks` | the scan shift, four-state reset and layout checks alone, on `build/flow/final.odb` |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
 | `make picture` | the scaled-down layout picture in `runs/` |
 
 Each flow stage reruns when the content of its inputs changes. `build/` holds
-every output and may be a link to a scratch folder.
+every output and may be a link to a scratch folder. `FLOW_REVISION=trim`
+selects the trimmed revision for any flow or check target: its layout is
+built in `build/trim` from the base revision's synthesized netlist in
+`build/flow`, and it is judged by `signoff/ganymede_pto_trim.toml`.
 
 ## Layout of the repository
 
@@ -148,5 +158,5 @@ every output and may be a link to a scratch folder.
 | `flow/` | synthesis settings and the stages from floorplan to views |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, unit interfaces, design review |
+| `doc/` | specification, interface, unit interfaces, design review, integration notes |
 | `runs/` | run table, run records, layout picture |
