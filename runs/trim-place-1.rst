@@ -90,7 +90,18 @@ netlist's folder given by ``-D base=``) passed placement,
 exceptions, constrained and sdc, with SIGNOFF PARTIAL. Its lock check was
 not applicable in the scratch checkout, which has no locked files beside it.
 
-Placement with 58.6% sits 0.4 points below the check's upper bound. The
+The layout figures of the trimmed revision (``make layout-figures
+FLOW_REVISION=trim`` on this placement) judge the netlist at its 56% target.
+The clock figures fail, since the placed design has no clock tree yet:
+
+.. code-block:: text
+
+   layout_figures: utilization of the netlist (54.0 to 58.0 %)                       56.04 %    PASS
+   layout_figures: utilization of the layout with taps                               58.60 %    info
+   layout_figures: SLVT share of 104298 cells (at most 32.0 %)                       10.39 %    PASS
+   layout_figures: clk slow register insertion (at most 400.0)              4147.2-13514.0 ps   FAIL
+
+Placement with 58.6% sits 0.4 points below the floorplan check's upper bound. The
 quick placement leaves the timing-driven passes out, so its slack says
 nothing about the trimmed revision's timing. Timing-driven placement, the
 clock tree, routing and every sign-off check of the trimmed revision have
