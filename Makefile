@@ -65,7 +65,7 @@ own-checks:
 	$(MAKE) -k scan-shift reset-xsim layout-figures
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/trim build/signoff
 
 # Scaled-down layout pictures of the placed and the final design
 picture: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/final.odb
