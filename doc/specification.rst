@@ -603,8 +603,7 @@ repeaters at most 60 um apart, whose delay counts in the choice. An SRAM that co
 gets delay buffers ahead of its branch buffer, because its read data would
 otherwise reach the capturing registers too early. Port registers on all four
 edges are timed from the mean clock arrival, and the skew between them is read
-at sign-off. Enables become clock gates in synthesis, with their test enable
-on ``scan_en``.
+at sign-off.
 
 The grid uses M1 and M2 rails, M5 and M6 straps over the core and across the
 SRAMs' M4 supply pins, and M7 to M9 straps. The M8 and M9 straps are the block's
@@ -621,6 +620,147 @@ check at their scan input holds in function too, because the library gives it
 no condition on ``SE``, so shift paths between flops on different leaf nets
 need hold buffers, and the reorder keeps those few.
 Cells are LVT, with SLVT only where timing needs it and at most 32% of cells.
+
+Clock gates
+~~~~~~~~~~~
+
+A group of registers that load under one enable is clocked through a clock
+gate, an instance of the wrapper ``pto_clock_gate`` placed beside its group.
+Synthesis inserts no gates of its own. The gate holds ``enable | test_enable``
+in a latch that is transparent while the clock is low, and ANDs the latch
+output with the clock, so the gated clock only ever carries whole high phases.
+The test enable of every gate is ``scan_en``, so every flop takes each shift
+clock in scan mode. The wrapper is one ``ICGx2_ASAP7_75t_L`` cell (pins
+``CLK``, ``ENA``, ``SE`` and ``GCLK``) in synthesis and in simulation alike,
+where the cell's own model gives the latch and the AND. The x2 size drives a
+group of about 20 flops, or the first buffers of a larger group, within the
+clock-pin slew limit, for 6% more area than the x1 size.
+
+The enable of a gate is true in every cycle in which any register of its group
+changes, a synchronous reset included, so every gated register takes exactly
+the values that it would take on the free-running clock. Where the registers
+of a group have enables of their own, the gate takes their OR and each
+register keeps its own enable in the logic.
+
+A group is gated when it holds at least 16 flops and its enable is off in most
+cycles. The wheel's bucket heads are the one exception at 13 flops each, since
+each is written only when its own bucket changes and together they hold 845
+flops.
+
+.. list-table:: Clock gates at 8 banks
+   :header-rows: 1
+
+   * - group
+     - gates
+     - flops per gate
+     - enable
+   * - bank queue head
+     - 8 (one per bank)
+     - 62
+     - refill from the ring, or a write to an empty queue
+   * - bank queue ring entry
+     - 56 (seven per bank)
+     - 62
+     - a write to the entry
+   * - lane registers read in L2 and L3 (RTT word and event)
+     - 8
+     - 172
+     - ``valid1``
+   * - lane registers read in L4 and L5
+     - 8
+     - 290
+     - ``valid3``
+   * - bank port read word
+     - 8
+     - 64
+     - a read return for the lane or the wheel
+   * - bank port close entry
+     - 8
+     - 73
+     - a close from the wheel
+   * - bank port link fields
+     - 8
+     - 52
+     - the read return of a link update
+   * - bank port queue entry
+     - 32 (four per bank)
+     - 22
+     - a write to the entry
+   * - wheel read hold, one per bank
+     - 8
+     - 64
+     - a read return from that bank
+   * - wheel request register, one per bank
+     - 8
+     - 24
+     - a read or link update sent to that bank
+   * - wheel commit registers (head writes, posted updates, close and expiry)
+     - 1
+     - 204
+     - a commit
+   * - wheel bucket head, level 1 and due list
+     - 65
+     - 13
+     - a write to the head
+   * - pending-set word
+     - 32
+     - 64
+     - the ring is in use, or a bit is set in this cycle
+   * - pending-set work word
+     - 1
+     - 69
+     - reset, a word taken from the ring, or a bit taken
+   * - intake skid buffer, one per ACK port
+     - 2
+     - 128
+     - a move from the port register, or a pop
+   * - command capture
+     - 1
+     - 117
+     - a command accepted
+   * - command answer
+     - 1
+     - 106
+     - a lane's answer, or the answer for a bank that is not built
+   * - expiry collector slots
+     - 1
+     - 54
+     - a record arrives or leaves
+   * - counter holding register, core side
+     - 1
+     - 192
+     - a new snapshot
+   * - configuration registers, core side
+     - 1
+     - 35
+     - reset, or a configuration taken from the ring
+   * - configuration registers, ring side
+     - 1
+     - 35
+     - ring reset, or a write of either register
+   * - configuration holding register, ring side
+     - 1
+     - 35
+     - a new configuration sent to the core
+   * - counter shadows, ring side
+     - 1
+     - 192
+     - ring reset, or a snapshot taken from the core
+
+That gives 261 gates over 14,772 flops, 258 of them on ``clk`` and the last
+three on ``ring_clk``. The pending-set words circulate one place in every
+cycle, and the ring is known to be all zero while it is not in use (``ring_used``
+low) and no bit is being set. Holding the words then gives the same state as
+shifting them, so their gates close whenever the set is idle.
+
+Some registers are left on the free-running clock. Those that load in every
+cycle have no enable to gate: the lane's registers read in L1, L3 or L5 alone,
+the time base, the counters and the ring's input and output registers. Groups whose
+enable is on in nearly every cycle would gain nothing from a gate: the wheel's
+sweep pipeline, the intake port registers and the bank port's link address.
+The expiry buffer entries, the lock entries and the list operation slots hold
+15 flops or fewer under any one enable. Synchronizers, reset synchronizers
+and the SRAM clock pins are never gated.
 
 Budgets
 -------
