@@ -2,6 +2,7 @@
  "top": "ganymede_pto",
  "files": [
   "rtl/ganymede_pto.v",
+  "rtl/pto_clock_gate.v",
   "rtl/pto_bank_port.v",
   "rtl/pto_bank_queue.v",
   "rtl/pto_cfg_crossing.v",
