@@ -42,9 +42,7 @@ module ganymede_pto #(
     output wire         ring_out_valid,
     output wire [47:0]  ring_out_data,
 
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         scan_en,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  wire         test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [15:0]  scan_in,
@@ -281,6 +279,7 @@ module ganymede_pto #(
             pto_bank_queue u_queue (
                 .clk        (clk),
                 .rst        (rst),
+                .scan_en    (scan_en),
                 .wra_valid  (wra_valid[k]),
                 .wrb_valid  (wrb_valid[k]),
                 .wra_data   (wra_data),
@@ -299,6 +298,7 @@ module ganymede_pto #(
             ) u_lane (
                 .clk             (clk),
                 .rst             (rst),
+                .scan_en         (scan_en),
                 .cfg_gran_us     (gran_q),
                 .cfg_init_rtt_us (init_rtt_q),
                 .now_us          (now_us),
@@ -333,6 +333,7 @@ module ganymede_pto #(
             pto_bank_port u_port (
                 .clk         (clk),
                 .rst         (rst),
+                .scan_en     (scan_en),
                 .dl_rd_req   (dl_rd_req),
                 .dl_rd_entry (dl_rd_entry),
                 .dl_rd_grant (dl_rd_grant),

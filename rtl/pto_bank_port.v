@@ -4,6 +4,7 @@
 module pto_bank_port (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
 
     input  wire        dl_rd_req,
     input  wire [7:0]  dl_rd_entry,
@@ -49,10 +50,10 @@ module pto_bank_port (
     reg  [7:0]  clear_addr;
 
     // in-order queue, where a read keeps its tag in the low link bits
-    reg         queue_set   [0:QUEUE_DEPTH-1];
-    reg         queue_prev  [0:QUEUE_DEPTH-1];
-    reg  [7:0]  queue_entry [0:QUEUE_DEPTH-1];
-    reg  [11:0] queue_field [0:QUEUE_DEPTH-1];
+    wire [QUEUE_DEPTH-1:0]    queue_set;
+    wire [QUEUE_DEPTH-1:0]    queue_prev;
+    wire [QUEUE_DEPTH*8-1:0]  queue_entry;
+    wire [QUEUE_DEPTH*12-1:0] queue_field;
     reg  [QUEUE_BITS:0] queue_rd_ptr;
     reg  [QUEUE_BITS:0] queue_wr_ptr;
 
@@ -90,8 +91,8 @@ module pto_bank_port (
     wire [QUEUE_BITS-1:0] head_index = queue_rd_ptr[QUEUE_BITS-1:0];
     wire        head_read  = !queue_set[head_index];
     wire        head_prev  = queue_prev[head_index];
-    wire [7:0]  head_entry = queue_entry[head_index];
-    wire [11:0] head_field = queue_field[head_index];
+    wire [7:0]  head_entry = queue_entry[head_index*8 +: 8];
+    wire [11:0] head_field = queue_field[head_index*12 +: 12];
     wire        queue_any  = (queue_rd_ptr != queue_wr_ptr);
     wire        link_idle  = (link_state == LINK_IDLE);
 
@@ -195,14 +196,36 @@ module pto_bank_port (
     end
 
     // push and pop the in-order queue
-    always @(posedge clk) begin
-        if (wq_valid) begin
-            queue_set[queue_wr_ptr[QUEUE_BITS-1:0]]   <= (wq_op != 2'd0);
-            queue_prev[queue_wr_ptr[QUEUE_BITS-1:0]]  <= wq_op[1];
-            queue_entry[queue_wr_ptr[QUEUE_BITS-1:0]] <= wq_entry;
-            queue_field[queue_wr_ptr[QUEUE_BITS-1:0]] <= {wq_link[11:2], (wq_op != 2'd0) ? wq_link[1:0] : wq_tag};
+    genvar q;
+
+    generate
+        for (q = 0; q < QUEUE_DEPTH; q = q + 1) begin : g_queue
+            reg        set_q;
+            reg        prev_q;
+            reg [7:0]  entry_q;
+            reg [11:0] field_q;
+            wire       slot_clk;
+
+            pto_clock_gate u_slot_gate (
+                .clock       (clk),
+                .enable      (wq_valid && (queue_wr_ptr[QUEUE_BITS-1:0] == q)),
+                .test_enable (scan_en),
+                .gated_clock (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                set_q   <= (wq_op != 2'd0);
+                prev_q  <= wq_op[1];
+                entry_q <= wq_entry;
+                field_q <= {wq_link[11:2], (wq_op != 2'd0) ? wq_link[1:0] : wq_tag};
+            end
+
+            assign queue_set[q]            = set_q;
+            assign queue_prev[q]           = prev_q;
+            assign queue_entry[q*8 +: 8]   = entry_q;
+            assign queue_field[q*12 +: 12] = field_q;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -229,12 +252,20 @@ module pto_bank_port (
         end
     end
 
-    always @(posedge clk) begin
-        if (wc_valid) begin
-            close_abort <= wc_abort;
-            close_entry <= wc_entry;
-            close_data  <= wc_data;
-        end
+    // hold the close entry
+    wire close_clk;
+
+    pto_clock_gate u_close_gate (
+        .clock       (clk),
+        .enable      (wc_valid),
+        .test_enable (scan_en),
+        .gated_clock (close_clk)
+    );
+
+    always @(posedge close_clk) begin
+        close_abort <= wc_abort;
+        close_entry <= wc_entry;
+        close_data  <= wc_data;
     end
 
     // take the lowest free lane lock
@@ -311,10 +342,21 @@ module pto_bank_port (
             link_prev  <= head_prev;
             link_value <= head_field;
         end
-        if (read_owner == OWNER_LINK) begin
-            link_other <= link_prev ? sram_rdata[51:40] : sram_rdata[63:52];
-            link_low   <= sram_rdata[39:0];
-        end
+    end
+
+    // keep the fields that the link update leaves alone
+    wire link_clk;
+
+    pto_clock_gate u_link_gate (
+        .clock       (clk),
+        .enable      (read_owner == OWNER_LINK),
+        .test_enable (scan_en),
+        .gated_clock (link_clk)
+    );
+
+    always @(posedge link_clk) begin
+        link_other <= link_prev ? sram_rdata[51:40] : sram_rdata[63:52];
+        link_low   <= sram_rdata[39:0];
     end
 
     // register the macro output
@@ -340,10 +382,21 @@ module pto_bank_port (
 
     always @(posedge clk) begin
         read_tag <= head_field[1:0];
-        if ((read_owner == OWNER_LANE) || (read_owner == OWNER_WHEEL)) begin
-            read_word <= sram_rdata;
-        end
         wr_tag <= read_tag;
+    end
+
+    // hold the read data for the lane or the wheel
+    wire read_clk;
+
+    pto_clock_gate u_read_gate (
+        .clock       (clk),
+        .enable      ((read_owner == OWNER_LANE) || (read_owner == OWNER_WHEEL)),
+        .test_enable (scan_en),
+        .gated_clock (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        read_word <= sram_rdata;
     end
 
 endmodule

@@ -4,6 +4,7 @@
 module pto_bank_queue (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
 
     input  wire        wra_valid,
     input  wire        wrb_valid,
@@ -79,10 +80,21 @@ module pto_bank_queue (
     wire [61:0] read_half1 = read_index[1] ? body[6] : read_pair2;
     wire [61:0] read_data = read_index[2] ? read_half1 : read_half0;
 
-    always @(posedge clk) begin
+    // Load the head
+    wire head_load = refill | (to_head & has_first);
+    wire head_clk;
+
+    pto_clock_gate u_head_gate (
+        .clock       (clk),
+        .enable      (head_load),
+        .test_enable (scan_en),
+        .gated_clock (head_clk)
+    );
+
+    always @(posedge head_clk) begin
         if (refill) begin
             head_data <= read_data;
-        end else if (to_head & has_first) begin
+        end else begin
             head_data <= first_data;
         end
     end
@@ -95,11 +107,19 @@ module pto_bank_queue (
 
             wire take_first = first_body & (write_index == k);
             wire take_second = has_second & (second_index == k);
+            wire entry_clk;
 
-            always @(posedge clk) begin
+            pto_clock_gate u_entry_gate (
+                .clock       (clk),
+                .enable      (take_first | take_second),
+                .test_enable (scan_en),
+                .gated_clock (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
                 if (take_second) begin
                     entry <= second_data;
-                end else if (take_first) begin
+                end else begin
                     entry <= first_data;
                 end
             end

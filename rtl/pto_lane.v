@@ -9,6 +9,7 @@ module pto_lane #(
 ) (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     input  wire [15:0]  cfg_gran_us,
     input  wire [18:0]  cfg_init_rtt_us,
@@ -207,17 +208,25 @@ module pto_lane #(
     wire [3:0]  now_low1 = now_us[3:0];
     wire        now_carry1 = (now_low1 != 4'd0);
 
-    always @(posedge clk) begin
-        if (valid1) begin
-            rtt23 <= rtt_rdata[62:0];
-            e23 <= e1;
-            cmd23 <= cmd1;
-            wx23 <= wx1;
-            ev23 <= q_data[52:0];
-            lma23 <= {1'b0, lat1} - {6'd0, ack_delay1};
-            now_tick23 <= now_tick + {21'd0, now_carry1};
-            now_low23 <= now_low1 - 4'd1;
-        end
+    // Hold the event through L2 and L3
+    wire        stage2_clk;
+
+    pto_clock_gate u_stage2_gate (
+        .clock       (clk),
+        .enable      (valid1),
+        .test_enable (scan_en),
+        .gated_clock (stage2_clk)
+    );
+
+    always @(posedge stage2_clk) begin
+        rtt23 <= rtt_rdata[62:0];
+        e23 <= e1;
+        cmd23 <= cmd1;
+        wx23 <= wx1;
+        ev23 <= q_data[52:0];
+        lma23 <= {1'b0, lat1} - {6'd0, ack_delay1};
+        now_tick23 <= now_tick + {21'd0, now_carry1};
+        now_low23 <= now_low1 - 4'd1;
     end
 
     // L2: ACK delay limit and smoothed - adjusted; kind and re-arm shift
@@ -342,39 +351,47 @@ module pto_lane #(
     wire [21:0] send_tick3 = now_tick23 - {8'd0, age3};
     wire [14:0] age_left3 = {1'b0, age3} - {14'd0, now_carry3};
 
-    always @(posedge clk) begin
-        if (valid3) begin
-            e45 <= e23;
-            cmd45 <= cmd23;
-            wx45 <= wx23;
-            op45 <= ev23[1:0];
-            ack_ld45 <= ack_ld3;
-            armed45 <= armed3;
-            loss45 <= loss3;
-            loaded45 <= rtt23[62];
-            sampled45 <= sampled3 | first3;
-            init45 <= ~sampled3 & ~first3;
-            old_ahead45 <= old_ahead3;
-            kind_n45 <= kind_n3;
-            space_n45 <= space_n3;
-            b45 <= rtt23[60:57];
-            bcur45 <= bcur3;
-            rs45 <= rs3;
-            m45 <= m_new3;
-            s45 <= s_new3;
-            var45 <= v_new3;
-            lat45 <= lat3;
-            lat9_45 <= {1'b0, lat3} + {4'd0, lat3[18:3]};
-            mad_us45 <= (space_n3 == 2'd2) ? mad_us3 : 24'd0;
-            send45 <= {send_tick3, now_low23};
-            now45 <= {now_tick23, now_low23};
-            slack45 <= {age_left3, ~now_low23};
-            tick_o45 <= dl3[21:0];
-            kind_o45 <= dl3[23:22];
-            space_o45 <= dl3[25:24];
-            mad45 <= mad3;
-            links45 <= dl3[63:40];
-        end
+    // Hold the event through L4 and L5
+    wire        stage4_clk;
+
+    pto_clock_gate u_stage4_gate (
+        .clock       (clk),
+        .enable      (valid3),
+        .test_enable (scan_en),
+        .gated_clock (stage4_clk)
+    );
+
+    always @(posedge stage4_clk) begin
+        e45 <= e23;
+        cmd45 <= cmd23;
+        wx45 <= wx23;
+        op45 <= ev23[1:0];
+        ack_ld45 <= ack_ld3;
+        armed45 <= armed3;
+        loss45 <= loss3;
+        loaded45 <= rtt23[62];
+        sampled45 <= sampled3 | first3;
+        init45 <= ~sampled3 & ~first3;
+        old_ahead45 <= old_ahead3;
+        kind_n45 <= kind_n3;
+        space_n45 <= space_n3;
+        b45 <= rtt23[60:57];
+        bcur45 <= bcur3;
+        rs45 <= rs3;
+        m45 <= m_new3;
+        s45 <= s_new3;
+        var45 <= v_new3;
+        lat45 <= lat3;
+        lat9_45 <= {1'b0, lat3} + {4'd0, lat3[18:3]};
+        mad_us45 <= (space_n3 == 2'd2) ? mad_us3 : 24'd0;
+        send45 <= {send_tick3, now_low23};
+        now45 <= {now_tick23, now_low23};
+        slack45 <= {age_left3, ~now_low23};
+        tick_o45 <= dl3[21:0];
+        kind_o45 <= dl3[23:22];
+        space_o45 <= dl3[25:24];
+        mad45 <= mad3;
+        links45 <= dl3[63:40];
     end
 
     // L4: probe timeout, loss delay, deadline operands
