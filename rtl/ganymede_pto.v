@@ -367,6 +367,7 @@ module ganymede_pto #(
     ) u_wheel (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (scan_en),
         .now_tick        (now_tick),
         .fr_valid        (fr_valid),
         .fr_entry        (fr_entry),

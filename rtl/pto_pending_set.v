@@ -6,6 +6,7 @@ module pto_pending_set #(
 ) (
     input  wire                   clk,
     input  wire                   rst,
+    input  wire                   scan_en,
 
     input  wire                   clear,
 
@@ -86,15 +87,28 @@ module pto_pending_set #(
         end
     end
 
+    // The ring holds no bit while ring_used is low, so moving it then changes nothing, and every word's gate
+    // closes until the next set.
+    wire ring_move = ring_used || set_any;
+
     // move the ring, setting requested bits and emptying the word taken at place 0
     generate
         for (p = 0; p < 32; p = p + 1) begin : g_place
+            wire word_clk;
+
+            pto_clock_gate u_word_gate (
+                .clock       (clk),
+                .enable      (ring_move),
+                .test_enable (scan_en),
+                .gated_clock (word_clk)
+            );
+
             for (b = 0; b < 64; b = b + 1) begin : g_bit
                 if ((b % 8) < NB) begin : g_used
                     reg  bit_q;
                     wire set_here = set_place_hot[(b % 8)*32 + p] && set_group_hot[(b % 8)*8 + (b / 8)];
                     if (p < 31) begin : g_shift
-                        always @(posedge clk) begin
+                        always @(posedge word_clk) begin
                             if (set_here) begin
                                 bit_q <= 1'b1;
                             end else begin
@@ -102,7 +116,7 @@ module pto_pending_set #(
                             end
                         end
                     end else begin : g_wrap
-                        always @(posedge clk) begin
+                        always @(posedge word_clk) begin
                             if (set_here) begin
                                 bit_q <= 1'b1;
                             end else begin
@@ -193,23 +207,39 @@ module pto_pending_set #(
     assign pick_conn  = {work_word, cand_bit};
     assign pick_flag  = work_flag;
 
-    // hold the taken word and the bit on offer
+    // hold the taken word
+    wire work_clk;
+
+    pto_clock_gate u_work_gate (
+        .clock       (clk),
+        .enable      (rst || load || pick_take),
+        .test_enable (scan_en),
+        .gated_clock (work_clk)
+    );
+
+    always @(posedge work_clk) begin
+        if (rst) begin
+            work_bits <= 64'd0;
+        end else if (load) begin
+            work_bits <= head_bits;
+        end else begin
+            work_bits <= work_bits & ~cand_hot;
+        end
+        if (load) begin
+            work_word <= head_word;
+        end
+    end
+
+    // hold the bit on offer
     always @(posedge clk) begin
         if (rst) begin
-            work_bits  <= 64'd0;
             work_flag  <= 1'b0;
             cand_valid <= 1'b0;
         end else begin
             if (load) begin
-                work_bits <= head_bits;
                 work_flag <= pass_now || pass_mask[0];
-            end else begin
-                if (pick_take) begin
-                    work_bits <= work_bits & ~cand_hot;
-                end
-                if (pass_start) begin
-                    work_flag <= 1'b1;
-                end
+            end else if (pass_start) begin
+                work_flag <= 1'b1;
             end
             // A taken bit leaves the word at the clock edge, so the next offer waits a cycle.
             if (pick_take) begin
@@ -223,9 +253,6 @@ module pto_pending_set #(
     always @(posedge clk) begin
         if (!cand_ok) begin
             cand_bit <= {group_pick, lane_pick};
-        end
-        if (load) begin
-            work_word <= head_word;
         end
     end
 

@@ -6,6 +6,7 @@ module pto_wheel #(
 ) (
     input  wire                    clk,
     input  wire                    rst,
+    input  wire                    scan_en,
 
     input  wire [21:0]             now_tick,
 
@@ -13,10 +14,10 @@ module pto_wheel #(
     input  wire [NUM_BANKS*8-1:0]  fr_entry,
 
     output reg  [NUM_BANKS-1:0]    wq_valid,
-    output reg  [NUM_BANKS*2-1:0]  wq_op,
-    output reg  [NUM_BANKS*8-1:0]  wq_entry,
-    output reg  [NUM_BANKS*12-1:0] wq_link,
-    output reg  [NUM_BANKS*2-1:0]  wq_tag,
+    output wire [NUM_BANKS*2-1:0]  wq_op,
+    output wire [NUM_BANKS*8-1:0]  wq_entry,
+    output wire [NUM_BANKS*12-1:0] wq_link,
+    output wire [NUM_BANKS*2-1:0]  wq_tag,
     input  wire [NUM_BANKS-1:0]    wq_credit,
 
     output reg  [NUM_BANKS-1:0]    wc_valid,
@@ -100,10 +101,17 @@ module pto_wheel #(
     // hold each bank's read data until that bank returns again
     generate
         for (g = 0; g < NB; g = g + 1) begin : g_read_hold
-            always @(posedge clk) begin
-                if (wr_valid[g]) begin
-                    wr_data_q[g*64 +: 64] <= wr_data[g*64 +: 64];
-                end
+            wire hold_clk;
+
+            pto_clock_gate u_hold_gate (
+                .clock       (clk),
+                .enable      (wr_valid[g]),
+                .test_enable (scan_en),
+                .gated_clock (hold_clk)
+            );
+
+            always @(posedge hold_clk) begin
+                wr_data_q[g*64 +: 64] <= wr_data[g*64 +: 64];
             end
         end
     endgenerate
@@ -323,6 +331,7 @@ module pto_wheel #(
 
     pto_wheel_heads u_heads (
         .clk            (clk),
+        .scan_en        (scan_en),
         .write_a_valid  (clearing || (hw_a_valid && !hw_a_sram)),
         .write_a_index  (clearing ? {1'b0, clear_count} : hw_a_index),
         .write_a_link   (clearing ? 12'd0 : hw_a_link),
@@ -352,6 +361,7 @@ module pto_wheel #(
     ) u_pending (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (scan_en),
         .clear       (clearing && !clear_count[5]),
         .set_valid   (pending_set_valid),
         .set_entry   (fr_entry_q),
@@ -637,28 +647,47 @@ module pto_wheel #(
 
     // Each bank's request register is written with a constant index, so a
     // link update and a read never race on one dynamically indexed slice.
-    always @(posedge clk) begin : b_loop12
-        integer b;
-        integer i;
-        for (b = 0; b < NB; b = b + 1) begin
-            for (i = 0; i < 4; i = i + 1) begin
-                if (read_go[i] && (op_conn[i][2:0] == b[2:0])) begin
-                    wq_op[b*2 +: 2]     <= OP_READ;
-                    wq_entry[b*8 +: 8]  <= op_conn[i][10:3];
-                    wq_link[b*12 +: 12] <= 12'd0;
-                    wq_tag[b*2 +: 2]    <= i[1:0];
+    generate
+        for (g = 0; g < NB; g = g + 1) begin : g_request
+            reg  [1:0]  op_q;
+            reg  [7:0]  entry_q;
+            reg  [11:0] link_q;
+            reg  [1:0]  tag_q;
+            wire        request_clk;
+
+            pto_clock_gate u_request_gate (
+                .clock       (clk),
+                .enable      (bank_sent[g]),
+                .test_enable (scan_en),
+                .gated_clock (request_clk)
+            );
+
+            always @(posedge request_clk) begin : b_loop12
+                integer i;
+                for (i = 0; i < 4; i = i + 1) begin
+                    if (read_go[i] && (op_conn[i][2:0] == g)) begin
+                        op_q    <= OP_READ;
+                        entry_q <= op_conn[i][10:3];
+                        link_q  <= 12'd0;
+                        tag_q   <= i[1:0];
+                    end
+                end
+                for (i = 0; i < 3; i = i + 1) begin
+                    if (post_go[i] && (post_bank[i] == g)) begin
+                        op_q    <= post_op[i];
+                        entry_q <= post_entry[i];
+                        link_q  <= post_link[i];
+                        tag_q   <= 2'd0;
+                    end
                 end
             end
-            for (i = 0; i < 3; i = i + 1) begin
-                if (post_go[i] && (post_bank[i] == b[2:0])) begin
-                    wq_op[b*2 +: 2]     <= post_op[i];
-                    wq_entry[b*8 +: 8]  <= post_entry[i];
-                    wq_link[b*12 +: 12] <= post_link[i];
-                    wq_tag[b*2 +: 2]    <= 2'd0;
-                end
-            end
+
+            assign wq_op[g*2 +: 2]     = op_q;
+            assign wq_entry[g*8 +: 8]  = entry_q;
+            assign wq_link[g*12 +: 12] = link_q;
+            assign wq_tag[g*2 +: 2]    = tag_q;
         end
-    end
+    endgenerate
 
     // count credits
     always @(posedge clk) begin : b_loop13
@@ -999,13 +1028,21 @@ module pto_wheel #(
         end
     end
 
-    always @(posedge clk) begin
-        if (commit) begin
-            hw_a_code <= c_prev;
-            hw_a_link <= c_next;
-            hw_b_code <= s4_code;
-            hw_b_link <= c_self;
-        end
+    // hold what a commit writes
+    wire commit_clk;
+
+    pto_clock_gate u_commit_gate (
+        .clock       (clk),
+        .enable      (commit),
+        .test_enable (scan_en),
+        .gated_clock (commit_clk)
+    );
+
+    always @(posedge commit_clk) begin
+        hw_a_code <= c_prev;
+        hw_a_link <= c_next;
+        hw_b_code <= s4_code;
+        hw_b_link <= c_self;
     end
 
     // post buffer
@@ -1021,21 +1058,19 @@ module pto_wheel #(
         end
     end
 
-    always @(posedge clk) begin
-        if (commit) begin
-            post_bank[0]  <= post_a_conn[2:0];
-            post_op[0]    <= OP_SET_NEXT;
-            post_entry[0] <= post_a_conn[10:3];
-            post_link[0]  <= post_a_link;
-            post_bank[1]  <= post_b_conn[2:0];
-            post_op[1]    <= OP_SET_PREV;
-            post_entry[1] <= post_b_conn[10:3];
-            post_link[1]  <= post_b_link;
-            post_bank[2]  <= post_c_conn[2:0];
-            post_op[2]    <= OP_SET_PREV;
-            post_entry[2] <= post_c_conn[10:3];
-            post_link[2]  <= post_c_link;
-        end
+    always @(posedge commit_clk) begin
+        post_bank[0]  <= post_a_conn[2:0];
+        post_op[0]    <= OP_SET_NEXT;
+        post_entry[0] <= post_a_conn[10:3];
+        post_link[0]  <= post_a_link;
+        post_bank[1]  <= post_b_conn[2:0];
+        post_op[1]    <= OP_SET_PREV;
+        post_entry[1] <= post_b_conn[10:3];
+        post_link[1]  <= post_b_link;
+        post_bank[2]  <= post_c_conn[2:0];
+        post_op[2]    <= OP_SET_PREV;
+        post_entry[2] <= post_c_conn[10:3];
+        post_link[2]  <= post_c_link;
     end
 
     // close channel and expiry events
@@ -1052,13 +1087,11 @@ module pto_wheel #(
         end
     end
 
-    always @(posedge clk) begin
-        if (commit) begin
-            wc_abort_q <= !c_changed;
-            wc_entry_q <= c_conn[10:3];
-            wc_data_q  <= {c_new_prev, c_new_next, c_word[39:0]};
-            wx_entry_q <= c_conn[10:3];
-        end
+    always @(posedge commit_clk) begin
+        wc_abort_q <= !c_changed;
+        wc_entry_q <= c_conn[10:3];
+        wc_data_q  <= {c_new_prev, c_new_next, c_word[39:0]};
+        wx_entry_q <= c_conn[10:3];
     end
 
     generate

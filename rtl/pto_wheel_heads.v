@@ -3,6 +3,7 @@
 
 module pto_wheel_heads (
     input  wire        clk,
+    input  wire        scan_en,
 
     input  wire        write_a_valid,
     input  wire [6:0]  write_a_index,
@@ -21,23 +22,37 @@ module pto_wheel_heads (
 );
 
     // index 64 is the due list, 0 to 63 the level-1 slots
-    reg  [12*65-1:0] head;
-    reg  [64:0]      occupied;
+    wire [12*65-1:0] head;
+    wire [64:0]      occupied;
 
     genvar k;
     generate
         for (k = 0; k < 65; k = k + 1) begin : g_head
-            wire hit_a = write_a_valid && (write_a_index == k);
-            wire hit_b = write_b_valid && (write_b_index == k);
-            always @(posedge clk) begin
+            reg  [11:0] link_q;
+            reg         occupied_q;
+            wire        hit_a = write_a_valid && (write_a_index == k);
+            wire        hit_b = write_b_valid && (write_b_index == k);
+            wire        head_clk;
+
+            pto_clock_gate u_head_gate (
+                .clock       (clk),
+                .enable      (hit_a || hit_b),
+                .test_enable (scan_en),
+                .gated_clock (head_clk)
+            );
+
+            always @(posedge head_clk) begin
                 if (hit_a) begin
-                    head[k*12 +: 12] <= write_a_link;
-                    occupied[k]      <= |write_a_link;
-                end else if (hit_b) begin
-                    head[k*12 +: 12] <= write_b_link;
-                    occupied[k]      <= |write_b_link;
+                    link_q     <= write_a_link;
+                    occupied_q <= |write_a_link;
+                end else begin
+                    link_q     <= write_b_link;
+                    occupied_q <= |write_b_link;
                 end
             end
+
+            assign head[k*12 +: 12] = link_q;
+            assign occupied[k]      = occupied_q;
         end
     endgenerate
 
