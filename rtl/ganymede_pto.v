@@ -120,6 +120,7 @@ module ganymede_pto #(
     pto_intake u_intake0 (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (scan_en),
         .open        (open_q),
         .ack_valid   (ack0_valid),
         .ack_ready   (ack0_ready),
@@ -140,6 +141,7 @@ module ganymede_pto #(
     pto_intake u_intake1 (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (scan_en),
         .open        (open_q),
         .ack_valid   (ack1_valid),
         .ack_ready   (ack1_ready),
@@ -400,6 +402,7 @@ module ganymede_pto #(
     ) u_collector (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .xr_valid  (xr_valid),
         .xr_data   (xr_data),
         .xr_ready  (xr_ready),
@@ -422,6 +425,7 @@ module ganymede_pto #(
     ) u_cmd (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (scan_en),
         .open           (open_q),
         .cmd_valid      (cmd_valid),
         .cmd_ready      (cmd_ready),
@@ -468,6 +472,7 @@ module ganymede_pto #(
     ) u_ring (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (scan_en),
         .core_open       (open_q),
         .cnt_snapshot    (cnt_snapshot),
         .cfg_gran_us     (cfg_gran_us),

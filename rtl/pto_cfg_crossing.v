@@ -5,6 +5,7 @@
 module pto_cfg_crossing (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire        cfg_req,
     input  wire [34:0] cfg_hold,
     output wire        cfg_ack,
@@ -41,12 +42,20 @@ module pto_cfg_crossing (
 
     reg [15:0] gran_q;
     reg [18:0] init_rtt_q;
+    wire       config_clk;
 
-    always @(posedge clk) begin
+    pto_clock_gate u_config_gate (
+        .clock       (clk),
+        .enable      (rst | capture),
+        .test_enable (scan_en),
+        .gated_clock (config_clk)
+    );
+
+    always @(posedge config_clk) begin
         if (rst) begin
             gran_q <= GRAN_DEFAULT;
             init_rtt_q <= INIT_RTT_DEFAULT;
-        end else if (capture) begin
+        end else begin
             gran_q <= cfg_hold[15:0];
             init_rtt_q <= cfg_hold[34:16];
         end

@@ -6,6 +6,7 @@ module pto_cmd_unit #(
 ) (
     input  wire                     clk,
     input  wire                     rst,
+    input  wire                     scan_en,
     input  wire                     open,
 
     input  wire                     cmd_valid,
@@ -135,20 +136,37 @@ module pto_cmd_unit #(
     end
 
     // Capture the command at the port
-    always @(posedge clk) begin
-        if (accept) begin
-            op_q <= cmd_op;
-            conn_q <= cmd_conn;
-            context_q <= cmd_data[103:0];
-        end
+    wire capture_clk;
+
+    pto_clock_gate u_capture_gate (
+        .clock       (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clock (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        op_q <= cmd_op;
+        conn_q <= cmd_conn;
+        context_q <= cmd_data[103:0];
     end
 
     // Load the answer, zero for a bank that is not built
-    always @(posedge clk) begin
+    wire answer_load = lane_answer | ((state == CHECK) & ~built);
+    wire answer_clk;
+
+    pto_clock_gate u_answer_gate (
+        .clock       (clk),
+        .enable      (answer_load),
+        .test_enable (scan_en),
+        .gated_clock (answer_clk)
+    );
+
+    always @(posedge answer_clk) begin
         if (lane_answer) begin
             status_q <= lane_status;
             answer_data_q <= lane_ctx;
-        end else if ((state == CHECK) & ~built) begin
+        end else begin
             status_q <= 2'd2;
             answer_data_q <= 104'd0;
         end

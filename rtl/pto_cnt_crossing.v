@@ -5,6 +5,7 @@
 module pto_cnt_crossing (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire         core_open,
     input  wire [191:0] cnt_snapshot,
     input  wire         cnt_ack,
@@ -39,9 +40,18 @@ module pto_cnt_crossing (
             req_q <= ~req_q;
     end
 
-    always @(posedge clk) begin
-        if (load)
-            hold_q <= cnt_snapshot;
+    // Hold the snapshot for the ring
+    wire hold_clk;
+
+    pto_clock_gate u_hold_gate (
+        .clock       (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clock (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
+        hold_q <= cnt_snapshot;
     end
 
     assign cnt_req = req_q;

@@ -6,6 +6,7 @@ module pto_expiry_collector #(
 ) (
     input  wire                    clk,
     input  wire                    rst,
+    input  wire                    scan_en,
 
     input  wire [NUM_BANKS-1:0]    xr_valid,
     input  wire [NUM_BANKS*15-1:0] xr_data,
@@ -104,7 +105,16 @@ module pto_expiry_collector #(
     end
 
     // Shift the output slots and append the arriving record
-    always @(posedge clk) begin
+    wire slot_clk;
+
+    pto_clock_gate u_slot_gate (
+        .clock       (clk),
+        .enable      (arrive | leave),
+        .test_enable (scan_en),
+        .gated_clock (slot_clk)
+    );
+
+    always @(posedge slot_clk) begin
         if (arrive & (count_left == 2'd0)) begin
             slot0 <= record;
         end else if (leave) begin

@@ -4,6 +4,7 @@
 module pto_intake (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire        open,
 
     input  wire        ack_valid,
@@ -86,18 +87,36 @@ module pto_intake (
     end
 
     // Shift the skid and append the port register
-    always @(posedge clk) begin
+    wire skid_clk;
+
+    pto_clock_gate u_skid_gate (
+        .clock       (clk),
+        .enable      (move | pop_skid),
+        .test_enable (scan_en),
+        .gated_clock (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
         if (move & ~skid_left[0]) begin
             skid0_data <= port_data;
-            skid0_older <= port_older_next;
         end else if (pop_skid) begin
             skid0_data <= skid1_data;
+        end
+        if (move & skid_left[0]) begin
+            skid1_data <= port_data;
+        end
+    end
+
+    // Count down the older entries in every cycle
+    always @(posedge clk) begin
+        if (move & ~skid_left[0]) begin
+            skid0_older <= port_older_next;
+        end else if (pop_skid) begin
             skid0_older <= skid1_older_next;
         end else begin
             skid0_older <= skid0_older_next;
         end
         if (move & skid_left[0]) begin
-            skid1_data <= port_data;
             skid1_older <= port_older_next;
         end else begin
             skid1_older <= skid1_older_next;

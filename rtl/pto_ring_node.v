@@ -7,6 +7,7 @@ module pto_ring_node #(
 ) (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire         core_open,
     input  wire [191:0] cnt_snapshot,
     output wire [15:0]  cfg_gran_us,
@@ -56,8 +57,16 @@ module pto_ring_node #(
     // Configuration registers
     reg [15:0] gran_q;
     reg [18:0] init_rtt_q;
+    wire       config_clk;
 
-    always @(posedge ring_clk) begin
+    pto_clock_gate u_config_gate (
+        .clock       (ring_clk),
+        .enable      (ring_rst | write_gran | write_init_rtt),
+        .test_enable (scan_en),
+        .gated_clock (config_clk)
+    );
+
+    always @(posedge config_clk) begin
         if (ring_rst) begin
             gran_q <= GRAN_DEFAULT;
             init_rtt_q <= INIT_RTT_DEFAULT;
@@ -133,14 +142,24 @@ module pto_ring_node #(
             cfg_req_q <= ~cfg_req_q;
     end
 
-    always @(posedge ring_clk) begin
-        if (cfg_load)
-            cfg_hold_q <= {init_rtt_q, gran_q};
+    // Hold the configuration for the core
+    wire cfg_hold_clk;
+
+    pto_clock_gate u_cfg_hold_gate (
+        .clock       (ring_clk),
+        .enable      (cfg_load),
+        .test_enable (scan_en),
+        .gated_clock (cfg_hold_clk)
+    );
+
+    always @(posedge cfg_hold_clk) begin
+        cfg_hold_q <= {init_rtt_q, gran_q};
     end
 
     pto_cfg_crossing u_cfg_core (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (scan_en),
         .cfg_req         (cfg_req_q),
         .cfg_hold        (cfg_hold_q),
         .cfg_ack         (cfg_ack),
@@ -157,6 +176,7 @@ module pto_ring_node #(
     pto_cnt_crossing u_cnt_core (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .core_open    (core_open),
         .cnt_snapshot (cnt_snapshot),
         .cnt_ack      (cnt_ack_q),
@@ -179,10 +199,20 @@ module pto_ring_node #(
 
     wire cnt_capture = ~ring_rst & (cnt_req_sync ^ cnt_ack_q);
 
-    always @(posedge ring_clk) begin
+    // Take the counters into the shadows
+    wire shadow_clk;
+
+    pto_clock_gate u_shadow_gate (
+        .clock       (ring_clk),
+        .enable      (ring_rst | cnt_capture),
+        .test_enable (scan_en),
+        .gated_clock (shadow_clk)
+    );
+
+    always @(posedge shadow_clk) begin
         if (ring_rst)
             shadow_q <= 192'd0;
-        else if (cnt_capture)
+        else
             shadow_q <= cnt_hold;
     end
 
