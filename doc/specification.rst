@@ -755,7 +755,8 @@ shifting them, so their gates close whenever the set is idle.
 
 Some registers are left on the free-running clock. Those that load in every
 cycle have no enable to gate: the lane's registers read in L1, L3 or L5 alone,
-the time base, the counters and the ring's input and output registers. Groups whose
+the configuration copies beside each lane, the time base, the counters and the
+ring's input and output registers. Groups whose
 enable is on in nearly every cycle would gain nothing from a gate: the wheel's
 sweep pipeline, the intake port registers and the bank port's link address.
 The expiry buffer entries, the lock entries and the list operation slots hold
