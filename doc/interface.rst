@@ -127,7 +127,8 @@ Ports
      - in
      - 1, 1
      - static in function
-     - scan shift enable, test mode (reset bypass)
+     - scan shift enable, which also opens every clock gate; test mode
+       (reset bypass)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16

@@ -182,9 +182,10 @@ Microarchitecture
      - 2
      - reset synchronizer of each domain
    * - wrappers
-     - ``pto_sram_256x64``, ``pto_sram_64x28``, ``pto_sync2``
+     - ``pto_sram_256x64``, ``pto_sram_64x28``, ``pto_sync2``,
+       ``pto_clock_gate``
      -
-     - SRAM macros and two-flop synchronizers
+     - SRAM macros, two-flop synchronizers and clock gates
 
 NUM_BANKS is the sizing parameter of the top level. It is 8, which gives the
 2,048 connections in eight banks of 256. Connection ``c`` lives in bank
@@ -747,8 +748,8 @@ flops.
      - 192
      - ring reset, or a snapshot taken from the core
 
-That gives 261 gates over 14,772 flops, 258 of them on ``clk`` and the last
-three on ``ring_clk``. The pending-set words circulate one place in every
+That gives 261 gates over 14,772 of the 19,988 flops in the RTL, 258 gates on
+``clk`` and the last three on ``ring_clk``. The pending-set words circulate one place in every
 cycle, and the ring is known to be all zero while it is not in use (``ring_used``
 low) and no bit is being set. Holding the words then gives the same state as
 shifting them, so their gates close whenever the set is idle.
@@ -756,12 +757,12 @@ shifting them, so their gates close whenever the set is idle.
 Some registers are left on the free-running clock. Those that load in every
 cycle have no enable to gate: the lane's registers read in L1, L3 or L5 alone,
 the configuration copies beside each lane, the time base, the counters and the
-ring's input and output registers. Groups whose
-enable is on in nearly every cycle would gain nothing from a gate: the wheel's
-sweep pipeline, the intake port registers and the bank port's link address.
-The expiry buffer entries, the lock entries and the list operation slots hold
-15 flops or fewer under any one enable. Synchronizers, reset synchronizers
-and the SRAM clock pins are never gated.
+ring's input and output registers. Groups whose enable is on in nearly every
+cycle would gain nothing from a gate: the wheel's sweep pipeline, the intake
+port registers and the bank port's link address. The expiry buffer entries,
+the lock entries and the list operation slots hold 15 flops or fewer under any
+one enable. Synchronizers, reset synchronizers and the SRAM clock pins are
+never gated.
 
 Budgets
 -------

@@ -6,7 +6,8 @@ These are the signals between the units of the specification
 module in ``rtl/`` of the same name, one module per file. Buses of per-bank
 signals are flattened, bank ``k`` at ``[k*W +: W]``. All core units run on
 ``clk`` and take ``rst``, the active-high synchronous reset from the core's
-reset synchronizer. Cross-block buses (dispatch to the banks, lanes and bank
+reset synchronizer. A unit with clock gates also takes ``scan_en``, the test
+enable of its gates. Cross-block buses (dispatch to the banks, lanes and bank
 ports to the wheel) are registered at both ends, so each such signal below is
 a register output and arrives one cycle after it leaves.
 
