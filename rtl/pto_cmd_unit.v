@@ -166,7 +166,7 @@ module pto_cmd_unit #(
         if (lane_answer) begin
             status_q <= lane_status;
             answer_data_q <= lane_ctx;
-        end else begin
+        end else if ((state == CHECK) & ~built) begin
             status_q <= 2'd2;
             answer_data_q <= 104'd0;
         end
