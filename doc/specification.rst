@@ -643,6 +643,13 @@ the values that it would take on the free-running clock. Where the registers
 of a group have enables of their own, the gate takes their OR and each
 register keeps its own enable in the logic.
 
+An enable must settle before the rising edge reaches its gate, and the gate
+stands above its group in the tree, so an enable path has less of the cycle
+than a path into the group's flops. This matters most for the enables that
+start at an input port (``cmd_valid`` for the command capture and
+``exp_ready`` for the expiry slots) and for the bank queues' write enables,
+which the dispatch decides in the same cycle.
+
 A group is gated when it holds at least 16 flops and its enable is off in most
 cycles. The wheel's bucket heads are the one exception at 13 flops each, since
 each is written only when its own bucket changes and together they hold 845
