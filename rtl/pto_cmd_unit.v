@@ -152,23 +152,23 @@ module pto_cmd_unit #(
     end
 
     // Load the answer, zero for a bank that is not built
-    wire answer_load = lane_answer | ((state == CHECK) & ~built);
+    wire absent_answer = (state == CHECK) & ~built;
     wire answer_clk;
 
     pto_clock_gate u_answer_gate (
         .clock       (clk),
-        .enable      (answer_load),
+        .enable      (lane_answer | absent_answer),
         .test_enable (scan_en),
         .gated_clock (answer_clk)
     );
 
     always @(posedge answer_clk) begin
-        if (lane_answer) begin
-            status_q <= lane_status;
-            answer_data_q <= lane_ctx;
-        end else if ((state == CHECK) & ~built) begin
+        if (absent_answer) begin
             status_q <= 2'd2;
             answer_data_q <= 104'd0;
+        end else begin
+            status_q <= lane_status;
+            answer_data_q <= lane_ctx;
         end
     end
 
