@@ -42,9 +42,7 @@ module ganymede_pto #(
     output wire         ring_out_valid,
     output wire [47:0]  ring_out_data,
 
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         scan_en,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  wire         test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [15:0]  scan_in,
@@ -122,6 +120,7 @@ module ganymede_pto #(
     pto_intake u_intake0 (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (scan_en),
         .open        (open_q),
         .ack_valid   (ack0_valid),
         .ack_ready   (ack0_ready),
@@ -142,6 +141,7 @@ module ganymede_pto #(
     pto_intake u_intake1 (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (scan_en),
         .open        (open_q),
         .ack_valid   (ack1_valid),
         .ack_ready   (ack1_ready),
@@ -281,6 +281,7 @@ module ganymede_pto #(
             pto_bank_queue u_queue (
                 .clk        (clk),
                 .rst        (rst),
+                .scan_en    (scan_en),
                 .wra_valid  (wra_valid[k]),
                 .wrb_valid  (wrb_valid[k]),
                 .wra_data   (wra_data),
@@ -299,6 +300,7 @@ module ganymede_pto #(
             ) u_lane (
                 .clk             (clk),
                 .rst             (rst),
+                .scan_en         (scan_en),
                 .cfg_gran_us     (gran_q),
                 .cfg_init_rtt_us (init_rtt_q),
                 .now_us          (now_us),
@@ -333,6 +335,7 @@ module ganymede_pto #(
             pto_bank_port u_port (
                 .clk         (clk),
                 .rst         (rst),
+                .scan_en     (scan_en),
                 .dl_rd_req   (dl_rd_req),
                 .dl_rd_entry (dl_rd_entry),
                 .dl_rd_grant (dl_rd_grant),
@@ -366,6 +369,7 @@ module ganymede_pto #(
     ) u_wheel (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (scan_en),
         .now_tick        (now_tick),
         .fr_valid        (fr_valid),
         .fr_entry        (fr_entry),
@@ -398,6 +402,7 @@ module ganymede_pto #(
     ) u_collector (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .xr_valid  (xr_valid),
         .xr_data   (xr_data),
         .xr_ready  (xr_ready),
@@ -420,6 +425,7 @@ module ganymede_pto #(
     ) u_cmd (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (scan_en),
         .open           (open_q),
         .cmd_valid      (cmd_valid),
         .cmd_ready      (cmd_ready),
@@ -466,6 +472,7 @@ module ganymede_pto #(
     ) u_ring (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (scan_en),
         .core_open       (open_q),
         .cnt_snapshot    (cnt_snapshot),
         .cfg_gran_us     (cfg_gran_us),
