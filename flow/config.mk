@@ -32,8 +32,6 @@ export ASAP7_USE_VT   = LVT SLVT
 # Keep the netlist flat
 export SYNTH_HIERARCHICAL = 0
 
-# Insert clock gates
-# An enable of fewer than 8 flops keeps its multiplexers, which cost less than
-# a gate and its own branch of the clock tree.
-export SYNTH_SCRIPT         = $(PROJECT_DIR)/flow/scripts/synth.tcl
-export CLOCK_GATE_MIN_FLOPS = 8
+# Keep the RTL's registers by name
+# The clock gates are RTL instances, so synthesis inserts none of its own.
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
