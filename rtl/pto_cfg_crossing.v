@@ -5,7 +5,6 @@
 module pto_cfg_crossing (
     input  wire        clk,
     input  wire        rst,
-    input  wire        scan_en,
     input  wire        cfg_req,
     input  wire [34:0] cfg_hold,
     output wire        cfg_ack,
@@ -40,22 +39,16 @@ module pto_cfg_crossing (
     // Take the holding register on a toggle
     wire capture = ~rst & (req_sync ^ ack_q);
 
+    // The registers stay on the free-running clock, so that the synchronized
+    // toggle qualifies the foreign data at the flops themselves.
     reg [15:0] gran_q;
     reg [18:0] init_rtt_q;
-    wire       config_clk;
 
-    pto_clock_gate u_config_gate (
-        .clock       (clk),
-        .enable      (rst | capture),
-        .test_enable (scan_en),
-        .gated_clock (config_clk)
-    );
-
-    always @(posedge config_clk) begin
+    always @(posedge clk) begin
         if (rst) begin
             gran_q <= GRAN_DEFAULT;
             init_rtt_q <= INIT_RTT_DEFAULT;
-        end else begin
+        end else if (capture) begin
             gran_q <= cfg_hold[15:0];
             init_rtt_q <= cfg_hold[34:16];
         end

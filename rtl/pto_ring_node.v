@@ -159,7 +159,6 @@ module pto_ring_node #(
     pto_cfg_crossing u_cfg_core (
         .clk             (clk),
         .rst             (rst),
-        .scan_en         (scan_en),
         .cfg_req         (cfg_req_q),
         .cfg_hold        (cfg_hold_q),
         .cfg_ack         (cfg_ack),
@@ -200,19 +199,12 @@ module pto_ring_node #(
     wire cnt_capture = ~ring_rst & (cnt_req_sync ^ cnt_ack_q);
 
     // Take the counters into the shadows
-    wire shadow_clk;
-
-    pto_clock_gate u_shadow_gate (
-        .clock       (ring_clk),
-        .enable      (ring_rst | cnt_capture),
-        .test_enable (scan_en),
-        .gated_clock (shadow_clk)
-    );
-
-    always @(posedge shadow_clk) begin
+    // The shadows stay on the free-running clock, so that the synchronized
+    // toggle qualifies the foreign data at the flops themselves.
+    always @(posedge ring_clk) begin
         if (ring_rst)
             shadow_q <= 192'd0;
-        else
+        else if (cnt_capture)
             shadow_q <= cnt_hold;
     end
 
