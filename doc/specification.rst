@@ -480,7 +480,10 @@ bypassed and the raw reset drives the domain directly.
      - the core's ports close two ``clk`` edges after ``rst_n`` falls; every
        queue, pipeline, list and connection is cleared; after release the
        engine writes zero to every SRAM word (256 cycles) and only then
-       opens its ports; counters restart from zero
+       opens its ports; counters restart from zero; the core's copies of
+       granularity and initial RTT hold their defaults while in reset and
+       take the ring-side values again within 16 ``ring_clk`` cycles of
+       release
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles, clocks running
      - ``ring_out_valid`` falls and frames in flight are lost; granularity and
@@ -493,6 +496,16 @@ domain alone leaves the other domain's state intact. The crossings survive it
 because each side holds its holding register still while it is in reset and
 while its handshake has not settled, and the minimum lengths cover the
 two-flop synchronizers of the other side.
+
+The configuration needs no write after a reset of either domain, because the
+ring side loads its holding register and toggles the request again after
+every acknowledge, so the two registers are sent to the core over and over.
+After a core reset alone, the core takes the values last written over the
+ring within 16 ``ring_clk`` cycles of release. With ``ring_clk`` running that
+is well before the clear pass ends (256 ``clk`` cycles, 64 ``ring_clk``
+cycles), so no event sees the defaults. After a ring reset alone, the ring
+registers return to their defaults and the core takes those in the same way
+while it keeps running.
 
 Floorplan
 ---------
@@ -647,6 +660,26 @@ the values that it would take on the free-running clock. Where the registers
 of a group have enables of their own, the gate takes their OR and each
 register keeps its own enable in the logic.
 
+Most gated groups hold data alone and have no reset. The valid bits, counts,
+pointers and state machines that say whether their contents mean anything stay
+on the free-running clock with the domain's synchronous reset, so no gated
+register is read before a write has opened its gate. Where a gated
+group does reset, the reset is part of its enable. Two groups are instead
+emptied by the clear pass that follows a core reset. The clear pass writes
+zero to every level-1 head and to the due-list head through each head's own
+gate. The pending set's ``ring_used`` flag resets high, which opens the
+pending-set words' gates from the first reset edge, and the clear pass
+empties the word that leaves place 0 in each of its first 32 cycles, so every
+word is zero before ``ring_used`` can fall.
+
+Each of the lane's two staged groups serves two stages. The registers loaded
+on ``valid1`` are read in L2 and L3, and those loaded on ``valid3`` in L4 and
+L5. The lane starts no event while L1 is busy, so two events are always at
+least two cycles apart and neither group is loaded while the event before is
+still reading it. No event starts while a command's response waits, so the L4
+and L5 group also holds the state that the command found until the response
+has gone.
+
 An enable must settle before the rising edge reaches its gate, and the gate
 stands above its group in the tree, so an enable path has less of the cycle
 than a path into the group's flops. This matters most for the enables that
@@ -666,104 +699,122 @@ flops.
      - gates
      - flops per gate
      - enable
+     - reset
    * - bank queue head
      - 8 (one per bank)
      - 62
-     - refill from the ring, or a write to an empty queue
+     - refill from the ring, or a write while the head is free (empty, or
+       popped in the same cycle) and the ring is empty
+     - none
    * - bank queue ring entry
      - 56 (seven per bank)
      - 62
      - a write to the entry
+     - none
    * - lane registers read in L2 and L3 (RTT word and event)
      - 8
      - 172
      - ``valid1``
+     - none
    * - lane registers read in L4 and L5
      - 8
      - 290
      - ``valid3``
+     - none
    * - bank port read word
      - 8
      - 64
      - a read return for the lane or the wheel
+     - none
    * - bank port close entry
      - 8
      - 73
      - a close from the wheel
+     - none
    * - bank port link fields
      - 8
      - 52
      - the read return of a link update
+     - none
    * - bank port queue entry
      - 32 (four per bank)
      - 22
      - a write to the entry
+     - none
    * - wheel read hold, one per bank
      - 8
      - 64
      - a read return from that bank
+     - none
    * - wheel request register, one per bank
      - 8
      - 24
      - a read or link update sent to that bank
+     - none
    * - wheel commit registers (head writes, posted updates, close and expiry)
      - 1
      - 204
      - a commit
+     - none
    * - wheel bucket head, level 1 and due list
      - 65
      - 13
-     - a write to the head
+     - a write to the head, the clear pass included
+     - written zero by the clear pass
    * - pending-set word
      - 32
      - 64
      - the ring is in use, or a bit is set in this cycle
+     - emptied by the clear pass
    * - pending-set work word
      - 1
      - 69
      - reset, a word taken from the ring, or a bit taken
+     - synchronous, in the enable
    * - intake skid buffer, one per ACK port
      - 2
      - 128
      - a move from the port register, or a pop
+     - none
    * - command capture
      - 1
      - 117
      - a command accepted
+     - none
    * - command answer
      - 1
      - 106
      - a lane's answer, or the answer for a bank that is not built
+     - none
    * - expiry collector slots
      - 1
      - 54
      - a record arrives or leaves
+     - none
    * - counter holding register, core side
      - 1
      - 192
-     - a new snapshot
-   * - configuration registers, core side
-     - 1
-     - 35
-     - reset, or a configuration taken from the ring
+     - a new snapshot, taken only once the previous one has been acknowledged
+       and while the core is open
+     - none
    * - configuration registers, ring side
      - 1
      - 35
      - ring reset, or a write of either register
+     - synchronous, in the enable
    * - configuration holding register, ring side
      - 1
      - 35
-     - a new configuration sent to the core
-   * - counter shadows, ring side
-     - 1
-     - 192
-     - ring reset, or a snapshot taken from the core
+     - a new configuration sent, only once the previous one has been
+       acknowledged
+     - none
 
-That gives 261 gates over 14,772 of the 19,988 flops in the RTL, 258 gates on
-``clk`` and the last three on ``ring_clk``. The pending-set words circulate one place in every
-cycle, and the ring is known to be all zero while it is not in use (``ring_used``
-low) and no bit is being set. Holding the words then gives the same state as
-shifting them, so their gates close whenever the set is idle.
+That gives 259 gates over 14,545 of the 19,988 flops in the RTL, 257 gates on
+``clk`` and the last two on ``ring_clk``. The pending-set words circulate one
+place in every cycle, and the ring is known to be all zero while it is not in
+use (``ring_used`` low) and no bit is being set. Holding the words then gives
+the same state as shifting them, so their gates close whenever the set is
+idle.
 
 Some registers are left on the free-running clock. Those that load in every
 cycle have no enable to gate: the lane's registers read in L1, L3 or L5 alone,
@@ -772,8 +823,12 @@ ring's input and output registers. Groups whose enable is on in nearly every
 cycle would gain nothing from a gate: the wheel's sweep pipeline, the intake
 port registers and the bank port's link address. The expiry buffer entries,
 the lock entries and the list operation slots hold 15 flops or fewer under any
-one enable. Synchronizers, reset synchronizers and the SRAM clock pins are
-never gated.
+one enable. The receivers of the two clock crossings, the configuration
+registers on the core side and the counter shadows on the ring side, stay on
+the free-running clock. Their synchronized toggle then qualifies the data from
+the other domain as an enable at the receiving flops themselves, which every
+crossing check reads, instead of through a gate's latch. Synchronizers, reset
+synchronizers and the SRAM clock pins are never gated.
 
 Budgets
 -------
