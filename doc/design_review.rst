@@ -3,9 +3,13 @@ Ganymede-PTO design review
 
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan, each working concrete cases through it. A second
-reading of the plan added cases P1 to P5. Every case below held for the plan
-as first written, and the specification now carries its fix. The last column
-names the testbench run (``+test=NAME``) or flow check that covers it.
+reading of the plan added cases P1 to P5. Every one of those cases held for the
+plan as first written, and the specification now carries its fix. The clock
+gates were reviewed the same way, from the requirements and the specification's
+clock-gate section alone, which gave cases G1 to G10. Each of them was then
+checked against the RTL, and where a case does not hold, the fix column gives
+the reason. The last column names the testbench run (``+test=NAME``) or flow
+check that covers a case.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +145,110 @@ names the testbench run (``+test=NAME``) or flow check that covers it.
        the cascade, puts every deadline in a cascaded range at the finer
        level and one a whole turn ahead in the coarser slot's next turn.
      - ``wheel``
+   * - G1
+     - From a random power-up state, the pending-set words and the level-1
+       and due-list heads, whose gate enables do not name the reset, keep
+       stale bits and pointers, and the first set bit sends stale work to the
+       lanes.
+     - high
+     - Does not hold. ``ring_used`` resets high, so the pending-set words'
+       gates are open from the first reset edge and the clear pass empties
+       every word before ``ring_used`` can fall. The clear pass writes zero to
+       every head through that head's own enable. Every other gated group
+       holds data behind valid bits that stay on the free-running clock, and
+       the two groups that reset name the reset in their enables. The
+       specification now gives the reset of each group.
+     - ``reset_core``, ``pending``
+   * - G2
+     - Each revision stitches its scan chains after placement and reorders
+       them after the clock tree, so the trimmed revision's scan connections
+       differ from the frozen netlist's, which is more than buffering and
+       sizing.
+     - high
+     - Holds, in the flow and not in the RTL. Open: the chains must be
+       stitched and ordered once before the freeze and kept in that order in
+       both revisions, with shift hold met by buffers alone.
+     - none yet (the trimmed revision's sign-off configuration has no frozen
+       netlist comparison)
+   * - G3
+     - An ``ICGx2`` cell drives one sixth of a ``BUFx12``, and 156 gates have
+       62 to 290 flops below them, so the clock-pin slew limit fails unless
+       buffers stand below each gate.
+     - medium
+     - No RTL change. The specification already lets the x2 cell drive only
+       the first buffers of a large group, and the tree builder builds each
+       gated net's tree below its gate. The tree has not yet been built on the
+       gated netlist.
+     - none yet on the gated netlist (clock-pin slew in ``make
+       layout-figures`` and the sign-off slew check)
+   * - G4
+     - If the lane took events in consecutive cycles, event A in L5 would read
+       event B's values, which the group loaded on ``valid3`` overwrites a
+       cycle after A's. The L2 and L3 group on ``valid1`` would fail the same
+       way.
+     - medium
+     - Does not hold. The lane starts no event while ``valid1`` is high, so
+       events start at least two cycles apart and each group holds its event
+       through both of its stages. The specification now states the rule.
+     - ``workload``, ``order``
+   * - G5
+     - A bank queue with one entry that is popped and written in one cycle
+       would not load its head, and a valid bit kept in a gated group would
+       never clear. The close entry, request register, command capture and
+       answer groups were suspected of the same pattern.
+     - medium
+     - Does not hold. The head's enable includes a write while the head is
+       free, popped in that cycle included. Every valid bit, count and
+       pointer stays on the free-running clock, and each of the 21 enables in
+       the RTL is exactly the condition under which its registers loaded
+       before they were gated.
+     - ``workload``, ``order``, ``commands``
+   * - G6
+     - A gate enable stuck at 1 in a group whose registers keep their own
+       enables changes no output, so such mutants survive.
+     - medium
+     - No monitor is added. The mutants check replaces a mutant that a proof
+       shows changes no output, with the clock gates modelled, so a
+       power-saving enable whose extra loads nothing uses is not counted as a
+       survivor. A survivor that does change an output gets a better test.
+     - mutants check
+   * - G7
+     - After a core reset alone, the core's configuration returns to the
+       defaults while the ring side keeps the written values, and nothing
+       sends them again.
+     - medium
+     - Does not hold. The ring side loads its holding register and toggles
+       the request again after every acknowledge, so the core takes the
+       written values within 16 ``ring_clk`` cycles of release, before the
+       clear pass ends. The specification now says so.
+     - ``reset_core`` (granularity written, core reset in mid-traffic, later
+       deadlines checked against the written value), ``reset_ring``
+   * - G8
+     - The core-side configuration registers and the ring-side counter
+       shadows took data from the other domain through a gated clock, with
+       the synchronized toggle only in the gate's enable. The counter holding
+       register's new-snapshot enable seemed not to wait for the previous
+       transfer's acknowledge.
+     - medium
+     - Both receivers are back on the free-running clock, where the toggle is
+       an enable at the flops themselves, which leaves 259 gates. The holding
+       registers already load only once the previous transfer has been
+       acknowledged, and the specification now says so.
+     - ``ring``, ``reset_ring``, ``reset_core``; the crossings check at
+       sign-off, not yet run on this netlist
+   * - G9
+     - The tap of each SRAM's clock branch is chosen from the raw clock
+       arrival with a 40 ps margin, not from the derated hold slack at the
+       fast corner.
+     - low
+     - No change. The margin only chooses the branch. Hold at the fast
+       corner with 5% OCV is judged at sign-off, and the hold repair after
+       the tree fixes what the choice leaves.
+     - sign-off hold check at the fast corner
+   * - G10
+     - Shift paths between flops on different leaf nets may need 700 to
+       1,000 hold buffers, not a few.
+     - low
+     - No change. A ``BUFx2`` takes 0.073 um2, so even 1,000 of them add
+       about 73 um2, under 0.2 points of utilization at either outline.
+     - sign-off hold check in shift mode
