@@ -190,7 +190,7 @@ check that covers a case.
      - Does not hold. The lane starts no event while ``valid1`` is high, so
        events start at least two cycles apart and each group holds its event
        through both of its stages. The specification now states the rule.
-     - ``workload``, ``order``
+     - ``workload`` (every lane starts events two cycles apart)
    * - G5
      - A bank queue with one entry that is popped and written in one cycle
        would not load its head, and a valid bit kept in a gated group would
