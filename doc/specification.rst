@@ -668,9 +668,10 @@ group does reset, the reset is part of its enable. Two groups are instead
 emptied by the clear pass that follows a core reset. The clear pass writes
 zero to every level-1 head and to the due-list head through each head's own
 gate. The pending set's ``ring_used`` flag resets high, which opens the
-pending-set words' gates from the first reset edge, and the clear pass
-empties the word that leaves place 0 in each of its first 32 cycles, so every
-word is zero before ``ring_used`` can fall.
+pending-set words' gates once the first reset edge has passed. The word that
+leaves place 0 is then emptied in every later cycle of the reset and in the
+first 32 cycles of the clear pass, so every word is zero before ``ring_used``
+can fall.
 
 Each of the lane's two staged groups serves two stages. The registers loaded
 on ``valid1`` are read in L2 and L3, and those loaded on ``valid3`` in L4 and
