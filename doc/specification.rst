@@ -393,7 +393,8 @@ operation: a disarmed entry is unlinked, a due entry is unlinked and sent to
 its lane as an expiry event, and any other entry is filed again. Each entry
 not yet swept stays on a consistent list. The sweep waits only when the lane
 of the entry at the head cannot take an expiry event, and requests are served
-meanwhile.
+meanwhile. It goes on as soon as one of the lanes that refused can take an
+event again, or a request changes the head of the slot or of the due list.
 
 **Requests.** Each lane has one request slot at the wheel. A request that
 finds its lane's slot full sets the connection's bit in the 2,048-bit pending

@@ -181,8 +181,8 @@ module pto_wheel #(
     reg  [11:0] chain_code;
     reg  [10:0] chain_prev;
     reg         chain_prev_valid;
-    reg         block_valid;
-    reg  [2:0]  block_lane;
+    reg  [7:0]  block_lanes;
+    reg         head_moved;
     reg         sweep_progress;
 
     // pipeline
@@ -401,9 +401,13 @@ module pto_wheel #(
     wire        base_due       = !now_minus_base[21];
     wire        sweep_active   = (sweep_state == SW_CASCADE) || (sweep_state == SW_SWEEP);
     wire        sweep_ops_busy = chain_valid || take_valid || (|(op_active & op_sweep));
-    // Wait for a refusing lane only after a pass over the slot that changed nothing, so that entries of other
-    // lanes behind a refused head are still reached.
-    wire        blocked        = block_valid && !wx_ok[block_lane] && !sweep_progress;
+    // Wait for the refusing lanes only after a pass over the slot that changed nothing, so that entries of other
+    // lanes behind a refused head are still reached. Any of those lanes freeing, or a new head in the swept
+    // bucket or the due list, starts another pass.
+    wire        blocked        = (|block_lanes) && !(|(block_lanes & wx_ok)) && !sweep_progress && !head_moved;
+    wire        head_a_watched = hw_a_valid && ((hw_a_code == chain_code) || (hw_a_code == DUE_CODE));
+    wire        head_b_watched = hw_b_valid && ((hw_b_code == chain_code) || (hw_b_code == DUE_CODE));
+    wire        take_capture   = (sweep_state == SW_SWEEP) && !sweep_ops_busy && !blocked && sweep_occupied;
     wire        flagged_busy   = |(op_active & op_flag);
     wire        pipe_empty     = !s0_valid && !s1_valid && !s2_valid && !s3_valid && !s4_valid;
     wire        adv_want       = (sweep_state == SW_SWEEP) && !sweep_ops_busy && !blocked && !sweep_occupied
@@ -1162,7 +1166,8 @@ module pto_wheel #(
             take_valid  <= 1'b0;
             chain_valid <= 1'b0;
             tail_valid  <= 1'b0;
-            block_valid <= 1'b0;
+            block_lanes <= 8'd0;
+            head_moved  <= 1'b0;
             chain_prev_valid <= 1'b0;
             sweep_progress <= 1'b0;
         end else begin
@@ -1186,12 +1191,18 @@ module pto_wheel #(
                 chain_prev       <= op_conn[tail_slot];
             end
 
-            // wait for the lane that refused an expiry event
-            if (commit && c_refused) begin
-                block_valid <= 1'b1;
-                block_lane  <= c_bank;
-            end else if (block_valid && wx_ok[block_lane]) begin
-                block_valid <= 1'b0;
+            // collect the lanes that refused an expiry event in this pass
+            if ((start_go && (start_src == SRC_TAKE)) || adv_go || (probe_done && !s4_head[11])) begin
+                block_lanes <= 8'd0;
+            end else if (commit && c_refused) begin
+                block_lanes <= block_lanes | (8'd1 << c_bank);
+            end
+
+            // note a head change that the sweep has not yet read
+            if (head_a_watched || head_b_watched) begin
+                head_moved <= 1'b1;
+            end else if (take_capture || (select_valid && select_probe)) begin
+                head_moved <= 1'b0;
             end
 
             if (select_valid && select_probe) begin
@@ -1246,7 +1257,7 @@ module pto_wheel #(
                         end else begin
                             sweep_state <= SW_WAIT;
                         end
-                    end else if (!sweep_ops_busy && !blocked && sweep_occupied) begin
+                    end else if (take_capture) begin
                         take_valid <= 1'b1;
                         take_link  <= sweep_link[10:0];
                         chain_code <= due_occupied ? DUE_CODE : {4'b0001, 2'b00, base[5:0]};

@@ -94,10 +94,6 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
   bits that no port sees, by a reading of the RTL. Survivors 25 and 30
   change only the sweep's rate, which the specification does not bound
   under request load.
-- A waiting sweep does not resume when an entry of a free lane becomes the
-  head of its slot while `exp_ready` is low, against the specification
-  (Wheel); found by the bench work of `function-4`, not yet changed in the
-  frozen RTL.
 - `PENDING_SETS` reads low under bursts of pending-set requests from several
   banks; the interface description lists this saturation.
 - The queue model gives 1.26 ACK events a cycle at four banks
