@@ -179,9 +179,9 @@ Lane side as above. Wheel side:
    * - ``wx_valid[NB-1:0]``, ``wx_entry[NB*8-1:0]``, ``wx_ready[NB-1:0]``
      - out, out, in
      - expiry events to the lanes
-   * - ``cnt_pending_set``
+   * - ``cnt_pending_set[NB-1:0]``
      - out
-     - pulse: a request went to the pending set
+     - pulse per bank: the bank's request went to the pending set
    * - ``clear_done``
      - out
      - both head SRAMs and the flop heads are clear

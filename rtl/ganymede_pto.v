@@ -359,7 +359,7 @@ module ganymede_pto #(
     endgenerate
 
     // Timing wheel
-    wire cnt_pending_set;
+    wire [NUM_BANKS-1:0] cnt_pending_set;
 
     pto_wheel #(
         .NUM_BANKS (NUM_BANKS)

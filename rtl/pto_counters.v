@@ -13,7 +13,7 @@ module pto_counters #(
     input  wire                 cnt_loss,
     input  wire                 cnt_probe,
     input  wire                 cnt_cmd,
-    input  wire                 cnt_pending_set,
+    input  wire [NUM_BANKS-1:0] cnt_pending_set,
     output wire [191:0]         cnt_snapshot
 );
 
@@ -24,7 +24,7 @@ module pto_counters #(
     reg                 loss_q;
     reg                 probe_q;
     reg                 cmd_q;
-    reg                 pending_set_q;
+    reg [NUM_BANKS-1:0] pending_set_q;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -34,7 +34,7 @@ module pto_counters #(
             loss_q <= 1'b0;
             probe_q <= 1'b0;
             cmd_q <= 1'b0;
-            pending_set_q <= 1'b0;
+            pending_set_q <= {NUM_BANKS{1'b0}};
         end else begin
             accept_q <= cnt_ack_accept;
             nobank_q <= cnt_ack_nobank;
@@ -46,14 +46,18 @@ module pto_counters #(
         end
     end
 
-    // Count dropped events of this cycle
+    // Count dropped events and pending-set requests of this cycle
     reg [3:0] dropped_sum;
+    reg [3:0] pending_set_sum;
     integer   bank;
 
     always @* begin
         dropped_sum = {2'd0, nobank_q};
-        for (bank = 0; bank < NUM_BANKS; bank = bank + 1)
+        pending_set_sum = 4'd0;
+        for (bank = 0; bank < NUM_BANKS; bank = bank + 1) begin
             dropped_sum = dropped_sum + {3'd0, idle_q[bank]};
+            pending_set_sum = pending_set_sum + {3'd0, pending_set_q[bank]};
+        end
     end
 
     // Stage the increments ahead of the wide adds
@@ -62,7 +66,7 @@ module pto_counters #(
     reg       loss_step_q;
     reg       probe_step_q;
     reg       cmd_step_q;
-    reg       pending_set_step_q;
+    reg [3:0] pending_set_step_q;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -71,14 +75,14 @@ module pto_counters #(
             loss_step_q <= 1'b0;
             probe_step_q <= 1'b0;
             cmd_step_q <= 1'b0;
-            pending_set_step_q <= 1'b0;
+            pending_set_step_q <= 4'd0;
         end else begin
             acks_step_q <= accept_q;
             dropped_step_q <= dropped_sum;
             loss_step_q <= loss_q;
             probe_step_q <= probe_q;
             cmd_step_q <= cmd_q;
-            pending_set_step_q <= pending_set_q;
+            pending_set_step_q <= pending_set_sum;
         end
     end
 
@@ -104,7 +108,7 @@ module pto_counters #(
             loss_reports_q <= loss_reports_q + {31'd0, loss_step_q};
             probe_reports_q <= probe_reports_q + {31'd0, probe_step_q};
             commands_q <= commands_q + {31'd0, cmd_step_q};
-            pending_sets_q <= pending_sets_q + {31'd0, pending_set_step_q};
+            pending_sets_q <= pending_sets_q + {28'd0, pending_set_step_q};
         end
     end
 

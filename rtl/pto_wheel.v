@@ -32,7 +32,7 @@ module pto_wheel #(
     output wire [NUM_BANKS*8-1:0]  wx_entry,
     input  wire [NUM_BANKS-1:0]    wx_ready,
 
-    output reg                     cnt_pending_set,
+    output wire [NUM_BANKS-1:0]    cnt_pending_set,
     output wire                    clear_done
 );
 
@@ -365,33 +365,8 @@ module pto_wheel #(
         .pick_flag   (pick_flag)
     );
 
-    // count the requests that went to the pending set, one pulse a cycle
-    reg [5:0] pending_backlog;
-    reg [3:0] pending_new;
-    always @* begin : b_loop3
-        integer i;
-        pending_new = 4'd0;
-        for (i = 0; i < NB; i = i + 1) begin
-            pending_new = pending_new + {3'd0, pending_seen[i]};
-        end
-    end
-
-    wire [6:0] backlog_sum = {1'b0, pending_backlog} + {3'd0, pending_new};
-    always @(posedge clk) begin
-        if (rst) begin
-            pending_backlog <= 6'd0;
-            cnt_pending_set <= 1'b0;
-        end else begin
-            cnt_pending_set <= (backlog_sum != 7'd0);
-            if (backlog_sum == 7'd0) begin
-                pending_backlog <= 6'd0;
-            end else if (backlog_sum > 7'd64) begin
-                pending_backlog <= 6'd63;
-            end else begin
-                pending_backlog <= backlog_sum[5:0] - 6'd1;
-            end
-        end
-    end
+    // report every request that went to the pending set
+    assign cnt_pending_set = pending_seen;
 
     // sweep conditions
     // Only the sign of a modulo difference is used.

@@ -94,8 +94,6 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
   bits that no port sees, by a reading of the RTL. Survivors 25 and 30
   change only the sweep's rate, which the specification does not bound
   under request load.
-- `PENDING_SETS` reads low under bursts of pending-set requests from several
-  banks; the interface description lists this saturation.
 - The queue model gives 1.26 ACK events a cycle at four banks
   (`python3 model/queue_model.py`), below the specification's "about 1.5";
   the block is built with eight banks, where the bench measures 2.000.
