@@ -272,7 +272,9 @@ module ganymede_pto #(
 
             // Copy the configuration beside each lane
             // Both values are quasi-static, and one register driving all
-            // eight lanes set the slowest placed paths.
+            // eight lanes set the slowest placed paths. The copies hold equal
+            // values, so keep stops synthesis from merging them into one.
+            (* keep *)
             always @(posedge clk) begin
                 gran_q     <= cfg_gran_us;
                 init_rtt_q <= cfg_init_rtt_us;

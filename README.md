@@ -81,8 +81,11 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
   RTL. Synthesis merged the per-bank copies of the ring configuration and
   left 99 wheel registers without names, so 2,854 RTL registers have no
   partner and the cones that read them differ. The equivalence of the
-  final and synthesized netlists and the gate-level bench pass. Keeping
-  register names in synthesis needs a new netlist and layout.
+  final and synthesized netlists and the gate-level bench pass. The copies
+  are now marked `keep` in the RTL, and Yosys `synth -flatten` of the RTL
+  keeps all eight (280 flops, 19,820 in all, against 35 and 19,575 before),
+  but the netlist and layout have not been rebuilt. The unnamed wheel
+  registers are not yet addressed.
 - One M4 corner spacing violation that the router does not report, at
   (204.38, 82.12) um between `_037007_` and `net14298`.
 - The design has about twice the planned cells at every bank count
