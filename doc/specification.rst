@@ -630,8 +630,18 @@ Budgets
 SRAMs, so a lane takes at most one event every second cycle. At 8 banks and two
 events a cycle spread evenly, each SRAM is half busy, and the 8-entry bank
 queues absorb the bursts. The throughput run of the testbench measures the
-accepted rate (``FIGURE ack_per_cycle``), which must be at least 1.99. The
-queue model of the reference model gives about 1.5 at four banks.
+accepted rate (``FIGURE ack_per_cycle``), which must be at least 1.99.
+
+At four banks each lane must start an event nearly every second cycle, and
+the deadline SRAM's single port becomes the limit. The testbench's workload,
+with its connections in the four built banks, is accepted at 1.27 events a
+cycle. Each port then spends 64% of its cycles on the lane's reads and writes,
+29% on the wheel and 7% idle. About one event in eight of that workload
+files a request, four times the planned one in 32, mostly deadlines that move
+a tick earlier, and each list operation costs about seven port cycles: its
+read and write and two or three link updates, each a read-modify-write. A
+port without idle cycles would still give only 1.37, so four banks fall short
+of the 1.5 that the plan expected. The queue model gives 1.26.
 
 **Latency.** Without contention an accepted event's new deadline reaches the
 sweep within 12 cycles:

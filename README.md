@@ -97,9 +97,13 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
   bits that no port sees, by a reading of the RTL. Survivors 25 and 30
   change only the sweep's rate, which the specification does not bound
   under request load.
-- The queue model gives 1.26 ACK events a cycle at four banks
-  (`python3 model/queue_model.py`), below the specification's "about 1.5";
-  the block is built with eight banks, where the bench measures 2.000.
+- At four banks the design accepts 1.27 ACK events a cycle, below the
+  "about 1.5" of the requirements. This was measured with the bench's
+  workload on a build with `NUM_BANKS=4`, its connections mapped to the
+  built banks, outside the sign-off set; the queue model gives 1.26. The
+  deadline SRAM port is the limit (specification, Budgets), and even a port
+  without idle cycles would give only 1.37. The block is built with eight
+  banks, where the bench measures 2.000.
 - No sign-off run reaches a deadline past the 4.19 s horizon; the bench's
   `+wheel_span=272000` does, outside the sign-off set, and has not been run
   on this commit.
