@@ -348,18 +348,18 @@ unchanged.
      - ``PENDING_SETS``
      - RO
      - 0
-     - file requests that went to the pending set
+     - file requests that found their lane's request slot full and set a
+       bit of the pending set
 
-Counters are 32 bits and wrap. Each counts every event of a cycle, so
-``PENDING_SETS`` also counts requests from several banks that go to the
-pending set in the same cycle. A ring read shows a counter as it was at most
-16 ``ring_clk`` cycles earlier. After a core reset the shadows keep the
-counts from before the reset until the clear pass has ended, then show the
-restarted counts within 16 ``ring_clk`` cycles. After a ring reset the
-shadows read zero until the next copy arrives, within 16 ``ring_clk``
-cycles. A new granularity or initial RTT reaches the
-lanes within 16 ``ring_clk`` cycles of the reply and applies to events that
-enter a lane after that.
+Counters are 32 bits and wrap. ``PENDING_SETS`` counts every such request,
+including several from different banks in one cycle. A ring read shows a
+counter as it was at most 16 ``ring_clk`` cycles earlier. After a core reset
+the shadows keep the counts from before the reset until the clear pass has
+ended, then show the restarted counts within 16 ``ring_clk`` cycles. After a
+ring reset the shadows read zero until the next copy arrives, within 16
+``ring_clk`` cycles. A new granularity or initial RTT reaches the lanes within
+16 ``ring_clk`` cycles of the reply and applies to events that enter a lane
+after that.
 
 Where requests meet
 -------------------
