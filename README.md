@@ -51,9 +51,9 @@ its sign-off timing is its flat timing.
 | utilization, base outline | 50% | 49.9% from the netlist, 53.7% routed with taps | `signoff-1` layout, 51ceb3d |
 | outline | about 4.5:1 | 4.66:1, core 496 x 106 um | `place-7`, 552601a |
 | cells | about 50,000 | 115,294 routed (open) | `droute-2`, 552601a |
-| line and branch coverage | 90% | 100% of lines and branches | `function-4`, c1b1881 |
-| mutants, all modules | 26 of 30 | 27 of 30 | `function-4`, c1b1881 |
-| mutants, control logic | 14 of 20 | 20 of 20 | `function-4`, c1b1881 |
+| line and branch coverage | 90% | 100% of lines and branches | `function-5`, 8e46041 |
+| mutants, all modules | 26 of 30 | 28 of 30 | `function-5`, 8e46041 |
+| mutants, control logic | 14 of 20 | 20 of 20 | `function-5`, 8e46041 |
 
 Open items, each also in `signoff/pending` where a sign-off check judges it:
 
@@ -93,10 +93,10 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
   buffers, above the 100,000 ceiling of the specification. The placer also
   leaves the corners of the core nearly empty and packs the cells toward
   its middle (`runs/final.png`).
-- Three mutants survive (`runs/function-4.rst`). Survivor 3 changes link
-  bits that no port sees, by a reading of the RTL. Survivors 25 and 30
-  change only the sweep's rate, which the specification does not bound
-  under request load.
+- Two mutants survive (`runs/function-5.rst`). Survivor 3 changes link
+  bits that no port sees, by a reading of the RTL (`runs/function-4.rst`).
+  Survivor 29 changes only the sweep's rate, which the specification does
+  not bound under request load.
 - At four banks the design accepts 1.27 ACK events a cycle, below the
   "about 1.5" of the requirements. This was measured with the bench's
   workload on a build with `NUM_BANKS=4`, its connections mapped to the
