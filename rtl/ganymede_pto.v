@@ -272,7 +272,9 @@ module ganymede_pto #(
 
             // Copy the configuration beside each lane
             // Both values are quasi-static, and one register driving all
-            // eight lanes set the slowest placed paths.
+            // eight lanes set the slowest placed paths. The copies hold equal
+            // values, so keep stops synthesis from merging them into one.
+            (* keep *)
             always @(posedge clk) begin
                 gran_q     <= cfg_gran_us;
                 init_rtt_q <= cfg_init_rtt_us;
@@ -362,7 +364,7 @@ module ganymede_pto #(
     endgenerate
 
     // Timing wheel
-    wire cnt_pending_set;
+    wire [NUM_BANKS-1:0] cnt_pending_set;
 
     pto_wheel #(
         .NUM_BANKS (NUM_BANKS)

@@ -51,9 +51,9 @@ its sign-off timing is its flat timing.
 | utilization, base outline | 50% | 49.9% from the netlist, 53.7% routed with taps | `signoff-1` layout, 51ceb3d |
 | outline | about 4.5:1 | 4.66:1, core 496 x 106 um | `place-7`, 552601a |
 | cells | about 50,000 | 115,294 routed (open) | `droute-2`, 552601a |
-| line and branch coverage | 90% | 100% of lines and branches | `function-4`, c1b1881 |
-| mutants, all modules | 26 of 30 | 27 of 30 | `function-4`, c1b1881 |
-| mutants, control logic | 14 of 20 | 20 of 20 | `function-4`, c1b1881 |
+| line and branch coverage | 90% | 100% of lines and branches | `function-5`, 8e46041 |
+| mutants, all modules | 26 of 30 | 28 of 30 | `function-5`, 8e46041 |
+| mutants, control logic | 14 of 20 | 20 of 20 | `function-5`, 8e46041 |
 
 Open items, each also in `signoff/pending` where a sign-off check judges it:
 
@@ -81,8 +81,11 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
   RTL. Synthesis merged the per-bank copies of the ring configuration and
   left 99 wheel registers without names, so 2,854 RTL registers have no
   partner and the cones that read them differ. The equivalence of the
-  final and synthesized netlists and the gate-level bench pass. Keeping
-  register names in synthesis needs a new netlist and layout.
+  final and synthesized netlists and the gate-level bench pass. The copies
+  are now marked `keep` in the RTL, and Yosys `synth -flatten` of the RTL
+  keeps all eight (280 flops, 19,820 in all, against 35 and 19,575 before),
+  but the netlist and layout have not been rebuilt. The unnamed wheel
+  registers are not yet addressed.
 - One M4 corner spacing violation that the router does not report, at
   (204.38, 82.12) um between `_037007_` and `net14298`.
 - The design has about twice the planned cells at every bank count
@@ -90,19 +93,17 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
   buffers, above the 100,000 ceiling of the specification. The placer also
   leaves the corners of the core nearly empty and packs the cells toward
   its middle (`runs/final.png`).
-- Three mutants survive (`runs/function-4.rst`). Survivor 3 changes link
-  bits that no port sees, by a reading of the RTL. Survivors 25 and 30
-  change only the sweep's rate, which the specification does not bound
-  under request load.
-- A waiting sweep does not resume when an entry of a free lane becomes the
-  head of its slot while `exp_ready` is low, against the specification
-  (Wheel); found by the bench work of `function-4`, not yet changed in the
-  frozen RTL.
-- `PENDING_SETS` reads low under bursts of pending-set requests from several
-  banks; the interface description lists this saturation.
-- The queue model gives 1.26 ACK events a cycle at four banks
-  (`python3 model/queue_model.py`), below the specification's "about 1.5";
-  the block is built with eight banks, where the bench measures 2.000.
+- Two mutants survive (`runs/function-5.rst`). Survivor 3 changes link
+  bits that no port sees, by a reading of the RTL (`runs/function-4.rst`).
+  Survivor 29 changes only the sweep's rate, which the specification does
+  not bound under request load.
+- At four banks the design accepts 1.27 ACK events a cycle, below the
+  "about 1.5" of the requirements. This was measured with the bench's
+  workload on a build with `NUM_BANKS=4`, its connections mapped to the
+  built banks, outside the sign-off set; the queue model gives 1.26. The
+  deadline SRAM port is the limit (specification, Budgets), and even a port
+  without idle cycles would give only 1.37. The block is built with eight
+  banks, where the bench measures 2.000.
 - No sign-off run reaches a deadline past the 4.19 s horizon; the bench's
   `+wheel_span=272000` does, outside the sign-off set, and has not been run
   on this commit.
