@@ -36,28 +36,37 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [llength $scan_flops] flops swapped for scan flops"
 
-# Enable every clock gate in shift
-set gates 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set enable [$inst findITerm SE]
-    $enable disconnect
-    $enable connect $scan_enable
-    incr gates
-}
-puts "flow: $gates clock gates take scan_en"
-
 global_connect
 read_constraints $::env(FLOW_SDC)
+
+# Set the placement density from the cells and the rows
+# A fixed target of 0.60 packed the cells into a lens around the centre and
+# left the ends of the block nearly empty. The target is the cells' share of
+# the row area with 10 points of room for repair and the clock tree, so that
+# the cells spread over the whole length of the core.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set density [format %.3f [expr {$placed_area / $row_area + 0.10}]]
+puts [format "flow: cells fill %.1f%% of the rows, placement density %s" [expr {100.0 * $placed_area / $row_area}] $density]
 
 # Place globally, driven by timing
 # A quick placement without timing serves the checks in CI, where the
 # timing-driven passes would take most of an hour.
 if {[info exists ::env(FLOW_PLACE_MODE)] && $::env(FLOW_PLACE_MODE) eq "quick"} {
-    global_placement -density 0.60
+    global_placement -density $density
 } else {
-    global_placement -timing_driven -density 0.60
+    global_placement -timing_driven -density $density
 }
+
 
 # Stitch the chains by location
 # Flops on clk fill chains 0 to 14 as horizontal bands, each running from the
@@ -221,6 +230,12 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Give every tied pin a tie cell of its own
+# Synthesis leaves one TIELO and one TIEHI for the whole design, and a tie net
+# across the die breaks the slew limit (4.8 ns on 66 pins).
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 
 # Buffer the ports
 # buffer_ports leaves out inputs under case analysis, so scan_en and test_mode
