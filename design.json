@@ -69,10 +69,10 @@
    "+test=commands",
    "+test=backpressure",
    "+test=latency",
-   "+test=reset_core",
-   "+test=reset_ring",
+   "+test=resets",
    "+test=ring",
-   "+test=pending"
+   "+test=pending",
+   "+test=resume"
   ]
  },
  "spec": "doc/specification.rst",

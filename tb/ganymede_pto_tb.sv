@@ -104,6 +104,7 @@ module ganymede_pto_tb;
   string  test_name = "workload";
   int     seed = 1;
   longint max_cycles = 2_000_000;
+  longint run_start_cyc = 0;
   int     sup_window = 24;
   longint last_stall_cyc = -1_000_000;
   longint last_lane_stall_cyc [8];
@@ -847,7 +848,7 @@ module ganymede_pto_tb;
     sf_hist[int'(cyc % 256)] = sweep_floor;
     sf_valid_hist[int'(cyc % 256)] = sweep_floor_valid;
     monitor_edge();
-    if (cyc > max_cycles) begin
+    if (cyc - run_start_cyc > max_cycles) begin
       err($sformatf("watchdog: %0d cycles", max_cycles));
       $display("        cmd valid %0d queued %0d in flight %0d, offers %0d %0d, reset edges %0d %0d, open %0d, exp %0d/%0d",
                cmd_valid, cq.size(), cmd_inflight, offer_valid[0], offer_valid[1], core_fall_edges,
@@ -1908,6 +1909,76 @@ module ganymede_pto_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // resume: a free lane's entry becomes the head while the sweep waits
+  //--------------------------------------------------------------------------
+
+  localparam int RESUME_BASE = 320;
+
+  // Fill one slot with more entries of lane 0 than its records can hold, hold
+  // exp_ready low until the sweep waits on lane 0, then load an entry of a free
+  // lane at the head of the list that the sweep works on
+  task automatic resume_case(int head_conn, int head_offset, string where);
+    logic [21:0] d;
+    int id;
+    int idx;
+    longint released;
+    d = now_tick() + 22'd2;
+    for (int i = 0; i < 8; i++)
+      load(RESUME_BASE + 8 * i, make_ctx(19'd500000, 19'd0, 4'd2, 1'b1, d, 2'd2, 2'd1, 14'd0));
+    exp_mode = 1;
+    tick();
+    apply_time(tick_start_us(d) + 32'd1);
+    wait_cycles(2000);
+    if (!exp_valid)
+      err("bench error: no record held at exp_* before the head was loaded");
+
+    // Load the head and give the sweep one tick
+    rec_log.delete();
+    load(head_conn, make_ctx(19'd500000, 19'd0, 4'd2, 1'b1, d + 22'(head_offset), 2'd2, 2'd1, 14'd0));
+    wait_cycles(CYCLES_PER_TICK);
+
+    // A read waits for the head's record if its lane has already reported it
+    id = cmd_issue(2'd3, head_conn, '0);
+    wait_cycles(400);
+    if (cmd_done[id])
+      err($sformatf("sweep did not resume: conn %0d of free lane %0d, due at tick %0d at the head of the %s, unreported one tick after its load while lane 0 refused",
+                    head_conn, head_conn & 7, d + 22'(head_offset), where));
+
+    // Release exp_ready and check that the head's record comes out first
+    exp_mode = 0;
+    while (!exp_ready)
+      tick();
+    released = cyc + 1;
+    cmd_wait(id);
+    wait_cycles(2000);
+    idx = find_record(head_conn, 0);
+    if (idx < 0)
+      err($sformatf("conn %0d at the head of the %s not reported after exp_ready rose", head_conn, where));
+    else if (rec_log[idx].first_cyc - released > 16)
+      err($sformatf("conn %0d at the head of the %s reached exp_valid %0d cycles after exp_ready rose, limit 16",
+                    head_conn, where, rec_log[idx].first_cyc - released));
+    else
+      note($sformatf("conn %0d reached exp_valid %0d cycles after exp_ready rose", head_conn,
+                     rec_log[idx].first_cyc - released));
+    for (int i = 0; i < 8; i++)
+      if (find_record(RESUME_BASE + 8 * i, 0) < 0)
+        err($sformatf("conn %0d of the slot at tick %0d not reported", RESUME_BASE + 8 * i, d));
+  endtask
+
+  task automatic run_resume();
+    max_cycles = 150_000;
+    start_bench(32'h0A00_0000 + $urandom_range(0, 4095));
+    log_records = 1'b1;
+    note("entry of a free lane at the head of the slot that the sweep waits in");
+    resume_case(401, 0, "slot");
+    note("entry of a free lane at the head of the due list");
+    resume_case(410, -1, "due list");
+    log_records = 1'b0;
+    drain(20_000);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
   // pending: file requests that overflow into the pending set, on every bit
   //--------------------------------------------------------------------------
 
@@ -2869,6 +2940,47 @@ module ganymede_pto_tb;
     check_counters();
   endtask
 
+  // Return every run knob to its initial value before the next run of a sequence
+  task automatic restore_knobs();
+    run_start_cyc = cyc;
+    max_cycles = 2_000_000;
+    sup_window = 24;
+    late_ticks = 1;
+    late_cycles = CYCLES_PER_TICK;
+    cycles_per_tick_max = 8;
+    order_check = 1'b0;
+    order_slack = 128;
+    backpressure_drain = 4096;
+    gen_mode = GEN_OFF;
+    gen_duty = 100;
+    gen_pool.delete();
+    gen_pct_loss = 20;
+    gen_pct_none = 5;
+    gen_pct_sample = 50;
+    gen_target_min = 1;
+    gen_target_max = 8;
+    gen_pct_earlier = 3;
+    gen_earlier_min = -2;
+    gen_earlier_max = 1;
+    gen_crowd_lo = 0;
+    gen_crowd_hi = 0;
+    gen_crowd_pct = 0;
+    gen_follow = 1'b0;
+    gen_pct_idle = 0;
+    sweep_markers = 0;
+    time_div = 0;
+    time_step = 1;
+    time_phase = 0;
+    exp_mode = 0;
+    exp_pct = 100;
+    rsp_mode = 0;
+    rsp_pct = 100;
+    ring_noise = 1'b0;
+    log_records = 1'b0;
+    measuring = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2893,8 +3005,15 @@ module ganymede_pto_tb;
       "latency":      run_latency();
       "reset_core":   run_reset_core();
       "reset_ring":   run_reset_ring();
+      "resets": begin
+        run_reset_core();
+        note("core reset run done, ring reset run follows");
+        restore_knobs();
+        run_reset_ring();
+      end
       "ring":         run_ring();
       "pending":      run_pending();
+      "resume":       run_resume();
       default:        err($sformatf("unknown test %0s", test_name));
     endcase
     finish_run();

@@ -97,7 +97,10 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
 - A waiting sweep does not resume when an entry of a free lane becomes the
   head of its slot while `exp_ready` is low, against the specification
   (Wheel); found by the bench work of `function-4`, not yet changed in the
-  frozen RTL.
+  frozen RTL. The bench run `+test=resume` fails on it and stays in as a
+  listed miss: the free lane's entry, due and at the head of the slot or of
+  the due list, is still unreported one tick after its load, and reaches
+  `exp_valid` 30 cycles or more after `exp_ready` rises, against 16.
 - `PENDING_SETS` reads low under bursts of pending-set requests from several
   banks; the interface description lists this saturation.
 - The queue model gives 1.26 ACK events a cycle at four banks
