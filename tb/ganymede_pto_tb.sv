@@ -1912,7 +1912,10 @@ module ganymede_pto_tb;
   // resume: a free lane's entry becomes the head while the sweep waits
   //--------------------------------------------------------------------------
 
+  // Lane 0 takes about eight expiry events into its pipeline, its buffer and
+  // exp_* before it refuses, so twice that many keep the sweep in the slot
   localparam int RESUME_BASE = 320;
+  localparam int RESUME_ENTRIES = 16;
 
   // Fill one slot with more entries of lane 0 than its records can hold, hold
   // exp_ready low until the sweep waits on lane 0, then load an entry of a free
@@ -1923,7 +1926,7 @@ module ganymede_pto_tb;
     int idx;
     longint released;
     d = now_tick() + 22'd2;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < RESUME_ENTRIES; i++)
       load(RESUME_BASE + 8 * i, make_ctx(19'd500000, 19'd0, 4'd2, 1'b1, d, 2'd2, 2'd1, 14'd0));
     exp_mode = 1;
     tick();
@@ -1960,7 +1963,7 @@ module ganymede_pto_tb;
     else
       note($sformatf("conn %0d reached exp_valid %0d cycles after exp_ready rose", head_conn,
                      rec_log[idx].first_cyc - released));
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < RESUME_ENTRIES; i++)
       if (find_record(RESUME_BASE + 8 * i, 0) < 0)
         err($sformatf("conn %0d of the slot at tick %0d not reported", RESUME_BASE + 8 * i, d));
   endtask
