@@ -415,7 +415,11 @@ it), posts link updates to its neighbours and updates the bucket heads, and
 a later commit waits for a head write still in flight. An operation aborts
 only when its lane refuses an expiry event, and then unlocks its entry and
 starts again later. The sweep's chain issues the read of the next head as
-soon as the previous read returns.
+soon as the previous read returns. While the sweep empties a slot, a request
+that came after the slot became due, from a lane's request slot or from the
+pending set, starts an operation only when it leaves a place free for the
+chain, so such requests do not slow the sweep. An operation holds its place
+for at least its read round trip, six cycles.
 
 Expiry collector and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -660,9 +664,36 @@ already-due deadline is at ``exp_valid`` by cycle 10.
 
 **Lateness.** A deadline is reported at or after its tick. Without crowding it
 is reported within the next tick. A sweep step costs one read round trip
-through a bank port (about six cycles), so a slot that holds all 2,048
-connections takes about 12,300 of the 12,800 cycles of a tick and may delay the
-next slot by up to one tick.
+through a bank port, six cycles when the port is otherwise idle. Restarts of
+the chain and the file request that each reported entry's re-arm sends raise
+the average to eight cycles a step with no ACK traffic, and a bank port that
+also serves its lane under full ACK load raises it to about nine (measured
+over a slot of 2,048 entries and over the crowded slot of the testbench). The
+budget is ten cycles a step, and 64 cycles for the first read and for the
+last record's way to ``exp_*``.
+
+.. list-table:: Sweep of a slot that holds every connection
+   :header-rows: 1
+
+   * - quantity
+     - cycles
+     - derivation
+   * - sweep, budget
+     - 20,544
+     - 2,048 steps of 10 cycles, plus 64
+   * - one tick
+     - 12,800
+     - 16 us at 800 MHz
+   * - end of the next tick
+     - 25,600
+     - two ticks from the start of the slot's own
+
+A crowded slot therefore takes longer than its own tick but is swept before
+the next one ends, so every deadline of a slot that holds every connection is
+reported before the end of the tick after its own, and the next slot starts
+late by at most 7,744 cycles. The ``crowd`` run of the testbench holds the
+sweep of its crowded slot to the budget under full ACK load, counting the
+entries that the slot holds when its tick begins.
 
 **Cells.** About 55,000 cells and 14,000 flip-flops at 8 banks, measured at
 each synthesis in the run records.

@@ -601,6 +601,9 @@ module ganymede_pto_tb;
   int     watch_reports = 0;
   longint watch_last_cyc = 0;
   int     watch_max_late = 0;
+  longint watch_armed_before = 0;
+  int     watch_loaded_reports = 0;
+  longint watch_loaded_last_cyc = 0;
   longint rec_first_cyc;
   logic [31:0] rec_time_hi;
 
@@ -744,6 +747,10 @@ module ganymede_pto_tb;
     if (x.dlo == watch_tick && !x.sup) begin
       watch_reports++;
       watch_last_cyc = first_cyc;
+      if (x.arm_cyc < watch_armed_before) begin
+        watch_loaded_reports++;
+        watch_loaded_last_cyc = first_cyc;
+      end
       if (tick_diff(t, watch_tick) > watch_max_late)
         watch_max_late = tick_diff(t, watch_tick);
     end
@@ -1799,9 +1806,43 @@ module ganymede_pto_tb;
   // crowd: most connections in one slot under sustained traffic
   //--------------------------------------------------------------------------
 
+  // Sweep budget: cycles a step, and cycles for the first read and the last
+  // record's way to exp_*
+  localparam int SWEEP_STEP_BUDGET = 10;
+  localparam int SWEEP_START_CYCLES = 64;
+
+  // Count the connections whose current deadline lies in a slot
+  function automatic int slot_entries(logic [21:0] d);
+    int n;
+    int ci;
+    n = 0;
+    for (int c = 0; c < NCONN; c++) begin
+      ci = current_index(c);
+      if (ci >= 0 && c_inst[c][ci].dlo == d)
+        n++;
+    end
+    return n;
+  endfunction
+
+  // Check that the deadlines armed before their tick began were swept within the budget
+  function automatic longint check_sweep(string what, longint d0, int entries);
+    longint took;
+    took = watch_loaded_last_cyc - d0;
+    note($sformatf("%s: %0d entries in the slot, %0d reports of deadlines armed before the tick, the last %0d cycles into it",
+                   what, entries, watch_loaded_reports, took));
+    if (took > longint'(entries) * SWEEP_STEP_BUDGET + SWEEP_START_CYCLES)
+      err($sformatf("%s: %0d entries took %0d cycles, budget %0d a step and %0d to start", what,
+                    entries, took, SWEEP_STEP_BUDGET, SWEEP_START_CYCLES));
+    if (took >= 2 * CYCLES_PER_TICK)
+      err($sformatf("%s: last deadline reported %0d cycles after its tick began, after the end of the next tick",
+                    what, took));
+    return took;
+  endfunction
+
   task automatic run_crowd();
     logic [21:0] d;
     longint d0;
+    int entries;
     max_cycles = 200_000;
     late_ticks = 2;
     start_bench(32'h0123_0000 + 32'd2);
@@ -1837,6 +1878,8 @@ module ganymede_pto_tb;
       tick();
     note("crowded slot due");
     d0 = cyc;
+    watch_armed_before = d0;
+    entries = slot_entries(d);
     gen_crowd_pct = 3;
     n_acc_window = 0;
     measuring = 1'b1;
@@ -1853,6 +1896,7 @@ module ganymede_pto_tb;
     $display("FIGURE crowd_last_report_cycles %0d", watch_last_cyc - d0);
     if (watch_reports < 1000)
       err($sformatf("only %0d reports of the crowded slot", watch_reports));
+    $display("FIGURE crowd_sweep_cycles %0d", check_sweep("crowded slot under full ACK load", d0, entries));
     check_counters();
   endtask
 
