@@ -348,15 +348,12 @@ unchanged.
      - ``PENDING_SETS``
      - RO
      - 0
-     - file requests that went to the pending set, counted one a cycle
-       through a backlog that saturates at 63 (see below)
+     - file requests that found their lane's request slot full and set a
+       bit of the pending set
 
-Counters are 32 bits and wrap. ``PENDING_SETS`` counts at most one request a
-cycle, and the requests that arrive faster wait in a backlog of 63. Requests
-that find the backlog full are not counted, so a long burst of pending-set
-requests from several banks at once reads low. The count never exceeds the
-true number. A ring read shows a counter as it was at most
-16 ``ring_clk`` cycles earlier. After a core reset the shadows keep the
+Counters are 32 bits and wrap. ``PENDING_SETS`` counts every such request,
+including several from different banks in one cycle. A ring read shows a
+counter as it was at most 16 ``ring_clk`` cycles earlier. After a core reset the shadows keep the
 counts from before the reset until the clear pass has ended, then show the
 restarted counts within 16 ``ring_clk`` cycles. After a ring reset the
 shadows read zero until the next copy arrives, within 16 ``ring_clk``

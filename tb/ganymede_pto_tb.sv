@@ -2029,9 +2029,20 @@ module ganymede_pto_tb;
   // pending: file requests that overflow into the pending set, on every bit
   //--------------------------------------------------------------------------
 
+  // A list operation holds its place for at least this many cycles, so four
+  // places take at most one request from the lanes' slots this often each
+  localparam int LIST_OP_MIN_CYCLES = 6;
+
   task automatic run_pending();
     logic [31:0] sets_before;
     logic [31:0] sets_after;
+    longint first_cyc;
+    longint last_cyc;
+    longint n0;
+    longint requests;
+    longint span;
+    longint taken_max;
+    longint sets_min;
     int c;
     int rounds = 4;
     max_cycles = 60_000 + longint'(rounds) * 60_000;
@@ -2047,6 +2058,8 @@ module ganymede_pto_tb;
       note($sformatf("round %0d: every connection moved to a deadline a few ticks ahead", r));
       ring_read(8'h15, sets_before);
       wait_cycles(1 + 5 * r);
+      n0 = n_acks;
+      first_cyc = cyc;
 
       // Offer both ports every cycle, so that each lane files a request every
       // fourth cycle and walks the words of one bit group after the other
@@ -2055,10 +2068,24 @@ module ganymede_pto_tb;
         dq[k & 1].push_back(make_ack(c, 1 + (((k / 8) + k) & 1), 4 + ((k / 8) & 3), 1'b0));
       end
       quiesce(200);
+      last_cyc = (acc_cyc[0] > acc_cyc[1]) ? acc_cyc[0] : acc_cyc[1];
       ring_read(8'h15, sets_after);
-      note($sformatf("%0d requests went to the pending set", sets_after - sets_before));
-      if (sets_after - sets_before < 512)
-        err($sformatf("only %0d of 2048 requests went to the pending set", sets_after - sets_before));
+
+      // Every ACK moves a linked deadline earlier, so it sends one request.
+      // Requests reach the wheel from 7 cycles after the first acceptance to
+      // at most 64 after the last, the lanes' slots hold 8 at the end, and the
+      // rest found their slot full.
+      requests = n_acks - n0;
+      span = last_cyc - first_cyc + 64;
+      taken_max = 4 * (span / LIST_OP_MIN_CYCLES + 1);
+      sets_min = requests - taken_max - 8;
+      note($sformatf("PENDING_SETS rose by %0d for %0d requests over %0d cycles, of which at least %0d found their slot full",
+                     sets_after - sets_before, requests, span, sets_min));
+      if (longint'(sets_after - sets_before) < sets_min)
+        err($sformatf("PENDING_SETS rose by %0d, but at least %0d of %0d requests found their slot full",
+                      sets_after - sets_before, sets_min, requests));
+      if (longint'(sets_after - sets_before) > requests)
+        err($sformatf("PENDING_SETS rose by %0d for %0d requests", sets_after - sets_before, requests));
 
       // A request lost in the pending set leaves its entry thousands of ticks away
       tick();

@@ -102,7 +102,11 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
   the due list, is still unreported one tick after its load, and reaches
   `exp_valid` 30 cycles or more after `exp_ready` rises, against 16.
 - `PENDING_SETS` reads low under bursts of pending-set requests from several
-  banks; the interface description lists this saturation.
+  banks, because the RTL counts one request a cycle through a backlog that
+  saturates at 63, against the interface description, which counts every
+  request. The bench run `+test=pending` fails on it and stays in as a listed
+  miss: each round of 2,048 requests over 1,089 cycles raises the counter by
+  1,081 to 1,084, where at least 1,312 requests found their slot full.
 - The queue model gives 1.26 ACK events a cycle at four banks
   (`python3 model/queue_model.py`), below the specification's "about 1.5";
   the block is built with eight banks, where the bench measures 2.000.
