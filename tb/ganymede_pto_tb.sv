@@ -229,6 +229,7 @@ module ganymede_pto_tb;
   longint n_acc_window = 0;
   int     max_late_ticks = -1000;
   longint n_reports_total = 0;
+  int     reports_of [NCONN];
 
   function automatic logic [31:0] time_at(longint c);
     return time_hist[int'(c % 256)];
@@ -688,6 +689,7 @@ module ganymede_pto_tb;
       note($sformatf("trace: record conn %0d kind %0d space %0d count %0d first %0d", c, kind, space, count, first_cyc));
     early_seen = 1'b0;
     n_reports_total++;
+    reports_of[c]++;
     if (kind)
       n_probe++;
     else
@@ -2435,6 +2437,10 @@ module ganymede_pto_tb;
                                          (i & 1) ? 2'd2 : 2'd1, 2'(i % 3), 14'd0));
   endtask
 
+  // The far end of the horizon test, in ticks from the start of the wheel run
+  localparam int HORIZON_JUMP = 254_000;
+  localparam int HORIZON_END = 272_000;
+
   task automatic run_wheel();
     logic [21:0] t0;
     logic [21:0] f;
@@ -2443,7 +2449,7 @@ module ganymede_pto_tb;
                      5000, 8191, 8192, 65536, 99999, 100000, 100001, 200000, 262143, 262144, 262145,
                      266000, 270000};
     void'($value$plusargs("wheel_span=%d", span));
-    max_cycles = 200_000 + longint'(span) * 4;
+    max_cycles = 200_000 + longint'(span) * 4 + longint'(HORIZON_END) * 4;
     start_bench(32'h0 - 32'd480_000 + 32'd3);
     cfg_write(8'h01, 32'd1);
     order_check = 1'b1;
@@ -2476,6 +2482,18 @@ module ganymede_pto_tb;
     sweep_to(t0 + 22'(span), 2048);
     $display("FIGURE wheel_cycles_per_tick %0.2f", real'(wheel_sweep_cycles) / real'(wheel_sweep_ticks));
     $display("FIGURE wheel_out_of_order_reports %0d", out_of_order);
+
+    // Step time to a few thousand ticks short of the horizon in one jump, then
+    // sweep past it in chunks, so that the farthest level-3 slot is cascaded
+    // before the deadlines filed there are due
+    if (span < HORIZON_JUMP) begin
+      note($sformatf("jumping to tick %0d, then sweeping to %0d", HORIZON_JUMP, HORIZON_END));
+      sweep_to(t0 + 22'(HORIZON_JUMP), HORIZON_JUMP - span);
+      sweep_to(t0 + 22'(HORIZON_END), 2048);
+    end
+    for (int i = 0; i < 30; i++)
+      if (offs[i] >= 262_143 && tick_diff(now_tick(), t0 + 22'(offs[i])) >= 0 && reports_of[100 + i] == 0)
+        err($sformatf("conn %0d with its deadline %0d ticks ahead, past the horizon, never reported", 100 + i, offs[i]));
     for (int i = 0; i < 30; i++)
       cmd_run(2'd3, 100 + i, '0);
     for (int c = 1; c <= 4; c++)
@@ -3062,6 +3080,7 @@ module ganymede_pto_tb;
     void'($urandom(seed));
     for (int c = 0; c < NCONN; c++) begin
       c_cmd_queued[c] = 0;
+      reports_of[c] = 0;
     end
     for (int b = 0; b < 8; b++)
       last_lane_stall_cyc[b] = -1_000_000;

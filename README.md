@@ -110,9 +110,6 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
 - The queue model gives 1.26 ACK events a cycle at four banks
   (`python3 model/queue_model.py`), below the specification's "about 1.5";
   the block is built with eight banks, where the bench measures 2.000.
-- No sign-off run reaches a deadline past the 4.19 s horizon; the bench's
-  `+wheel_span=272000` does, outside the sign-off set, and has not been run
-  on this commit.
 - `cmd_rsp_status` is unknown after reset until the first response. It is
   response data read only with `cmd_rsp_valid`, so the four-state reset check
   leaves it out.
