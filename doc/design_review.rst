@@ -48,7 +48,7 @@ names the testbench run (``+test=NAME``) or flow check that covers it.
      - A request that finds its slot full sets a bit in the pending set, so
        a lane never waits on the wheel; the sweep waits only on the lane at
        its head.
-     - ``backpressure``
+     - ``backpressure``, ``pending``, ``resume``
    * - R5
      - A probe record waited in the collector while an unload passed the
        lane and answered; a reload of the connection was then probed with
