@@ -633,8 +633,11 @@ Budgets
 SRAMs, so a lane takes at most one event every second cycle. At 8 banks and two
 events a cycle spread evenly, each SRAM is half busy, and the 8-entry bank
 queues absorb the bursts. The throughput run of the testbench measures the
-accepted rate (``FIGURE ack_per_cycle``), which must be at least 1.99. The
-queue model of the reference model gives about 1.5 at four banks.
+accepted rate (``FIGURE ack_per_cycle``), which must be at least 1.99. At
+four banks the queue model of the reference model gives 1.26 with the wheel
+taking 10% of the deadline SRAM cycles, and the same run of the testbench on a
+four-bank build (``make bench4``) measures 1.274, below the 1.5 that the
+requirements expect there. The block is built with eight banks.
 
 **Latency.** Without contention an accepted event's new deadline reaches the
 sweep within 12 cycles:

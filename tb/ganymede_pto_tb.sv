@@ -1061,6 +1061,9 @@ module ganymede_pto_tb;
   int     gen_crowd_hi = 0;
   int     gen_crowd_pct = 0;
   int     wl_bank [2];
+
+  // Banks of the design, 8 unless a build with fewer says so with +banks=
+  int     bank_count = 8;
   bit     gen_follow = 1'b0;
   int     gen_pct_idle = 0;
   int     first_cmd_id = 0;
@@ -1123,7 +1126,7 @@ module ganymede_pto_tb;
     other = offer_valid[1 - p] ? int'(offer_data[1 - p][10:0]) : -1;
     for (int tries = 0; tries < 16; tries++) begin
       if (gen_mode == GEN_WORKLOAD) begin
-        c = ($urandom_range(0, 255) << 3) | ((wl_bank[p] + 4 * p) & 7);
+        c = ($urandom_range(0, 255) << 3) | ((wl_bank[p] + bank_count / 2 * p) % bank_count);
       end else if (gen_mode == GEN_CROWD && gen_crowd_pct > 0 && $urandom_range(0, 99) < gen_crowd_pct) begin
         c = $urandom_range(gen_crowd_lo, gen_crowd_hi);
       end else begin
@@ -1184,7 +1187,7 @@ module ganymede_pto_tb;
       return '0;
     ok = 1'b1;
     if (gen_mode == GEN_WORKLOAD)
-      wl_bank[p] = (wl_bank[p] + 1) & 7;
+      wl_bank[p] = (wl_bank[p] + 1) % bank_count;
     r = $urandom_range(0, 99);
     if (r < gen_pct_none)
       kind = 0;
@@ -1335,7 +1338,7 @@ module ganymede_pto_tb;
       8'h00: return ID_VALUE;
       8'h01: return 32'(ring_gran);
       8'h02: return 32'(ring_init);
-      8'h03: return 32'd8;
+      8'h03: return 32'(bank_count);
       8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15: begin
         any = 1'b1;
         return '0;
@@ -1770,11 +1773,26 @@ module ganymede_pto_tb;
   task automatic run_workload();
     longint w0;
     real rate;
+    logic [31:0] v;
     max_cycles = 150_000;
     start_bench(32'h0001_0000 + $urandom_range(0, 4095));
     cfg_write(8'h01, 32'd8);
-    note("loading 2048 connections");
-    load_range(0, NCONN - 1, 20, 40, 2, 6, 1, 4, 10, 1);
+
+    // A build with fewer banks takes the workload over the banks it has
+    if (bank_count != 8) begin
+      ring_read(8'h03, v);
+      if (v != 32'(bank_count))
+        err($sformatf("BANKS reads %0d, the run asked for %0d", v, bank_count));
+    end
+    if (bank_count == 8) begin
+      note("loading 2048 connections");
+      load_range(0, NCONN - 1, 20, 40, 2, 6, 1, 4, 10, 1);
+    end else begin
+      note($sformatf("loading the %0d connections of %0d banks", NCONN / 8 * bank_count, bank_count));
+      for (int c = 0; c < NCONN; c++)
+        if (c % 8 < bank_count)
+          load_range(c, c, 20, 40, 2, 6, 1, 4, 10, 1);
+    end
     gen_mode = GEN_WORKLOAD;
     gen_duty = 100;
     gen_pct_loss = 10;
@@ -2953,7 +2971,7 @@ module ganymede_pto_tb;
     if (v != ID_VALUE)
       err($sformatf("ID reads %h", v));
     ring_read(8'h03, v);
-    if (v != 32'd8)
+    if (v != 32'(bank_count))
       err($sformatf("BANKS reads %0d", v));
 
     note("write every register");
@@ -3077,6 +3095,7 @@ module ganymede_pto_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace=%d", trace_conn));
+    void'($value$plusargs("banks=%d", bank_count));
     void'($urandom(seed));
     for (int c = 0; c < NCONN; c++) begin
       c_cmd_queued[c] = 0;

@@ -107,9 +107,11 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
   request. The bench run `+test=pending` fails on it and stays in as a listed
   miss: each round of 2,048 requests over 1,089 cycles raises the counter by
   1,081 to 1,084, where at least 1,312 requests found their slot full.
-- The queue model gives 1.26 ACK events a cycle at four banks
-  (`python3 model/queue_model.py`), below the specification's "about 1.5";
-  the block is built with eight banks, where the bench measures 2.000.
+- At four banks the queue model gives 1.26 ACK events a cycle
+  (`python3 model/queue_model.py`) and the workload run of the bench on a
+  four-bank build measures 1.274 (`make bench4`), below the 1.5 that the
+  requirements expect there; the block is built with eight banks, where the
+  bench measures 2.000.
 - `cmd_rsp_status` is unknown after reset until the first response. It is
   response data read only with `cmd_rsp_valid`, so the four-state reset check
   leaves it out.
@@ -128,6 +130,7 @@ platform folder; nothing of the kit is copied here.
 | `make ci` | the test command (what `.ci/run` calls): reference model, bench, coverage and mutants, then synthesis, floorplan, power grid, placement without the timing-driven passes, the floorplan check and an early sign-off run |
 | `make model` | model self-test, vector check, throughput table |
 | `make bench` | `signoff run` of the bench alone |
+| `make bench4` | the workload run on a four-bank build, in `build/bench4`, printing its `FIGURE ack_per_cycle` |
 | `make place` | synthesis through timing-driven detailed placement |
 | `make cts`, `make groute`, `make grepair`, `make droute`, `make eco` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, repairs on the routed database |
 | `make finish`, `make views` | fill, final database, netlists, SDC and GDS; abstract, timing models and parasitics of both corners |
