@@ -41,7 +41,7 @@ twelve runs, and none fails:
        low link bits are its tag, and the upper bits reach only the link
        engine's value register, which is reloaded before any write. A wider
        hand-made version gave logs identical cycle for cycle. This is a
-       reading of the RTL, not a proof.
+       reading of the RTL, not a proof; it is set out below.
    * - 25, ``pto_wheel.v:406``
      - Whether the sweep waits for a refusing lane after a pass with or
        without progress. Reports move by tens of cycles (``commands`` ends
@@ -55,6 +55,23 @@ Each stays inside what the specification promises ("about six cycles" a
 step, and a full slot may delay the next by up to one tick), so no test can
 hold them without a sweep rate under request load that the specification
 does not give.
+
+Survivor 3 leaves ``wq_link`` unchanged when the wheel sends a read, so the
+read carries the link of the last link update to that bank instead of zero.
+No port can see it, for these reasons, each read from the RTL:
+
+- The wheel never sends a read and a link update to one bank in one cycle
+  (``read_go`` needs ``!bank_has_post``), so only the read's own
+  ``wq_link`` changes.
+- The bank port stores a read as ``{wq_link[11:2], wq_tag}``
+  (``pto_bank_port.v``, ``queue_field``), and the read returns
+  ``field[1:0]``, the tag, which the mutant does not touch.
+- ``field[11:2]`` of the queue head goes only to ``link_value``, which is
+  loaded in every cycle in which the link engine is idle. A link update
+  leaves the idle state at the same edge at which ``link_value`` takes that
+  update's own field, and ``link_value`` is written to the SRAM only while
+  the update holds, so a read's field is always overwritten before any
+  write.
 
 The same work found that a waiting sweep does not resume when an entry of a
 free lane becomes the head of the slot while ``exp_ready`` is low, although

@@ -26,3 +26,4 @@ function-4,2026-12-25,c6d8445 (tree e920d3b + bench change),bench and mutants,,,
 droute-2,2026-12-25,c6d8445 (tree 552601a),fill and detailed routing of grepair-3 (8 threads),,,,,0 (iteration 7),,,1098775 um; 2 h 31 min; violations 36406 4355 2903 48 11 7 7 0 in iterations 0 to 7; peak memory 44.9 GB
 signoff-1,2026-12-25,c6d8445 (tree 51ceb3d; layout droute-2 finished without the ECO),whole sign-off run in both modes,-165.4,-14850,-53.7,0,1 (M4 corner spacing),16730,115294,SIGNOFF FAIL: 21 passed; rtl structure crossings routing slack clocks electrical failed; DRC and LVS pass; IR 1.57%; 84.1 mW
 eco-5,2026-12-25,c6d8445 (tree fe6cc1e),routed ECO: tie fanout and hold repair (stopped),-165.4 (before),,-26.0 (before),,1682252 at 30% of iteration 0,,,66 tie cells and 19 hold buffers; detailed route stopped; no database written
+function-5,2026-12-26,c6d8445 (tree 01d9556),bench,,,,,,,,bench: resume and pending fail as listed misses (sweep does not resume; PENDING_SETS saturates); other runs pass; mutant 30 caught by the crowd sweep budget by hand; 1.274 ACK/cycle at four banks

@@ -2511,7 +2511,7 @@ module ganymede_pto_tb;
     end
     for (int i = 0; i < 30; i++)
       if (offs[i] >= 262_143 && tick_diff(now_tick(), t0 + 22'(offs[i])) >= 0 && reports_of[100 + i] == 0)
-        err($sformatf("conn %0d with its deadline %0d ticks ahead, past the horizon, never reported", 100 + i, offs[i]));
+        err($sformatf("conn %0d with its deadline %0d ticks ahead, at or past the horizon, never reported", 100 + i, offs[i]));
     for (int i = 0; i < 30; i++)
       cmd_run(2'd3, 100 + i, '0);
     for (int c = 1; c <= 4; c++)

@@ -90,10 +90,12 @@ Open items, each also in `signoff/pending` where a sign-off check judges it:
   buffers, above the 100,000 ceiling of the specification. The placer also
   leaves the corners of the core nearly empty and packs the cells toward
   its middle (`runs/final.png`).
-- Three mutants survive (`runs/function-4.rst`). Survivor 3 changes link
-  bits that no port sees, by a reading of the RTL. Survivors 25 and 30
-  change only the sweep's rate, which the specification does not bound
-  under request load.
+- Three mutants survived `function-4`. Survivor 3 changes link bits that
+  no port sees, by the reading of the RTL set out in `runs/function-4.rst`.
+  Survivor 30 is caught by the crowd run's sweep budget when applied by
+  hand (18,281 cycles against 18,004, `runs/function-5.rst`). Survivor 25
+  changes nothing that any run shows, and stays. The coverage and mutant
+  checks cannot run while the `resume` and `pending` runs fail.
 - A waiting sweep does not resume when an entry of a free lane becomes the
   head of its slot while `exp_ready` is low, against the specification
   (Wheel); found by the bench work of `function-4`, not yet changed in the
