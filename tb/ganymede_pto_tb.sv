@@ -115,6 +115,7 @@ module ganymede_pto_tb;
   int     order_slack = 128;
   int     backpressure_drain = 4096;
   int     trace_conn = -1;
+  int     bank_count = 8;
   string  order_msgs[$];
 
   // Errors and statistics
@@ -1061,9 +1062,6 @@ module ganymede_pto_tb;
   int     gen_crowd_hi = 0;
   int     gen_crowd_pct = 0;
   int     wl_bank [2];
-
-  // Banks of the design, 8 unless a build with fewer says so with +banks=
-  int     bank_count = 8;
   bit     gen_follow = 1'b0;
   int     gen_pct_idle = 0;
   int     first_cmd_id = 0;
