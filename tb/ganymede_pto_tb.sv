@@ -115,6 +115,7 @@ module ganymede_pto_tb;
   int     order_slack = 128;
   int     backpressure_drain = 4096;
   int     trace_conn = -1;
+  int     bank_count = 8;
   string  order_msgs[$];
 
   // Errors and statistics
@@ -229,6 +230,7 @@ module ganymede_pto_tb;
   longint n_acc_window = 0;
   int     max_late_ticks = -1000;
   longint n_reports_total = 0;
+  int     reports_of [NCONN];
 
   function automatic logic [31:0] time_at(longint c);
     return time_hist[int'(c % 256)];
@@ -601,6 +603,9 @@ module ganymede_pto_tb;
   int     watch_reports = 0;
   longint watch_last_cyc = 0;
   int     watch_max_late = 0;
+  longint watch_armed_before = 0;
+  int     watch_loaded_reports = 0;
+  longint watch_loaded_last_cyc = 0;
   longint rec_first_cyc;
   logic [31:0] rec_time_hi;
 
@@ -685,6 +690,7 @@ module ganymede_pto_tb;
       note($sformatf("trace: record conn %0d kind %0d space %0d count %0d first %0d", c, kind, space, count, first_cyc));
     early_seen = 1'b0;
     n_reports_total++;
+    reports_of[c]++;
     if (kind)
       n_probe++;
     else
@@ -744,6 +750,10 @@ module ganymede_pto_tb;
     if (x.dlo == watch_tick && !x.sup) begin
       watch_reports++;
       watch_last_cyc = first_cyc;
+      if (x.arm_cyc < watch_armed_before) begin
+        watch_loaded_reports++;
+        watch_loaded_last_cyc = first_cyc;
+      end
       if (tick_diff(t, watch_tick) > watch_max_late)
         watch_max_late = tick_diff(t, watch_tick);
     end
@@ -1114,7 +1124,7 @@ module ganymede_pto_tb;
     other = offer_valid[1 - p] ? int'(offer_data[1 - p][10:0]) : -1;
     for (int tries = 0; tries < 16; tries++) begin
       if (gen_mode == GEN_WORKLOAD) begin
-        c = ($urandom_range(0, 255) << 3) | ((wl_bank[p] + 4 * p) & 7);
+        c = ($urandom_range(0, 255) << 3) | ((wl_bank[p] + bank_count / 2 * p) % bank_count);
       end else if (gen_mode == GEN_CROWD && gen_crowd_pct > 0 && $urandom_range(0, 99) < gen_crowd_pct) begin
         c = $urandom_range(gen_crowd_lo, gen_crowd_hi);
       end else begin
@@ -1175,7 +1185,7 @@ module ganymede_pto_tb;
       return '0;
     ok = 1'b1;
     if (gen_mode == GEN_WORKLOAD)
-      wl_bank[p] = (wl_bank[p] + 1) & 7;
+      wl_bank[p] = (wl_bank[p] + 1) % bank_count;
     r = $urandom_range(0, 99);
     if (r < gen_pct_none)
       kind = 0;
@@ -1326,7 +1336,7 @@ module ganymede_pto_tb;
       8'h00: return ID_VALUE;
       8'h01: return 32'(ring_gran);
       8'h02: return 32'(ring_init);
-      8'h03: return 32'd8;
+      8'h03: return 32'(bank_count);
       8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15: begin
         any = 1'b1;
         return '0;
@@ -1761,11 +1771,26 @@ module ganymede_pto_tb;
   task automatic run_workload();
     longint w0;
     real rate;
+    logic [31:0] v;
     max_cycles = 150_000;
     start_bench(32'h0001_0000 + $urandom_range(0, 4095));
     cfg_write(8'h01, 32'd8);
-    note("loading 2048 connections");
-    load_range(0, NCONN - 1, 20, 40, 2, 6, 1, 4, 10, 1);
+
+    // A build with fewer banks takes the workload over the banks it has
+    if (bank_count != 8) begin
+      ring_read(8'h03, v);
+      if (v != 32'(bank_count))
+        err($sformatf("BANKS reads %0d, the run asked for %0d", v, bank_count));
+    end
+    if (bank_count == 8) begin
+      note("loading 2048 connections");
+      load_range(0, NCONN - 1, 20, 40, 2, 6, 1, 4, 10, 1);
+    end else begin
+      note($sformatf("loading the %0d connections of %0d banks", NCONN / 8 * bank_count, bank_count));
+      for (int c = 0; c < NCONN; c++)
+        if (c % 8 < bank_count)
+          load_range(c, c, 20, 40, 2, 6, 1, 4, 10, 1);
+    end
     gen_mode = GEN_WORKLOAD;
     gen_duty = 100;
     gen_pct_loss = 10;
@@ -1799,9 +1824,43 @@ module ganymede_pto_tb;
   // crowd: most connections in one slot under sustained traffic
   //--------------------------------------------------------------------------
 
+  // Sweep budget: cycles a step, and cycles for the first read and the last
+  // record's way to exp_*
+  localparam int SWEEP_STEP_BUDGET = 10;
+  localparam int SWEEP_START_CYCLES = 64;
+
+  // Count the connections whose current deadline lies in a slot
+  function automatic int slot_entries(logic [21:0] d);
+    int n;
+    int ci;
+    n = 0;
+    for (int c = 0; c < NCONN; c++) begin
+      ci = current_index(c);
+      if (ci >= 0 && c_inst[c][ci].dlo == d)
+        n++;
+    end
+    return n;
+  endfunction
+
+  // Check that the deadlines armed before their tick began were swept within the budget
+  function automatic longint check_sweep(string what, longint d0, int entries);
+    longint took;
+    took = watch_loaded_last_cyc - d0;
+    note($sformatf("%s: %0d entries in the slot, %0d reports of deadlines armed before the tick, the last %0d cycles into it",
+                   what, entries, watch_loaded_reports, took));
+    if (took > longint'(entries) * SWEEP_STEP_BUDGET + SWEEP_START_CYCLES)
+      err($sformatf("%s: %0d entries took %0d cycles, budget %0d a step and %0d to start", what,
+                    entries, took, SWEEP_STEP_BUDGET, SWEEP_START_CYCLES));
+    if (took >= 2 * CYCLES_PER_TICK)
+      err($sformatf("%s: last deadline reported %0d cycles after its tick began, after the end of the next tick",
+                    what, took));
+    return took;
+  endfunction
+
   task automatic run_crowd();
     logic [21:0] d;
     longint d0;
+    int entries;
     max_cycles = 200_000;
     late_ticks = 2;
     start_bench(32'h0123_0000 + 32'd2);
@@ -1837,6 +1896,8 @@ module ganymede_pto_tb;
       tick();
     note("crowded slot due");
     d0 = cyc;
+    watch_armed_before = d0;
+    entries = slot_entries(d);
     gen_crowd_pct = 3;
     n_acc_window = 0;
     measuring = 1'b1;
@@ -1853,6 +1914,7 @@ module ganymede_pto_tb;
     $display("FIGURE crowd_last_report_cycles %0d", watch_last_cyc - d0);
     if (watch_reports < 1000)
       err($sformatf("only %0d reports of the crowded slot", watch_reports));
+    $display("FIGURE crowd_sweep_cycles %0d", check_sweep("crowded slot under full ACK load", d0, entries));
     check_counters();
   endtask
 
@@ -2391,6 +2453,10 @@ module ganymede_pto_tb;
                                          (i & 1) ? 2'd2 : 2'd1, 2'(i % 3), 14'd0));
   endtask
 
+  // The far end of the horizon test, in ticks from the start of the wheel run
+  localparam int HORIZON_JUMP = 254_000;
+  localparam int HORIZON_END = 272_000;
+
   task automatic run_wheel();
     logic [21:0] t0;
     logic [21:0] f;
@@ -2399,7 +2465,7 @@ module ganymede_pto_tb;
                      5000, 8191, 8192, 65536, 99999, 100000, 100001, 200000, 262143, 262144, 262145,
                      266000, 270000};
     void'($value$plusargs("wheel_span=%d", span));
-    max_cycles = 200_000 + longint'(span) * 4;
+    max_cycles = 200_000 + longint'(span) * 4 + longint'(HORIZON_END) * 4;
     start_bench(32'h0 - 32'd480_000 + 32'd3);
     cfg_write(8'h01, 32'd1);
     order_check = 1'b1;
@@ -2432,6 +2498,18 @@ module ganymede_pto_tb;
     sweep_to(t0 + 22'(span), 2048);
     $display("FIGURE wheel_cycles_per_tick %0.2f", real'(wheel_sweep_cycles) / real'(wheel_sweep_ticks));
     $display("FIGURE wheel_out_of_order_reports %0d", out_of_order);
+
+    // Step time to a few thousand ticks short of the horizon in one jump, then
+    // sweep past it in chunks, so that the farthest level-3 slot is cascaded
+    // before the deadlines filed there are due
+    if (span < HORIZON_JUMP) begin
+      note($sformatf("jumping to tick %0d, then sweeping to %0d", HORIZON_JUMP, HORIZON_END));
+      sweep_to(t0 + 22'(HORIZON_JUMP), HORIZON_JUMP - span);
+      sweep_to(t0 + 22'(HORIZON_END), 2048);
+    end
+    for (int i = 0; i < 30; i++)
+      if (offs[i] >= 262_143 && tick_diff(now_tick(), t0 + 22'(offs[i])) >= 0 && reports_of[100 + i] == 0)
+        err($sformatf("conn %0d with its deadline %0d ticks ahead, at or past the horizon, never reported", 100 + i, offs[i]));
     for (int i = 0; i < 30; i++)
       cmd_run(2'd3, 100 + i, '0);
     for (int c = 1; c <= 4; c++)
@@ -2891,7 +2969,7 @@ module ganymede_pto_tb;
     if (v != ID_VALUE)
       err($sformatf("ID reads %h", v));
     ring_read(8'h03, v);
-    if (v != 32'd8)
+    if (v != 32'(bank_count))
       err($sformatf("BANKS reads %0d", v));
 
     note("write every register");
@@ -3015,9 +3093,11 @@ module ganymede_pto_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace=%d", trace_conn));
+    void'($value$plusargs("banks=%d", bank_count));
     void'($urandom(seed));
     for (int c = 0; c < NCONN; c++) begin
       c_cmd_queued[c] = 0;
+      reports_of[c] = 0;
     end
     for (int b = 0; b < 8; b++)
       last_lane_stall_cyc[b] = -1_000_000;

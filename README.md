@@ -129,6 +129,7 @@ platform folder; nothing of the kit is copied here.
 | `make ci` | the test command (what `.ci/run` calls): reference model, bench, coverage and mutants, then synthesis, floorplan, power grid, placement without the timing-driven passes, the floorplan check and an early sign-off run |
 | `make model` | model self-test, vector check, throughput table |
 | `make bench` | `signoff run` of the bench alone |
+| `make bench4` | the workload run on a four-bank build, in `build/bench4`, printing its `FIGURE ack_per_cycle` |
 | `make place` | synthesis through timing-driven detailed placement |
 | `make cts`, `make groute`, `make grepair`, `make droute`, `make eco` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, repairs on the routed database |
 | `make finish` | fill, final database, netlists, SDC and GDS |
