@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/3_pdn.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
@@ -38,6 +39,83 @@ puts "flow: [llength $scan_flops] flops swapped for scan flops"
 
 global_connect
 read_constraints $::env(FLOW_SDC)
+
+# Register each SRAM's read data beside its pins
+# Each bit of a bank port's read word and of a lane's RTT word is a flop in the
+# row of its SRAM output pin, just past the macro's keep-out on the pin side,
+# and stays there through global placement. Without them the port's logic of
+# the outer banks was drawn toward the wheel, past its own SRAM.
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc free_spot {y_pin x_from direction width} {
+    global rows taken
+    foreach row [lsort -integer -index 0 $rows] {
+        lassign $row y0 y1 x0 x1 orient site
+        if {$y_pin < $y0 || $y_pin >= $y1 || $x_from < $x0 - 4000 || $x_from > $x1 + 4000} continue
+        set x [expr {$direction > 0 ? max($x_from, $x0) : min($x_from, $x1) - $width}]
+        set x [expr {$x0 + ($direction > 0 ? int(ceil(($x - $x0) / double($site))) : int(floor(($x - $x0) / double($site)))) * $site}]
+        for {set step 0} {$step < 40} {incr step} {
+            set clear 1
+            foreach span [expr {[dict exists $taken $y0] ? [dict get $taken $y0] : {}}] {
+                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                    set clear 0
+                }
+            }
+            if {$clear && $x >= $x0 && $x + $width <= $x1} {
+                dict lappend taken $y0 [list $x [expr {$x + $width}]]
+                return [list $x $y0 $orient]
+            }
+            set x [expr {$x + $direction * $site}]
+        }
+    }
+    return {}
+}
+set anchored 0
+set anchors {}
+for {set bank 0} {$bank < 8} {incr bank} {
+    foreach {macro register bits} [list u_port.u_dl_sram.u_macro u_port.read_word 64 u_lane.u_rtt_sram.u_macro u_lane.rtt23 63] {
+        set sram [$block findInst "g_bank\\\[$bank\\\].$macro"]
+        set sram_box [$sram getBBox]
+        for {set bit 0} {$bit < $bits} {incr bit} {
+            set output [$sram findITerm "rd_out\[$bit\]"]
+            set flop ""
+            foreach iterm [[$output getNet] getITerms] {
+                set name [string map {\\ {}} [[$iterm getInst] getName]]
+                if {[string first "g_bank\[$bank\].$register\[$bit\]" $name] == 0} {
+                    set flop [$iterm getInst]
+                }
+            }
+            if {$flop eq ""} {
+                error "bank $bank $register bit $bit is not on rd_out\[$bit\]"
+            }
+            set pin [$output getBBox]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set east [expr {[$pin xMax] == [$sram_box xMax]}]
+            set width [[$flop getMaster] getWidth]
+            set from [expr {$east ? [$sram_box xMax] + 2 * $dbu : [$sram_box xMin] - 2 * $dbu}]
+            set spot [free_spot $y $from [expr {$east ? 1 : -1}] $width]
+            if {![llength $spot]} {
+                error "no row beside [$sram getName] for [$flop getName]"
+            }
+            lassign $spot x row_y orient
+            $flop setOrient $orient
+            $flop setLocation $x $row_y
+            $flop setPlacementStatus LOCKED
+            lappend anchors $flop
+            incr anchored
+        }
+    }
+}
+puts "flow: $anchored SRAM read registers placed beside their pins"
 
 # Set the placement density from the cells and the rows
 # A fixed target of 0.60 packed the cells into a lens around the centre and
@@ -256,7 +334,12 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legalize
+# The SRAM read registers are released afterwards, so that later stages may
+# move them a little when they legalize.
 detailed_placement
+foreach flop $anchors {
+    $flop setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 check_supplies
