@@ -525,16 +525,16 @@ the receive pipelines to the north and the retransmit scheduler to the south.
      - value
      - derivation
    * - cell area
-     - 14,934 um2
+     - 15,434 um2
      - synthesized netlist with every flop counted as its scan twin
    * - macro area
      - 11,411 um2
      - 16 x 702.24 um2 (256x64) plus 2 x 87.78 um2 (64x28)
    * - core
-     - 496.0 x 106.4 um
+     - 496.0 x 108.5 um
      - 50% utilization of cells and macros at a 4.5:1 outline, the width
        rounded up to the 16 um pitch of the M8 and M9 straps and the height
-       to whole row pairs (4.66:1, 49.9%)
+       to whole row pairs (4.57:1, 49.9%)
    * - bank tile width
      - 55.7 um
      - 2 x 16.72 um SRAMs plus a 22.2 um channel
@@ -542,18 +542,18 @@ the receive pipelines to the north and the retransmit scheduler to the south.
      - 10 um at each end, a 30.1 um centre gap
      - the channels take the rest of the width
    * - die
-     - 500.364 x 110.700 um
+     - 500.364 x 112.860 um
      - core plus 40 sites (2.16 um) at each side and 8 rows (2.16 um) at the
        top and bottom for the pin stubs
    * - trim strip
-     - 11.568 um (241 M4 pitches)
+     - 11.904 um (248 M4 pitches)
      - smallest multiple of the 0.048 um M4 pitch that takes the core to 56%
    * - trimmed core
-     - 496.0 x 94.77 um (351 rows), 56.04%
+     - 496.0 x 96.39 um (357 rows), 56.15%
      - the core height less the strip, cut to whole rows
    * - trimmed die
-     - 500.364 x 99.132 um
-     - the die less the strip, so the south margin grows to 2.20 um
+     - 500.364 x 100.956 um
+     - the die less the strip, so the south margin grows to 2.41 um
 
 The plan sized the core from the macro row, at about 416 um with 12 um
 channels, for about 8,500 um2 of cells. The cells came out nearly twice as
@@ -564,15 +564,18 @@ width instead and the channels are wider.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at the design of commit c6d8445. Every figure in the table
-above comes from its scan-inserted netlist, the synthesized netlist with every
-flop counted as its scan twin (19,575 scan flops), and both revisions are built
-from that netlist. The base core is 496.044 x 106.380 um at 49.9% (cells and
-macros over the core). The trimmed revision keeps the north edge and the macro
-row where they are and removes a strip of 11.568 um along the south edge, which
-gives 56.02% over the core less the strip and 56.04% once the core is cut to
-351 whole rows. Placement, clock tree and repairs add cells on top of these
-figures (50.6% after placement in run place-5). The floorplan stage derives
+The RTL is frozen at the design of commit 0f10588, which brought the clock
+gates into the RTL and the fixes to the sweep and the pending-set counter
+(the first freeze, at commit c6d8445, gave way to them). Every figure in the
+table above comes from its scan-inserted netlist, the synthesized netlist with
+every flop counted as its scan twin (19,900 scan flops and 259 clock gates),
+and both revisions are built from that netlist. The base core is 496.044 x
+108.540 um at 49.9% (cells and macros over the core). The trimmed revision
+keeps the north edge and the macro row where they are and removes a strip of
+11.904 um along the south edge, which gives 56.00% over the core less the
+strip and 56.15% once the core is cut to 357 whole rows. Placement, clock tree
+and repairs add cells on top of these figures (50.8% after placement in run
+place-8). The floorplan stage derives
 the strip from the netlist each time it runs. In the trimmed die the rows
 and the routing tracks of every layer keep their places measured from the
 north edge, so the rows stay on the M2 track pattern, whose offsets the
@@ -608,23 +611,64 @@ M7, and M8 and M9 carry the top-level grid.
 Clock, power and test
 ---------------------
 
-The clock enters at the centre of the north edge. The tree is built by the
-tool's clock tree builder from that pin, with BUFx12 buffers at every level
-and leaf clusters of at most 24 flops within 30 um, and its wires are
-estimated on M5. Buffers then go into every clock wire longer than 60 um, for
-the 60 ps limit on clock-pin slew. The tree does not yet follow the plan's structure of trunks
-along both bands and a branch down each channel. The clock gates form their
-own level, and the tool balances their branches against the ungated ones.
+The clock enters at the centre of the north edge. The flow builds the tree
+itself, from the registers up to the port, and balances it afterwards. The
+tool's own builder balanced the gated branches against the ungated ones only
+coarsely, which left 242 ps of register skew and up to 693 ps of insertion at
+the slow corner in the first routed design.
+
+.. list-table:: Clock tree levels, from the port down
+   :header-rows: 1
+
+   * - level
+     - cell
+     - drives
+   * - root and trunk
+     - BUFx24
+     - at most six trunk or branch buffers
+   * - branch
+     - BUFx16f
+     - at most six leaf buffers or clock gates
+   * - leaf
+     - BUFx12, or an ICGx4 clock gate
+     - at most 20 registers within 30 um
+   * - repeater
+     - BUFx16f
+     - any clock wire longer than 90 um
+   * - pad
+     - BUFx2
+     - a branch whose registers arrive early
+
+Each level is formed by halving its sinks across their longer side until a
+group is small enough for one buffer, which stands at the group's centre, so
+the trunk follows the block's length and every branch stays within its own
+part of the core. A clock gate drives one cluster of its registers in the
+place of a leaf buffer, and the flow clones it, on the same enables, for each
+further cluster of its group. Gated and ungated registers are then the same
+number of stages from the port, and each gate stands beside its registers.
+Every gate and clone is sized to ICGx4, whose delay is close to a leaf
+buffer's.
+
+Once the tree and the SRAM branches stand legally, each branch whose
+registers arrive early at the slow corner is padded with BUFx2 delay buffers
+ahead of its driver, as high in the tree as the registers below allow. The
+shortfall of whole buffers at one level is carried to the level below, so
+every register ends within about one pad (24 ps) of the latest. Padding only
+adds delay, so the slowest branch sets the insertion delay.
 
 SRAM clock pins are taken off the tree while it is built and then hang on an
-early branch. Each SRAM gets a buffer at its clock pin, fed from the nearest
-net of the ungated tree whose arrival leaves the SRAM at least 40 ps ahead of
-the registers that drive its inputs at the fast corner. That margin with the
-registers' clock-to-output covers the SRAMs' 50 ps hold without a buffer on
-each SRAM input. A branch more than 60 um from its SRAM reaches it through
-repeaters at most 60 um apart, whose delay counts in the choice. An SRAM that comes out more than 30 ps earlier than needed
-gets delay buffers ahead of its branch buffer, because its read data would
-otherwise reach the capturing registers too early. Port registers on all four
+early branch, chosen once the registers are balanced. Each SRAM gets a buffer
+at its clock pin, fed from the nearest net of the ungated tree whose arrival
+leaves the SRAM at least 40 ps ahead of the registers that drive its inputs
+at the fast corner. That margin with the registers' clock-to-output covers
+the SRAMs' 50 ps hold without a buffer on each SRAM input. The branch reaches
+its SRAM through BUFx12 repeaters at most 60 um apart, the first of them at
+the branch's own driver, so that the wire to the SRAM loads no register's
+branch. Their delay counts in the choice. An SRAM that no branch reaches in
+time takes the earliest it can reach, and hold repair makes up the rest. An
+SRAM that comes out more than 30 ps earlier than needed gets delay buffers
+ahead of its branch buffer, because its read data would otherwise reach the
+capturing registers too early. Port registers on all four
 edges are timed from the mean clock arrival, and the skew between them is read
 at sign-off.
 
@@ -655,9 +699,11 @@ output with the clock, so the gated clock only ever carries whole high phases.
 The test enable of every gate is ``scan_en``, so every flop takes each shift
 clock in scan mode. The wrapper is one ``ICGx2_ASAP7_75t_L`` cell (pins
 ``CLK``, ``ENA``, ``SE`` and ``GCLK``) in synthesis and in simulation alike,
-where the cell's own model gives the latch and the AND. The x2 size drives a
-group of about 20 flops, or the first buffers of a larger group, within the
-clock-pin slew limit, for 6% more area than the x1 size.
+where the cell's own model gives the latch and the AND. The clock tree stage
+sizes every gate to ICGx4 and clones it for each cluster of 20 registers of
+its group, as the clock tree description above gives, so the layout holds
+more gate cells than the RTL has instances. A clone shares its gate's enable
+and test enable, which is a change of buffering only.
 
 The enable of a gate is true in every cycle in which any register of its group
 changes, a synchronous reset included, so every gated register takes exactly
@@ -687,8 +733,8 @@ and L5 group also holds the state that the command found until the response
 has gone.
 
 An enable must settle before the rising edge reaches its gate, and the gate
-stands above its group in the tree, so an enable path has less of the cycle
-than a path into the group's flops. This matters most for the enables that
+is the last stage above its group in the tree, so an enable path has a little
+less of the cycle than a path into the group's flops. This matters most for the enables that
 start at an input port (``cmd_valid`` for the command capture and
 ``exp_ready`` for the expiry slots) and for the bank queues' write enables,
 which the dispatch decides in the same cycle.

@@ -28,22 +28,345 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [dict size $srams] SRAM clock pins taken off the tree"
 
-# Build the tree
-# BUFx12 at every level keeps the clock-pin slew low across the 500 um length,
-# and sink clusters of at most 24 flops within 30 um keep the leaf nets short.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
-    -repair_clock_nets
+# Build the clock trees
+# Each tree is built level by level from its registers up to its port. The
+# sinks of a level are split in halves across their longer side, again and
+# again, until each group is small enough for one buffer, which then stands at
+# the group's centre. Ungated registers go in clusters of at most 20 within
+# 30 um under a BUFx12 leaf buffer. A clock gate drives its own cluster in the
+# place of a leaf buffer, and is cloned for each further cluster of its
+# group. Branch buffers take six leaves, and BUFx24 trunk buffers six
+# branches each, up to one root buffer at the port. With eight a level, the
+# trunk nets carried up to 61 fF of wire and their buffers took 55 to 78 ps.
+set core_box [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - $dbu}] \
+            [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + $dbu}]]
+    }
+}
+proc inside_core {x y} {
+    global core_box macro_boxes dbu
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+        set move [lindex [lsort -real -index 0 [lmap move $moves {list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move}]] 0]
+        set x [expr {$x + [lindex $move 1]}]
+        set y [expr {$y + [lindex $move 2]}]
+    }
+    set x [expr {min(max($x, [$core_box xMin] + $dbu), [$core_box xMax] - 2 * $dbu)}]
+    set y [expr {min(max($y, [$core_box yMin] + $dbu), [$core_box yMax] - 2 * $dbu)}]
+    return [list [expr {int($x)}] [expr {int($y)}]]
+}
+proc sink_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# Split sinks {iterm x y} into groups of at most size, each within span um
+# of width plus height
+proc split_sinks {sinks size span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $size && $width + $height <= $span * $::dbu || [llength $sinks] == 1} {
+        return [list $sinks]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set parts [expr {max(2, ([llength $sinks] + $size - 1) / $size)}]
+    set half [expr {int(round(double(($parts + 1) / 2) * [llength $sinks] / $parts))}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_sinks [lrange $sorted $half end] $size $span]]
+}
+
+# Drive each group of sinks from a new buffer on the sinks' net
+set tree_count 0
+proc buffer_groups {net sinks size span master_name prefix} {
+    global block db tree_count
+    set master [$db findMaster $master_name]
+    set inputs {}
+    foreach group [split_sinks $sinks $size $span] {
+        set xs [lmap sink $group {lindex $sink 1}]
+        set ys [lmap sink $group {lindex $sink 2}]
+        lassign [inside_core [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+            [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]] x y
+        set buffer [odb::dbInst_create $block $master "${prefix}_buffer_$tree_count"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block "${prefix}_net_$tree_count"]
+        $branch setSigType CLOCK
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        [$buffer findITerm Y] connect $branch
+        [$buffer findITerm A] connect $net
+        lappend inputs [list [$buffer findITerm A] $x $y]
+        incr tree_count
+    }
+    return $inputs
+}
+
+proc build_tree {port} {
+    global block db
+    set root [[$block findBTerm $port] getNet]
+    set registers {}
+    set gates {}
+    foreach iterm [$root getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            lappend gates $inst
+        } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers [list $iterm {*}[sink_xy $iterm]]
+        } else {
+            error "$port drives [$inst getName]/[[$iterm getMTerm] getName], which is neither a register nor a clock gate"
+        }
+    }
+
+    # Clone each gate for every cluster of its registers
+    # A gate drives its registers directly, so that gated and ungated
+    # registers are the same number of stages from the port, with the gate in
+    # the place of a leaf buffer. A group larger than one cluster gets a clone
+    # of its gate, on the same enables, for each further cluster, and every
+    # gate stands at the centre of its cluster. Every gate is sized to ICGx4,
+    # whose delay is near a leaf buffer's and whose slew at 20 clock pins
+    # stays within the limit.
+    set level {}
+    set gated 0
+    set clones 0
+    set strong_gate [$db findMaster ICGx4_ASAP7_75t_L]
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks [list $iterm {*}[sink_xy $iterm]]
+            }
+        }
+        incr gated [llength $sinks]
+        set first 1
+        foreach group [split_sinks $sinks 20 30] {
+            if {$first} {
+                set cell $gate
+                set first 0
+            } else {
+                set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$clones"]
+                foreach pin {ENA SE} {
+                    [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set branch [odb::dbNet_create $block "[$output getName]_clone_$clones"]
+                $branch setSigType CLOCK
+                [$cell findITerm GCLK] connect $branch
+                foreach sink $group {
+                    [lindex $sink 0] disconnect
+                    [lindex $sink 0] connect $branch
+                }
+                [$cell findITerm CLK] connect $root
+                incr clones
+            }
+            $cell swapMaster $strong_gate
+            set xs [lmap sink $group {lindex $sink 1}]
+            set ys [lmap sink $group {lindex $sink 2}]
+            lassign [inside_core [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+                [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]] x y
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            lappend level [list [$cell findITerm CLK] $x $y]
+        }
+    }
+
+    # Leaf buffers of the ungated registers, then branch buffers over all leaves
+    set leaves [buffer_groups $root $registers 20 30 BUFx12_ASAP7_75t_L clock_leaf]
+    set level [buffer_groups $root [concat $leaves $level] 6 120 BUFx16f_ASAP7_75t_L clock_branch]
+    puts "flow: $port has [llength $registers] ungated registers on [llength $leaves] leaf buffers,\
+        [llength $gates] clock gates with $clones clones over $gated registers"
+
+    # Upper levels up to one root buffer at the port
+    while {[llength $level] > 1} {
+        set level [buffer_groups $root $level 6 1000 BUFx24_ASAP7_75t_L clock_trunk]
+    }
+    puts "flow: $port tree built with $::tree_count buffers so far"
+}
+
+foreach port {clk ring_clk} {
+    build_tree $port
+}
 
 # Buffer the tree's long wires
-# After the builder and its own wire repair, clock pins read up to 236 ps of
-# slew at the typical corner, worst at the ends of long wires. With buffers at
-# most 60 um apart the worst read 105 ps, and 32 pins stayed over the 60 ps
-# limit, against 189 without them (trials cts-7a and cts-7b).
-repair_clock_nets -max_wire_length 60
+# BUFx16f repeaters at most 90 um apart keep the slew at every tree pin well
+# within the 60 ps limit at the typical corner. At 60 um the longest path from
+# the port took one repeater more.
+# Only BUFx16f is offered, since the resizer would pick small buffers whose
+# slew breaks the limit on the next wire.
+set_dont_use [get_lib_cells BUF*]
+unset_dont_use [get_lib_cells BUFx16f_ASAP7_75t_L]
+repair_clock_nets -max_wire_length 90
+unset_dont_use [get_lib_cells BUF*]
+set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
 write_db $build_dir/5_1_tree.odb
+
+# Balance the register clock arrivals
+# The builder balances the gated branches against the ungated ones only
+# coarsely, and the wire buffers above shift some branches further. Each
+# branch whose registers arrive early is padded with BUFx2 delay buffers ahead
+# of its driver, as high in the tree as the registers below allow, until every
+# register is clocked within a few picoseconds of the latest one at the slow
+# corner. Padding only adds delay, so the latest branch sets the insertion.
+proc late_arrival {iterm} {
+    set value [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+    if {$value eq "" || $value eq "NULL"} {
+        error "[$iterm getName] has no clock arrival"
+    }
+    return $value
+}
+proc clock_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc clock_output {inst} {
+    foreach name {Y GCLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
+}
+
+# Walk the tree from a clock port, with each net's registers and child drivers
+proc clock_tree_nets {port} {
+    global block
+    set order {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend order $net
+        set registers {}
+        set children {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                lappend registers $iterm
+                continue
+            }
+            set output [clock_output $inst]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            if {[clock_input $inst] ne $iterm} continue
+            lappend children $inst
+            lappend pending [$output getNet]
+        }
+        dict set ::tree_registers $net $registers
+        dict set ::tree_children $net $children
+    }
+    return $order
+}
+
+set pad_master [$db findMaster BUFx2_ASAP7_75t_L]
+set pad_count 0
+set pad_step 24.0
+proc pad_driver {inst count} {
+    global block pad_master pad_count
+    set input [clock_input $inst]
+    set source [$input getNet]
+    $input disconnect
+    for {set i 0} {$i < $count} {incr i} {
+        set pad [odb::dbInst_create $block $pad_master "clock_pad_buffer_$pad_count"]
+        $pad setLocation {*}[$inst getLocation]
+        $pad setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "clock_pad_net_$pad_count"]
+        $net setSigType CLOCK
+        [$pad findITerm A] connect $source
+        [$pad findITerm Y] connect $net
+        set source $net
+        incr pad_count
+    }
+    $input connect $source
+}
+
+proc balance_clocks {} {
+    global pad_count pad_step
+    foreach port {clk ring_clk} {
+        for {set round 1} {$round <= 4} {incr round} {
+            set ::tree_registers {}
+            set ::tree_children {}
+            set order [clock_tree_nets $port]
+            set arrivals {}
+            dict for {net registers} $::tree_registers {
+                foreach iterm $registers {
+                    dict set arrivals $iterm [late_arrival $iterm]
+                }
+            }
+            set values [dict values $arrivals]
+            set latest [tcl::mathfunc::max {*}$values]
+            set earliest [tcl::mathfunc::min {*}$values]
+            puts [format "flow: %s round %d, %d registers clocked from %.1f to %.1f ps" \
+                $port $round [llength $values] $earliest $latest]
+
+            # Find the delay each net's driver can take
+            set room {}
+            foreach net [lreverse $order] {
+                set least 1e9
+                foreach iterm [dict get $::tree_registers $net] {
+                    set least [expr {min($least, $latest - [dict get $arrivals $iterm])}]
+                }
+                foreach child [dict get $::tree_children $net] {
+                    set least [expr {min($least, [dict get $room [[clock_output $child] getNet]])}]
+                }
+                dict set room $net $least
+            }
+
+            # Pad each driver by what its net can take beyond the padding above it
+            # Whole delay buffers fall short of the room at each level, and the
+            # shortfall is carried down to the drivers below.
+            set padded 0
+            set inserted [dict create [lindex $order 0] 0.0]
+            foreach net $order {
+                foreach child [dict get $::tree_children $net] {
+                    set child_net [[clock_output $child] getNet]
+                    set above [dict get $inserted $net]
+                    set extra [expr {[dict get $room $child_net] - $above}]
+                    set count [expr {$extra >= 1e8 ? 0 : int($extra / $pad_step)}]
+                    if {$count > 0} {
+                        pad_driver $child $count
+                        incr padded
+                    }
+                    dict set inserted $child_net [expr {$above + $count * $pad_step}]
+                }
+            }
+            puts "flow: $port round $round padded $padded drivers, $pad_count delay buffers in all"
+            estimate_parasitics -placement
+            if {!$padded} break
+        }
+    }
+}
+
+# Balance the registers
+# The SRAMs are hung afterwards on branches chosen from these arrivals.
+balance_clocks
 
 # Hang each SRAM on an early branch
 # A fakeram needs 50 ps of hold on every input at every corner. Its clock pin
@@ -140,7 +463,11 @@ dict for {sram old_net} $srams {
 # lies more than 60 um from the SRAM is carried there by BUFx12 repeaters at
 # most 60 um apart, each counted at 16 ps, so that no clock wire is long enough
 # to break the clock slew limit. Each SRAM keeps the latest branch that met its
-# target, or else the earliest, and one that is far too early is padded below.
+# target, or else the earliest it can reach, and one that is far too early is
+# padded below. Hold repair makes up what an SRAM still lacks. The first
+# repeater stands at the branch's driver, so the branch carries no wire to the
+# SRAM: its own registers were slowed by that load, and the balance then
+# padded the whole tree to them.
 set repeater_master [$db findMaster BUFx12_ASAP7_75t_L]
 set repeater_pitch 60.0
 set repeater_delay 16.0
@@ -163,12 +490,12 @@ proc hang {sram net} {
     dict set repeaters $sram {}
     $input disconnect
     lassign [dict get $tree $net] from arrival
-    set count [expr {int([distance $from $input] / $repeater_pitch)}]
+    set count [expr {int([distance $from $input] / $repeater_pitch) + 1}]
     lassign [$from getAvgXY] found x0 y0
     lassign [$input getAvgXY] found x1 y1
     set source $net
     for {set i 1} {$i <= $count} {incr i} {
-        set fraction [expr {double($i) / ($count + 1)}]
+        set fraction [expr {double($i - 1) / $count}]
         set inst [odb::dbInst_create $block $repeater_master "clock_early_repeater_$repeater_count"]
         $inst setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
         $inst setPlacementStatus PLACED
@@ -190,17 +517,25 @@ for {set round 1} {$round <= 6 && [llength $late]} {incr round} {
         set buffer [dict get $buffers $sram]
         set best ""
         set best_distance 1e9
+        set earliest ""
+        set earliest_arrival 1e9
         dict for {net driver} $tree {
             lassign $driver from arrival
             set length [distance $from [$buffer findITerm A]]
-            set latest [expr {[dict get $targets $sram] - 12.0 - $margin - $repeater_delay * int($length / $repeater_pitch)}]
-            if {$arrival <= $latest && $length < $best_distance} {
+            set reach [expr {$arrival + $repeater_delay * (int($length / $repeater_pitch) + 1)}]
+            set latest [expr {[dict get $targets $sram] - 12.0 - $margin}]
+            if {$reach <= $latest && $length < $best_distance} {
                 set best $net
                 set best_distance $length
             }
+            if {$reach < $earliest_arrival} {
+                set earliest $net
+                set earliest_arrival $reach
+            }
         }
         if {$best eq ""} {
-            error "no branch of the tree is early enough for [$sram getName]"
+            if {[dict exists $chosen $sram]} continue
+            set best $earliest
         }
         hang $sram $best
     }
@@ -280,6 +615,14 @@ dict for {sram buffer} $buffers {
     }
 }
 puts "flow: $late_count SRAMs are clocked later than their targets"
+detailed_placement
+
+# Balance the registers again on the legal placement
+# Legalizing moves the tree's buffers and pads a little, and the SRAM
+# branches add their first repeaters to the tree, so the registers are padded
+# once more from where they now stand.
+estimate_parasitics -placement
+balance_clocks
 detailed_placement
 
 # Reorder the scan chains by clock branch
