@@ -158,7 +158,7 @@ check that covers a case.
        holds data behind valid bits that stay on the free-running clock, and
        the two groups that reset name the reset in their enables. The
        specification now gives the reset of each group.
-     - ``reset_core``, ``pending``
+     - ``resets`` (core reset part), ``pending``
    * - G2
      - Each revision stitches its scan chains after placement and reorders
        them after the clock tree, so the trimmed revision's scan connections
@@ -221,8 +221,8 @@ check that covers a case.
        the request again after every acknowledge, so the core takes the
        written values within 16 ``ring_clk`` cycles of release, before the
        clear pass ends. The specification now says so.
-     - ``reset_core`` (granularity written, core reset in mid-traffic, later
-       deadlines checked against the written value), ``reset_ring``
+     - ``resets`` (granularity written, core reset in mid-traffic, later
+       deadlines checked against the written value, then the ring reset)
    * - G8
      - The core-side configuration registers and the ring-side counter
        shadows took data from the other domain through a gated clock, with
@@ -234,7 +234,7 @@ check that covers a case.
        an enable at the flops themselves, which leaves 259 gates. The holding
        registers already load only once the previous transfer has been
        acknowledged, and the specification now says so.
-     - ``ring``, ``reset_ring``, ``reset_core``; the crossings check at
+     - ``ring``, ``resets``; the crossings check at
        sign-off, not yet run on this netlist
    * - G9
      - The tap of each SRAM's clock branch is chosen from the raw clock

@@ -680,7 +680,7 @@ held to 2% of the supply on each rail, with 1.5 mW for each 256x64 SRAM and
 
 Full scan uses 16 chains, 15 on ``clk`` and 1 on ``ring_clk``, stitched by
 placement. No chain mixes clocks or ends on a synchronizer's first stage. The
-clock-domain chains are horizontal bands of 1,281 flops at most. Once the tree
+clock-domain chains are horizontal bands of 1,303 flops at most. Once the tree
 is built, each chain is reordered so that flops on one leaf net of the tree
 follow each other, keeping its ends and its last flop. The scan flops' hold
 check at their scan input holds in function too, because the library gives it

@@ -29,3 +29,4 @@ eco-5,2026-12-25,c6d8445 (tree fe6cc1e),routed ECO: tie fanout and hold repair (
 trim-place-1,2026-12-26,c6d8445 (tree 2868c92),placement without timing-driven passes (CI mode) of the trimmed revision,-663.9,-499660,not run,not run,not run,14934,104298,core 496 x 94.77 um (351 rows); strip 11.568 um; 58.6% after placement; 10.4% SLVT; pins match the base (pins-1)
 function-5,2026-12-26,8e46041,bench and mutants,,,,,,,,bench and coverage pass (100% lines and branches); 28 of 30 mutants (all) and 20 of 20 (control) caught; survivors 3 and 29
 tests-1,2026-12-26,c6d8445 (tree 01d9556),bench,,,,,,,,bench: resume and pending fail as listed misses (sweep does not resume; PENDING_SETS saturates); other runs pass; mutant 30 caught by the crowd sweep budget by hand; 1.274 ACK/cycle at four banks
+function-6,2026-12-26,0f10588 (tree 86d0e5b),bench coverage and mutants of make ci,,,,,,,,bench 16 of 16; 100% lines and branches; 30 of 30 mutants (all) and 20 of 20 (control); crowded slot swept in 15646 cycles against 18004

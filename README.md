@@ -11,111 +11,88 @@ It is one flat ASAP7 block, `ganymede_pto`, clocked at 800 MHz, with 16
 
 The picture is the routed design of run `droute-2` (commit 552601a, RTL of
 c6d8445) as written by `flow/scripts/finish.tcl`, without supply nets and
-fill, scaled down as `make picture` does: a 496 x 106 um core with the 16
-bank SRAMs in one row and the wheel's two SRAMs in the centre gap.
-`runs/place.png` shows the placed design of `place-7`.
+fill, scaled down as `make picture` does: the 16 bank SRAMs in one row and
+the wheel's two SRAMs in the centre gap. It is the last routed layout; the
+current RTL and scripts have been taken through global routing only.
+`runs/place.png` shows the placed design of `place-9`, the current RTL and
+scripts.
 
 ## Status
 
-RTL freeze is declared at the design of commit c6d8445: later RTL changes need
-a reason from a report, a review or a failing test. The outline figures of
-both revisions, from the frozen scan-inserted netlist, are in the
-specification (Floorplan, Outline at RTL freeze).
+RTL freeze is declared at the design of commit 0f10588: the clock gates are
+RTL instances of `pto_clock_gate`, the waiting sweep resumes, `PENDING_SETS`
+counts every request, and every register of the RTL survives synthesis under
+its own name. Later RTL changes need a reason from a report, a review or a
+failing test. The outline figures of both revisions come from its
+scan-inserted netlist (specification, Floorplan, Outline at RTL freeze).
 
-The full design has been taken to a routed GDS with the committed scripts
-(`place-7` to `droute-2`, `runs/route-2.rst`), and one whole sign-off run,
-`signoff-1`, has judged that GDS in both modes at the slow, typical and fast
-corners (`runs/signoff-1.rst`). Nothing is signed off: the run ends in
-SIGNOFF FAIL, and its misses stand in `signoff/pending`. The routed database
-of `signoff-1` is `7_droute.odb` finished directly
-(`make finish FLOW_BUILD=build/flowdr FLOW_ROUTED=build/flow/7_droute.odb`,
-then `signoff run ... -D layout=build/flowdr`), since the routed ECO stage
-has no routed result yet. `make signoff` finishes the same routed database,
-in `build/flow`, until the ECO stage routes cleanly. The block is flat, so
+Nothing is signed off. The last whole sign-off run, `signoff-1`, judged the
+routed GDS of the first RTL freeze (c6d8445) and ended in SIGNOFF FAIL
+(`runs/signoff-1.rst`). Since then the flow builds its own balanced clock
+tree, places the cells over the whole core, gives every tied pin its own tie
+cell and keeps every register's name through synthesis. The current RTL and
+scripts have been run through global routing and its repairs
+(`runs/route-3.rst`); detailed routing, the routed ECO and a new sign-off run
+are still to come, so the misses of `signoff-1` stay in `signoff/pending`
+with their figures until a run measures them again. The block is flat, so
 its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| ACK events accepted per cycle, 8 banks | at least 1.99 | 2.000 | `function-3`, `+test=workload`, 48c81e4 |
-| already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-2`, `+test=latency`, c6d8445 |
-| placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +30.0 ps, TNS 0 | `place-7`, 552601a |
-| routed setup, func, SS | met | -165.4 ps, 322 endpoints (open) | `signoff-1`, 51ceb3d |
-| routed hold, func and shift | met | -53.7 ps SS, -43.3 ps FF, 222 endpoints at FF (open) | `signoff-1`, 51ceb3d |
-| global routing overflow | none | 0 | `groute-4`, 552601a |
-| detailed routing | no violation | 0 from the router; 1 M4 corner spacing in sign-off (open) | `droute-2`, `signoff-1` |
-| DRC, LVS, IR drop | clean, clean, 2% a rail | DRC clean on 123 of 612 windows the tool drew, LVS clean on 115,784 nets, 1.57% on VDD | `signoff-1`, 51ceb3d |
-| gate-level bench, equivalence with the synthesized netlist | pass | pass | `signoff-1`, 51ceb3d |
-| scan shift through all 16 chains, four-state reset | pass | pass on the routed design | `signoff-1` layout, 51ceb3d |
-| clock skew, insertion, clock-pin slew | 60 ps, 400 ps, 60 ps | 242.4 ps, 693.4 ps at SS, 144.2 ps at TT (open) | `signoff-1` layout, 51ceb3d |
-| SLVT share | at most 32% of cells | 5.8% routed | `signoff-1` layout, 51ceb3d |
-| utilization, base outline | 50% | 49.9% from the netlist, 53.7% routed with taps | `signoff-1` layout, 51ceb3d |
-| outline | about 4.5:1 | 4.66:1, core 496 x 106 um | `place-7`, 552601a |
-| cells | about 50,000 | 115,294 routed (open) | `droute-2`, 552601a |
-| line and branch coverage | 90% | 100% of lines and branches | `function-5`, 8e46041 |
-| mutants, all modules | 26 of 30 | 28 of 30 | `function-5`, 8e46041 |
-| mutants, control logic | 14 of 20 | 20 of 20 | `function-5`, 8e46041 |
+| ACK events accepted per cycle, 8 banks | at least 1.99 | 2.000 | `function-6`, `+test=workload`, 86d0e5b |
+| ACK events accepted per cycle, 4 banks | about 1.5 | 1.274 (open) | `make bench4`, `tests-1`, 01d9556 |
+| already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-6`, `+test=latency`, 86d0e5b |
+| crowded slot of 2,048 entries swept under full ACK load | within the sweep budget (18,004 cycles in that run) | 15,646 cycles | `function-6`, `+test=crowd`, 86d0e5b |
+| line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
+| mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
+| mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
+| placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | PLACE_WNS | `place-9`, PLACE_COMMIT |
+| clock skew and insertion at SS, registers of `clk` | 60 ps, 400 ps | CTS_SKEW (placement estimate) | `cts-11`, CTS_COMMIT |
+| hold buffers after the clock tree | a few hundred | CTS_HOLD | `cts-11`, CTS_COMMIT |
+| global routing overflow | none | GR_OVERFLOW | `groute-5`, CTS_COMMIT |
+| setup and hold on global-route parasitics | met | GRREPAIR | `grepair-4`, CTS_COMMIT |
+| routed setup, func, SS | met | -165.4 ps (open, first freeze) | `signoff-1`, 51ceb3d |
+| routed hold, func and shift | met | -53.7 ps SS, -43.3 ps FF (open, first freeze) | `signoff-1`, 51ceb3d |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | DRC clean on 123 of 612 windows, LVS clean, 1.57% on VDD (first freeze) | `signoff-1`, 51ceb3d |
+| routed clock skew, insertion, clock-pin slew | 60 ps, 400 ps, 60 ps at TT | 242.4 ps, 693.4 ps, 144.2 ps (open, first freeze) | `signoff-1` layout, 51ceb3d |
+| SLVT share | at most 32% of cells | PLACE_SLVT placed | `place-9`, PLACE_COMMIT |
+| utilization, base outline | 50% | 49.9% from the netlist, PLACE_UTIL placed with taps | `place-9`, PLACE_COMMIT |
+| outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | `place-9`, PLACE_COMMIT |
+| trimmed outline | 56% | 56.15%, core 496.0 x 96.4 um, die 500.364 x 100.956 um | floorplan of the trim, 884e546 |
+| cells | about 100,000, at most 150,000 | PLACE_CELLS placed | `place-9`, PLACE_COMMIT |
 
-Open items, each also in `signoff/pending` where a sign-off check judges it:
+Open items, each also in `signoff/pending` where a check judges it:
 
-- Setup misses by 165.4 ps at SS on the routed design. The worst paths are
-  clock skew: a launching flop below a clock gate with four more buffer
-  levels than the capturing flop's branch gets its clock 164 ps later. The
-  tree is the tool's balanced tree from the north-centre pin, with gated and
-  ungated branches balanced coarsely, not the plan's trunks along both bands
-  with a branch down each channel. Register skew is 242.4 ps at SS against
-  60 ps, insertion up to 693.4 ps against 400 ps, clock-pin slew 144.2 ps at
-  TT against 60 ps, and four port registers miss the port skew bar (89.4 ps
-  at SS against 62.5 ps).
-- Hold misses by 53.7 ps at SS from `scan_in[0]` into a chain's first flop,
-  and 222 endpoints at FF. The routed ECO stage repairs hold and tie fanout
-  on the routed database. Its run `eco-5` inserted 66 tie cells and 19 hold
-  buffers, but its detailed route reported 1,682,252 violations at 30% of
-  the first iteration and was stopped; the cause was not found, so the
-  stage has no routed result yet. Setup repair there stops with RSZ-0074 (a
-  net whose kept global route misses pins) and is left out
-  (`runs/route-2.rst`).
-- One TIELO cell drives 66 pins across the die, with a slew of 4.8 ns. The
-  ECO stage gives every tied pin its own tie cell, but has not yet routed
-  (above); the placement stage does not split tie fanout.
-- The `rtl` check finds 3,100 registers whose next state differs from the
-  RTL. Synthesis merged the per-bank copies of the ring configuration and
-  left 99 wheel registers without names, so 2,854 RTL registers have no
-  partner and the cones that read them differ. The equivalence of the
-  final and synthesized netlists and the gate-level bench pass. The copies
-  are now marked `keep` in the RTL, and Yosys `synth -flatten` of the RTL
-  keeps all eight (280 flops, 19,820 in all, against 35 and 19,575 before),
-  but the netlist and layout have not been rebuilt. The unnamed wheel
-  registers are not yet addressed.
-- One M4 corner spacing violation that the router does not report, at
-  (204.38, 82.12) um between `_037007_` and `net14298`.
-- The design has about twice the planned cells at every bank count
-  (`runs/synth-banks.rst`), and 115,294 after routing with 12,664 hold
-  buffers, above the 100,000 ceiling of the specification. The placer also
-  leaves the corners of the core nearly empty and packs the cells toward
-  its middle (`runs/final.png`).
-- Two mutants survive (`runs/function-5.rst`). Survivor 3 changes link
-  bits that no port sees, by a reading of the RTL (`runs/function-4.rst`).
-  Survivor 29 changes only the sweep's rate, which the specification does
-  not bound under request load.
-- At four banks the design accepts 1.27 ACK events a cycle, below the
-  "about 1.5" of the requirements. This was measured with the bench's
-  workload on a build with `NUM_BANKS=4`, its connections mapped to the
-  built banks, outside the sign-off set; the queue model gives 1.26. The
-  deadline SRAM port is the limit (specification, Budgets), and even a port
-  without idle cycles would give only 1.37. The block is built with eight
-  banks, where the bench measures 2.000.
-- No sign-off run reaches a deadline past the 4.19 s horizon; the bench's
-  `+wheel_span=272000` does, outside the sign-off set, and has not been run
-  on this commit.
+- The current RTL and scripts have no routed layout yet. Detailed routing
+  takes about 2.5 hours and up to 45 GB of the machine's 47 GB, and the
+  router's memory grows with the share of the die routed whatever the
+  threads, allocator or fill (`runs/droute-mem.rst`); its cause was not
+  found. The base and trimmed revisions therefore route one after the other.
+- The routed ECO stage (tie fanout and hold on the routed database) has no
+  routed result (`eco-5`, `runs/route-2.rst`). Tie fanout is now split at
+  placement, so the ECO is left with hold alone; its detailed route's
+  1,682,252 violations were not explained.
+- CTS_OPEN
+- At four banks the design accepts 1.274 ACK events a cycle, below the
+  "about 1.5" of the requirements. The deadline SRAM's single port is the
+  limit (specification, Budgets): 64% of its cycles go to the lane, 29% to
+  the wheel and 7% stay idle, and even a port without idle cycles would give
+  1.37. The block is built with eight banks, where the bench measures 2.000.
+- The sweep of a crowded slot meets its budget of 10 cycles a step
+  (specification, Budgets), not the plan's 5 cycles a step; the crowd run
+  holds it to that budget.
+- One M4 corner spacing violation that the router does not report was found
+  in `signoff-1` at (204.38, 82.12) um; it will be judged again on the next
+  routed layout.
 - `cmd_rsp_status` is unknown after reset until the first response. It is
   response data read only with `cmd_rsp_valid`, so the four-state reset check
   leaves it out.
-- The detailed router needs 45 GB of the machine's 47 GB at 8 threads.
-- The trimmed revision (`ganymede_pto_trim`) has been taken through
-  floorplan, power grid and the quick placement of CI only
-  (`runs/trim-place-1.rst`). It has no routed layout, views or sign-off run
-  yet, and the pin comparison has run only on placed databases
-  (`runs/pins-1.rst`).
+- The bench's twelve runs take 44 to 48 s in all against the tool's 40 s
+  budget, which it reports as a note.
+- The trimmed revision (`ganymede_pto_trim`) has been taken through the
+  floorplan and the quick placement of CI (`runs/trim-place-1.rst`). It has
+  no clock tree, routed layout, views or sign-off run yet, and the pin
+  comparison has run only on placed databases (`runs/pins-1.rst`).
 
 ## Building
 
