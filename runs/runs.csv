@@ -30,3 +30,5 @@ trim-place-1,2026-12-26,c6d8445 (tree 2868c92),placement without timing-driven p
 function-5,2026-12-26,8e46041,bench and mutants,,,,,,,,bench and coverage pass (100% lines and branches); 28 of 30 mutants (all) and 20 of 20 (control) caught; survivors 3 and 29
 tests-1,2026-12-26,c6d8445 (tree 01d9556),bench,,,,,,,,bench: resume and pending fail as listed misses (sweep does not resume; PENDING_SETS saturates); other runs pass; mutant 30 caught by the crowd sweep budget by hand; 1.274 ACK/cycle at four banks
 function-6,2026-12-26,0f10588 (tree 86d0e5b),bench coverage and mutants of make ci,,,,,,,,bench 16 of 16; 100% lines and branches; 30 of 30 mutants (all) and 20 of 20 (control); crowded slot swept in 15646 cycles against 18004
+place-8,2026-12-26,27e1cfd (clock gates without the later fixes),timing-driven placement with the density from the rows,-4.1,-4.1,not run,not run,not run,,102554,density 0.493; 4.9% SLVT; cells spread over the whole core; bank 7's port 12 um west of its tile (floorplan check fails on it)
+place-9,2026-12-26,0f10588 (tree 86d0e5b),timing-driven placement with the SRAM read registers beside their pins,+21.1,0,not run,not run,not run,15832,103157,core 496.0 x 108.5 um (4.57:1); density 0.492; 50.6% placed; 5.1% SLVT; 67 tie cells of one pin; floorplan check passes (every bank's lane and port on its own SRAM pair)

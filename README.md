@@ -46,7 +46,7 @@ its sign-off timing is its flat timing.
 | line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
-| placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | PLACE_WNS | `place-9`, PLACE_COMMIT |
+| placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +21.1 ps, TNS 0 | `place-9`, 86d0e5b |
 | clock skew and insertion at SS, registers of `clk` | 60 ps, 400 ps | CTS_SKEW (placement estimate) | `cts-11`, CTS_COMMIT |
 | hold buffers after the clock tree | a few hundred | CTS_HOLD | `cts-11`, CTS_COMMIT |
 | global routing overflow | none | GR_OVERFLOW | `groute-5`, CTS_COMMIT |
@@ -55,11 +55,11 @@ its sign-off timing is its flat timing.
 | routed hold, func and shift | met | -53.7 ps SS, -43.3 ps FF (open, first freeze) | `signoff-1`, 51ceb3d |
 | DRC, LVS, IR drop | clean, clean, 2% a rail | DRC clean on 123 of 612 windows, LVS clean, 1.57% on VDD (first freeze) | `signoff-1`, 51ceb3d |
 | routed clock skew, insertion, clock-pin slew | 60 ps, 400 ps, 60 ps at TT | 242.4 ps, 693.4 ps, 144.2 ps (open, first freeze) | `signoff-1` layout, 51ceb3d |
-| SLVT share | at most 32% of cells | PLACE_SLVT placed | `place-9`, PLACE_COMMIT |
-| utilization, base outline | 50% | 49.9% from the netlist, PLACE_UTIL placed with taps | `place-9`, PLACE_COMMIT |
-| outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | `place-9`, PLACE_COMMIT |
+| SLVT share | at most 32% of cells | 5.1% placed | `place-9`, 86d0e5b |
+| utilization, base outline | 50% | 49.9% from the netlist, 50.6% placed with taps | `place-9`, 86d0e5b |
+| outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | `place-9`, 86d0e5b |
 | trimmed outline | 56% | 56.15%, core 496.0 x 96.4 um, die 500.364 x 100.956 um | floorplan of the trim, 884e546 |
-| cells | about 100,000, at most 150,000 | PLACE_CELLS placed | `place-9`, PLACE_COMMIT |
+| cells | about 100,000, at most 150,000 | 103,157 placed | `place-9`, 86d0e5b |
 
 Open items, each also in `signoff/pending` where a check judges it:
 
