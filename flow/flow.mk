@@ -39,7 +39,7 @@ flow_orfs = $(MAKE) --no-print-directory -C $(ORFS_FLOW) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(flow_dont_use)' \
 	RTL_FILES='$(abspath $(flow_rtl))'
 
-flow_openroad = FLOW_BUILD=$(FLOW_BUILD) FLOW_REVISION=$(FLOW_REVISION) FLOW_NETLIST=$(flow_netlist) FLOW_DONT_USE='$(flow_dont_use)' \
+flow_openroad = FLOW_BUILD=$(FLOW_BUILD) FLOW_REVISION=$(FLOW_REVISION) FLOW_BASE_BUILD=$(FLOW_BASE_BUILD) FLOW_NETLIST=$(flow_netlist) FLOW_DONT_USE='$(flow_dont_use)' \
 	FLOW_SDC=$(flow_sdc) FLOW_THREADS=$(FLOW_THREADS) FLOW_PLACE_MODE=$(FLOW_PLACE_MODE) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
@@ -86,8 +86,17 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.sig
 	$(flow_openroad) -log $(FLOW_BUILD)/3_pdn.log flow/scripts/pdn.tcl
 
 # Placement
-$(FLOW_BUILD)/place.sig: $(FLOW_BUILD)/3_pdn.odb flow-sign
-	$(call flow_sign,$(FLOW_BUILD)/3_pdn.odb $(flow_sdc) $(flow_setup) flow/scripts/place.tcl,$(flow_dont_use) $(FLOW_PLACE_MODE))
+# The trimmed revision stitches its chains in the order of the base's clock
+# tree database, so its placement follows that database.
+ifeq ($(FLOW_REVISION),trim)
+flow_scan_order := $(FLOW_BASE_BUILD)/5_cts.odb
+
+$(flow_scan_order): flow-sign
+	$(MAKE) cts FLOW_REVISION=base FLOW_BUILD=$(FLOW_BASE_BUILD)
+endif
+
+$(FLOW_BUILD)/place.sig: $(FLOW_BUILD)/3_pdn.odb $(flow_scan_order) flow-sign
+	$(call flow_sign,$(FLOW_BUILD)/3_pdn.odb $(flow_scan_order) $(flow_sdc) $(flow_setup) flow/scripts/place.tcl,$(flow_dont_use) $(FLOW_PLACE_MODE))
 
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/place.sig
 	$(flow_openroad) -log $(FLOW_BUILD)/4_place.log flow/scripts/place.tcl

@@ -625,99 +625,107 @@ estimate_parasitics -placement
 balance_clocks
 detailed_placement
 
-# Reorder the scan chains by clock branch
-# Each chain keeps its flops, its ends and its last flop, which placement chose
-# clear of any synchronizer. The others are grouped by the leaf net of the tree
-# that clocks them, groups run from west to east, and each flop's scan input is
-# taken straight from its new predecessor. Neighbours on one leaf net share their
-# clock, so few shift paths need hold buffers. Buffers left driving nothing are
-# removed.
-proc scan_source {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
-        if {[llength [$net getBTerms]]} {
-            return [list port $net]
+# Reorder the chains in the base revision only
+# The trimmed revision keeps the chains that its placement copied from the
+# base, because a reorder by its own clock branches would change the logic of
+# the frozen netlist, which both revisions ship from.
+if {$::env(FLOW_REVISION) ne "trim"} {
+    # Reorder the scan chains by clock branch
+    # Each chain keeps its flops, its ends and its last flop, which placement chose
+    # clear of any synchronizer. The others are grouped by the leaf net of the tree
+    # that clocks them, groups run from west to east, and each flop's scan input is
+    # taken straight from its new predecessor. Neighbours on one leaf net share their
+    # clock, so few shift paths need hold buffers. Buffers left driving nothing are
+    # removed.
+    proc scan_source {iterm} {
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 16} {incr depth} {
+            if {[llength [$net getBTerms]]} {
+                return [list port $net]
+            }
+            set from [driver_of $net]
+            if {$from eq "NULL"} {
+                return [list none $net]
+            }
+            set inst [$from getInst]
+            if {[$inst findITerm SI] ne "NULL"} {
+                return [list flop $inst]
+            }
+            set inputs [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+            if {[llength $inputs] != 1} {
+                return [list none $net]
+            }
+            set net [[lindex $inputs 0] getNet]
         }
-        set from [driver_of $net]
-        if {$from eq "NULL"} {
-            return [list none $net]
+        return [list none $net]
+    }
+    set successor {}
+    set heads {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SI] eq "NULL"} continue
+        lassign [scan_source [$inst findITerm SI]] kind source
+        switch $kind {
+            flop { dict set successor $source $inst }
+            port { lappend heads $inst }
+            none { error "the scan input of [$inst getName] comes from no flop or port" }
         }
-        set inst [$from getInst]
-        if {[$inst findITerm SI] ne "NULL"} {
-            return [list flop $inst]
+    }
+    if {[llength $heads] != 16} {
+        error "found [llength $heads] scan chain heads, expected 16"
+    }
+    set reordered 0
+    set released {}
+    foreach head $heads {
+        set chain [list $head]
+        while {[dict exists $successor [lindex $chain end]]} {
+            lappend chain [dict get $successor [lindex $chain end]]
         }
-        set inputs [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
-        if {[llength $inputs] != 1} {
-            return [list none $net]
+        set head_net [[$head findITerm SI] getNet]
+        set last [lindex $chain end]
+        set groups {}
+        foreach flop [lrange $chain 0 end-1] {
+            dict lappend groups [[$flop findITerm CLK] getNet] $flop
         }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return [list none $net]
-}
-set successor {}
-set heads {}
-foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] eq "NULL"} continue
-    lassign [scan_source [$inst findITerm SI]] kind source
-    switch $kind {
-        flop { dict set successor $source $inst }
-        port { lappend heads $inst }
-        none { error "the scan input of [$inst getName] comes from no flop or port" }
-    }
-}
-if {[llength $heads] != 16} {
-    error "found [llength $heads] scan chain heads, expected 16"
-}
-set reordered 0
-set released {}
-foreach head $heads {
-    set chain [list $head]
-    while {[dict exists $successor [lindex $chain end]]} {
-        lappend chain [dict get $successor [lindex $chain end]]
-    }
-    set head_net [[$head findITerm SI] getNet]
-    set last [lindex $chain end]
-    set groups {}
-    foreach flop [lrange $chain 0 end-1] {
-        dict lappend groups [[$flop findITerm CLK] getNet] $flop
-    }
-    set ordered {}
-    dict for {net flops} $groups {
-        set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
-        set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
-        lappend ordered [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $flops]
-    }
-    set order {}
-    foreach group [lsort -real -index 0 $ordered] {
-        lappend order {*}[lindex $group 1]
-    }
-    lappend order $last
-    set net $head_net
-    foreach flop $order {
-        set input [$flop findITerm SI]
-        if {[$input getNet] ne $net} {
-            lappend released [$input getNet]
-            $input disconnect
-            $input connect $net
-            incr reordered
+        set ordered {}
+        dict for {net flops} $groups {
+            set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
+            set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
+            lappend ordered [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $flops]
         }
-        set net [[$flop findITerm QN] getNet]
+        set order {}
+        foreach group [lsort -real -index 0 $ordered] {
+            lappend order {*}[lindex $group 1]
+        }
+        lappend order $last
+        set net $head_net
+        foreach flop $order {
+            set input [$flop findITerm SI]
+            if {[$input getNet] ne $net} {
+                lappend released [$input getNet]
+                $input disconnect
+                $input connect $net
+                incr reordered
+            }
+            set net [[$flop findITerm QN] getNet]
+        }
     }
+    set removed 0
+    while {[llength $released]} {
+        set net [lindex $released 0]
+        set released [lrange $released 1 end]
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        lappend released $input
+        incr removed
+    }
+    puts "flow: $reordered scan inputs reconnected, $removed idle buffers removed"
+} else {
+    puts "flow: scan chains kept in the base revision's order"
 }
-set removed 0
-while {[llength $released]} {
-    set net [lindex $released 0]
-    set released [lrange $released 1 end]
-    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    lappend released $input
-    incr removed
-}
-puts "flow: $reordered scan inputs reconnected, $removed idle buffers removed"
 
 # Time the ports against the built tree
 # Sourcing the SDC again moves each port budget onto the register nearest the

@@ -37,6 +37,129 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [llength $scan_flops] flops swapped for scan flops"
 
+# Find the pin that drives a net
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Trace a scan input back through buffers to the flop or scan_in port
+# that drives it
+proc scan_source {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set from [driver $net]
+        if {$from eq ""} break
+        set inst [$from getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+            return [list flop [$inst getName]]
+        }
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    return {none {}}
+}
+
+# List the flop names of each chain from scan_in to scan_out
+proc scan_chains {block} {
+    set successors {}
+    set heads {}
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SI] eq "NULL"} continue
+        lassign [scan_source [[$inst findITerm SI] getNet]] kind source
+        switch $kind {
+            flop {
+                if {[dict exists $successors $source]} {
+                    error "$source drives the scan inputs of two flops"
+                }
+                dict set successors $source [$inst getName]
+            }
+            port {
+                if {[dict exists $heads $source]} {
+                    error "$source drives the scan inputs of two flops"
+                }
+                dict set heads $source [$inst getName]
+            }
+            default {
+                error "the scan input of [$inst getName] comes from no flop or scan_in port"
+            }
+        }
+        incr count
+    }
+    if {[dict size $heads] != 16} {
+        error "found [dict size $heads] scan chain heads, expected 16"
+    }
+    set chains {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        if {![dict exists $heads "scan_in\[$chain\]"]} {
+            error "scan_in\[$chain\] drives no scan input"
+        }
+        set flops [list [dict get $heads "scan_in\[$chain\]"]]
+        while {[dict exists $successors [lindex $flops end]]} {
+            lappend flops [dict get $successors [lindex $flops end]]
+            if {[llength $flops] > $count} {
+                error "chain $chain runs in a loop"
+            }
+        }
+        lassign [scan_source [[$block findBTerm "scan_out\[$chain\]"] getNet]] kind last
+        if {$kind ne "flop" || $last ne [lindex $flops end]} {
+            error "chain $chain ends on [lindex $flops end], but scan_out\[$chain\] is driven from '$last'"
+        }
+        lappend chains $flops
+    }
+    return $chains
+}
+
+# Take the chains of the base revision
+# Both revisions ship from one scan-inserted netlist, so the trimmed revision
+# connects the same flops in exactly the order that the base's clock tree
+# stage left, and not by its own placement. Any other order would be a change
+# of logic against the base. The chains are read before placement, so that a
+# missing or different base fails at once.
+if {$::env(FLOW_REVISION) eq "trim"} {
+    set base_file [file join $::env(FLOW_BASE_BUILD) 5_cts.odb]
+    if {![file exists $base_file]} {
+        error "$base_file is missing, and the base revision's chains are read from it"
+    }
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $base_file
+    set base_names [scan_chains [[$base_db getChip] getBlock]]
+    odb::dbDatabase_destroy $base_db
+
+    set unchained {}
+    foreach flop $scan_flops {
+        dict set unchained [$flop getName] $flop
+    }
+    set base_chains {}
+    set chain 0
+    foreach names $base_names {
+        set flops {}
+        foreach name $names {
+            if {![dict exists $unchained $name]} {
+                error "chain $chain of the base holds $name, which is no scan flop here"
+            }
+            lappend flops [dict get $unchained $name]
+            dict unset unchained $name
+        }
+        lappend base_chains $flops
+        incr chain
+    }
+    if {[dict size $unchained]} {
+        error "[dict size $unchained] scan flops are on no chain of the base, [lindex [dict keys $unchained] 0] first"
+    }
+    puts "flow: every scan flop is on a chain of $base_file"
+}
+
 global_connect
 read_constraints $::env(FLOW_SDC)
 
@@ -146,18 +269,9 @@ if {[info exists ::env(FLOW_PLACE_MODE)] && $::env(FLOW_PLACE_MODE) eq "quick"} 
 }
 
 
-# Stitch the chains by location
-# Flops on clk fill chains 0 to 14 as horizontal bands, each running from the
-# west edge to the east, and the ring_clk flops form chain 15. A clock is
-# traced back through gates and buffers to its port.
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
+# Stitch the chains
+# Flops on clk form chains 0 to 14 and the ring_clk flops form chain 15. A
+# clock is traced back through gates and buffers to its port.
 proc source_port {net} {
     set key [$net getId]
     if {![info exists ::clock_ports($key)]} {
@@ -239,16 +353,19 @@ proc first_stage {flop} {
     return 0
 }
 
-proc stitch {chain flops} {
-    # Move a synchronizer's first stage away from the chain's end
+# Move a synchronizer's first stage away from the chain's end
+proc clear_end {chain flops} {
     for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
         if {![first_stage [lindex $flops $index]]} break
     }
     if {$index < 0} {
         error "chain $chain holds only synchronizer first stages"
     }
-    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+    return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+}
 
+# Connect the flops from scan_in to scan_out in the order given
+proc stitch {chain flops} {
     set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
     foreach flop $flops {
         [$flop findITerm SI] connect $net
@@ -284,16 +401,42 @@ proc stitch {chain flops} {
     }
 }
 
-set core_chains 15
-set core_flops [lsort -integer -index 2 [lsort -integer -index 1 $core_flops]]
-set length [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set band [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-    set band [lsort -integer -index 1 $band]
-    stitch $chain [lmap entry $band {lindex $entry 0}]
+if {$::env(FLOW_REVISION) eq "trim"} {
+    # Stitch the base revision's chains
+    set chain 0
+    foreach flops $base_chains {
+        stitch $chain $flops
+        incr chain
+    }
+
+    # Check the stitched chains against the base's
+    set chain 0
+    foreach stitched [scan_chains $block] flops $base_chains {
+        set names [lmap flop $flops {$flop getName}]
+        if {[llength $stitched] != [llength $names]} {
+            error "chain $chain holds [llength $stitched] flops, the base's [llength $names]"
+        }
+        if {$stitched ne $names} {
+            error "chain $chain differs from the base's in its order"
+        }
+        incr chain
+    }
+    puts "flow: 16 chains in the base's order, [join [lmap flops $base_chains {llength $flops}] {, }] flops"
+} else {
+    # Stitch by location
+    # Flops on clk fill chains 0 to 14 as horizontal bands, each running from
+    # the west edge to the east.
+    set core_chains 15
+    set core_flops [lsort -integer -index 2 [lsort -integer -index 1 $core_flops]]
+    set length [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set band [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+        set band [lsort -integer -index 1 $band]
+        stitch $chain [clear_end $chain [lmap entry $band {lindex $entry 0}]]
+    }
+    stitch 15 [clear_end 15 [lmap entry [lsort -integer -index 1 $ring_flops] {lindex $entry 0}]]
+    puts "flow: 16 chains, $length flops at most on clk and [llength $ring_flops] on ring_clk"
 }
-stitch 15 [lmap entry [lsort -integer -index 1 $ring_flops] {lindex $entry 0}]
-puts "flow: 16 chains, $length flops at most on clk and [llength $ring_flops] on ring_clk"
 
 # Remove tie cells left without loads
 foreach inst [$block getInsts] {
