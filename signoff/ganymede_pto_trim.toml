@@ -1,7 +1,8 @@
 # Ganymede-PTO sign-off configuration, trimmed revision
 # The trimmed revision is built from the base revision's synthesized netlist,
-# so apart from its limits, layout folder and netlist folder this file keeps
-# to the base configuration, which any change there must follow.
+# so apart from its limits, layout folder, netlist folder and frozen table
+# this file keeps to the base configuration, which any change there must
+# follow.
 include = "signoff/ganymede_pto_trim.limits.toml"
 design = "design.json"
 patience = 4
@@ -16,6 +17,12 @@ base = "build/flow"
 synth = "$base/results/asap7/ganymede_pto/base/1_synth.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
+
+# Logic against the base revision's final netlist
+[frozen]
+start = "$base/final.v"
+keep = ["logic"]
+reason = "both revisions ship from one frozen scan-inserted netlist, and the trimmed revision may change its logic only by buffering and sizing, with the base's scan chains in their order"
 
 # Functional mode: scan off, both clocks at speed
 [[mode]]
