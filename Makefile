@@ -15,7 +15,7 @@ CONFIG       := signoff/ganymede_pto.toml
 SIGNOFF_OUT  := build/signoff/full
 endif
 
-.PHONY: all ci model bench function early signoff signoff-trim own-checks bench4 clean picture
+.PHONY: all ci model bench function early signoff signoff-trim signoff-revision own-checks bench4 clean picture
 
 all: finish views
 
@@ -67,17 +67,29 @@ ci:
 	$(MAKE) model function
 	$(MAKE) place check-floorplan early FLOW_PLACE_MODE=quick
 
-# Full sign-off: the layout to GDS with its views, every check of the
-# sign-off tool in both modes, and the project's own scan, reset and layout
-# checks, which fail the target on a miss
-signoff: finish revision-views
+# Full sign-off of both revisions, the base first, then the trimmed
+# revision and its pins against the base's
+# The trimmed revision is still built and judged when the base misses, so one
+# run lists the misses of both, and the target then fails.
+signoff:
+	status=0; \
+	$(MAKE) signoff-revision FLOW_REVISION=base FLOW_BUILD=$(FLOW_BASE_BUILD) || status=1; \
+	$(MAKE) signoff-trim || status=1; \
+	exit $$status
+
+# The trimmed revision alone, then its pins against the base's
+signoff-trim:
+	status=0; \
+	$(MAKE) signoff-revision FLOW_REVISION=trim FLOW_BUILD=$(FLOW_TRIM_BUILD) || status=1; \
+	$(MAKE) compare-pins || status=1; \
+	exit $$status
+
+# One revision: the layout to GDS with its views, every check of the sign-off
+# tool in both modes, and the project's own scan, reset and layout checks,
+# which fail the target on a miss
+signoff-revision: finish revision-views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(FLOW_BUILD) --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
-
-# The same for the trimmed revision, then its pins against the base's
-signoff-trim:
-	$(MAKE) signoff FLOW_REVISION=trim FLOW_BUILD=$(FLOW_TRIM_BUILD)
-	$(MAKE) compare-pins
 
 own-checks:
 	$(MAKE) -k scan-shift reset-xsim layout-figures
