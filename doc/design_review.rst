@@ -165,11 +165,14 @@ check that covers a case.
        differ from the frozen netlist's, which is more than buffering and
        sizing.
      - high
-     - Holds, in the flow and not in the RTL. Open: the chains must be
-       stitched and ordered once before the freeze and kept in that order in
-       both revisions, with shift hold met by buffers alone.
-     - none yet (the trimmed revision's sign-off configuration has no frozen
-       netlist comparison)
+     - Holds, in the flow and not in the RTL. The trimmed revision's
+       placement now connects each chain's flops in the order of the base
+       revision's clock-tree database and fails if a flop or chain differs,
+       and its clock tree stage skips the reorder, so shift hold is met by
+       buffers alone.
+     - the trimmed revision's placement stage, and the frozen logic
+       comparison with the base's final netlist in its sign-off
+       configuration (not yet run on a full build)
    * - G3
      - An ``ICGx2`` cell drives one sixth of a ``BUFx12``, and 156 gates have
        62 to 290 flops below them, so the clock-pin slew limit fails unless

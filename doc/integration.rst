@@ -279,7 +279,9 @@ resets high. ``test_mode`` bypasses the reset synchronizers, so a low reset
 during shift would clear flops in mid-shift. There are 16 chains from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 are on ``clk`` and chain 15
 is on ``ring_clk``. Their lengths are printed by the scan shift check of the
-final run (``make scan-shift``).
+final run (``make scan-shift``). Both revisions have the same chains, with the
+same flops in the same order, so your scan patterns for the base revision
+serve the trimmed revision as well.
 
 Power
 -----
@@ -352,7 +354,10 @@ derives it from the netlist and prints it in its log. At RTL freeze it is
 ``build/pins/compare_pins.csv``, one row for each pin and supply strap with
 its edge, layer and place in both. It fails on any north, east or west pin
 that differs, on any south pin that is out of order, spaced differently or
-moved in x, and on any supply strap that differs. ``make signoff-trim``
-builds the trimmed revision to GDS with its views, runs its own sign-off
-configuration, ``ganymede_pto_trim``, at the same limits as the base, and
-then the pin comparison.
+moved in x, and on any supply strap that differs. ``make signoff`` builds
+and signs off the base revision, then the trimmed revision, and then runs the
+pin comparison. The trimmed revision has its own sign-off configuration,
+``ganymede_pto_trim``, at the same limits as the base, and it compares the
+trimmed revision's logic with the base's final netlist, where only buffers,
+sizes and cloned clock gates may differ. ``make signoff-trim`` repeats the
+trimmed revision's part alone.

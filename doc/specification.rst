@@ -685,7 +685,10 @@ is built, each chain is reordered so that flops on one leaf net of the tree
 follow each other, keeping its ends and its last flop. The scan flops' hold
 check at their scan input holds in function too, because the library gives it
 no condition on ``SE``, so shift paths between flops on different leaf nets
-need hold buffers, and the reorder keeps those few.
+need hold buffers, and the reorder keeps those few. The trimmed revision is
+not stitched by its own placement. It connects each chain's flops in exactly
+the order of the base revision's clock-tree database and skips the reorder, so
+its chains are those of the frozen netlist and differ only in buffers.
 Cells are LVT, with SLVT only where timing needs it and at most 32% of cells.
 
 Clock gates

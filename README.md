@@ -134,8 +134,8 @@ platform folder; nothing of the kit is copied here.
 | `make cts`, `make groute`, `make grepair`, `make droute`, `make eco` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, repairs on the routed database |
 | `make finish` | fill, final database, netlists, SDC and GDS |
 | `make views` | the hand-off views of both revisions: routed database, GDS, abstract, timing models and parasitics of both corners, netlist, SDC of both modes, pin placement |
-| `make signoff` | everything to GDS, a whole `signoff run` in both modes and corners, then the scan shift, four-state reset and layout checks |
-| `make signoff-trim` | the same for the trimmed revision, then `make compare-pins` |
+| `make signoff` | both revisions, the base first: everything to GDS, a whole `signoff run` in both modes and corners, then the scan shift, four-state reset and layout checks, and last `make compare-pins` |
+| `make signoff-trim` | the trimmed revision's part of `make signoff` alone, with `make compare-pins` |
 | `make compare-pins` | the trimmed revision's pins against the base's, on both final databases |
 | `make own-checks` | the scan shift, four-state reset and layout checks alone, on `build/flow/final.odb` |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
