@@ -1,0 +1,73 @@
+Runs place-9 to grepair-4: the second freeze with the flow's own clock tree
+===========================================================================
+
+The RTL of the second freeze (0f10588: clock gates in the RTL, the resumed
+sweep, every pending-set request counted, every register kept by name) was
+synthesized once and taken from the floorplan through the repairs on
+global-route parasitics with the committed scripts, at 8 threads:
+placement of 86d0e5b (``runs/place-9.rst``), clock tree of 884e546
+(``runs/cts-10.rst`` gives its trials). Detailed routing was not run in this
+session.
+
+Synthesis keeps every register: 19,900 flops, none with an automatic name
+(19,575 and 16 in the first freeze), and 259 clock gates from the RTL, none
+inferred.
+
+Clock tree
+----------
+
+The stage's own lines:
+
+.. code-block:: text
+
+   flow: clk has 5096 ungated registers on 318 leaf buffers, 257 clock gates with 878 clones over 14436 registers
+   flow: ring_clk has 298 ungated registers on 32 leaf buffers, 2 clock gates with 2 clones over 70 registers
+   flow: clk round 1, 19532 registers clocked from 327.9 to 403.0 ps
+   flow: clk round 4, 19532 registers clocked from 377.0 to 404.9 ps
+   flow: 117 repeaters made, 33 kept on the SRAM branches
+   flow: 1 SRAMs are clocked later than their targets
+   flow: clk round 1, 19532 registers clocked from 385.9 to 418.9 ps
+   flow: clk round 4, 19532 registers clocked from 392.0 to 421.0 ps
+   worst slack max -360.55
+   worst slack min -48.72
+   [INFO RSZ-0040] Inserted 19 buffers.
+   [INFO RSZ-0032] Inserted 764 hold buffers.
+   worst slack max 0.40
+   worst slack min -0.12
+
+The setup miss of 360 ps before repair was repaired with 19 buffers and 42
+resized cells; its paths were not read before the repair, so the cause is
+not recorded. The first four rounds
+balance the tree as built and legalized, the last four
+once the SRAM branches hang on it and everything is legal again. The
+registers of ``clk`` end within 29 ps of each other at the slow corner, but
+the latest arrives at 421 ps, 21 ps over the 400 ps that the plan allows:
+legalizing the tree and its 766 first pads moved the latest branch from 405
+to 419 ps. The SRAMs are clocked 139 to 182 ps at the fast corner, one of
+them 11 ps later than its target. These figures rest on wires estimated from
+placement, and the layout check measures them again on the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-9 (first freeze, tool's tree)
+     - cts-11
+   * - clock gates in the layout
+     - 341, inferred
+     - 259 from the RTL and 880 clones, all ICGx4
+   * - register arrival at SS, ``clk``
+     - 451 to 693 ps routed (signoff-1)
+     - 392 to 421 ps estimated
+   * - delay pads
+     - none
+     - 1,176
+   * - hold buffers after repair
+     - 6,706 (12,664 routed)
+     - 764
+   * - setup and hold after repair
+     - -7.1 ps, -0.8 ps
+     - +0.40 ps, -0.12 ps
+   * - cells
+     - 109,116
+     - 106,726 without taps

@@ -47,10 +47,10 @@ its sign-off timing is its flat timing.
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
 | placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +21.1 ps, TNS 0 | `place-9`, 86d0e5b |
-| clock skew and insertion at SS, registers of `clk` | 60 ps, 400 ps | CTS_SKEW (placement estimate) | `cts-11`, CTS_COMMIT |
-| hold buffers after the clock tree | a few hundred | CTS_HOLD | `cts-11`, CTS_COMMIT |
-| global routing overflow | none | GR_OVERFLOW | `groute-5`, CTS_COMMIT |
-| setup and hold on global-route parasitics | met | GRREPAIR | `grepair-4`, CTS_COMMIT |
+| clock skew and insertion at SS, registers of `clk` | 60 ps, 400 ps | 392 to 421 ps, within 29 ps, 421 ps insertion (placement estimate; insertion open) | `cts-11`, 884e546 |
+| hold buffers after the clock tree | a few hundred | 764 (12,664 in the routed layout of `signoff-1`) | `cts-11`, 884e546 |
+| global routing overflow | none | GR_OVERFLOW | `groute-5`, 884e546 |
+| setup and hold on global-route parasitics | met | GRREPAIR | `grepair-4`, 884e546 |
 | routed setup, func, SS | met | -165.4 ps (open, first freeze) | `signoff-1`, 51ceb3d |
 | routed hold, func and shift | met | -53.7 ps SS, -43.3 ps FF (open, first freeze) | `signoff-1`, 51ceb3d |
 | DRC, LVS, IR drop | clean, clean, 2% a rail | DRC clean on 123 of 612 windows, LVS clean, 1.57% on VDD (first freeze) | `signoff-1`, 51ceb3d |
@@ -72,7 +72,13 @@ Open items, each also in `signoff/pending` where a check judges it:
   routed result (`eco-5`, `runs/route-2.rst`). Tie fanout is now split at
   placement, so the ECO is left with hold alone; its detailed route's
   1,682,252 violations were not explained.
-- CTS_OPEN
+- The clock tree's insertion delay at SS comes out at 421 ps on the
+  placement estimate of `cts-11`, against the plan's 400 ps; the registers
+  are within 29 ps of each other (`runs/route-3.rst`). Legalizing the tree
+  and its first pads moved the latest branch from 405 to 419 ps. The tree is
+  built by the flow by halving its sinks, not as fixed trunks along the two
+  bands with a branch down each channel as the plan draws it
+  (specification, Clock, power and test).
 - At four banks the design accepts 1.274 ACK events a cycle, below the
   "about 1.5" of the requirements. The deadline SRAM's single port is the
   limit (specification, Budgets): 64% of its cycles go to the lane, 29% to
