@@ -70,8 +70,11 @@ Open items, each also in `signoff/pending` where a check judges it:
   found. The base and trimmed revisions therefore route one after the other.
 - The routed ECO stage (tie fanout and hold on the routed database) has no
   routed result (`eco-5`, `runs/route-2.rst`). Tie fanout is now split at
-  placement, so the ECO is left with hold alone; its detailed route's
-  1,682,252 violations were not explained.
+  placement, so the ECO is left with hold alone. Its detailed route's
+  1,682,252 violations were not explained. The stage removes the fill and
+  places it again before its detailed route, where the decap cells' M1 may
+  land under wires that are already routed; this was read from the script
+  and has not been tested.
 - The clock tree's insertion delay at SS comes out at 421 ps on the
   placement estimate of `cts-11`, against the plan's 400 ps; the registers
   are within 29 ps of each other (`runs/route-3.rst`). Legalizing the tree
