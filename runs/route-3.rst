@@ -71,3 +71,56 @@ placement, and the layout check measures them again on the routed design.
    * - cells
      - 109,116
      - 106,726 without taps
+
+Global routing and its repairs
+------------------------------
+
+.. code-block:: text
+
+   Total          5219814       1945276           37.27%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1350561 um
+   worst slack max -147.39
+   worst slack min -66.00
+   [INFO RSZ-0094] Found 742 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 63 buffers.
+   [INFO RSZ-0046] Found 1494 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2867 hold buffers.
+   worst slack max -89.40
+   tns max -8888.21
+   worst slack min 0.65
+
+``groute-5`` routed every net without overflow. On global-route parasitics
+the setup slack fell from +0.40 to -147.4 ps and the hold slack to -66.0 ps.
+``grepair-4`` brought setup to -89.4 ps (TNS -8,888 ps) and met hold with
+2,867 more hold buffers (3,631 in all, 109,732 cells without taps).
+
+The worst path, ``u_cmd.conn_q[1]`` to ``u_cmd.answer_data_q[29]``, is one of
+the command unit's own paths. It carries 1,258 ps from the launch clock pin
+to the endpoint, and its launch clock arrives 56 ps after its capture clock
+on these parasitics, with the 5% derates on both clock paths, which part
+right after the root. On global-route parasitics the trunk buffer
+``clock_trunk_buffer_608`` on both clock paths takes 115 to 130 ps, where
+the placement estimate gave 58 to 66 ps, so the balance drawn on the
+placement estimate does not hold on the routes. The next steps are to
+balance again on the clock nets' global routes, to route the trunk's long
+nets on the upper layers with a wider rule, and to read the command unit's
+long paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grepair-3 (first freeze)
+     - grepair-4
+   * - setup at SS
+     - -191.0 ps
+     - -89.4 ps, TNS -8,888 ps
+   * - hold
+     - -29.5 ps
+     - +0.65 ps
+   * - hold buffers
+     - 5,958
+     - 3,631 (764 after the tree, 2,867 here)
+   * - cells
+     - 115,294 routed
+     - 109,732 without taps

@@ -32,3 +32,6 @@ tests-1,2026-12-26,c6d8445 (tree 01d9556),bench,,,,,,,,bench: resume and pending
 function-6,2026-12-26,0f10588 (tree 86d0e5b),bench coverage and mutants of make ci,,,,,,,,bench 16 of 16; 100% lines and branches; 30 of 30 mutants (all) and 20 of 20 (control); crowded slot swept in 15646 cycles against 18004
 place-8,2026-12-26,27e1cfd (clock gates without the later fixes),timing-driven placement with the density from the rows,-4.1,-4.1,not run,not run,not run,,102554,density 0.493; 4.9% SLVT; cells spread over the whole core; bank 7's port 12 um west of its tile (floorplan check fails on it)
 place-9,2026-12-26,0f10588 (tree 86d0e5b),timing-driven placement with the SRAM read registers beside their pins,+21.1,0,not run,not run,not run,15832,103157,core 496.0 x 108.5 um (4.57:1); density 0.492; 50.6% placed; 5.1% SLVT; 67 tie cells of one pin; floorplan check passes (every bank's lane and port on its own SRAM pair)
+cts-11,2026-12-26,0f10588 (tree 884e546),own clock tree and repair,+0.40,0,-0.12,not run,not run,,106726,clk registers 392 to 421 ps at SS on the placement estimate; 259 gates and 880 clones; 1176 pads; 764 hold buffers
+groute-5,2026-12-26,0f10588 (tree 884e546),global routing,,,,0,not run,,,1350561 um; 4 min 17 s
+grepair-4,2026-12-26,0f10588 (tree 884e546),repairs on global-route parasitics,-89.4,-8888,+0.65,0,not run,,109732,2867 hold buffers (3631 in all); worst path u_cmd.conn_q[1] to u_cmd.answer_data_q[29] with 56 ps of clock skew on global-route parasitics

@@ -49,8 +49,8 @@ its sign-off timing is its flat timing.
 | placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +21.1 ps, TNS 0 | `place-9`, 86d0e5b |
 | clock skew and insertion at SS, registers of `clk` | 60 ps, 400 ps | 392 to 421 ps, within 29 ps, 421 ps insertion (placement estimate; insertion open) | `cts-11`, 884e546 |
 | hold buffers after the clock tree | a few hundred | 764 (12,664 in the routed layout of `signoff-1`) | `cts-11`, 884e546 |
-| global routing overflow | none | GR_OVERFLOW | `groute-5`, 884e546 |
-| setup and hold on global-route parasitics | met | GRREPAIR | `grepair-4`, 884e546 |
+| global routing overflow | none | 0 | `groute-5`, 884e546 |
+| setup and hold on global-route parasitics | met | setup -89.4 ps, TNS -8,888 ps (open); hold +0.65 ps with 3,631 hold buffers | `grepair-4`, 884e546 |
 | routed setup, func, SS | met | -165.4 ps (open, first freeze) | `signoff-1`, 51ceb3d |
 | routed hold, func and shift | met | -53.7 ps SS, -43.3 ps FF (open, first freeze) | `signoff-1`, 51ceb3d |
 | DRC, LVS, IR drop | clean, clean, 2% a rail | DRC clean on 123 of 612 windows, LVS clean, 1.57% on VDD (first freeze) | `signoff-1`, 51ceb3d |
@@ -75,6 +75,13 @@ Open items, each also in `signoff/pending` where a check judges it:
   places it again before its detailed route, where the decap cells' M1 may
   land under wires that are already routed; this was read from the script
   and has not been tested.
+- Setup misses by 89.4 ps on global-route parasitics (`grepair-4`). The
+  worst path is one of the command unit's own, with 1,258 ps of data delay
+  and a launch clock 56 ps later than its capture clock. The pads balance
+  the tree on the placement estimate, and on the global routes one trunk
+  buffer takes 115 to 130 ps where the estimate gave 58 to 66 ps
+  (`runs/route-3.rst`), so the tree has to be balanced again on the clock
+  nets' routes.
 - The clock tree's insertion delay at SS comes out at 421 ps on the
   placement estimate of `cts-11`, against the plan's 400 ps; the registers
   are within 29 ps of each other (`runs/route-3.rst`). Legalizing the tree
