@@ -640,7 +640,8 @@ the slow corner in the first routed design.
      - a branch whose registers arrive early
 
 Each level is formed by halving its sinks across their longer side until a
-group is small enough for one buffer, which stands at the group's centre, so
+group is small enough for one buffer, which stands at the group's centre,
+except the root buffer, which stands at the clock pin, so
 the trunk follows the block's length and every branch stays within its own
 part of the core. A clock gate drives one cluster of its registers in the
 place of a leaf buffer, and the flow clones it, on the same enables, for each
@@ -657,7 +658,7 @@ every register ends within about one pad (24 ps) of the latest. Padding only
 adds delay, so the slowest branch sets the insertion delay.
 
 SRAM clock pins are taken off the tree while it is built and then hang on an
-early branch, chosen once the registers are balanced. Each SRAM gets a buffer
+early branch, chosen before the registers are padded. Each SRAM gets a buffer
 at its clock pin, fed from the nearest net of the ungated tree whose arrival
 leaves the SRAM at least 40 ps ahead of the registers that drive its inputs
 at the fast corner. That margin with the registers' clock-to-output covers

@@ -86,6 +86,28 @@ pins at the slow corner (the ring's 368 registers are left out).
      - 300.6 to 378.3 ps
      - kept for the stage
 
+On the placed database of place-9 (second freeze), two more trials of the
+whole stage up to its balancing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change from cts-11
+     - before padding
+     - after padding
+   * - 10o
+     - balanced once, after the SRAM branches and legalization
+     - 337.3 to 412.6 ps
+     - 773 pads
+   * - 10p
+     - 10o with the root buffer at the clock pin
+     - 328.1 to 403.4 ps
+     - 377.0 to 405.1 ps, 801 pads
+
+cts-11 balanced twice and ended at 392 to 421 ps with 1,176 pads; the stage
+now works as 10p.
+
 The two changes that decided the structure were the gate clones and the
 larger repeater spacing: a gate that drives its own cluster of at most 20
 registers takes the place of a leaf buffer, so every register is the same

@@ -194,6 +194,14 @@ proc build_tree {port} {
     while {[llength $level] > 1} {
         set level [buffer_groups $root $level 6 1000 BUFx24_ASAP7_75t_L clock_trunk]
     }
+
+    # Move the root buffer to the clock pin
+    # The port's own driver then sees no wire, which took 9 ps off the tree.
+    set top [[lindex $level 0 0] getInst]
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    lassign [inside_core [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+        [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] x y
+    $top setLocation $x $y
     puts "flow: $port tree built with $::tree_count buffers so far"
 }
 
@@ -364,9 +372,6 @@ proc balance_clocks {} {
     }
 }
 
-# Balance the registers
-# The SRAMs are hung afterwards on branches chosen from these arrivals.
-balance_clocks
 
 # Hang each SRAM on an early branch
 # A fakeram needs 50 ps of hold on every input at every corner. Its clock pin
@@ -617,10 +622,11 @@ dict for {sram buffer} $buffers {
 puts "flow: $late_count SRAMs are clocked later than their targets"
 detailed_placement
 
-# Balance the registers again on the legal placement
-# Legalizing moves the tree's buffers and pads a little, and the SRAM
-# branches add their first repeaters to the tree, so the registers are padded
-# once more from where they now stand.
+# Balance the registers on the legal placement
+# The tree is balanced once, after its buffers and the SRAM branches stand
+# legally. Pads put in before that were moved by the legalizer and added
+# 14 ps to the latest branch, and the SRAMs' targets come from the
+# registers' arrivals before padding, which only leaves them earlier.
 estimate_parasitics -placement
 balance_clocks
 detailed_placement
