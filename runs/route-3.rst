@@ -72,6 +72,31 @@ placement, and the layout check measures them again on the routed design.
      - 109,116
      - 106,726 without taps
 
+Clock tree of 0e6342d (cts-12)
+------------------------------
+
+The stage was run once more on the same placed database with the root buffer
+at the clock pin and a single balance after the SRAM branches and
+legalization (trials 10o and 10p in ``runs/cts-10.rst``), by running the
+stage's script on a copy of place-9 outside the make flow:
+
+.. code-block:: text
+
+   flow: clk round 1, 19532 registers clocked from 328.1 to 403.4 ps
+   flow: clk round 4, 19532 registers clocked from 377.0 to 405.1 ps
+   worst slack max -357.06
+   worst slack min -54.67
+   [INFO RSZ-0032] Inserted 887 hold buffers.
+   worst slack max -0.93
+   tns max -0.93
+   worst slack min 0.01
+
+Read from its database with the same placement estimate, the registers of
+``clk`` arrive from 378.8 to 406.4 ps at the slow corner (27.6 ps apart) with
+814 pads and 887 hold buffers, against 390 to 422 ps, 1,176 pads and 764 hold
+buffers for cts-11. The insertion is still 6 ps over the 400 ps bar on this
+estimate.
+
 Global routing and its repairs
 ------------------------------
 

@@ -30,8 +30,9 @@ Nothing is signed off. The last whole sign-off run, `signoff-1`, judged the
 routed GDS of the first RTL freeze (c6d8445) and ended in SIGNOFF FAIL
 (`runs/signoff-1.rst`). Since then the flow builds its own balanced clock
 tree, places the cells over the whole core, gives every tied pin its own tie
-cell and keeps every register's name through synthesis. The current RTL and
-scripts have been run through global routing and its repairs
+cell and keeps every register's name through synthesis. The current RTL has
+been run through global routing and its repairs with the scripts of 884e546,
+and the clock tree of the current scripts through its repairs
 (`runs/route-3.rst`); detailed routing, the routed ECO and a new sign-off run
 are still to come, so the misses of `signoff-1` stay in `signoff/pending`
 with their figures until a run measures them again. The block is flat, so
@@ -47,8 +48,8 @@ its sign-off timing is its flat timing.
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
 | placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +21.1 ps, TNS 0 | `place-9`, 86d0e5b |
-| clock skew and insertion at SS, registers of `clk` | 60 ps, 400 ps | 392 to 421 ps, within 29 ps, 421 ps insertion (placement estimate; insertion open) | `cts-11`, 884e546 |
-| hold buffers after the clock tree | a few hundred | 764 (12,664 in the routed layout of `signoff-1`) | `cts-11`, 884e546 |
+| clock skew and insertion at SS, registers of `clk` | 60 ps, 400 ps | 378.8 to 406.4 ps, within 27.6 ps, 406 ps insertion (placement estimate; insertion open) | `cts-12`, 0e6342d |
+| hold buffers after the clock tree | a few hundred | 887 (12,664 in the routed layout of `signoff-1`) | `cts-12`, 0e6342d |
 | global routing overflow | none | 0 | `groute-5`, 884e546 |
 | setup and hold on global-route parasitics | met | setup -89.4 ps, TNS -8,888 ps (open); hold +0.65 ps with 3,631 hold buffers | `grepair-4`, 884e546 |
 | routed setup, func, SS | met | -165.4 ps (open, first freeze) | `signoff-1`, 51ceb3d |
@@ -82,10 +83,9 @@ Open items, each also in `signoff/pending` where a check judges it:
   buffer takes 115 to 130 ps where the estimate gave 58 to 66 ps
   (`runs/route-3.rst`), so the tree has to be balanced again on the clock
   nets' routes.
-- The clock tree's insertion delay at SS comes out at 421 ps on the
-  placement estimate of `cts-11`, against the plan's 400 ps; the registers
-  are within 29 ps of each other (`runs/route-3.rst`). Legalizing the tree
-  and its first pads moved the latest branch from 405 to 419 ps. The tree is
+- The clock tree's insertion delay at SS comes out at 406 ps on the
+  placement estimate of `cts-12`, against the plan's 400 ps; the registers
+  are within 27.6 ps of each other (`runs/route-3.rst`). The tree is
   built by the flow by halving its sinks, not as fixed trunks along the two
   bands with a branch down each channel as the plan draws it
   (specification, Clock, power and test).
