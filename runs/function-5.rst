@@ -9,7 +9,7 @@ configuration copies through synthesis. The tool's lines:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no copy of the locked limits beside the worktree)
    PASS  design       14 of 14 items passed, 4 s
    PASS  bench        16 of 16 items passed, 180 s
    PASS  coverage     3 of 3 items passed, 201 s
