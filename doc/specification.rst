@@ -640,10 +640,12 @@ the slow corner in the first routed design.
      - a branch whose registers arrive early
 
 Each level is formed by halving its sinks across their longer side until a
-group is small enough for one buffer, which stands at the group's centre,
-except the root buffer, which stands at the clock pin, so
+group is small enough for one buffer, which stands at the group's centre, so
 the trunk follows the block's length and every branch stays within its own
-part of the core. A clock gate drives one cluster of its registers in the
+part of the core. The root buffer alone stands at the clock pin. The tree is
+therefore not drawn as fixed trunks along the two bands with a branch down
+each channel: its trunk buffers stand wherever the registers below them lie,
+in both bands and in the channels. A clock gate drives one cluster of its registers in the
 place of a leaf buffer, and the flow clones it, on the same enables, for each
 further cluster of its group. Gated and ungated registers are then the same
 number of stages from the port, and each gate stands beside its registers.
