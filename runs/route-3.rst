@@ -149,3 +149,29 @@ long paths.
    * - cells
      - 115,294 routed
      - 109,732 without taps
+
+Global routing of cts-12 (groute-6, grepair-5)
+----------------------------------------------
+
+The same two stages on the clock tree of cts-12, run on its copy outside the
+make flow:
+
+.. code-block:: text
+
+   Total          5219815       1948317           37.33%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1352116 um
+   worst slack max -219.86
+   worst slack min -69.14
+   [INFO RSZ-0040] Inserted 81 buffers.
+   [INFO RSZ-0032] Inserted 3287 hold buffers.
+   worst slack max -183.77
+   tns max -2765.26
+   worst slack min -25.77
+
+Setup came out worse than grepair-4, and hold was not met. The worst path is
+the same command-unit path as in grepair-4 and in signoff-1
+(``u_cmd.conn_q[1]`` to ``u_cmd.answer_data_q[42]``): 1,349 ps of data delay
+from the launch clock pin, and a launch clock 64 ps after the capture clock.
+Both clock trees leave this path at the top, so besides balancing the tree on
+routed clock nets, the command unit's answer path needs its logic read and
+cut, which was not done in this session.

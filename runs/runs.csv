@@ -36,3 +36,5 @@ cts-11,2026-12-26,0f10588 (tree 884e546),own clock tree and repair,+0.40,0,-0.12
 groute-5,2026-12-26,0f10588 (tree 884e546),global routing,,,,0,not run,,,1350561 um; 4 min 17 s
 grepair-4,2026-12-26,0f10588 (tree 884e546),repairs on global-route parasitics,-89.4,-8888,+0.65,0,not run,,109732,2867 hold buffers (3631 in all); worst path u_cmd.conn_q[1] to u_cmd.answer_data_q[29] with 56 ps of clock skew on global-route parasitics
 cts-12,2026-12-26,0f10588 (tree 0e6342d),own clock tree with the root at the pin and one balance; script run on a copy of place-9,-0.93,-0.93,+0.01,not run,not run,,106494,clk registers 378.8 to 406.4 ps at SS on the placement estimate; 814 pads; 887 hold buffers
+groute-6,2026-12-26,0f10588 (tree 0e6342d),global routing of cts-12,,,,0,not run,,,1352116 um
+grepair-5,2026-12-26,0f10588 (tree 0e6342d),repairs on global-route parasitics of groute-6,-183.8,-2765,-25.8,0,not run,,,3287 hold buffers; worst path u_cmd.conn_q[1] to u_cmd.answer_data_q[42] with 1349 ps of data delay and 64 ps of clock skew
