@@ -83,8 +83,8 @@ Open items, each also in `signoff/pending` where a check judges it:
   buffer takes 115 to 130 ps where the estimate gave 58 to 66 ps
   (`runs/route-3.rst`), so the tree has to be balanced again on the clock
   nets' routes. With the clock tree of `cts-12` the same repairs end at
-  -183.8 ps of setup and -25.8 ps of hold (`grepair-5`). In every run since
-  `signoff-1` the worst path is the command unit's answer path from
+  -183.8 ps of setup and -25.8 ps of hold (`grepair-5`). In `signoff-1`,
+  `grepair-4` and `grepair-5` the worst path is the command unit's answer path from
   `u_cmd.conn_q` to `u_cmd.answer_data_q`, with 1.26 to 1.35 ns of data
   delay on global-route parasitics, and its logic has not been read yet.
 - The clock tree's insertion delay at SS comes out at 406 ps on the
