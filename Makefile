@@ -15,7 +15,7 @@ CONFIG       := signoff/ganymede_pto.toml
 SIGNOFF_OUT  := build/signoff/full
 endif
 
-.PHONY: all ci model bench function early signoff signoff-trim signoff-revision own-checks bench4 clean picture
+.PHONY: all ci model bench function formal early signoff signoff-trim signoff-revision own-checks bench4 clean picture
 
 all: finish views
 
@@ -57,6 +57,23 @@ bench4:
 function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# Proof of the SDC's multicycle path on the command unit's answer
+# The proof must pass on the RTL, and must fail on a copy of the command unit
+# whose answer gate also opens in the check state, the cycle after the load.
+FORMAL_BUILD ?= build/formal
+SBY          ?= sby
+
+formal:
+	mkdir -p $(FORMAL_BUILD)
+	sed 's/wire lane_answer = (state == WAIT) & lane_valid;/wire lane_answer = ((state == WAIT) | (state == CHECK)) \& lane_valid;/' \
+	  rtl/pto_cmd_unit.v > $(FORMAL_BUILD)/pto_cmd_unit_bad.v
+	! cmp -s rtl/pto_cmd_unit.v $(FORMAL_BUILD)/pto_cmd_unit_bad.v
+	cd formal && $(SBY) -f -d ../$(FORMAL_BUILD)/prove cmd_answer.sby prove
+	grep -q '^PASS' $(FORMAL_BUILD)/prove/status
+	cd formal && { $(SBY) -f -d ../$(FORMAL_BUILD)/bad cmd_answer.sby bad || true; }
+	grep -q '^FAIL' $(FORMAL_BUILD)/bad/status
+	@echo "formal: answer multicycle path proven, and refuted on the bad copy"
+
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/4_place.odb
@@ -64,7 +81,7 @@ early: $(FLOW_BUILD)/4_place.odb
 # Everything that CI runs on a landing
 # Placement there skips the timing-driven passes, which take most of an hour.
 ci:
-	$(MAKE) model function
+	$(MAKE) model function formal
 	$(MAKE) place check-floorplan early FLOW_PLACE_MODE=quick
 
 # Full sign-off of both revisions, the base first, then the trimmed

@@ -436,6 +436,19 @@ marker through the dispatch to the connection's bank queue, holds the command
 data for the lane, waits for the lane's response and presents it on
 ``cmd_rsp_*``. A command for a bank that is not built is answered at once.
 
+The answer is a multicycle path. The unit's connection register loads only
+when a command is accepted in the idle state, and the unit then spends at
+least one cycle each in the check and mark states before it waits for the
+lane, so the answer registers never load on the edge after the connection
+changes. The timing constraints give the paths from the connection register
+to the answer registers and to their clock gate's enable two periods (hold on
+the launch edge); those paths cross the bank select from the centre to the
+far banks and back, about 1.3 ns on global-route parasitics. The project's
+formal check (``make formal``) proves on the command unit, with ``scan_en``
+low, that the answer gate's enable is low in every cycle right after the
+connection changes, and shows the proof failing on a copy whose gate also
+opens in the check state.
+
 Register ring and clock crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
