@@ -27,22 +27,35 @@ report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/6_1_route_hold.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/6_1_route_setup.rpt
 
-# Repair slew and capacitance, then setup, then hold
+# Repair slew and capacitance, then setup, then hold, in two rounds
 # The incremental route is opened first, so that it records every net that the
 # repairs create or change and routes them when it is closed. Opened only after
 # the repairs, it left about 2,000 new nets without routes. Hold repair runs
 # with scan_en and test_mode free, so the chains' shift paths and the reset
 # bypass are repaired with the functional paths.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 5 -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+#
+# The repairs judge the nets that they change by placement, and the routes
+# that those nets then get are longer: in grepair-6 one round ended at +0.03 ps
+# of setup and +5.0 ps of hold on its own estimate, and at -37.1 ps and
+# -25.8 ps once every net had its route. The second round starts from the
+# routes of the first, so it repairs what those routes show.
+foreach round {1 2} {
+    if {$round > 1} {
+        estimate_parasitics -global_routing
+        est::set_parasitics_src placement
+        puts "flow: repair round $round starts at setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+    }
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin 5 -verbose
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Legalize and route the changed nets
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/6_congestion_repair.rpt
+    # Legalize and route the changed nets
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/6_congestion_repair$round.rpt
+}
 check_placement -verbose
 check_global_routes
 global_connect
