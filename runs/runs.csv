@@ -38,3 +38,6 @@ grepair-4,2026-12-26,0f10588 (tree 884e546),repairs on global-route parasitics,-
 cts-12,2026-12-26,0f10588 (tree 0e6342d),own clock tree with the root at the pin and one balance; script run on a copy of place-9,-0.93,-0.93,+0.01,not run,not run,,106494,clk registers 378.8 to 406.4 ps at SS on the placement estimate; 814 pads; 887 hold buffers
 groute-6,2026-12-26,0f10588 (tree 0e6342d),global routing of cts-12,,,,0,not run,,,1352116 um
 grepair-5,2026-12-26,0f10588 (tree 0e6342d),repairs on global-route parasitics of groute-6,-183.8,-2765,-25.8,0,not run,,,3287 hold buffers; worst path u_cmd.conn_q[1] to u_cmd.answer_data_q[42] with 1349 ps of data delay and 64 ps of clock skew
+formal-1,2026-12-26,def37b5,proof of the command unit's answer multicycle path (make formal),,,,,,,,sby k-induction PASS on the RTL; FAIL on the copy whose answer gate also opens in the check state
+grepair-6,2026-12-26,0f10588 (tree def37b5 with the grepair script of 2044c9c),repairs on global-route parasitics of groute-6 with the answer path at two periods,-37.1,-2717,-25.8,0,not run,,,3287 hold buffers; worst path u_cmd.conn_q[2] to bank 0's queue entries with 99 ps of clock skew; detailed routing started on it and stopped in its set-up phase
+grepair-7,2026-12-26,0f10588 (tree 3c7fd7f),repairs on global-route parasitics of groute-6 in two rounds,-42.4,-2063,+5.0,0,not run,,,3317 hold buffers in the stage; worst path u_cmd.conn_q[2] to bank 0's queue entries
