@@ -47,3 +47,38 @@ found in this session. Until it is, the base and trimmed revisions route one
 after the other, and nothing else large runs beside a detailed route. Both
 trials were run while placement and clock tree trials ran beside them, so
 their times are not comparable.
+
+droute-3: the same stage on the placement of the second freeze
+---------------------------------------------------------------
+
+droute-3 routed grepair-7 (``runs/route-4.rst``) with the stage script of
+2044c9c at 8 threads, the fill placed first as before. The router's own
+lines, and the peak from ``/usr/bin/time -v``:
+
+.. code-block:: text
+
+   Completing 10% with 30771 violations.  elapsed time = 00:01:35, memory = 21592.22 (MB).   (first optimization iteration)
+   Completing 100% with 18839 violations. elapsed time = 00:24:41, memory = 21006.23 (MB).   (iteration 0)
+   Completing 100% with 2438 violations.  (iteration 1)
+   Completing 100% with 1168 violations.  (iteration 2)
+   Completing 100% with 53 violations.    (iteration 3)
+   Completing 100% with 3 violations.     (iteration 4)
+   Completing 100% with 0 violations.     (iteration 5)
+   Total wire length = 1125540 um.
+   Total number of vias = 1240313.
+   flow: 0 routing violations left
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 1:14:32
+   Maximum resident set size (kbytes): 22892664
+
+The memory stood at 17 to 22 GB through the whole run, and the route took
+1 h 15 min with no violation left, where droute-2 took 2 h 31 min and 44.9
+GB and left 7 violations after its seventh iteration. Threads, fill and
+script were the same. What changed is the design under the router: the
+second freeze's netlist (19,900 flops, 259 RTL clock gates, 109,971 logic
+cells at the end) on the placement of place-9, whose cells spread over the
+whole core at a density of 0.492, where droute-2 routed the first freeze on
+a placement packed into a lens around the centre at 0.60 (``runs/place-9.rst``).
+The router's memory followed the crowding of the region it had routed, and
+a placement without the lens holds it at half. This is read from the two
+runs, not from a run that changed one thing alone. With 23 GB at peak, a
+detailed route of each revision can run side by side on this machine.

@@ -118,14 +118,15 @@ Open items, each also in `signoff/pending` where a check judges it:
 
 You need the machine's sign-off tool `signoff` on the PATH, OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout and Python 3. The ASAP7 views come from the flow's
+Icarus Verilog, SymbiYosys (`sby`) with Yices, KLayout and Python 3. The ASAP7 views come from the flow's
 platform folder; nothing of the kit is copied here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): reference model, bench, coverage and mutants, then synthesis, floorplan, power grid, placement without the timing-driven passes, the floorplan check and an early sign-off run |
+| `make ci` | the test command (what `.ci/run` calls): reference model, bench, coverage and mutants, the formal proof of the multicycle path, then synthesis, floorplan, power grid, placement without the timing-driven passes, the floorplan check and an early sign-off run |
 | `make model` | model self-test, vector check, throughput table |
 | `make bench` | `signoff run` of the bench alone |
+| `make formal` | the proof (sby, k-induction) that the command unit never loads its answer on the edge after its connection register changes, which the functional SDC's only multicycle path rests on, and the same proof failing on a copy of the unit that breaks it |
 | `make bench4` | the workload run on a four-bank build, in `build/bench4`, printing its `FIGURE ack_per_cycle` |
 | `make place` | synthesis through timing-driven detailed placement |
 | `make cts`, `make groute`, `make grepair`, `make droute`, `make eco` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, repairs on the routed database |
@@ -152,6 +153,7 @@ built in `build/trim` from the base revision's synthesized netlist in
 | `sim/` | simulation models of the two SRAM macros |
 | `tb/` | the top-level testbench, and the benches of the scan shift and four-state reset checks |
 | `model/` | reference model, vector generator and queue model |
+| `formal/` | the property and sby script of the multicycle path's proof |
 | `tests/cases/` | test inputs written here (generated vectors) |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | synthesis settings and the stages from floorplan to views |
