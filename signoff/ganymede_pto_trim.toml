@@ -101,9 +101,8 @@ what = "unread_input"
 names = ["cmd_data[104]", "cmd_data[105]", "cmd_data[106]", "cmd_data[107]", "cmd_data[108]", "cmd_data[109]",
     "cmd_data[110]", "cmd_data[111]", "cmd_data[112]", "cmd_data[113]", "cmd_data[114]", "cmd_data[115]",
     "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]", "cmd_data[120]", "cmd_data[121]",
-    "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]",
-    "cmd_data[62]", "cmd_data[63]"]
-reason = "bits 63:62 and 127:104 of the context are zero (interface description, Command and context)"
+    "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]"]
+reason = "bits 127:104 of the context are zero (interface description, Command and context); bits 63:62 are zero too, but the command register keeps its flops for them by name, so they count as read"
 
 [[allow]]
 what = "unread_input"
@@ -119,3 +118,8 @@ names = ["cmd_rsp_data[104]", "cmd_rsp_data[105]", "cmd_rsp_data[106]", "cmd_rsp
     "cmd_rsp_data[124]", "cmd_rsp_data[125]", "cmd_rsp_data[126]", "cmd_rsp_data[127]",
     "cmd_rsp_data[62]", "cmd_rsp_data[63]"]
 reason = "bits 63:62 and 127:104 of the context are zero (interface description, Command and context)"
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_rsp_status[1]"]
+reason = "status 2 answers a command for a bank that is not built (interface description, Command and context); with all eight banks built no command gets it, and the lanes answer status 0 or 1"
