@@ -41,3 +41,5 @@ grepair-5,2026-12-26,0f10588 (tree 0e6342d),repairs on global-route parasitics o
 formal-1,2026-12-26,def37b5,proof of the command unit's answer multicycle path (make formal),,,,,,,,sby k-induction PASS on the RTL; FAIL on the copy whose answer gate also opens in the check state
 grepair-6,2026-12-26,0f10588 (tree def37b5 with the grepair script of 2044c9c),repairs on global-route parasitics of groute-6 with the answer path at two periods,-37.1,-2717,-25.8,0,not run,,,3287 hold buffers; worst path u_cmd.conn_q[2] to bank 0's queue entries with 99 ps of clock skew; detailed routing started on it and stopped in its set-up phase
 grepair-7,2026-12-26,0f10588 (tree 3c7fd7f),repairs on global-route parasitics of groute-6 in two rounds,-42.4,-2063,+5.0,0,not run,,,3317 hold buffers in the stage; worst path u_cmd.conn_q[2] to bank 0's queue entries
+droute-3,2026-12-26,0f10588 (tree 3c7fd7f),fill and detailed routing of grepair-7 (8 threads),,,,,0 (iteration 5),,,1125540 um; 1240313 vias; 1 h 15 min; violations 18839 2438 1168 53 3 0 in iterations 0 to 5; peak memory 22.9 GB
+signoff-2,2026-12-26,0f10588 (tree a52d2c8; layout droute-3 finished without the ECO),whole sign-off run in both modes,-3.8,-29,-4.3,0,0,16511,109971,SIGNOFF FAIL: 22 passed; rtl structure routing clocks record failed (stale pending rows and configuration); slack and electrical open; DRC and LVS pass; IR 1.58%; 86.1 mW; own checks: scan shift and reset pass; layout figures fail (clk skew 92.3 ps; insertion 488.9 ps)
