@@ -68,3 +68,36 @@ come out about twice as slow on their global routes as on the M5 estimate
 that the pads balance against, and an H-tree has more long wires, not fewer.
 The tree has to be balanced on the clock nets' routes; the shape of the
 trunk alone does not remove the skew.
+
+cts-15: repeaters at most 50 um apart (trial, not adopted)
+----------------------------------------------------------
+
+The committed script of a52d2c8 with one change, ``repair_clock_nets
+-max_wire_length 50`` in place of 90, on the placement of place-9, then
+global routing with the committed ``groute.tcl``; figures from a scratch
+script that times every ``clk`` register's clock pin at SS, on the M5
+estimate after the tree stage and on the global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - cts-12 (90 um, committed)
+     - cts-15 (50 um)
+   * - clk registers, M5 estimate
+     - 379.9 to 406.4 ps
+     - 446.4 to 477.7 ps
+   * - clk registers, global routes
+     - 411.5 to 513.1 ps (101.6 ps)
+     - 472.0 to 578.9 ps (107.0 ps)
+   * - worst clock input slew, global routes
+     - 236.7 ps at ``clock_trunk_buffer_608/A``
+     - 96.5 ps at a repeater's input
+   * - clock inputs over 60 ps, global routes
+     - 475
+     - 436
+
+Shorter wires take the worst slew from 237 to 97 ps, and cost 60 ps of
+insertion and no skew: about 100 ps of skew appears between the estimate
+and the global routes either way. The pads have to be placed against the
+clock nets' routes.
