@@ -26,67 +26,63 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "flow: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
 
-# Find tie cells that drive more than one pin
-# Synthesis leaves one TIELO for every constant bit of the design, and a tie
-# cell spread over the die misses the slew limit by far.
-set tie_nets {}
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 2} {
-            lappend tie_nets [$net getName]
-        }
-    }
-}
-puts "flow: [llength $tie_nets] tie cells drive more than one pin"
-
 # Repair what the routed parasitics show
-# The routed nets keep their extracted parasitics, and the nets that a repair
-# creates or changes are estimated from their placement, so that the resizer
-# does not route the design again after each step. The incremental route is
-# opened before the repairs, so that it records every changed net. Unchanged
-# cells are locked while the new ones are legalized, the wires of every net
-# with a new, resized or moved cell are removed, and those nets are routed
-# again. The fill is taken out for the repairs and put back before the route.
-# With nothing to repair the database passes through unchanged.
+# Three classes of miss are left on the routed database (signoff-2): the slew
+# of the scan enable's nets at the clock gates' and flops' SE pins, which the
+# earlier repairs never saw because scan_en is held at 0 by case analysis;
+# hold on a few input ports' first flops by a few picoseconds; and setup by a
+# few picoseconds on the command unit's paths into bank 0's queue. The repairs
+# run with scan_en and test_mode free, on the extracted parasitics of the
+# routed nets; the nets that they create or change are estimated from their
+# placement, so that the resizer does not route the design again after each
+# step.
 #
-# Setup is not repaired here. The setup misses come from clock skew between
-# gated and ungated branches, which sizing cannot remove, and repair_timing
-# -setup on the routed database stopped with RSZ-0074 (a net whose kept global
-# route misses pins), with and without rebuffering. Hold repair runs with
-# scan_en and test_mode free, as in global routing, and what it has inserted
-# is kept if it stops on the same error.
-if {$hold_slack < 0 || [llength $tie_nets]} {
-    source [file join [file dirname [info script]] fill.tcl]
-    remove_fillers
+# The fill is taken out to make room for the new cells: the plain fill cells
+# alone hold only one or two sites each, where no buffer fits (all 131 new
+# cells of the first try failed to legalize). The fill goes back after the
+# detailed route. Its decap cells carry M1 inside the cell, and the detailed
+# route has no wire on M1 (droute-3: 0 um), only vias onto the cells' pins,
+# so the decaps land under no routed wire. The incremental route is opened
+# before the repairs, so that it records every changed net. Unchanged cells
+# are locked while the new ones are legalized, the wires of every net with a
+# new, resized or moved cell are removed, and those nets are routed
+# again. With nothing to repair the database passes through unchanged.
+set slew_before [sta::max_slew_violation_count]
+puts "flow: $slew_before pins over their slew limit with scan_en held at 0"
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slew_free [sta::max_slew_violation_count]
+puts "flow: $slew_free pins over their slew limit with scan_en free"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
     set placed {}
     foreach inst [$block getInsts] {
         dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
+    source [file join [file dirname [info script]] fill.tcl]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} {
+            dict unset placed [$inst getName]
+            incr removed
+        }
+    }
+    remove_fillers
+    puts "flow: $removed fill and decap cells taken out"
     global_route -start_incremental
     est::set_parasitics_src placement
 
-    # Give every tied pin a tie cell of its own
-    if {[llength $tie_nets]} {
-        repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
-        repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
-        foreach name $tie_nets {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    if {[catch {repair_timing -setup -setup_margin 0 -verbose} message]} {
+        puts "flow: setup repair stopped early: $message"
     }
-
-    # Repair hold
-    if {$hold_slack < 0} {
-        unset_case_analysis [get_ports {scan_en test_mode}]
-        if {[catch {repair_timing -hold -hold_margin 5 -verbose} message]} {
-            puts "flow: hold repair stopped early: $message"
-        }
-        set_case_analysis 0 [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    if {[catch {repair_timing -hold -hold_margin 5 -verbose} message]} {
+        puts "flow: hold repair stopped early: $message"
     }
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 
     set unchanged {}
     foreach inst [$block getInsts] {
@@ -101,12 +97,13 @@ if {$hold_slack < 0 || [llength $tie_nets]} {
     foreach inst $unchanged {
         $inst setPlacementStatus PLACED
     }
-    fill_rows
-    check_placement -verbose
     set touched {}
+    set moved 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
+        if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} continue
         if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        incr moved
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -120,16 +117,37 @@ if {$hold_slack < 0 || [llength $tie_nets]} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "flow: [dict size $touched] nets routed again"
+    puts "flow: $moved new, resized or moved cells; [dict size $touched] nets routed again"
     global_route -end_incremental
+
+    # Route only the changed nets
+    # The database still holds the guides of every net from the first global
+    # route, and the detailed router routes every net that has guides: with
+    # them the ECO's route assigned tracks to 940,000 wires and met 1,563,919
+    # violations at 30% of its first iteration (eco-6). The guides of the
+    # nets that keep their wires are taken off.
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
+        if {[llength [$net getGuides]]} {
+            $net clearGuides
+            incr unguided
+        }
+    }
+    puts "flow: guides taken off $unguided nets that keep their wires"
     detailed_route -output_drc $build_dir/8_eco_drc.rpt -verbose 1
+    fill_rows
     global_connect
+    check_placement -verbose
     check_supplies
     puts "flow: [detailed_route_num_drvs] routing violations left"
 
     extract_corners 8_eco_after
     puts [format "flow: after the ECO setup slack %.1f ps, hold slack %.1f ps" \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    puts "flow: [sta::max_slew_violation_count] pins over their slew limit with scan_en free"
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # Report timing at both corners
