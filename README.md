@@ -9,13 +9,12 @@ It is one flat ASAP7 block, `ganymede_pto`, clocked at 800 MHz, with 16
 
 ![Routed design](runs/final.png)
 
-The picture is the routed design of run `droute-2` (commit 552601a, RTL of
-c6d8445) as written by `flow/scripts/finish.tcl`, without supply nets and
-fill, scaled down as `make picture` does: the 16 bank SRAMs in one row and
-the wheel's two SRAMs in the centre gap. It is the last routed layout; the
-current RTL and scripts have been taken through global routing only.
-`runs/place.png` shows the placed design of `place-9`, the current RTL and
-scripts.
+The picture is the routed design of run `droute-3` (RTL of 0f10588, stage
+scripts of 3c7fd7f), judged by `signoff-2`, as written by
+`flow/scripts/finish.tcl` without supply nets and fill and scaled down as
+`make picture` does: the 16 bank SRAMs in one row and the wheel's two SRAMs
+in the centre gap. `runs/place.png` shows the placed design of `place-9`,
+`runs/trim-place.png` the placed trimmed revision (`trim-place-2`).
 
 ## Status
 
@@ -26,73 +25,75 @@ its own name. Later RTL changes need a reason from a report, a review or a
 failing test. The outline figures of both revisions come from its
 scan-inserted netlist (specification, Floorplan, Outline at RTL freeze).
 
-Nothing is signed off. The last whole sign-off run, `signoff-1`, judged the
-routed GDS of the first RTL freeze (c6d8445) and ended in SIGNOFF FAIL
-(`runs/signoff-1.rst`). Since then the flow builds its own balanced clock
-tree, places the cells over the whole core, gives every tied pin its own tie
-cell and keeps every register's name through synthesis. The current RTL has
-been run through global routing and its repairs with the scripts of 884e546,
-and the clock tree of the current scripts through its repairs
-(`runs/route-3.rst`); detailed routing, the routed ECO and a new sign-off run
-are still to come, so the misses of `signoff-1` stay in `signoff/pending`
-with their figures until a run measures them again. The block is flat, so
-its sign-off timing is its flat timing.
+Nothing is signed off. The last whole sign-off run, `signoff-2`, judged the
+routed GDS of the second freeze (`runs/signoff-2.rst`) and ended in SIGNOFF
+FAIL: 22 checks passed, among them DRC, LVS, IR drop, crossings, clocks
+(port skew and clock-pin slew), the register and macro comparison against
+the RTL, gate-level simulation and mutants. What still fails or stays open:
+
+- setup by 3.8 ps at SS on 10 endpoints, and hold by 4.3 ps at FF on 4
+  input ports' first flops;
+- the slew of the scan enable's nets (685 pins up to 0.747 ns against
+  0.32 ns), which every repair of the flow leaves alone because it holds
+  `scan_en` at 0;
+- the structure check, on two entries of the configuration, corrected since
+  (0c10e8d; `signoff run --only structure` on the same layout passes);
+- pending rows that nothing fails under any more, and the record of figures,
+  which still holds those of `signoff-1`.
+
+The project's own scan shift and four-state reset checks pass on that
+layout; the layout figures fail on the clock tree (below). The block is
+flat, so its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| ACK events accepted per cycle, 8 banks | at least 1.99 | 2.000 | `function-6`, `+test=workload`, 86d0e5b |
+| ACK events accepted per cycle, 8 banks | at least 1.99 | 2.000 | `signoff-2` bench, a52d2c8 |
 | ACK events accepted per cycle, 4 banks | about 1.5 | 1.274 (open) | `make bench4`, `tests-1`, 01d9556 |
-| already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-6`, `+test=latency`, 86d0e5b |
-| crowded slot of 2,048 entries swept under full ACK load | within the sweep budget (18,004 cycles in that run) | 15,646 cycles | `function-6`, `+test=crowd`, 86d0e5b |
+| already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `signoff-2` bench, a52d2c8 |
+| crowded slot of 2,048 entries swept under full ACK load | within the sweep budget (18,004 cycles in that run) | 15,646 cycles | `signoff-2` bench, a52d2c8 |
 | line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
-| placed setup at SS, 5% OCV, 10% SRAM derate, 40 ps | WNS within 5% of the period | +21.1 ps, TNS 0 | `place-9`, 86d0e5b |
-| clock skew and insertion at SS, registers of `clk` | 60 ps, 400 ps | 378.8 to 406.4 ps, within 27.6 ps, 406 ps insertion (placement estimate; insertion open) | `cts-12`, 0e6342d |
-| hold buffers after the clock tree | a few hundred | 887 (12,664 in the routed layout of `signoff-1`) | `cts-12`, 0e6342d |
-| global routing overflow | none | 0 | `groute-5`, 884e546 |
-| setup and hold on global-route parasitics | met | setup -89.4 ps, TNS -8,888 ps (open); hold +0.65 ps with 3,631 hold buffers | `grepair-4`, 884e546 |
-| routed setup, func, SS | met | -165.4 ps (open, first freeze) | `signoff-1`, 51ceb3d |
-| routed hold, func and shift | met | -53.7 ps SS, -43.3 ps FF (open, first freeze) | `signoff-1`, 51ceb3d |
-| DRC, LVS, IR drop | clean, clean, 2% a rail | DRC clean on 123 of 612 windows, LVS clean, 1.57% on VDD (first freeze) | `signoff-1`, 51ceb3d |
-| routed clock skew, insertion, clock-pin slew | 60 ps, 400 ps, 60 ps at TT | 242.4 ps, 693.4 ps, 144.2 ps (open, first freeze) | `signoff-1` layout, 51ceb3d |
-| SLVT share | at most 32% of cells | 5.1% placed | `place-9`, 86d0e5b |
-| utilization, base outline | 50% | 49.9% from the netlist, 50.6% placed with taps | `place-9`, 86d0e5b |
-| outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | `place-9`, 86d0e5b |
+| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | -3.8 ps, 10 endpoints (open) | `signoff-2`, a52d2c8 |
+| routed hold, func and shift | met | -4.3 ps FF, -2.7 ps SS, 4 endpoints (open) | `signoff-2`, a52d2c8 |
+| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass | `signoff-2`, a52d2c8 |
+| slew, capacitance, fanout | Liberty and SDC limits | 685 pins on the `scan_en` nets over 0.32 ns (open) | `signoff-2`, a52d2c8 |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | clean (123 of 612 windows), clean, 1.58% on VDD | `signoff-2`, a52d2c8 |
+| power | reported | 86.1 mW | `signoff-2`, a52d2c8 |
+| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | 396.6 to 488.9 ps, 92.3 ps (open) | `signoff-2` layout, `make own-checks`, 07524e8 |
+| SRAM clock skew at SS, tree slew at TT (project's check) | 60 ps, 60 ps | 126.5 ps; 209.0 ps at one trunk buffer's input, 17 pins (open) | `signoff-2` layout, `make own-checks`, 07524e8 |
+| hold buffers | a few hundred | 887 after the tree, 4,204 in all after the routed repairs | `cts-12`, `grepair-7`, 3c7fd7f |
+| detailed routing | clean | 0 violations, 1 h 15 min, 22.9 GB | `droute-3`, 3c7fd7f |
+| SLVT share | at most 32% of cells | 4.94% | `signoff-2` layout, 07524e8 |
+| utilization, base outline | 50% | 49.86% from the netlist, 52.2% with taps | `signoff-2` layout, 07524e8 |
+| outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | `signoff-2`, a52d2c8 |
 | trimmed outline | 56% | 56.15%, core 496.0 x 96.4 um, die 500.364 x 100.956 um | floorplan of the trim, 884e546 |
-| cells | about 100,000, at most 150,000 | 103,157 placed | `place-9`, 86d0e5b |
+| cells | about 100,000, at most 150,000 | 109,971 logic cells routed | `signoff-2`, a52d2c8 |
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- The current RTL and scripts have no routed layout yet. Detailed routing
-  takes about 2.5 hours and up to 45 GB of the machine's 47 GB, and the
-  router's memory grows with the share of the die routed whatever the
-  threads, allocator or fill (`runs/droute-mem.rst`); its cause was not
-  found. The base and trimmed revisions therefore route one after the other.
-- The routed ECO stage (tie fanout and hold on the routed database) has no
-  routed result (`eco-5`, `runs/route-2.rst`). Tie fanout is now split at
-  placement, so the ECO is left with hold alone. Its detailed route's
-  1,682,252 violations were not explained. The stage removes the fill and
-  places it again before its detailed route, where the decap cells' M1 may
-  land under wires that are already routed; this was read from the script
-  and has not been tested.
-- Setup misses by 89.4 ps on global-route parasitics (`grepair-4`). The
-  worst path is one of the command unit's own, with 1,258 ps of data delay
-  and a launch clock 56 ps later than its capture clock. The pads balance
-  the tree on the placement estimate, and on the global routes one trunk
-  buffer takes 115 to 130 ps where the estimate gave 58 to 66 ps
-  (`runs/route-3.rst`), so the tree has to be balanced again on the clock
-  nets' routes. With the clock tree of `cts-12` the same repairs end at
-  -183.8 ps of setup and -25.8 ps of hold (`grepair-5`). In `signoff-1`,
-  `grepair-4` and `grepair-5` the worst path is the command unit's answer path from
-  `u_cmd.conn_q` to `u_cmd.answer_data_q`, with 1.26 to 1.35 ns of data
-  delay on global-route parasitics, and its logic has not been read yet.
-- The clock tree's insertion delay at SS comes out at 406 ps on the
-  placement estimate of `cts-12`, against the plan's 400 ps; the registers
-  are within 27.6 ps of each other (`runs/route-3.rst`). The tree is
-  built by the flow by halving its sinks, not as fixed trunks along the two
-  bands with a branch down each channel as the plan draws it
-  (specification, Clock, power and test).
+- The clock tree. On the routed design the `clk` registers arrive from 396.6
+  to 488.9 ps at SS, 92 ps apart, where the tree was balanced to within
+  27.6 ps on the placement estimate (`cts-12`). About 100 ps of skew appears
+  between that estimate and the clock nets' global routes whatever the
+  trunk's shape or repeater spacing (`runs/cts-13.rst`: an H-tree along both
+  bands, and repeaters 50 um apart, neither adopted). One trunk net is
+  routed 279 um long for a 174 um half-perimeter and gives 209 ps of slew at
+  TT at its far buffer. The pads have to be placed against the clock nets'
+  routes. The residual setup miss rides on that skew.
+- The routed ECO stage (hold, setup, and the scan enable's slew on the
+  routed database) has no routed result (`runs/eco-7.rst`). Its repairs
+  work on the extracted parasitics (33 buffers on the scan enable's nets, 98
+  hold buffers) and its new cells legalize once all fill is out, but its
+  detailed route meets 1.56 million violations at 30% of its first
+  iteration, whether it routes the 267 changed nets or every net again
+  (the database kept every net's guides; the stage now takes them off the
+  nets that keep their wires). Where the violations come from is not
+  known; their rules were not read. The finishing stage takes the detailed
+  route without the ECO.
+- Every repair holds `scan_en` at 0 by case analysis, so the scan enable's
+  nets stay unbuffered and miss the slew limit; the routed ECO repairs them
+  with `scan_en` free, and the repairs before it do not yet.
 - At four banks the design accepts 1.274 ACK events a cycle, below the
   "about 1.5" of the requirements. The deadline SRAM's single port is the
   limit (specification, Budgets): 64% of its cycles go to the lane, 29% to
@@ -101,18 +102,19 @@ Open items, each also in `signoff/pending` where a check judges it:
 - The sweep of a crowded slot meets its budget of 10 cycles a step
   (specification, Budgets), not the plan's 5 cycles a step; the crowd run
   holds it to that budget.
-- One M4 corner spacing violation that the router does not report was found
-  in `signoff-1` at (204.38, 82.12) um; it will be judged again on the next
-  routed layout.
 - `cmd_rsp_status` is unknown after reset until the first response. It is
   response data read only with `cmd_rsp_valid`, so the four-state reset check
   leaves it out.
-- The bench's twelve runs take 44 to 48 s in all against the tool's 40 s
+- The bench's twelve runs take 55 to 57 s in all against the tool's 40 s
   budget, which it reports as a note.
-- The trimmed revision (`ganymede_pto_trim`) has been taken through the
-  floorplan and the quick placement of CI (`runs/trim-place-1.rst`). It has
-  no clock tree, routed layout, views or sign-off run yet, and the pin
-  comparison has run only on placed databases (`runs/pins-1.rst`).
+- The trimmed revision (`ganymede_pto_trim`) has been placed with the base's
+  chains and its own clock tree built (`runs/trim-place-2.rst`); it has no
+  routed layout, views or sign-off run yet, and the pin comparison has run
+  only on placed databases (`runs/pins-1.rst`).
+- `make signoff` from a clean checkout has not been run in one piece on the
+  current scripts: the layout of `signoff-2` was built stage by stage in
+  folders of its own from the committed scripts named in its record, and the
+  stage checksums of `build/flow` do not yet cover it.
 
 ## Building
 
