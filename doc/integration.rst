@@ -60,6 +60,12 @@ The scan shift constraints source the sign-off tool's SDC procedures, which
 find the reference registers of the port budgets, so you need that tool's
 ``sdc.tcl`` beside them or your own reference to the mean clock arrival.
 
+The functional constraints hold one multicycle path inside the block: two
+periods from the command unit's connection register to its answer
+registers and their clock gate's enable, with hold on the launch edge
+(specification, Expiry collector and commands). Keep it if you time the
+block flat in your own netlist; the timing models already hold it.
+
 Pins
 ----
 
