@@ -140,3 +140,15 @@ about 20 ohm/um on M4 and M5 a wire of that length cannot keep a slew of 60
 ps from any buffer. The tree's repeaters stand at most 90 um apart on the
 placement estimate, and this net's longest source-to-sink path on that
 estimate stayed under 90 um.
+
+Hand-off views of the same layout
+---------------------------------
+
+The commands of the view rules of ``flow/finish.mk`` (``views.tcl`` once for
+each corner in a session of its own, ``pins.tcl``, and the copies), run by
+hand on the same database with the scripts of c69c5b2, wrote the routed
+database, GDS, LEF abstract, timing models and SPEF of the slow and fast
+corners, netlist, both SDC files and the pin table (``views/`` beside the
+database, not committed). The models keep the corners apart: from ``clk`` to
+``exp_valid`` the first entry of the rise table is 688.3 ps in the slow
+model and 420.8 ps in the fast one. They were not read by a top level.
