@@ -50,5 +50,19 @@ revision's took 5 minutes and 9 extra iterations) and was stopped, so that
 the base revision's sign-off run and CI had the machine. How much overflow
 was left is not known, since the router reports it only at the end. The
 trimmed revision has no global route, routed layout, views or sign-off run
-yet. With 11% fewer rows for the same cells, the layer adjustments set for
-the base (half of M2, M3, M5 and M7 held back) are the first suspect.
+yet.
+
+Read from the two placed databases afterwards: the trimmed revision keeps the
+SRAM row at its distance from the north edge, so the whole cut falls on the
+south band of logic.
+
+.. code-block:: text
+
+   base     core y 2.160 to 110.700; macro row 36.720 to 78.720; south band 34.560 um, north band 31.980 um
+   trimmed  core y 2.406 to 98.796; macro row 24.816 to 66.816; south band 22.410 um, north band 31.980 um
+
+The south band loses 35% of its height and so of its horizontal tracks,
+while the buses between the banks and the centre run along both bands. That,
+rather than the layer adjustments alone, is the first suspect for the global
+route that did not end; a row placed to give both bands the same share of the
+cut (about 27 um each) is the next trial. Neither has been run.
