@@ -46,3 +46,4 @@ signoff-2,2026-12-26,0f10588 (tree a52d2c8; layout droute-3 finished without the
 eco-6,2026-12-26,0f10588 (tree 07524e8 with the ECO script later committed as 9e59f47 less its guide step),routed ECO on droute-3: slew of the scan enable's nets, setup and hold with scan_en free (stopped),-3.8 (before),,-6.3 (before),,1563919 at 30% of iteration 0,,,33 buffers on 42 nets; 98 hold buffers; with plain fill alone out none of 131 new cells legalized; with all fill out the route re-routed every net (940033 wires in track assignment); stopped
 eco-7,2026-12-26,0f10588 (tree 9e59f47),routed ECO on droute-3 routing only the changed nets (stopped),-3.8 (before),,-6.3 (before),,1563853 at 30% of iteration 0,,,guides taken off 111222 nets; 5908 wires in track assignment; 26.6 GB at 30%; stopped; cause of the violations not read
 trim-place-2,2026-12-26,0f10588 (tree a52d2c8),floorplan to global routing of the trimmed revision (global routing stopped),-55.1 (placed); +0.07 (tree),-433 (placed),-0.29 (tree),not ended,not run,,103407,strip 11.904 um; 56.15%; floorplan check passes; clk 379.4 to 407.5 ps; 1149 hold buffers; global routing stopped in its 21st extra iteration after 66 min
+signoff-3,2026-12-26,0f10588 (tree c69c5b2; layout of signoff-2),whole sign-off run with the corrected configuration and pending rows (--record),-3.8,-29,-4.3,0,0,16511,109971,SIGNOFF OPEN: 26 passed; slack and electrical open under their pending rows; figures recorded in runs/signoff.csv

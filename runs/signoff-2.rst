@@ -152,3 +152,27 @@ corners, netlist, both SDC files and the pin table (``views/`` beside the
 database, not committed). The models keep the corners apart: from ``clk`` to
 ``exp_valid`` the first entry of the rise table is 688.3 ps in the slow
 model and 420.8 ps in the fast one. They were not read by a top level.
+
+signoff-3: the same layout with the corrected configuration
+-----------------------------------------------------------
+
+``signoff run signoff/ganymede_pto.toml -j 8 --record -D layout=... --out
+...`` on the tree of c69c5b2 (the configuration of 0c10e8d and the pending
+rows of 07524e8), on the same layout as signoff-2, 1 h 04 min, 12.3 GB at
+peak:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   OPEN  electrical   7 of 13 items passed, 970 s
+   OPEN  slack        29 of 36 items passed, 976 s
+   PASS  clocks       16 of 16 items passed, 3115 s
+   PASS  routing      6 of 6 items passed, 3120 s
+   PASS  rtl          6 of 6 items passed, 3522 s
+   PASS  drc          3 of 3 items passed, 3766 s
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ganymede_pto (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The timing and slew figures are those of signoff-2, each under its pending
+row. ``runs/signoff.csv`` now holds this run's figures, written by the tool's
+``--record``.

@@ -25,21 +25,22 @@ its own name. Later RTL changes need a reason from a report, a review or a
 failing test. The outline figures of both revisions come from its
 scan-inserted netlist (specification, Floorplan, Outline at RTL freeze).
 
-Nothing is signed off. The last whole sign-off run, `signoff-2`, judged the
+Nothing is signed off. The last whole sign-off run, `signoff-3`, judged the
 routed GDS of the second freeze (`runs/signoff-2.rst`) and ended in SIGNOFF
-FAIL: 22 checks passed, among them DRC, LVS, IR drop, crossings, clocks
-(port skew and clock-pin slew), the register and macro comparison against
-the RTL, gate-level simulation and mutants. What still fails or stays open:
+OPEN: 26 checks passed, among them DRC, LVS, IR drop, crossings, clocks
+(port skew and clock-pin slew), structure, routing, the register and macro
+comparison against the RTL, gate-level simulation and mutants. Two stay
+open, each under its row in `signoff/pending`:
 
-- setup by 3.8 ps at SS on 10 endpoints, and hold by 4.3 ps at FF on 4
-  input ports' first flops;
-- the slew of the scan enable's nets (685 pins up to 0.747 ns against
-  0.32 ns), which every repair of the flow leaves alone because it holds
-  `scan_en` at 0;
-- the structure check, on two entries of the configuration, corrected since
-  (0c10e8d; `signoff run --only structure` on the same layout passes);
-- pending rows that nothing fails under any more, and the record of figures,
-  which still holds those of `signoff-1`.
+- slack: setup by 3.8 ps at SS on 10 endpoints, and hold by 4.3 ps at FF on
+  4 input ports' first flops;
+- electrical: the slew of the scan enable's nets (685 pins up to 0.747 ns
+  against 0.32 ns), which every repair of the flow leaves alone because it
+  holds `scan_en` at 0.
+
+`signoff-2`, the first run on that layout, also failed on two entries of the
+configuration and on pending rows that nothing failed under any more; both
+were corrected before `signoff-3`.
 
 The project's own scan shift and four-state reset checks pass on that
 layout; the layout figures fail on the clock tree (below). The block is
@@ -54,11 +55,11 @@ flat, so its sign-off timing is its flat timing.
 | line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
-| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | -3.8 ps, 10 endpoints (open) | `signoff-2`, a52d2c8 |
-| routed hold, func and shift | met | -4.3 ps FF, -2.7 ps SS, 4 endpoints (open) | `signoff-2`, a52d2c8 |
-| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass | `signoff-2`, a52d2c8 |
-| slew, capacitance, fanout | Liberty and SDC limits | 685 pins on the `scan_en` nets over 0.32 ns (open) | `signoff-2`, a52d2c8 |
-| DRC, LVS, IR drop | clean, clean, 2% a rail | clean (123 of 612 windows), clean, 1.58% on VDD | `signoff-2`, a52d2c8 |
+| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | -3.8 ps, 10 endpoints (open) | `signoff-3`, c69c5b2 |
+| routed hold, func and shift | met | -4.3 ps FF, -2.7 ps SS, 4 endpoints (open) | `signoff-3`, c69c5b2 |
+| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass | `signoff-3`, c69c5b2 |
+| slew, capacitance, fanout | Liberty and SDC limits | 685 pins on the `scan_en` nets over 0.32 ns (open) | `signoff-3`, c69c5b2 |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | clean (123 of 612 windows), clean, 1.58% on VDD | `signoff-3`, c69c5b2 |
 | power | reported | 86.1 mW | `signoff-2`, a52d2c8 |
 | register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | 396.6 to 488.9 ps, 92.3 ps (open) | `signoff-2` layout, `make own-checks`, 07524e8 |
 | SRAM clock skew at SS, tree slew at TT (project's check) | 60 ps, 60 ps | 126.5 ps; 209.0 ps at one trunk buffer's input, 17 pins (open) | `signoff-2` layout, `make own-checks`, 07524e8 |
