@@ -43,7 +43,9 @@ configuration and on pending rows that nothing failed under any more; both
 were corrected before `signoff-3`.
 
 The project's own scan shift and four-state reset checks pass on that
-layout; the layout figures fail on the clock tree (below). The block is
+layout; the layout figures fail on the clock tree (below). Its hand-off views
+(timing models of both corners, abstract, parasitics, netlist, SDC, pins)
+were built by the view scripts (`runs/signoff-2.rst`). The block is
 flat, so its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
