@@ -672,6 +672,16 @@ shortfall of whole buffers at one level is carried to the level below, so
 every register ends within about one pad (24 ps) of the latest. Padding only
 adds delay, so the slowest branch sets the insertion delay.
 
+That balance rests on an estimate of the clock wires, and the long trunk nets
+come out slower on their routes than estimated, each by its own amount: on
+the global routes of the first balanced tree the clk registers spread over
+about 100 ps again. So the clock nets above the leaves route on M6 and M7,
+the least resistive and least crowded routing layers, and the global-route
+stage balances the registers once more on the clock nets' global routes, with
+the same padding in rounds: each round times the tree on its routes, pads
+every early branch, legalizes the pads and routes the changed nets, and the
+next round measures the result. The leaf nets route on the signal layers.
+
 SRAM clock pins are taken off the tree while it is built and then hang on an
 early branch, chosen before the registers are padded. Each SRAM gets a buffer
 at its clock pin, fed from the nearest net of the ungated tree whose arrival

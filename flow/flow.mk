@@ -103,14 +103,14 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/place.sig
 
 # Clock tree
 $(FLOW_BUILD)/cts.sig: $(FLOW_BUILD)/4_place.odb flow-sign
-	$(call flow_sign,$(FLOW_BUILD)/4_place.odb $(flow_sdc) $(flow_setup) flow/scripts/cts.tcl,$(flow_dont_use))
+	$(call flow_sign,$(FLOW_BUILD)/4_place.odb $(flow_sdc) $(flow_setup) flow/scripts/clock_tree.tcl flow/scripts/cts.tcl,$(flow_dont_use))
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/cts.sig
 	$(flow_openroad) -log $(FLOW_BUILD)/5_cts.log flow/scripts/cts.tcl
 
 # Global routing
 $(FLOW_BUILD)/groute.sig: $(FLOW_BUILD)/5_cts.odb flow-sign
-	$(call flow_sign,$(FLOW_BUILD)/5_cts.odb $(flow_sdc) $(flow_setup) flow/scripts/groute.tcl,$(flow_dont_use))
+	$(call flow_sign,$(FLOW_BUILD)/5_cts.odb $(flow_sdc) $(flow_setup) flow/scripts/clock_tree.tcl flow/scripts/groute.tcl,$(flow_dont_use))
 
 $(FLOW_BUILD)/6_1_route.odb: $(FLOW_BUILD)/groute.sig
 	$(flow_openroad) -log $(FLOW_BUILD)/6_1_route.log flow/scripts/groute.tcl

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
 read_constraints $::env(FLOW_SDC)
 
@@ -233,141 +233,17 @@ write_db $build_dir/5_1_tree.odb
 # of its driver, as high in the tree as the registers below allow, until every
 # register is clocked within a few picoseconds of the latest one at the slow
 # corner. Padding only adds delay, so the latest branch sets the insertion.
-proc late_arrival {iterm} {
-    set value [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
-    if {$value eq "" || $value eq "NULL"} {
-        error "[$iterm getName] has no clock arrival"
-    }
-    return $value
-}
-proc clock_input {inst} {
-    foreach name {A CLK} {
-        set iterm [$inst findITerm $name]
-        if {$iterm ne "NULL"} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-proc clock_output {inst} {
-    foreach name {Y GCLK} {
-        set iterm [$inst findITerm $name]
-        if {$iterm ne "NULL"} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-proc is_register {inst} {
-    set master [$inst getMaster]
-    return [expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
-}
-
-# Walk the tree from a clock port, with each net's registers and child drivers
-proc clock_tree_nets {port} {
-    global block
-    set order {}
-    set pending [list [[$block findBTerm $port] getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend order $net
-        set registers {}
-        set children {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_register $inst]} {
-                lappend registers $iterm
-                continue
-            }
-            set output [clock_output $inst]
-            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-            if {[clock_input $inst] ne $iterm} continue
-            lappend children $inst
-            lappend pending [$output getNet]
-        }
-        dict set ::tree_registers $net $registers
-        dict set ::tree_children $net $children
-    }
-    return $order
-}
-
-set pad_master [$db findMaster BUFx2_ASAP7_75t_L]
-set pad_count 0
-set pad_step 24.0
-proc pad_driver {inst count} {
-    global block pad_master pad_count
-    set input [clock_input $inst]
-    set source [$input getNet]
-    $input disconnect
-    for {set i 0} {$i < $count} {incr i} {
-        set pad [odb::dbInst_create $block $pad_master "clock_pad_buffer_$pad_count"]
-        $pad setLocation {*}[$inst getLocation]
-        $pad setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "clock_pad_net_$pad_count"]
-        $net setSigType CLOCK
-        [$pad findITerm A] connect $source
-        [$pad findITerm Y] connect $net
-        set source $net
-        incr pad_count
-    }
-    $input connect $source
-}
-
+source [file join [file dirname [info script]] clock_tree.tcl]
 proc balance_clocks {} {
-    global pad_count pad_step
     foreach port {clk ring_clk} {
         for {set round 1} {$round <= 4} {incr round} {
-            set ::tree_registers {}
-            set ::tree_children {}
-            set order [clock_tree_nets $port]
-            set arrivals {}
-            dict for {net registers} $::tree_registers {
-                foreach iterm $registers {
-                    dict set arrivals $iterm [late_arrival $iterm]
-                }
+            set plan [clock_pad_plan $port "round $round"]
+            foreach step $plan {
+                clock_pad_driver {*}$step
             }
-            set values [dict values $arrivals]
-            set latest [tcl::mathfunc::max {*}$values]
-            set earliest [tcl::mathfunc::min {*}$values]
-            puts [format "flow: %s round %d, %d registers clocked from %.1f to %.1f ps" \
-                $port $round [llength $values] $earliest $latest]
-
-            # Find the delay each net's driver can take
-            set room {}
-            foreach net [lreverse $order] {
-                set least 1e9
-                foreach iterm [dict get $::tree_registers $net] {
-                    set least [expr {min($least, $latest - [dict get $arrivals $iterm])}]
-                }
-                foreach child [dict get $::tree_children $net] {
-                    set least [expr {min($least, [dict get $room [[clock_output $child] getNet]])}]
-                }
-                dict set room $net $least
-            }
-
-            # Pad each driver by what its net can take beyond the padding above it
-            # Whole delay buffers fall short of the room at each level, and the
-            # shortfall is carried down to the drivers below.
-            set padded 0
-            set inserted [dict create [lindex $order 0] 0.0]
-            foreach net $order {
-                foreach child [dict get $::tree_children $net] {
-                    set child_net [[clock_output $child] getNet]
-                    set above [dict get $inserted $net]
-                    set extra [expr {[dict get $room $child_net] - $above}]
-                    set count [expr {$extra >= 1e8 ? 0 : int($extra / $pad_step)}]
-                    if {$count > 0} {
-                        pad_driver $child $count
-                        incr padded
-                    }
-                    dict set inserted $child_net [expr {$above + $count * $pad_step}]
-                }
-            }
-            puts "flow: $port round $round padded $padded drivers, $pad_count delay buffers in all"
+            puts "flow: $port round $round padded [llength $plan] drivers, $::clock_pad_count delay buffers in all"
             estimate_parasitics -placement
-            if {!$padded} break
+            if {![llength $plan]} break
         }
     }
 }

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/6_groute.odb
 check_global_routes
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Fill the rows before routing
 source [file join [file dirname [info script]] fill.tcl]

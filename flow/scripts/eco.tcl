@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/7_droute.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)

@@ -179,7 +179,7 @@ if {$strip > 0} {
     }
 }
 source $platform_dir/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Place the bank SRAMs
 # Each tile has its deadline SRAM mirrored so the pins face east into the
@@ -199,7 +199,15 @@ proc snap {value origin pitch} {
 # M4 tracks is 2.16 um, and the M4 tracks start 12 nm above each multiple of
 # 48 nm, as the pins do above the macro's origin.
 set macro_pitch_y [expr {$row_height * $m4_pitch / [gcd [expr {round($row_height * 1000)}] [expr {round($m4_pitch * 1000)}]] * 1000}]
-set macro_y [expr {[snap [expr {$margin_y + ($core_height - $sram_height) / 2}] $margin_y $macro_pitch_y] - $strip}]
+#
+# The row stands at mid-height of the core, so the logic bands north and south
+# of it are equal. In the trimmed revision that is mid-height of the trimmed
+# core: kept at its base distance from the north edge, the row left the whole
+# strip to the south band (34.6 um down to 22.4 um, north band 32.0 um) and the
+# global route of trim-place-2 did not converge. Positions are snapped on the
+# base's grid, which the strip moves down with the south edge.
+set core_mid_base [expr {$core_bottom + $strip + $trimmed_height / 2}]
+set macro_y [expr {[snap [expr {$core_mid_base - $sram_height / 2}] $margin_y $macro_pitch_y] - $strip}]
 for {set bank 0} {$bank < $bank_count} {incr bank} {
     set tile [expr {$end_sites + $bank * $tile_sites + ($bank >= $bank_count / 2 ? $gap_sites : 0)}]
     set x [expr {$margin_x + $tile * $site_width}]
@@ -215,7 +223,7 @@ set head_width [expr {double([[$head2_sram getMaster] getWidth]) / $dbu}]
 set head_height [expr {double([[$head2_sram getMaster] getHeight]) / $dbu}]
 set gap_x [expr {$margin_x + ($end_sites + $bank_count / 2 * $tile_sites) * $site_width}]
 set x [snap [expr {$gap_x + ($gap_sites * $site_width - $head_width) / 2}] $margin_x $site_width]
-set middle [expr {$margin_y + $core_height / 2}]
+set middle $core_mid_base
 set y [expr {[snap [expr {$middle + 2.0}] $margin_y $macro_pitch_y] - $strip}]
 place_macro -macro_name [$head2_sram getName] -location [list $x $y] -orientation R0 -exact
 set y [expr {[snap [expr {$middle - 2.0 - $head_height}] $margin_y $macro_pitch_y] - $strip}]

@@ -7,7 +7,7 @@ if {![grt::have_routes]} {
     error "6_1_route.odb holds no global routes"
 }
 source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
@@ -39,6 +39,31 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 # of setup and +5.0 ps of hold on its own estimate, and at -37.1 ps and
 # -25.8 ps once every net had its route. The second round starts from the
 # routes of the first, so it repairs what those routes show.
+#
+# Slew and capacitance are repaired with scan_en and test_mode free as well:
+# held at 0, their nets carry no transition, so the repairs left the nets of
+# scan_en unbuffered, and in signoff-2 685 of its pins saw up to 0.747 ns at
+# SS against the limit of 0.32 ns.
+#
+# Input ports get 10 ps more hold margin than the registers. Their first flops
+# met hold by 5 ps on global routes and missed it by up to 4.3 ps at FF once
+# routed and extracted (signoff-2), since the port's wire is the whole path.
+# The margin is a minimum input delay of -10 ps during hold repair; the SDC's
+# 0 is restored after it.
+set ring_data_inputs [get_ports {ring_in_valid ring_in_data* scan_in[15]}]
+set core_data_inputs {}
+foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "input"} continue
+    set name [get_full_name $port]
+    if {$name in {clk ring_clk rst_n ring_rst_n scan_en test_mode ring_in_valid scan_in[15]}} continue
+    if {[string match ring_in_data* $name]} continue
+    lappend core_data_inputs $port
+}
+proc flow_input_hold_delay {delay} {
+    set_input_delay {*}[at_mean_arrival clk] -min $delay $::core_data_inputs
+    set_input_delay {*}[at_mean_arrival ring_clk] -min $delay $::ring_data_inputs
+}
+puts "flow: [llength $core_data_inputs] clk and [llength $ring_data_inputs] ring_clk data inputs get the input hold margin"
 foreach round {1 2} {
     if {$round > 1} {
         estimate_parasitics -global_routing
@@ -46,10 +71,14 @@ foreach round {1 2} {
         puts "flow: repair round $round starts at setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
     }
     global_route -start_incremental
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
     unset_case_analysis [get_ports {scan_en test_mode}]
+    flow_input_hold_delay -10
     repair_timing -hold -hold_margin 5 -verbose
+    flow_input_hold_delay 0
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 
     # Legalize and route the changed nets

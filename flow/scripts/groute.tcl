@@ -4,7 +4,15 @@ set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/5_cts.odb
 source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Clock nets above the leaves route on M6 and M7, the least resistive layers
+# of the stack, where the long trunk nets also meet the least crowding. With
+# M4 to M7 the trunk nets took detours (clock_trunk_net_610: 315 um routed for
+# 174 um of half perimeter) and came out up to 55 ps slower than the placement
+# estimate that their pads were balanced against. On M6 and M7 the registers'
+# spread on global routes fell from 101.6 to 93.4 ps and the worst clock slew
+# from 237 to 188 ps at SS (groute-8 against groute-6, tree of cts-12). The
+# leaf nets route on the signal layers.
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
@@ -29,6 +37,42 @@ set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M6 0.3
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion.rpt -verbose
+
+# Balance the registers' clock arrivals on the global routes
+# The tree stage balances the registers on the placement estimate of the clock
+# wires. The trunk nets' routes are longer than that estimate by different
+# amounts, so on global routes the clk registers spread over about 100 ps
+# again. Each round here times the clock nets on their global routes, plans
+# the delay pads for every early branch at once, inserts them, legalizes and
+# routes the changed nets; the next round measures the result on the new
+# routes. Only pads are added, so the latest branch sets the insertion.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set clock_pad_prefix clock_route_pad
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 5} {incr round} {
+    estimate_parasitics -global_routing
+    set plan {}
+    foreach port {clk ring_clk} {
+        lappend plan {*}[clock_pad_plan $port "on global routes, round $round"]
+    }
+    if {![llength $plan]} break
+    global_route -start_incremental
+    foreach step $plan {
+        clock_pad_driver {*}$step
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/6_congestion_pads.rpt
+    puts "flow: round $round padded [llength $plan] tree cells, $clock_pad_count delay buffers in all"
+}
+estimate_parasitics -global_routing
+foreach port {clk ring_clk} {
+    clock_pad_plan $port "on global routes after the pads"
+}
+check_placement -verbose
+global_connect
+check_supplies
+report_worst_slack -max
+report_worst_slack -min
 
 write_db $build_dir/6_1_route.odb
 puts "flow: wrote $build_dir/6_1_route.odb"

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
 
 # Insert taps

@@ -1,0 +1,151 @@
+# Ganymede-PTO clock tree walk and delay padding
+#
+# Sourced by the clock tree stage, which balances the registers' clock
+# arrivals on the placement estimate, and by the global-route stage, which
+# balances them again on the clock nets' global routes. The caller has read
+# the design and the SDC, set the clocks propagated and estimated parasitics.
+
+# The clock arrival at a pin, latest of the loaded corners
+proc late_arrival {iterm} {
+    set value [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+    if {$value eq "" || $value eq "NULL"} {
+        error "[$iterm getName] has no clock arrival"
+    }
+    return $value
+}
+
+# The clock input and output of a tree buffer or clock gate
+proc clock_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc clock_output {inst} {
+    foreach name {Y GCLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
+}
+
+# Walk the tree from a clock port, with each net's registers and child drivers
+# Returns the nets from the port down; ::tree_registers and ::tree_children
+# map each net to its register clock pins and to the tree cells it drives.
+proc clock_tree_nets {port} {
+    set block [ord::get_db_block]
+    set ::tree_registers {}
+    set ::tree_children {}
+    set order {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend order $net
+        set registers {}
+        set children {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                lappend registers $iterm
+                continue
+            }
+            set output [clock_output $inst]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            if {[clock_input $inst] ne $iterm} continue
+            lappend children $inst
+            lappend pending [$output getNet]
+        }
+        dict set ::tree_registers $net $registers
+        dict set ::tree_children $net $children
+    }
+    return $order
+}
+
+# Delay buffers
+# A BUFx2 pad takes about 24 ps at the slow corner ahead of a tree buffer.
+# Each stage names its pads with its own prefix, so names stay unique.
+set clock_pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set clock_pad_step 24.0
+set clock_pad_prefix clock_pad
+set clock_pad_count 0
+
+# Put count pads in series ahead of a tree cell's clock input, at its place
+proc clock_pad_driver {inst count} {
+    set block [ord::get_db_block]
+    set input [clock_input $inst]
+    set source [$input getNet]
+    $input disconnect
+    for {set i 0} {$i < $count} {incr i} {
+        set pad [odb::dbInst_create $block $::clock_pad_master "${::clock_pad_prefix}_buffer_$::clock_pad_count"]
+        $pad setLocation {*}[$inst getLocation]
+        $pad setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "${::clock_pad_prefix}_net_$::clock_pad_count"]
+        $net setSigType CLOCK
+        [$pad findITerm A] connect $source
+        [$pad findITerm Y] connect $net
+        set source $net
+        incr ::clock_pad_count
+    }
+    $input connect $source
+}
+
+# Plan the pads that bring a clock's registers to its latest arrival
+# Each tree cell whose registers all arrive early is padded, as high in the
+# tree as the registers below allow: a net's room is the least delay that
+# every register below it can take, and each cell gets the whole pads that fit
+# in its net's room beyond the pads above it. Whole pads fall short of the
+# room at each level, and the shortfall is carried down to the cells below.
+# Returns a list of {cell count}; changes nothing.
+proc clock_pad_plan {port label} {
+    set order [clock_tree_nets $port]
+    set arrivals {}
+    dict for {net registers} $::tree_registers {
+        foreach iterm $registers {
+            dict set arrivals $iterm [late_arrival $iterm]
+        }
+    }
+    set values [dict values $arrivals]
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    puts [format "flow: %s %s, %d registers clocked from %.1f to %.1f ps" \
+        $port $label [llength $values] $earliest $latest]
+
+    set room {}
+    foreach net [lreverse $order] {
+        set least 1e9
+        foreach iterm [dict get $::tree_registers $net] {
+            set least [expr {min($least, $latest - [dict get $arrivals $iterm])}]
+        }
+        foreach child [dict get $::tree_children $net] {
+            set least [expr {min($least, [dict get $room [[clock_output $child] getNet]])}]
+        }
+        dict set room $net $least
+    }
+
+    set plan {}
+    set inserted [dict create [lindex $order 0] 0.0]
+    foreach net $order {
+        foreach child [dict get $::tree_children $net] {
+            set child_net [[clock_output $child] getNet]
+            set above [dict get $inserted $net]
+            set extra [expr {[dict get $room $child_net] - $above}]
+            set count [expr {$extra >= 1e8 ? 0 : int($extra / $::clock_pad_step)}]
+            if {$count > 0} {
+                lappend plan [list $child $count]
+            }
+            dict set inserted $child_net [expr {$above + $count * $::clock_pad_step}]
+        }
+    }
+    return $plan
+}
