@@ -12,16 +12,21 @@ read_constraints $::env(FLOW_SDC)
 
 # Extract the routed design
 # The platform has one set of extraction rules, and the parasitics go to each
-# corner by a SPEF of their own, since one read serves only one corner.
-define_process_corner -ext_model_index 0 X
-proc extract_corners {name} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::build_dir/$name.spef
+# corner by a SPEF of their own, since one read serves only one corner. The
+# routed database is extracted in a session of its own (extract.tcl): this
+# session routes again, and extraction here would take the router's patch
+# shapes off every wire. The ECO's result is extracted the same way, from the
+# database that it writes.
+proc read_corners {spef} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $::build_dir/$name.spef
+        read_spef -corner $corner $spef
     }
 }
-extract_corners 8_eco_before
+set before_spef $build_dir/8_eco_before.spef
+exec env FLOW_EXTRACT_DB=$build_dir/7_droute.odb FLOW_EXTRACT_SPEF=$before_spef \
+    openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+read_corners $before_spef
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "flow: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
@@ -123,9 +128,8 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
     # Route only the changed nets
     # The database still holds the guides of every net from the first global
     # route, and the detailed router routes every net that has guides: with
-    # them the ECO's route assigned tracks to 940,000 wires and met 1,563,919
-    # violations at 30% of its first iteration (eco-6). The guides of the
-    # nets that keep their wires are taken off.
+    # them the ECO's route assigned tracks to 940,000 wires (eco-6). The guides
+    # of the nets that keep their wires are taken off.
     set unguided 0
     foreach net [$block getNets] {
         if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
@@ -141,14 +145,21 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
     check_placement -verbose
     check_supplies
     puts "flow: [detailed_route_num_drvs] routing violations left"
-
-    extract_corners 8_eco_after
-    puts [format "flow: after the ECO setup slack %.1f ps, hold slack %.1f ps" \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    puts "flow: [sta::max_slew_violation_count] pins over their slew limit with scan_en free"
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
+write_db $build_dir/8_eco.odb
+puts "flow: wrote $build_dir/8_eco.odb"
+
+# Time the result on its own extraction
+set after_spef $build_dir/8_eco_after.spef
+exec env FLOW_EXTRACT_DB=$build_dir/8_eco.odb FLOW_EXTRACT_SPEF=$after_spef \
+    openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+read_corners $after_spef
+puts [format "flow: after the ECO setup slack %.1f ps, hold slack %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "flow: [sta::max_slew_violation_count] pins over their slew limit with scan_en free"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Report timing at both corners
 set timing_report $build_dir/8_eco_timing.rpt
@@ -157,6 +168,3 @@ report_tns >> $timing_report
 report_worst_slack -min >> $timing_report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded >> $timing_report
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded >> $timing_report
-
-write_db $build_dir/8_eco.odb
-puts "flow: wrote $build_dir/8_eco.odb"
