@@ -332,17 +332,20 @@ Trimmed revision
 The trimmed revision removes a strip along the whole south edge. Its depth
 is the smallest multiple of the M4 track pitch (0.048 um) that takes the
 same netlist from 50% to at least 56% utilization. The floorplan stage
-derives it from the netlist and prints it in its log. At RTL freeze it is
-11.568 um (241 pitches), which makes the die 500.364 x 99.132 um against
-500.364 x 110.700 um for the base.
+derives it from the netlist and prints it in its log. At the second RTL
+freeze it is 11.904 um (248 pitches), which makes the die 500.364 x 100.956
+um against 500.364 x 112.860 um for the base.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - trimmed revision against the base
-   * - north margin, rows, routing tracks, macro row
+   * - north margin, rows, routing tracks
      - same place from the north edge
+   * - macro row
+     - centred in the trimmed core, 6.48 um nearer the north edge than in
+       the base
    * - north, east and west pins
      - same layer and same place from the north-west corner
    * - south pins
@@ -351,7 +354,7 @@ derives it from the netlist and prints it in its log. At RTL freeze it is
      - same x and width, shorter by the strip
    * - core
      - cut to whole rows; the south margin takes the remainder of a row
-       (2.202 um at RTL freeze, against 2.160 um in the base)
+       (2.406 um at the second RTL freeze, against 2.160 um in the base)
    * - placement, clock tree, routing
      - done again for the trimmed outline, with buffering and sizing as the
        only changes to the logic

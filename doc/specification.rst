@@ -584,8 +584,8 @@ table above comes from its scan-inserted netlist, the synthesized netlist with
 every flop counted as its scan twin (19,900 scan flops and 259 clock gates),
 and both revisions are built from that netlist. The base core is 496.044 x
 108.540 um at 49.9% (cells and macros over the core). The trimmed revision
-keeps the north edge and the macro row where they are and removes a strip of
-11.904 um along the south edge, which gives 56.00% over the core less the
+keeps the north edge where it is and removes a strip of 11.904 um along the
+south edge, which gives 56.00% over the core less the
 strip and 56.15% once the core is cut to 357 whole rows. Placement, clock tree
 and repairs add cells on top of these figures (50.8% after placement in run
 place-8). The floorplan stage derives
@@ -594,7 +594,13 @@ and the routing tracks of every layer keep their places measured from the
 north edge, so the rows stay on the M2 track pattern, whose offsets the
 platform counts from the south edge.
 
-The 16 bank SRAMs form one row across the middle of the height. In each tile
+The 16 bank SRAMs form one row across the middle of the height, in the
+trimmed revision the middle of the trimmed core: kept at its base distance
+from the north edge, the row left the whole strip to the south band (22.4 um
+against 32.0 um north of the row), and that revision's global route did not
+converge (run trim-place-2). Centred, the bands are 28.9 and 25.5 um high,
+the row's bottom snapped up onto the 2.16 um grid that rows and M4 tracks
+share. In each tile
 the deadline SRAM is mirrored so that its pins face east, the RTT SRAM's pins
 face west, and the lane and bank port sit in the channel between them and in
 the bands above and below it. Neighbouring tiles meet at their pinless edges.

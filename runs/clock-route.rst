@@ -159,3 +159,49 @@ Fill and detailed routing of grepair-8 with ``droute.tcl`` of this commit
 (clock layer range M4 to M7) at 8 threads: 0 violations after iteration 6 (30,846, 3,394, 1,708, 62, 1,
 1, 0), 1,125,811 um of wire and 1,241,888 vias, 1 h 11 min 53 s and 23.3 GB
 at its peak.
+
+droute-5: the balanced tree routed
+----------------------------------
+
+Fill and detailed routing of grepair-9 with the committed ``droute.tcl`` at
+8 threads, beside signoff-4: 0 violations after iteration 6 (31,345, 3,283,
+1,571, 27, 2, 2, 0), 1 h 23 min 28 s, 23.3 GB at peak. The layout figures
+script (``make layout-figures`` with ``CHECKS_DB`` on the routed database,
+extracted) against the same figures of signoff-4's layout (droute-4, tree of
+cts-12 as balanced on the placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (limit)
+     - droute-4
+     - droute-5
+   * - clk register insertion at SS (400 ps)
+     - 397.0 to 490.2 ps
+     - 446.0 to 485.2 ps
+   * - clk register skew at SS (60 ps)
+     - 93.2 ps
+     - 39.2 ps
+   * - clk register skew at TT (60 ps)
+     - 91.9 ps
+     - 37.4 ps
+   * - clk SRAM skew at SS (60 ps)
+     - 128.1 ps
+     - 99.6 ps
+   * - clk clock-pin slew at TT (60 ps)
+     - 211.3 ps
+     - 68.4 ps, 2 pins over
+   * - ring_clk clock-pin slew at TT (60 ps)
+     - 81.9 ps
+     - 69.5 ps
+
+The balance on global routes carries through routing: the register skew at
+SS is 39.2 ps routed against 33.6 ps on the global routes. Insertion is
+still set by the latest branch, and the SRAM skew by the SRAM branches,
+which are not balanced on the routes. On the routed database's own
+extraction (eco-9, below) the design misses setup by 27.6 ps and hold by
+16.9 ps, against 10.2 ps and 1.2 ps on droute-4: the tree balanced to the
+registers' latest arrival moves every register away from the SRAMs and the
+clock gates (the clock gate enables of grepair-9's worst path), and the
+repairs before routing do not make all of it up. droute-5 was not finished
+or judged by ``signoff``.

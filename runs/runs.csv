@@ -47,3 +47,13 @@ eco-6,2026-12-26,0f10588 (tree 07524e8 with the ECO script later committed as 9e
 eco-7,2026-12-26,0f10588 (tree 9e59f47),routed ECO on droute-3 routing only the changed nets (stopped),-3.8 (before),,-6.3 (before),,1563853 at 30% of iteration 0,,,guides taken off 111222 nets; 5908 wires in track assignment; 26.6 GB at 30%; stopped; cause of the violations not read
 trim-place-2,2026-12-26,0f10588 (tree a52d2c8),floorplan to global routing of the trimmed revision (global routing stopped),-55.1 (placed); +0.07 (tree),-433 (placed),-0.29 (tree),not ended,not run,,103407,strip 11.904 um; 56.15%; floorplan check passes; clk 379.4 to 407.5 ps; 1149 hold buffers; global routing stopped in its 21st extra iteration after 66 min
 signoff-3,2026-12-26,0f10588 (tree c69c5b2; layout of signoff-2),whole sign-off run with the corrected configuration and pending rows (--record),-3.8,-29,-4.3,0,0,16511,109971,SIGNOFF OPEN: 26 passed; slack and electrical open under their pending rows; figures recorded in runs/signoff.csv
+groute-7,2026-12-26,0f10588 (tree a52d2c8 with the clock nets above the leaves on M5 to M7),global routing of cts-12 (trial),,,,0,not run,,,1351518 um; clk registers 387.4 to 514.1 ps at SS on global routes; worst clock slew 253.3 ps
+groute-8,2026-12-26,0f10588 (tree a52d2c8 with the clock nets above the leaves on M6 and M7),global routing of cts-12 (trial),,,,0,not run,,,1347872 um; clk registers 398.5 to 492.0 ps at SS on global routes; worst clock slew 188.3 ps
+groute-9,2026-12-26,0f10588 (tree 240f34a),global routing of cts-12 with the clock balanced on its global routes (3 threads),-125.9,,-78.6,0,not run,,,clk registers 463.0 to 496.6 ps at SS on global routes (33.6 ps) after 5 rounds and 1446 pads; 38 min 41 s
+grepair-8,2026-12-26,0f10588 (tree 240f34a less the clock layer range),repairs on global routes of groute-6 with scan_en free for slew and 10 ps more hold margin at the inputs,-42.4,-2065,+5.0,0,not run,,,90 nets repaired for slew (101 buffers); 3445 hold buffers
+grepair-9,2026-12-26,0f10588 (tree 240f34a),repairs on global routes of groute-9 (3 threads),-55.1,-1811,+4.6,0,not run,,,3743 hold buffers; worst path u_wheel.tail_slot[0] to the enable of u_wheel.u_pending.u_work_gate
+droute-4,2026-12-26,0f10588 (tree 240f34a less the clock layer range),fill and detailed routing of grepair-8 (8 threads),,,,,0 (iteration 6),,,1125811 um; 1241888 vias; 1 h 12 min; 23.3 GB
+signoff-4,2026-12-26,0f10588 (tree 240f34a less the clock layer range; layout droute-4),whole sign-off run in both modes (-j 5),-10.2,-96,-1.2,0,0,,,SIGNOFF OPEN: 27 passed; open slack (setup 11 endpoints; hold 5 endpoints) and electrical (67 pins at SS up to 0.382 ns); IR 1.58%; 86.1 mW; own checks: scan shift and reset pass; layout figures fail (clk skew 93.2 ps; insertion 490.2 ps)
+droute-5,2026-12-26,0f10588 (tree 240f34a),fill and detailed routing of grepair-9 (8 threads),-27.6 (extracted),,-16.9 (extracted),,0 (iteration 6),,,1 h 23 min; 23.3 GB; layout figures: clk register skew 39.2 ps at SS; insertion 446.0 to 485.2 ps; clock-pin slew 68.4 ps at TT; not judged by signoff
+eco-8,2026-12-26,0f10588 (tree 90d71b7),routed ECO on droute-4 with extraction in its own session (killed),-10.2 (before),,-1.2 (before),,119 to 232 in iteration 0,,,6 buffers on 22 nets for slew; 1 resize for setup; 85 hold buffers; killed by the out-of-memory handler at 70% of iteration 0 beside eco-9 and CI
+trim-place-3,2026-12-26,0f10588 (tree 240f34a less the clock layer range),floorplan to global routing of the trimmed revision with the SRAM row centred,-88.4 (placed); -0.47 (tree),-236 (placed),-0.35 (tree),731 (allow_congestion after 30 extra iterations),not run,,103401,bands 28.9 and 25.5 um; 1106 hold buffers in the tree stage; global route 1629563 um (base 1347872); overflow in the tiles beside the centre gap

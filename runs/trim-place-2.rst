@@ -28,7 +28,7 @@ Placement (35 min):
 
 The floorplan check (``scripts/check_floorplan.tcl`` with
 ``FLOW_REVISION=trim``) passes on it: every bank's lane and port on its own
-SRAM pair, 16 chains. The picture is ``runs/trim-place.png``. The placed setup
+SRAM pair, 16 chains. The picture was ``runs/trim-place.png`` (now trim-place-3's). The placed setup
 of -55.1 ps compares with +21.1 ps for the base (place-9): the same logic in
 89% of the rows.
 

@@ -9,12 +9,12 @@ It is one flat ASAP7 block, `ganymede_pto`, clocked at 800 MHz, with 16
 
 ![Routed design](runs/final.png)
 
-The picture is the routed design of run `droute-3` (RTL of 0f10588, stage
-scripts of 3c7fd7f), judged by `signoff-2`, as written by
-`flow/scripts/finish.tcl` without supply nets and fill and scaled down as
-`make picture` does: the 16 bank SRAMs in one row and the wheel's two SRAMs
-in the centre gap. `runs/place.png` shows the placed design of `place-9`,
-`runs/trim-place.png` the placed trimmed revision (`trim-place-2`).
+The picture is the routed design of run `droute-4` (RTL of 0f10588, stage
+scripts of 240f34a less the clock layer range), judged by `signoff-4`, as
+written by `flow/scripts/finish.tcl` without supply nets and fill and scaled
+down as `make picture` does: the 16 bank SRAMs in one row and the wheel's two
+SRAMs in the centre gap. `runs/place.png` shows the placed design of
+`place-9`, `runs/trim-place.png` the placed trimmed revision (`trim-place-3`).
 
 ## Status
 
@@ -25,28 +25,27 @@ its own name. Later RTL changes need a reason from a report, a review or a
 failing test. The outline figures of both revisions come from its
 scan-inserted netlist (specification, Floorplan, Outline at RTL freeze).
 
-Nothing is signed off. The last whole sign-off run, `signoff-3`, judged the
-routed GDS of the second freeze (`runs/signoff-2.rst`) and ended in SIGNOFF
-OPEN: 26 checks passed, among them DRC, LVS, IR drop, crossings, clocks
-(port skew and clock-pin slew), structure, routing, the register and macro
-comparison against the RTL, gate-level simulation and mutants. Two stay
-open, each under its row in `signoff/pending`:
+Nothing is signed off. The last whole sign-off run, `signoff-4`, judged the
+routed GDS of `droute-4` (`runs/signoff-4.rst`) and ended in SIGNOFF OPEN:
+27 checks passed, among them DRC, LVS, IR drop, crossings, clocks (port skew
+and clock-pin slew), structure, routing, the register and macro comparison
+against the RTL, gate-level simulation and mutants. Two stay open, each
+under its row in `signoff/pending`:
 
-- slack: setup by 3.8 ps at SS on 10 endpoints, and hold by 4.3 ps at FF on
-  4 input ports' first flops;
-- electrical: the slew of the scan enable's nets (685 pins up to 0.747 ns
-  against 0.32 ns), which every repair of the flow leaves alone because it
-  holds `scan_en` at 0.
+- slack: setup by 10.2 ps at SS on 11 endpoints, where 87.5 ps of clock skew
+  goes against one path family, and hold by 1.2 ps at FF on 5 endpoints;
+- electrical: 67 pins at SS over the 0.32 ns slew limit, up to 0.382 ns, 43
+  of them on the scan enable's nets (685 pins up to 0.747 ns in `signoff-3`,
+  before the repairs on global routes ran with `scan_en` free).
 
-`signoff-2`, the first run on that layout, also failed on two entries of the
-configuration and on pending rows that nothing failed under any more; both
-were corrected before `signoff-3`.
+`runs/signoff.csv` still holds the figures of `signoff-3` (the last run with
+`--record`), on the layout of `droute-3`: setup -3.8 ps, hold -4.3 ps.
 
-The project's own scan shift and four-state reset checks pass on that
-layout; the layout figures fail on the clock tree (below). Its hand-off views
-(timing models of both corners, abstract, parasitics, netlist, SDC, pins)
-were built by the view scripts (`runs/signoff-2.rst`). The block is
-flat, so its sign-off timing is its flat timing.
+The project's own scan shift and four-state reset checks pass on the layout
+of `signoff-4`; the layout figures fail on the clock tree (below). The
+hand-off views were built for the layout of `signoff-2`
+(`runs/signoff-2.rst`), not yet for `signoff-4`'s. The block is flat, so its
+sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -57,17 +56,18 @@ flat, so its sign-off timing is its flat timing.
 | line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
-| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | -3.8 ps, 10 endpoints (open) | `signoff-3`, c69c5b2 |
-| routed hold, func and shift | met | -4.3 ps FF, -2.7 ps SS, 4 endpoints (open) | `signoff-3`, c69c5b2 |
-| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass | `signoff-3`, c69c5b2 |
-| slew, capacitance, fanout | Liberty and SDC limits | 685 pins on the `scan_en` nets over 0.32 ns (open) | `signoff-3`, c69c5b2 |
-| DRC, LVS, IR drop | clean, clean, 2% a rail | clean (123 of 612 windows), clean, 1.58% on VDD | `signoff-3`, c69c5b2 |
-| power | reported | 86.1 mW | `signoff-2`, a52d2c8 |
-| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | 396.6 to 488.9 ps, 92.3 ps (open) | `signoff-2` layout, `make own-checks`, 07524e8 |
-| SRAM clock skew at SS, tree slew at TT (project's check) | 60 ps, 60 ps | 126.5 ps; 209.0 ps at one trunk buffer's input, 17 pins (open) | `signoff-2` layout, `make own-checks`, 07524e8 |
-| hold buffers | a few hundred | 887 after the tree, 4,204 in all after the routed repairs | `cts-12`, `grepair-7`, 3c7fd7f |
-| detailed routing | clean | 0 violations, 1 h 15 min, 22.9 GB | `droute-3`, 3c7fd7f |
-| SLVT share | at most 32% of cells | 4.94% | `signoff-2` layout, 07524e8 |
+| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | -10.2 ps, 11 endpoints (open; -3.8 ps in `signoff-3`) | `signoff-4`, 240f34a |
+| routed hold, func and shift | met | -1.2 ps FF, 5 endpoints (open) | `signoff-4`, 240f34a |
+| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass | `signoff-4`, 240f34a |
+| slew, capacitance, fanout | Liberty and SDC limits | 67 pins over 0.32 ns at SS, up to 0.382 ns, 43 on the `scan_en` nets (open) | `signoff-4`, 240f34a |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | clean (123 of 612 windows), clean, 1.58% on VDD | `signoff-4`, 240f34a |
+| power | reported | 86.1 mW at TT on the workload | `signoff-4`, 240f34a |
+| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | 397.0 to 490.2 ps, 93.2 ps (open) | `signoff-4` layout, `make own-checks`, 240f34a |
+| the same, tree balanced on its global routes (project's check) | 400 ps, 60 ps | 446.0 to 485.2 ps (open), 39.2 ps | `droute-5`, `make layout-figures`, 240f34a |
+| SRAM clock skew at SS, tree slew at TT (project's check) | 60 ps, 60 ps | 128.1 ps; 211.3 ps (open); 99.6 ps and 68.4 ps on `droute-5` | `signoff-4` layout and `droute-5`, 240f34a |
+| hold buffers | a few hundred | 887 after the tree, 4,332 in all after the repairs on global routes (open) | `cts-12`, `grepair-8`, 240f34a |
+| detailed routing | clean | 0 violations, 1 h 12 min, 23.3 GB | `droute-4`, 240f34a |
+| SLVT share | at most 32% of cells | 4.93% | `signoff-4` layout, 240f34a |
 | utilization, base outline | 50% | 49.86% from the netlist, 52.2% with taps | `signoff-2` layout, 07524e8 |
 | outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | `signoff-2`, a52d2c8 |
 | trimmed outline | 56% | 56.15%, core 496.0 x 96.4 um, die 500.364 x 100.956 um | floorplan of the trim, 884e546 |
@@ -75,28 +75,31 @@ flat, so its sign-off timing is its flat timing.
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- The clock tree. On the routed design the `clk` registers arrive from 396.6
-  to 488.9 ps at SS, 92 ps apart, where the tree was balanced to within
-  27.6 ps on the placement estimate (`cts-12`). About 100 ps of skew appears
-  between that estimate and the clock nets' global routes whatever the
-  trunk's shape or repeater spacing (`runs/cts-13.rst`: an H-tree along both
-  bands, and repeaters 50 um apart, neither adopted). One trunk net is
-  routed 279 um long for a 174 um half-perimeter and gives 209 ps of slew at
-  TT at its far buffer. The pads have to be placed against the clock nets'
-  routes. The residual setup miss rides on that skew.
-- The routed ECO stage (hold, setup, and the scan enable's slew on the
-  routed database) has no routed result (`runs/eco-7.rst`). Its repairs
-  work on the extracted parasitics (33 buffers on the scan enable's nets, 98
-  hold buffers) and its new cells legalize once all fill is out, but its
-  detailed route meets 1.56 million violations at 30% of its first
-  iteration, whether it routes the 267 changed nets or every net again
-  (the database kept every net's guides; the stage now takes them off the
-  nets that keep their wires). Where the violations come from is not
-  known; their rules were not read. The finishing stage takes the detailed
-  route without the ECO.
-- Every repair holds `scan_en` at 0 by case analysis, so the scan enable's
-  nets stay unbuffered and miss the slew limit; the routed ECO repairs them
-  with `scan_en` free, and the repairs before it do not yet.
+- The clock tree. About 100 ps of skew appears between the placement
+  estimate that the tree stage balances against and the clock nets' routes,
+  carried by a few long trunk nets (`runs/clock-route.rst`). The global-route
+  stage now routes the clock nets above the leaves on M6 and M7 and balances
+  the registers again on their global routes: on the routed `droute-5` the
+  `clk` register skew is 39.2 ps at SS (93.2 ps on `droute-4`) and the worst
+  clock-pin slew at TT 68.4 ps (211.3 ps). Insertion stays at 446.0 to
+  485.2 ps at SS against 400, since padding only adds delay, and the SRAM
+  skew at 99.6 ps, since the SRAM branches are not balanced on the routes.
+  The registers moved later against the SRAMs and clock gates there, so
+  `droute-5` misses setup by 27.6 ps and hold by 16.9 ps on its own
+  extraction; it was not judged by `signoff`. `signoff-4`'s layout has the
+  tree balanced on the estimate, and its setup miss rides on that skew.
+- The routed ECO stage. Its earlier 1.56 million routing violations came
+  from extracting the database in the session that then routed it, which
+  strips the router's patch shapes (`runs/eco-8.rst`); extraction now runs
+  in a session of its own, and the ECO's route met 119 to 232 violations in
+  its first iteration. No ECO has yet routed to the end: `eco-8` was killed
+  by the out-of-memory handler when two ECO routes and CI ran together, and
+  its setup repair found nothing to size against the skew-borne miss. The
+  finishing stage takes the detailed route without the ECO.
+- The scan enable's nets are now repaired with `scan_en` free on global
+  routes; 43 of their pins, and 24 other pins beside them in bank 6, still
+  exceed the slew limit once routed (`signoff-4`), which the routed ECO
+  repairs (6 buffers on 22 nets in `eco-8`).
 - At four banks the design accepts 1.274 ACK events a cycle, below the
   "about 1.5" of the requirements. The deadline SRAM's single port is the
   limit (specification, Budgets): 64% of its cycles go to the lane, 29% to
@@ -111,13 +114,17 @@ Open items, each also in `signoff/pending` where a check judges it:
 - The bench's twelve runs take 55 to 57 s in all against the tool's 40 s
   budget, which it reports as a note.
 - The trimmed revision (`ganymede_pto_trim`) has been placed with the base's
-  chains and its own clock tree built (`runs/trim-place-2.rst`); it has no
-  routed layout, views or sign-off run yet, and the pin comparison has run
-  only on placed databases (`runs/pins-1.rst`).
+  chains, its SRAM row now centred in the trimmed core, and its own clock
+  tree built (`runs/trim-place-3.rst`). Its global route does not converge:
+  with 30 extra iterations it left 731 overflows, nearly all horizontal, in
+  the tiles beside the centre gap, and 21% more wire than the base's. It has
+  no routed layout, views or sign-off run yet, and the pin comparison has
+  run only on placed databases (`runs/pins-1.rst`).
 - `make signoff` from a clean checkout has not been run in one piece on the
-  current scripts: the layout of `signoff-2` was built stage by stage in
-  folders of its own from the committed scripts named in its record, and the
-  stage checksums of `build/flow` do not yet cover it.
+  current scripts: the layouts of `signoff-2` and `signoff-4` were built
+  stage by stage in folders of their own from the committed scripts named
+  in their records, and the stage checksums of `build/flow` do not cover
+  them.
 
 ## Building
 
