@@ -68,9 +68,32 @@ congestion report are horizontal, and they lie between x = 150 and 225 um
 the centre gap, where the buses of all banks on one side meet the centre,
 over the whole height including the SRAM row, where only M6 runs
 horizontally above the macros. The bands' 11% fewer horizontal tracks meet
-unchanged demand there. The next trial holds back fewer of the horizontal
-layers' tracks in the trimmed revision (M4 and M6 at 0.2 in place of 0.3),
-judged at global routing; it has not been run.
+unchanged demand there. The next trial held back fewer of the horizontal
+layers' tracks in the trimmed revision (M4 and M6 at 0.2 in place of 0.3).
+
+trim-route-1
+------------
+
+``groute.tcl`` of 90d71b7 with that change (committed after it) on the
+clock tree of trim-place-3, at 6 threads beside other runs:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              645525        357448           55.37%             0 /  0 /  0
+   M3              894656        489031           54.66%             0 /  0 /  0
+   M4             1047558        559491           53.41%             0 /  0 /  0
+   M5              750233        277217           36.95%             0 /  0 /  0
+   M6              938446        456578           48.65%             0 /  0 /  0
+   M7              556719         50987            9.16%             0 /  0 /  0
+   Total          4833137       2190752           45.33%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1516706 um
+   [INFO GRT-0303] Global routing runtime = 00:28:05
+
+No overflow after 22 extra iterations; the wire is 12.5% longer than the
+base's. Whether the detailed router copes with 20% held back on M4 and M6
+is not yet known: the trimmed revision has not been repaired on global
+routes or routed in detail.
 
 The placed picture of this run is ``runs/trim-place.png``: cells reach both
 bands' full height, and the south-west and south-east corners stay lighter.

@@ -32,9 +32,19 @@ foreach net [[ord::get_db_block] getNets] {
 # router's pin access and vias. M4 and M6 hold back 30%, because the buses
 # between the banks and the centre run along the block, so the horizontal
 # layers carry nearly all of the overflow.
+#
+# The trimmed revision has 11% fewer horizontal tracks for the same buses.
+# With the base's adjustments its route left 731 overflows, nearly all
+# horizontal, in the tiles beside the centre gap (trim-place-3); with M4 and
+# M6 holding back 20% it ended without overflow after 22 extra iterations
+# (trim-route-1).
 set_global_routing_layer_adjustment M2-M7 0.5
 set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M6 0.3
+if {$::env(FLOW_REVISION) eq "trim"} {
+    set_global_routing_layer_adjustment M4 0.2
+    set_global_routing_layer_adjustment M6 0.2
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion.rpt -verbose
 

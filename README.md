@@ -115,11 +115,13 @@ Open items, each also in `signoff/pending` where a check judges it:
   budget, which it reports as a note.
 - The trimmed revision (`ganymede_pto_trim`) has been placed with the base's
   chains, its SRAM row now centred in the trimmed core, and its own clock
-  tree built (`runs/trim-place-3.rst`). Its global route does not converge:
-  with 30 extra iterations it left 731 overflows, nearly all horizontal, in
-  the tiles beside the centre gap, and 21% more wire than the base's. It has
-  no routed layout, views or sign-off run yet, and the pin comparison has
-  run only on placed databases (`runs/pins-1.rst`).
+  tree built (`runs/trim-place-3.rst`). With the base's layer adjustments
+  its global route left 731 overflows, nearly all horizontal, in the tiles
+  beside the centre gap; with 20% in place of 30% held back on M4 and M6 it
+  ends without overflow (`trim-route-1`, 1,516,706 um, 12.5% more wire than
+  the base). It has not been repaired on global routes or routed in detail,
+  and has no views or sign-off run yet; the pin comparison has run only on
+  placed databases (`runs/pins-1.rst`).
 - `make signoff` from a clean checkout has not been run in one piece on the
   current scripts: the layouts of `signoff-2` and `signoff-4` were built
   stage by stage in folders of their own from the committed scripts named
