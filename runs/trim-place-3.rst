@@ -91,7 +91,26 @@ clock tree of trim-place-3, at 6 threads beside other runs:
    [INFO GRT-0303] Global routing runtime = 00:28:05
 
 No overflow after 22 extra iterations; the wire is 12.5% longer than the
-base's. Whether the detailed router copes with 20% held back on M4 and M6
+base's. The balance on global routes that follows in the same stage went
+wrong here:
+
+.. code-block:: text
+
+   flow: clk on global routes, round 1, 19532 registers clocked from 394.7 to 676.9 ps
+   flow: round 1 padded 510 tree cells, 535 delay buffers in all
+   flow: clk on global routes, round 3, 19532 registers clocked from 633.7 to 723.9 ps
+   flow: round 5 padded 176 tree cells, 1796 delay buffers in all
+   flow: clk on global routes after the pads, 19532 registers clocked from 696.5 to 731.3 ps
+   worst slack max -419.49
+   worst slack min -300.66
+
+On the trimmed revision's global routes some branch of the tree arrives at
+676.9 ps, 280 ps after the earliest (the estimate had 381.0 to 411.6 ps),
+and the balance pads every other branch up to it: 1,796 pads and an
+insertion of 731 ps. Which clock nets are that late has not been read. The
+balance has no bound on how far it pads, and so carries one badly routed
+clock net into the whole tree; the latest branch has to be mended at its
+route (or the balance bounded) before the trimmed revision goes on. Whether the detailed router copes with 20% held back on M4 and M6
 is not yet known: the trimmed revision has not been repaired on global
 routes or routed in detail.
 

@@ -119,7 +119,11 @@ Open items, each also in `signoff/pending` where a check judges it:
   its global route left 731 overflows, nearly all horizontal, in the tiles
   beside the centre gap; with 20% in place of 30% held back on M4 and M6 it
   ends without overflow (`trim-route-1`, 1,516,706 um, 12.5% more wire than
-  the base). It has not been repaired on global routes or routed in detail,
+  the base). On those routes one branch of its clock tree arrives 280 ps
+  after the earliest, and the balance on global routes, which has no bound,
+  padded the whole tree up to it (insertion 731 ps at SS); that branch's
+  route has to be mended first. It has not been repaired on global routes
+  or routed in detail,
   and has no views or sign-off run yet; the pin comparison has run only on
   placed databases (`runs/pins-1.rst`).
 - `make signoff` from a clean checkout has not been run in one piece on the
