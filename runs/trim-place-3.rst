@@ -107,7 +107,12 @@ wrong here:
 On the trimmed revision's global routes some branch of the tree arrives at
 676.9 ps, 280 ps after the earliest (the estimate had 381.0 to 411.6 ps),
 and the balance pads every other branch up to it: 1,796 pads and an
-insertion of 731 ps. Which clock nets are that late has not been read. The
+insertion of 731 ps. Timing each clock net of the padded result on the
+placement estimate and on its global route (the scratch script of
+``runs/clock-route.rst``) names the cause: ``net15189``, the net of a
+BUFx16f wire repeater near the root with 3 loads, takes 145.6 ps on its
+global route against 48.0 ps estimated, and ``clock_trunk_net_574`` 74.3
+against 42.6 ps; over all 4,296 clock nets the mean change is +1.3 ps. The
 balance has no bound on how far it pads, and so carries one badly routed
 clock net into the whole tree; the latest branch has to be mended at its
 route (or the balance bounded) before the trimmed revision goes on. Whether the detailed router copes with 20% held back on M4 and M6
