@@ -56,6 +56,21 @@ droute-5 (4 threads), side by side, from copies of the scripts:
           flow: 110 new, resized or moved cells; 222 nets routed again
               Completing 30% with 232 violations.
 
+eco-9 went on alone and stopped with an error in its third iteration,
+after 1 h 37 min at 4 threads and 23.9 GB at peak:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 823.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 43.      (iteration 1)
+       Completing 70% with 31 violations.            (iteration 2)
+   [ERROR DRT-1231] Pin g_bank\[5\].u_port.link_other\[1\]$_DFF_P_/SI does not have access point
+
+The pin belongs to a flop that the ECO did not change, on a net that kept
+its wire. The remedy that ``signoff help closing`` (asap7, at 20,000 cells and more)
+gives for this error is to take that net's wire off too and route again; it has not been tried, so
+no ECO has yet written a routed database.
+
 The routed slack that eco-8 reads from its own extraction equals
 signoff-4's (-10.2 and -1.2 ps). The detailed route now meets 119 to 232
 violations in its first iteration where eco-6 and eco-7 met 1.56 million.

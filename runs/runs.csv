@@ -58,3 +58,4 @@ droute-5,2026-12-26,0f10588 (tree 240f34a),fill and detailed routing of grepair-
 eco-8,2026-12-26,0f10588 (tree 90d71b7),routed ECO on droute-4 with extraction in its own session (killed),-10.2 (before),,-1.2 (before),,119 to 232 in iteration 0,,,6 buffers on 22 nets for slew; 1 resize for setup; 85 hold buffers; killed by the out-of-memory handler at 70% of iteration 0 beside eco-9 and CI
 trim-place-3,2026-12-26,0f10588 (tree 240f34a less the clock layer range),floorplan to global routing of the trimmed revision with the SRAM row centred,-88.4 (placed); -0.47 (tree),-236 (placed),-0.35 (tree),731 (allow_congestion after 30 extra iterations),not run,,103401,bands 28.9 and 25.5 um; 1106 hold buffers in the tree stage; global route 1629563 um (base 1347872); overflow in the tiles beside the centre gap
 trim-route-1,2026-12-26,0f10588 (tree 90d71b7 with M4 and M6 holding back 20% in the trimmed revision),global routing of trim-place-3 with the balance on global routes (6 threads),-419.5,,-300.7,0,not run,,,1516706 um after 22 extra iterations; global routing 28 min; clk 394.7 to 676.9 ps on global routes before the pads and 696.5 to 731.3 ps after 1796 pads
+eco-9,2026-12-26,0f10588 (tree 90d71b7),routed ECO on droute-5 with extraction in its own session (stopped by DRT-1231),-27.6 (before),,-16.9 (before),,823 / 43 / 31 at 70% of iteration 2,,,94 hold buffers; 222 nets routed again; stopped in iteration 2 by DRT-1231 (pin access of an unchanged flop's SI); 1 h 37 min; 23.9 GB

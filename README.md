@@ -92,9 +92,12 @@ Open items, each also in `signoff/pending` where a check judges it:
   from extracting the database in the session that then routed it, which
   strips the router's patch shapes (`runs/eco-8.rst`); extraction now runs
   in a session of its own, and the ECO's route met 119 to 232 violations in
-  its first iteration. No ECO has yet routed to the end: `eco-8` was killed
-  by the out-of-memory handler when two ECO routes and CI ran together, and
-  its setup repair found nothing to size against the skew-borne miss. The
+  its first iteration and 43 in its second. No ECO has yet routed to the
+  end: `eco-8` was killed by the out-of-memory handler when two ECO routes
+  and CI ran together, and `eco-9` stopped in its third iteration on a pin
+  of an unchanged flop without an access point (DRT-1231), whose net keeps
+  its wire; taking such nets' wires off too is the next step. `eco-8`'s
+  setup repair found nothing to size against the skew-borne miss. The
   finishing stage takes the detailed route without the ECO.
 - The scan enable's nets are now repaired with `scan_en` free on global
   routes; 43 of their pins, and 24 other pins beside them in bank 6, still
