@@ -131,7 +131,7 @@ $(FLOW_BUILD)/7_droute.odb: $(FLOW_BUILD)/droute.sig
 
 # Repairs on the routed database
 $(FLOW_BUILD)/eco.sig: $(FLOW_BUILD)/7_droute.odb flow-sign
-	$(call flow_sign,$(FLOW_BUILD)/7_droute.odb $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl,$(flow_dont_use))
+	$(call flow_sign,$(FLOW_BUILD)/7_droute.odb $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco.tcl,$(flow_dont_use))
 
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/eco.sig
 	$(flow_openroad) -log $(FLOW_BUILD)/8_eco.log flow/scripts/eco.tcl

@@ -106,8 +106,13 @@ proc clock_pad_driver {inst count} {
 # every register below it can take, and each cell gets the whole pads that fit
 # in its net's room beyond the pads above it. Whole pads fall short of the
 # room at each level, and the shortfall is carried down to the cells below.
+# A ceiling bounds the padding: the registers are brought to the latest
+# arrival, or to the ceiling where that is earlier, so that one branch far
+# behind the rest is reported rather than copied into the whole tree
+# (trim-route-1 padded 19,532 registers up to one badly routed branch).
+# ::clock_plan_earliest($port) is left with the earliest arrival.
 # Returns a list of {cell count}; changes nothing.
-proc clock_pad_plan {port label} {
+proc clock_pad_plan {port label {ceiling 1e9}} {
     set order [clock_tree_nets $port]
     set arrivals {}
     dict for {net registers} $::tree_registers {
@@ -120,6 +125,13 @@ proc clock_pad_plan {port label} {
     set earliest [tcl::mathfunc::min {*}$values]
     puts [format "flow: %s %s, %d registers clocked from %.1f to %.1f ps" \
         $port $label [llength $values] $earliest $latest]
+    set ::clock_plan_earliest($port) $earliest
+    if {$latest > $ceiling} {
+        set late [llength [lmap value $values {expr {$value > $ceiling ? 1 : [continue]}}]]
+        puts [format "flow: %s %s, %d registers later than the ceiling of %.1f ps, the rest padded only up to it" \
+            $port $label $late $ceiling]
+        set latest $ceiling
+    }
 
     set room {}
     foreach net [lreverse $order] {
@@ -140,7 +152,7 @@ proc clock_pad_plan {port label} {
             set child_net [[clock_output $child] getNet]
             set above [dict get $inserted $net]
             set extra [expr {[dict get $room $child_net] - $above}]
-            set count [expr {$extra >= 1e8 ? 0 : int($extra / $::clock_pad_step)}]
+            set count [expr {$extra >= 1e8 ? 0 : max(0, int($extra / $::clock_pad_step))}]
             if {$count > 0} {
                 lappend plan [list $child $count]
             }

@@ -69,9 +69,51 @@ proc sink_xy {iterm} {
     return [list $x $y]
 }
 
+# The SRAM row
+# The SRAMs stand in one row across the block, between the north and south
+# bands of logic. Over an SRAM only M5 to M7 are free, and M6, the one
+# horizontal layer of them, carries the buses between the banks. A tree net
+# that joins sinks on both sides of the row in one group put its buffer at the
+# group's centre, in a channel between SRAMs, and its wires then crossed the
+# row along its length: on the trimmed revision's global routes one such net
+# went round through the south band on M4 and took 145.6 ps against 48.0 ps
+# estimated (trim-route-1). So every level's sinks are split at the row's
+# middle first, each band gets a tree of its own, and only the root net,
+# at the clock port, crosses the row, upright, on the vertical layers.
+set row_bottom 1e12
+set row_top -1e12
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getHeight] > 20 * $dbu} {
+        set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+        set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+    }
+}
+if {$row_top < $row_bottom} {
+    error "no SRAM row found"
+}
+set row_middle [expr {($row_bottom + $row_top) / 2}]
+set split_at_row 1
+puts [format "flow: SRAM row from %.3f to %.3f um, trees split at %.3f um" \
+    [expr {$row_bottom / double($dbu)}] [expr {$row_top / double($dbu)}] [expr {$row_middle / double($dbu)}]]
+
 # Split sinks {iterm x y} into groups of at most size, each within span um
-# of width plus height
+# of width plus height, and on one side of the SRAM row's middle
 proc split_sinks {sinks size span} {
+    if {$::split_at_row} {
+        set south {}
+        set north {}
+        foreach sink $sinks {
+            if {[lindex $sink 2] < $::row_middle} {
+                lappend south $sink
+            } else {
+                lappend north $sink
+            }
+        }
+        if {[llength $south] && [llength $north]} {
+            return [concat [split_sinks $south $size $span] [split_sinks $north $size $span]]
+        }
+    }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -191,9 +233,13 @@ proc build_tree {port} {
         [llength $gates] clock gates with $clones clones over $gated registers"
 
     # Upper levels up to one root buffer at the port
+    # The root, the one buffer whose net crosses the SRAM row, takes the tops
+    # of both bands' trees.
     while {[llength $level] > 1} {
+        set ::split_at_row [expr {[llength $level] > 6}]
         set level [buffer_groups $root $level 6 1000 BUFx24_ASAP7_75t_L clock_trunk]
     }
+    set ::split_at_row 1
 
     # Move the root buffer to the clock pin
     # The port's own driver then sees no wire, which took 9 ps off the tree.

@@ -59,6 +59,102 @@ set slew_free [sta::max_slew_violation_count]
 puts "flow: $slew_free pins over their slew limit with scan_en free"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Delay the clock of registers that capture late data
+# The routed setup misses come from clock skew, not slow cells: on droute-4
+# the conn_q[2] flop of the command unit is clocked 87.5 ps after the bank 0
+# queue entries that capture its paths, and the resizer found one cell to
+# change (eco-8). For each tree cell (clock gate or buffer) that clocks a
+# register with a setup miss, delay pads go ahead of its clock input, enough
+# whole pads to cover the worst miss below it and 5 ps more, but only where
+# the paths that start at every register it clocks have that delay twice over
+# in setup slack, since nothing in this stage can win setup back. The hold
+# slack that the later clock takes from the registers' data and scan inputs
+# and from a gate's enable is reported, and the hold repair below makes up
+# any that falls short (on droute-4 the bank 0 entries' scan inputs keep 13
+# ps, their data inputs 110 ps). A BUFx2 pad takes about 24 ps at the slow
+# corner and less at the fast one, so the slow figure is the bound at both.
+# Where the room is short, nothing is changed and the miss is reported.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set clock_pad_prefix clock_eco_pad
+proc pin_slack {pin which} {
+    set value [get_property $pin $which]
+    if {$value eq "" || $value eq "INF"} {
+        return 1e9
+    }
+    return $value
+}
+proc delay_capture_clocks {} {
+    set block [ord::get_db_block]
+    set worst {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -unique_paths_to_endpoint] {
+        set endpoint [get_property $path endpoint]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+        if {$inst eq "NULL" || $inst eq "" || ![is_register $inst]} {
+            puts "flow: setup miss at [get_full_name $endpoint], not a register's pin"
+            continue
+        }
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $cell] || $slack < [dict get $worst $cell]} {
+            dict set worst $cell $slack
+        }
+    }
+    puts "flow: [dict size $worst] tree cells clock registers with setup misses"
+    dict for {cell slack} $worst {
+        set count [expr {int(ceil((5.0 - $slack) / $::clock_pad_step))}]
+        set need [expr {2.0 * $count * $::clock_pad_step}]
+        set least 1e9
+        set hold 1e9
+        set registers 0
+        foreach iterm [[[clock_output $cell] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_register $inst]} {
+                set least -1e9
+                continue
+            }
+            incr registers
+            foreach {mterm which} {D slack_min SI slack_min QN slack_max Q slack_max} {
+                set pin [$inst findITerm $mterm]
+                if {$pin eq "NULL"} continue
+                set value [pin_slack [sta::find_pin [$pin getName]] $which]
+                if {$which eq "slack_max"} {
+                    set least [expr {min($least, $value)}]
+                } else {
+                    set hold [expr {min($hold, $value)}]
+                }
+            }
+        }
+        set enable [$cell findITerm ENA]
+        if {$enable ne "NULL"} {
+            set hold [expr {min($hold, [pin_slack [sta::find_pin [$enable getName]] slack_min])}]
+        }
+        if {$least >= $need} {
+            clock_pad_driver $cell $count
+            puts [format "flow: %d delay pads ahead of %s (%d registers, worst setup %.1f ps, least setup after them %.1f ps, least hold before %.1f ps)" \
+                $count [$cell getName] $registers $slack $least $hold]
+        } else {
+            puts [format "flow: no room to delay %s (worst setup %.1f ps, least setup after it %.1f ps of %.1f)" \
+                [$cell getName] $slack $least $need]
+        }
+    }
+}
+
+# Take the guides off every net that keeps its wire
+proc take_guides_off {touched} {
+    set unguided 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
+        if {[llength [$net getGuides]]} {
+            $net clearGuides
+            incr unguided
+        }
+    }
+    puts "flow: guides taken off $unguided nets that keep their wires"
+}
+
 if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
     set placed {}
     foreach inst [$block getInsts] {
@@ -77,6 +173,7 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
     global_route -start_incremental
     est::set_parasitics_src placement
 
+    delay_capture_clocks
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
     set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -125,28 +222,65 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
     puts "flow: $moved new, resized or moved cells; [dict size $touched] nets routed again"
     global_route -end_incremental
 
-    # Route only the changed nets
+    # Route the changed nets, or every net
     # The database still holds the guides of every net from the first global
     # route, and the detailed router routes every net that has guides: with
-    # them the ECO's route assigned tracks to 940,000 wires (eco-6). The guides
-    # of the nets that keep their wires are taken off.
-    set unguided 0
-    foreach net [$block getNets] {
-        if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
-        if {[llength [$net getGuides]]} {
-            $net clearGuides
-            incr unguided
-        }
+    # them the ECO's route assigned tracks to 940,000 wires (eco-6). So the
+    # first route takes the guides off the nets that keep their wires and
+    # routes only the changed ones. The route runs in a session of its own
+    # (eco_route.tcl), so that this session can go on when it stops.
+    #
+    # On pins of unchanged flops the router stopped with DRT-1231, a pin
+    # without an access point, in its third iteration, in both ECOs that got
+    # that far (eco-9: an SI pin in bank 5; eco-10: an SI pin in bank 3), 36
+    # minutes in at 8 threads. The remedy of 'signoff help closing', taking
+    # that pin's net off too, needs a global route of the net, and the
+    # incremental global router of a session that has not routed the whole
+    # design gave it none (eco-10). The second route therefore takes every
+    # wire off and keeps every guide, the other remedy that text names: a
+    # whole detailed route of the repaired placement, on the global routes of
+    # the first route stage and of the ECO's incremental route (about 75
+    # minutes). FLOW_ECO_ROUTE=all goes to it at once.
+    set guided_db $build_dir/8_eco_guided.odb
+    write_db $guided_db
+    set routed_db $build_dir/8_eco_routed.odb
+    file delete -force $routed_db
+    set routes {changed all}
+    if {[info exists ::env(FLOW_ECO_ROUTE)] && $::env(FLOW_ECO_ROUTE) eq "all"} {
+        set routes {all}
     }
-    puts "flow: guides taken off $unguided nets that keep their wires"
-    detailed_route -output_drc $build_dir/8_eco_drc.rpt -verbose 1
-    fill_rows
-    global_connect
-    check_placement -verbose
-    check_supplies
-    puts "flow: [detailed_route_num_drvs] routing violations left"
+    foreach wires $routes {
+        if {$wires eq "changed"} {
+            take_guides_off $touched
+            set input_db $build_dir/8_eco_placed.odb
+            write_db $input_db
+        } else {
+            set input_db $guided_db
+        }
+        set route_log $build_dir/8_eco_route_$wires.log
+        puts "flow: detailed route of the ECO, $wires nets, log $route_log"
+        set failed [catch {exec env FLOW_ECO_PLACED=$input_db FLOW_ECO_ROUTED=$routed_db \
+            FLOW_ECO_WIRES=$wires FLOW_ECO_DRC=$build_dir/8_eco_drc.rpt \
+            openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) -log $route_log \
+            [file join [file dirname [info script]] eco_route.tcl] >@ stdout 2>@ stderr} message]
+        if {!$failed && [file exists $routed_db]} {
+            break
+        }
+        set channel [open $route_log]
+        set text [read $channel]
+        close $channel
+        if {$wires eq "all" || ![regexp {DRT-1231\] (Pin \S+ does not have access point)} $text -> stop]} {
+            error "the ECO's detailed route of $wires nets failed: $message"
+        }
+        puts "flow: the route of the changed nets stopped: $stop"
+    }
+    if {![file exists $routed_db]} {
+        error "the ECO's detailed route wrote no database"
+    }
+    file rename -force $routed_db $build_dir/8_eco.odb
+} else {
+    write_db $build_dir/8_eco.odb
 }
-write_db $build_dir/8_eco.odb
 puts "flow: wrote $build_dir/8_eco.odb"
 
 # Time the result on its own extraction

@@ -55,7 +55,11 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_cong
 # again. Each round here times the clock nets on their global routes, plans
 # the delay pads for every early branch at once, inserts them, legalizes and
 # routes the changed nets; the next round measures the result on the new
-# routes. Only pads are added, so the latest branch sets the insertion.
+# routes. Only pads are added, so the latest branch sets the insertion. The
+# pads bring no register more than 120 ps past the earliest arrival of the
+# first round: on the base's routes the registers spread over about 100 ps
+# before the pads, and a branch later than that has a route to mend, not a
+# tree to pad.
 source [file join [file dirname [info script]] clock_tree.tcl]
 set clock_pad_prefix clock_route_pad
 set_propagated_clock [all_clocks]
@@ -63,7 +67,11 @@ for {set round 1} {$round <= 5} {incr round} {
     estimate_parasitics -global_routing
     set plan {}
     foreach port {clk ring_clk} {
-        lappend plan {*}[clock_pad_plan $port "on global routes, round $round"]
+        if {$round == 1} {
+            clock_pad_plan $port "on global routes before the pads"
+            set clock_ceiling($port) [expr {$clock_plan_earliest($port) + 120.0}]
+        }
+        lappend plan {*}[clock_pad_plan $port "on global routes, round $round" $clock_ceiling($port)]
     }
     if {![llength $plan]} break
     global_route -start_incremental
@@ -76,7 +84,7 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 estimate_parasitics -global_routing
 foreach port {clk ring_clk} {
-    clock_pad_plan $port "on global routes after the pads"
+    clock_pad_plan $port "on global routes after the pads" $clock_ceiling($port)
 }
 check_placement -verbose
 global_connect

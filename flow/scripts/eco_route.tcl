@@ -1,0 +1,50 @@
+# Ganymede-PTO routed ECO: detailed route in a session of its own
+#
+# Reads FLOW_ECO_PLACED, the ECO's database with its new cells legalized and
+# the wires of its changed nets taken off, routes it in detail, fills the rows
+# again and writes FLOW_ECO_ROUTED. With FLOW_ECO_WIRES=changed only the nets
+# that have guides are routed (eco.tcl took the guides off the others); with
+# FLOW_ECO_WIRES=all every wire is taken off first and every net routed on its
+# guides, as in the detailed-route stage. eco.tcl runs this script in a
+# session of its own, so that it can go on when the router stops.
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $::env(FLOW_ECO_PLACED)
+set_routing_layers -signal M2-M7 -clock M6-M7
+source [file join [file dirname [info script]] fill.tcl]
+
+switch $::env(FLOW_ECO_WIRES) {
+    changed {
+        set limit {}
+    }
+    all {
+        set taken 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr taken
+            }
+        }
+        puts "flow: wires taken off $taken nets"
+        check_global_routes
+        # The rows are filled before the route, as in the detailed-route stage
+        fill_rows
+        check_placement -verbose
+        set limit {-droute_end_iter 20}
+    }
+    default {
+        error "FLOW_ECO_WIRES is '$::env(FLOW_ECO_WIRES)', not changed or all"
+    }
+}
+detailed_route -output_drc $::env(FLOW_ECO_DRC) -verbose 1 {*}$limit
+if {$::env(FLOW_ECO_WIRES) eq "changed"} {
+    fill_rows
+}
+global_connect
+check_placement -verbose
+check_supplies
+puts "flow: [detailed_route_num_drvs] routing violations left"
+write_db $::env(FLOW_ECO_ROUTED)
+puts "flow: wrote $::env(FLOW_ECO_ROUTED)"
