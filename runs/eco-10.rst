@@ -91,3 +91,34 @@ taken off, rows filled first and the router's iteration limit of the
 detailed-route stage. ``FLOW_ECO_ROUTE=all`` goes to the whole route at
 once, which eco-11 used, since both ECO routes that reached the third
 iteration had stopped there.
+
+eco-11 ran the same repairs as eco-10 (the same pad, 6 slew buffers, 88
+hold buffers, 96 cells) and then the whole route:
+
+.. code-block:: text
+
+   flow: wires taken off 111409 nets
+   flow: every net has a global route
+   [INFO DRT-0199]   Number of violations = 31017.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 3438.
+   [INFO DRT-0199]   Number of violations = 1628.
+   [INFO DRT-0199]   Number of violations = 62.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.     (iteration 5)
+   flow: 0 routing violations left
+   flow: after the ECO setup slack -1.4 ps, hold slack 2.0 ps
+   flow: 126 pins over their slew limit with scan_en free
+
+The route took 55 min 41 s at 8 threads (1,125,586 um, 1,241,421 vias;
+droute-4: 1,125,811 um), the stage 1 h 18 min 36 s, 23.1 GB at peak. On the
+ECO's own extraction the bank 0 queue paths keep 4.5 ps; the worst setup
+path is now ``u_wheel.op_conn[2][1]`` into ``u_wheel.wx_valid[0]``, -1.4 ps
+on one endpoint, which the route moved (it was not among the misses on
+droute-4). Hold is met at both corners.
+
+The slew count did not move: 126 pins over their limit before and after,
+counted by the flow at both corners with ``scan_en`` free. The resizer saw
+22 nets over the limit and buffered them on the placement estimate of the
+nets it changed, while the pins over the limit sit on routed nets around
+bank 6 (``runs/signoff-4.rst``); the estimate of a split net is shorter
+than the route it gets there. That remains open.

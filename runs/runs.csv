@@ -59,3 +59,6 @@ eco-8,2026-12-26,0f10588 (tree 90d71b7),routed ECO on droute-4 with extraction i
 trim-place-3,2026-12-26,0f10588 (tree 240f34a less the clock layer range),floorplan to global routing of the trimmed revision with the SRAM row centred,-88.4 (placed); -0.47 (tree),-236 (placed),-0.35 (tree),731 (allow_congestion after 30 extra iterations),not run,,103401,bands 28.9 and 25.5 um; 1106 hold buffers in the tree stage; global route 1629563 um (base 1347872); overflow in the tiles beside the centre gap
 trim-route-1,2026-12-26,0f10588 (tree 90d71b7 with M4 and M6 holding back 20% in the trimmed revision),global routing of trim-place-3 with the balance on global routes (6 threads),-419.5,,-300.7,0,not run,,,1516706 um after 22 extra iterations; global routing 28 min; clk 394.7 to 676.9 ps on global routes before the pads and 696.5 to 731.3 ps after 1796 pads
 eco-9,2026-12-26,0f10588 (tree 90d71b7),routed ECO on droute-5 with extraction in its own session (stopped by DRT-1231),-27.6 (before),,-16.9 (before),,823 / 43 / 31 at 70% of iteration 2,,,94 hold buffers; 222 nets routed again; stopped in iteration 2 by DRT-1231 (pin access of an unchanged flop's SI); 1 h 37 min; 23.9 GB
+eco-10,2026-12-26,0f10588 (tree d232a66 before the route fallback),routed ECO on droute-4 with one delay pad on the bank 0 entry gate's clock (stopped),-10.2 (before),,-1.2 (before),,376 / 18 in iterations 0 and 1,,,1 pad; 6 slew buffers on 22 nets; setup repair found no miss; 88 hold buffers; 195 nets routed again; stopped in iteration 2 by DRT-1231 on g_bank[3].u_lane.lma23[8]/SI; the incremental global route gave that net no guides
+trim-route-2,2026-12-26,0f10588 (tree d232a66),clock tree split at the SRAM row; global routing and repairs of the trimmed revision (6 threads),-129.2 (global routes),-3324,+4.4,0,not run,,,clock nets across the row 3 (101); clk on global routes 342.4 to 412.4 ps before the pads and 396.9 to 428.7 ps after 1562 pads; 3404 hold buffers in grepair; worst path context_q[49] into bank 0's RTT SRAM over a net with 116 um of M2
+trim-route-3,2026-12-26,0f10588 (tree d232a66 with -critical_nets_percentage 10 in the trimmed revision),global routing of trim-route-2's tree (stopped),,,,0,not run,,,the same 1521829 um and the same clock arrivals as trim-route-2: the option changed nothing; stopped before repairs

@@ -41,12 +41,24 @@ foreach net [[ord::get_db_block] getNets] {
 set_global_routing_layer_adjustment M2-M7 0.5
 set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M6 0.3
+#
+# In the trimmed revision the congestion iterations pushed long nets of the
+# timing-critical paths onto M2: a 4-load net of the command unit's context
+# into bank 0's SRAM write data took 116 um of M2, and the path missed setup
+# by 129 ps after the repairs on global routes (trim-route-2). Giving the
+# worst 10% of nets by slack preference in the congestion iterations
+# (-critical_nets_percentage 10) changed nothing: the same wire to the
+# micrometre and the same clock arrivals (trim-route-3). There the layer
+# assignment weighs each net's resistance against its slack
+# (-resistance_aware).
+set critical {}
 if {$::env(FLOW_REVISION) eq "trim"} {
     set_global_routing_layer_adjustment M4 0.2
     set_global_routing_layer_adjustment M6 0.2
+    set critical {-resistance_aware}
 }
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion.rpt -verbose {*}$critical
 
 # Balance the registers' clock arrivals on the global routes
 # The tree stage balances the registers on the placement estimate of the clock
