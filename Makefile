@@ -19,9 +19,9 @@ endif
 
 all: finish views
 
-# The finishing stage takes the detailed-routed database. The routed ECO
-# stage (make eco) has not yet routed cleanly, so it stays out of this path.
-FLOW_ROUTED = $(FLOW_BUILD)/7_droute.odb
+# The finishing stage takes the routed ECO's database (make eco), which
+# repairs what the routed parasitics show and routes again.
+FLOW_ROUTED = $(FLOW_BUILD)/8_eco.odb
 
 include flow/flow.mk
 include flow/finish.mk

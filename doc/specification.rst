@@ -658,13 +658,20 @@ the slow corner in the first routed design.
      - BUFx2
      - a branch whose registers arrive early
 
-Each level is formed by halving its sinks across their longer side until a
-group is small enough for one buffer, which stands at the group's centre, so
-the trunk follows the block's length and every branch stays within its own
-part of the core. The root buffer alone stands at the clock pin. The tree is
-therefore not drawn as fixed trunks along the two bands with a branch down
-each channel: its trunk buffers stand wherever the registers below them lie,
-in both bands and in the channels. A clock gate drives one cluster of its registers in the
+Each level first splits its sinks at the middle of the SRAM row, so that
+the north and the south band each get a tree of their own, and then halves
+each side across its longer side until a group is small enough for one
+buffer, which stands at the group's centre. The trunks therefore follow the
+block's length in both bands, every branch stays within its own part of the
+core, and only the root net, which takes the tops of both bands' trees,
+crosses the SRAM row, upright on the vertical layers. Without the split
+the groups above the leaves took sinks from both bands, their buffers stood
+in the channels at mid-height, and their nets ran along the row, where M6
+is the one horizontal layer free over the SRAMs; on the trimmed revision's
+global routes one such net went round through the south band and came out
+100 ps slower than estimated. The root buffer alone stands at the clock pin.
+The tree is not drawn as fixed trunks with a branch down each channel: its
+trunk buffers stand wherever the registers below them lie in their band. A clock gate drives one cluster of its registers in the
 place of a leaf buffer, and the flow clones it, on the same enables, for each
 further cluster of its group. Gated and ungated registers are then the same
 number of stages from the port, and each gate stands beside its registers.
@@ -686,7 +693,10 @@ the least resistive and least crowded routing layers, and the global-route
 stage balances the registers once more on the clock nets' global routes, with
 the same padding in rounds: each round times the tree on its routes, pads
 every early branch, legalizes the pads and routes the changed nets, and the
-next round measures the result. The leaf nets route on the signal layers.
+next round measures the result. No register is padded beyond the first
+round's earliest arrival plus 120 ps: a branch later than that needs its
+route mended, and padding the whole tree up to it would only add insertion
+delay. The leaf nets route on the signal layers.
 
 SRAM clock pins are taken off the tree while it is built and then hang on an
 early branch, chosen before the registers are padded. Each SRAM gets a buffer

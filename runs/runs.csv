@@ -62,3 +62,6 @@ eco-9,2026-12-26,0f10588 (tree 90d71b7),routed ECO on droute-5 with extraction i
 eco-10,2026-12-26,0f10588 (tree d232a66 before the route fallback),routed ECO on droute-4 with one delay pad on the bank 0 entry gate's clock (stopped),-10.2 (before),,-1.2 (before),,376 / 18 in iterations 0 and 1,,,1 pad; 6 slew buffers on 22 nets; setup repair found no miss; 88 hold buffers; 195 nets routed again; stopped in iteration 2 by DRT-1231 on g_bank[3].u_lane.lma23[8]/SI; the incremental global route gave that net no guides
 trim-route-2,2026-12-26,0f10588 (tree d232a66),clock tree split at the SRAM row; global routing and repairs of the trimmed revision (6 threads),-129.2 (global routes),-3324,+4.4,0,not run,,,clock nets across the row 3 (101); clk on global routes 342.4 to 412.4 ps before the pads and 396.9 to 428.7 ps after 1562 pads; 3404 hold buffers in grepair; worst path context_q[49] into bank 0's RTT SRAM over a net with 116 um of M2
 trim-route-3,2026-12-26,0f10588 (tree d232a66 with -critical_nets_percentage 10 in the trimmed revision),global routing of trim-route-2's tree (stopped),,,,0,not run,,,the same 1521829 um and the same clock arrivals as trim-route-2: the option changed nothing; stopped before repairs
+eco-11,2026-12-26,0f10588 (tree d232a66),routed ECO on droute-4 with every wire taken off and the guides kept (8 threads),-1.4 (extracted),-1.4,+2.0 (extracted),,0 (iteration 5),,,1 pad; 6 slew buffers; 88 hold buffers; whole route 55 min 41 s; stage 1 h 18 min; 23.1 GB; 1125586 um; slew pins unchanged at 126 on the flow's count
+signoff-5,2026-12-26,0f10588 (tree d232a66; layout eco-11),whole sign-off run in both modes (-j 5),-1.4,-1.4,+2.0,0,0,,,SIGNOFF FAIL: 27 passed; slack failed only on the stale hold row (hold met); setup 1 endpoint; electrical open (88 pins at SS up to 0.367 ns); IR 1.58%; 86.1 mW; own checks: scan shift and reset pass; layout figures fail (clk skew 92.9 ps; insertion 489.0 ps)
+trim-route-4,2026-12-26,0f10588 (tree 30c7de1),global routing with resistance-aware layers and repairs of the trimmed revision (6 threads),-2.1 (global routes),-2.9,+5.0,0,not run,,,1504973 um; global routing 29 min; clk 354.5 to 387.4 ps on global routes after 1153 pads; 1757 hold buffers in grepair

@@ -81,3 +81,31 @@ net onto the most resistive layer, and the slew it delivers makes the
 OA211x2 take 568 ps. The next paths are the same family into banks 1 and 2
 and a wheel enable path into ``u_wheel.u_pending.u_work_gate`` (-104 ps).
 This run was not routed in detail.
+
+trim-route-3 and trim-route-4: the long nets' layers
+----------------------------------------------------
+
+trim-route-3 ran the global route of trim-route-2's tree again with
+``-critical_nets_percentage 10``, which gives the worst 10% of nets by slack
+preference in the congestion iterations. It came out identical: 1,521,829
+um, the same 23 extra iterations and the same clock arrivals in every
+round of the balance. It was stopped before its repairs.
+
+trim-route-4 (``build/trim7``, 6 threads) routed with ``-resistance_aware``,
+which lets the layer assignment weigh each net's resistance against its
+slack (``groute.tcl`` of 30c7de1):
+
+.. code-block:: text
+
+   groute    1,504,973 um, no overflow; global routing 29 min 21 s (20 min 26 s)
+             clk before the pads 328.3 to 375.3 ps (342.4 to 412.4 in trim-route-2)
+             after 5 rounds and 1,153 pads 354.5 to 387.4 ps (396.9 to 428.7)
+             ring_clk 251.5 to 273.9 ps
+             worst slack max -62.7 ps (-266.7), min -32.9 ps (-60.8)
+   grepair   287 slew buffers, 1,744 + 13 hold buffers
+             round 2 starts at setup -11.4 ps (-184.7), hold +4.2 ps
+             worst slack max -2.1 ps (-129.2), TNS -2.9 ps; min +5.0 ps
+
+The clock's insertion at SS falls under 400 ps on global routes (387.4 ps)
+with 32.9 ps of register spread. With timing within a few picoseconds on
+global routes and no overflow, trim-route-4 went on to detailed routing.
