@@ -65,3 +65,4 @@ trim-route-3,2026-12-26,0f10588 (tree d232a66 with -critical_nets_percentage 10 
 eco-11,2026-12-26,0f10588 (tree d232a66),routed ECO on droute-4 with every wire taken off and the guides kept (8 threads),-1.4 (extracted),-1.4,+2.0 (extracted),,0 (iteration 5),,,1 pad; 6 slew buffers; 88 hold buffers; whole route 55 min 41 s; stage 1 h 18 min; 23.1 GB; 1125586 um; slew pins unchanged at 126 on the flow's count
 signoff-5,2026-12-26,0f10588 (tree d232a66; layout eco-11),whole sign-off run in both modes (-j 5),-1.4,-1.4,+2.0,0,0,,,SIGNOFF FAIL: 27 passed; slack failed only on the stale hold row (hold met); setup 1 endpoint; electrical open (88 pins at SS up to 0.367 ns); IR 1.58%; 86.1 mW; own checks: scan shift and reset pass; layout figures fail (clk skew 92.9 ps; insertion 489.0 ps)
 trim-route-4,2026-12-26,0f10588 (tree 30c7de1),global routing with resistance-aware layers and repairs of the trimmed revision (6 threads),-2.1 (global routes),-2.9,+5.0,0,not run,,,1504973 um; global routing 29 min; clk 354.5 to 387.4 ps on global routes after 1153 pads; 1757 hold buffers in grepair
+trim-droute-1,2026-12-26,0f10588 (tree 30c7de1),fill and detailed routing of trim-route-4 and the finishing stage (8 threads),-58.4 (extracted),-6122,-21.2 (extracted),,0 (iteration 6),,,1235962 um; route 1 h 12 min; 22.1 GB; layout figures: clk insertion 351.6 to 399.3 ps and skew 47.7 ps at SS pass; SRAM skew 156.9 ps fails; worst setup at a clock gate's enable; pin comparison against eco-11 passes; not judged by signoff

@@ -109,3 +109,64 @@ slack (``groute.tcl`` of 30c7de1):
 The clock's insertion at SS falls under 400 ps on global routes (387.4 ps)
 with 32.9 ps of register spread. With timing within a few picoseconds on
 global routes and no overflow, trim-route-4 went on to detailed routing.
+
+trim-droute-1: the trimmed revision routed in detail
+----------------------------------------------------
+
+``droute.tcl`` of 30c7de1 on trim-route-4 at 8 threads, then the finishing
+stage and the GDS commands at 4 threads (``build/trim7``):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37246.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 4956.
+   [INFO DRT-0199]   Number of violations = 3149.
+   [INFO DRT-0199]   Number of violations = 109.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.       (iteration 6)
+   Total wire length = 1235962 um, 1,396,360 vias; route 1 h 12 min, stage 1 h 26 min, 22.1 GB
+   [INFO] No orphan cells in the final layout
+
+The project's layout figures on the final database, extracted, at 4
+threads (``make layout-figures FLOW_REVISION=trim``):
+
+.. code-block:: text
+
+   layout_figures: utilization of the netlist (54.0 to 58.0 %)                       56.15 %    PASS
+   layout_figures: SLVT share of 110513 cells (at most 32.0 %)                        4.83 %    PASS
+   layout_figures: clk slow register insertion (at most 400.0)                 351.6-399.3 ps   PASS
+   layout_figures: clk slow register skew (at most 60.0)                              47.7 ps   PASS
+   layout_figures: clk slow SRAM skew (at most 60.0)                                 156.9 ps   FAIL
+   layout_figures: clk typical register skew (at most 60.0)                           44.1 ps   PASS
+   layout_figures: clk typical SRAM skew (at most 60.0)                              119.5 ps   FAIL
+   layout_figures: clk typical clock pin slew (at most 60.0)                          58.0 ps   PASS
+   layout_figures: ring_clk typical clock pin slew (at most 60.0)                     59.8 ps   PASS
+   layout_figures: FAIL, 2 figures missed or could not be measured
+
+This is the first routed layout of the project whose register insertion,
+register skew and clock-pin slew meet the plan's bars; the SRAM skew does
+not, since the SRAM branches are chosen for hold before the balance and are
+not balanced on the routes.
+
+Timing of the final database on its own extraction (``extract.tcl``, then a
+scratch session with both corners; not a sign-off run):
+
+.. code-block:: text
+
+   routed: setup -58.4 ps, hold -21.2 ps
+   routed: setup endpoints 419, hold endpoints 62
+   tns max -6122.04
+   routed: slew pins 441 (scan_en held at 0)
+
+The worst setup path ends at a clock gate's enable,
+``g_bank[1].u_queue.g_body[6].u_entry_gate.u_cell_clone_725``, from
+``g_bank[6].u_queue.free_count[0]``: the gate's clock pin is clocked at
+279.6 ps and the launching register at 372.4 ps, 92.8 ps against the path,
+since the balance brings registers together and a gate stands one stage
+above its registers. The worst hold miss is ``scan_in[0]`` into a chain's
+first flop. On global routes the same design had -2.1 ps and +5.0 ps: the
+routed parasitics of the trimmed revision's crowded horizontal layers are
+heavier than the global-route estimate. The trimmed revision needs the
+routed ECO and a balance that carries the clock gates' enable timing
+before a sign-off run; no ``signoff run`` has judged it.

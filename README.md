@@ -9,12 +9,18 @@ It is one flat ASAP7 block, `ganymede_pto`, clocked at 800 MHz, with 16
 
 ![Routed design](runs/final.png)
 
-The picture is the routed design of run `droute-4` (RTL of 0f10588, stage
-scripts of 240f34a less the clock layer range), judged by `signoff-4`, as
-written by `flow/scripts/finish.tcl` without supply nets and fill and scaled
-down as `make picture` does: the 16 bank SRAMs in one row and the wheel's two
-SRAMs in the centre gap. `runs/place.png` shows the placed design of
-`place-9`, `runs/trim-place.png` the placed trimmed revision (`trim-place-3`).
+The picture is the routed design of run `eco-11` (the routed ECO of
+`droute-4`, RTL of 0f10588, stage scripts of 240f34a less the clock layer
+range up to detailed routing and `eco.tcl` of d232a66 with the whole-route
+fallback), judged by `signoff-5`, as written by `flow/scripts/finish.tcl`
+without supply nets and fill and scaled down as `make picture` does: the 16
+bank SRAMs in one row and the wheel's two SRAMs in the centre gap.
+`runs/place.png` shows the placed design of `place-9`, `runs/trim-place.png`
+the placed trimmed revision (`trim-place-3`), and `runs/trim-final.png` the
+trimmed revision routed in detail (`trim-droute-1`, stage scripts of
+30c7de1), not judged by `signoff`:
+
+![Routed trimmed revision](runs/trim-final.png)
 
 ## Status
 
@@ -25,27 +31,27 @@ its own name. Later RTL changes need a reason from a report, a review or a
 failing test. The outline figures of both revisions come from its
 scan-inserted netlist (specification, Floorplan, Outline at RTL freeze).
 
-Nothing is signed off. The last whole sign-off run, `signoff-4`, judged the
-routed GDS of `droute-4` (`runs/signoff-4.rst`) and ended in SIGNOFF OPEN:
-27 checks passed, among them DRC, LVS, IR drop, crossings, clocks (port skew
-and clock-pin slew), structure, routing, the register and macro comparison
-against the RTL, gate-level simulation and mutants. Two stay open, each
-under its row in `signoff/pending`:
+Nothing is signed off. The last whole sign-off run, `signoff-5`, judged the
+routed GDS of `eco-11` (`runs/signoff-5.rst`) and ended in SIGNOFF FAIL: 27 checks passed, among them DRC, LVS, IR drop,
+crossings, clocks (port skew and clock-pin slew), structure, routing, the
+register and macro comparison against the RTL, gate-level simulation and
+mutants. It failed on slack only because the pending row for hold had
+nothing left under it (hold is met), and that row is now removed. Two checks
+stay open, each under its row in `signoff/pending`:
 
-- slack: setup by 10.2 ps at SS on 11 endpoints, where 87.5 ps of clock skew
-  goes against one path family, and hold by 1.2 ps at FF on 5 endpoints;
-- electrical: 67 pins at SS over the 0.32 ns slew limit, up to 0.382 ns, 43
-  of them on the scan enable's nets (685 pins up to 0.747 ns in `signoff-3`,
-  before the repairs on global routes ran with `scan_en` free).
+- slack: setup by 1.4 ps at SS on one endpoint (`u_wheel.op_conn[2][1]`
+  into `u_wheel.wx_valid[0]`), which the ECO's whole route moved there; the
+  11 endpoints of the `conn_q[2]` family (-10.2 ps in `signoff-4`) are met
+  since the ECO delayed their capture gate's clock by one pad, and hold is
+  met in both modes at every corner;
+- electrical: 88 pins at SS over the 0.32 ns slew limit, up to 0.367 ns, on
+  the scan enable's high-fanout nets and long signal nets around bank 6
+  (67 pins in `signoff-4`).
 
-`runs/signoff.csv` still holds the figures of `signoff-3` (the last run with
-`--record`), on the layout of `droute-3`: setup -3.8 ps, hold -4.3 ps.
-
-The project's own scan shift and four-state reset checks pass on the layout
-of `signoff-4`; the layout figures fail on the clock tree (below). The
-hand-off views were built for the layout of `signoff-2`
-(`runs/signoff-2.rst`), not yet for `signoff-4`'s. The block is flat, so its
-sign-off timing is its flat timing.
+The project's own checks on the same layout: scan shift (16 chains, 19,900 flops) and
+four-state reset pass; the layout figures fail on the clock tree (below). The hand-off views
+were built for the layout of `signoff-2` (`runs/signoff-2.rst`), not yet for
+`signoff-5`'s. The block is flat, so its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -56,18 +62,21 @@ sign-off timing is its flat timing.
 | line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
-| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | -10.2 ps, 11 endpoints (open; -3.8 ps in `signoff-3`) | `signoff-4`, 240f34a |
-| routed hold, func and shift | met | -1.2 ps FF, 5 endpoints (open) | `signoff-4`, 240f34a |
-| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass | `signoff-4`, 240f34a |
-| slew, capacitance, fanout | Liberty and SDC limits | 67 pins over 0.32 ns at SS, up to 0.382 ns, 43 on the `scan_en` nets (open) | `signoff-4`, 240f34a |
-| DRC, LVS, IR drop | clean, clean, 2% a rail | clean (123 of 612 windows), clean, 1.58% on VDD | `signoff-4`, 240f34a |
-| power | reported | 86.1 mW at TT on the workload | `signoff-4`, 240f34a |
-| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | 397.0 to 490.2 ps, 93.2 ps (open) | `signoff-4` layout, `make own-checks`, 240f34a |
+| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | -1.4 ps, 1 endpoint (open; -10.2 ps in `signoff-4`) | `signoff-5`, d232a66 |
+| routed hold, func and shift | met | met at every corner (-1.2 ps in `signoff-4`) | `signoff-5`, d232a66 |
+| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass | `signoff-5`, d232a66 |
+| slew, capacitance, fanout | Liberty and SDC limits | 88 pins over 0.32 ns at SS, up to 0.367 ns (open) | `signoff-5`, d232a66 |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | clean (123 of 612 windows), clean, 1.58% on VDD | `signoff-5`, d232a66 |
+| power | reported | 86.1 mW at TT on the workload | `signoff-5`, d232a66 |
+| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | 396.1 to 489.0 ps, 92.9 ps (open) | `signoff-5` layout, `make own-checks`, d232a66 |
 | the same, tree balanced on its global routes (project's check) | 400 ps, 60 ps | 446.0 to 485.2 ps (open), 39.2 ps | `droute-5`, `make layout-figures`, 240f34a |
-| SRAM clock skew at SS, tree slew at TT (project's check) | 60 ps, 60 ps | 128.1 ps; 211.3 ps (open); 99.6 ps and 68.4 ps on `droute-5` | `signoff-4` layout and `droute-5`, 240f34a |
-| hold buffers | a few hundred | 887 after the tree, 4,332 in all after the repairs on global routes (open) | `cts-12`, `grepair-8`, 240f34a |
-| detailed routing | clean | 0 violations, 1 h 12 min, 23.3 GB | `droute-4`, 240f34a |
-| SLVT share | at most 32% of cells | 4.93% | `signoff-4` layout, 240f34a |
+| the same, trimmed revision routed, tree split at the SRAM row, resistance-aware layers (project's check) | 400 ps, 60 ps | 351.6 to 399.3 ps, 47.7 ps; clock-pin slew 58.0 ps at TT; SRAM skew 156.9 ps (open) | `trim-droute-1`, `make layout-figures`, 30c7de1 |
+| routed setup and hold, trimmed revision (own extraction, not sign-off) | met | -58.4 ps (419 endpoints), -21.2 ps (62 endpoints) (open) | `trim-droute-1`, 30c7de1 |
+| pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | pass on both final databases | `pins-2`, 30c7de1 |
+| SRAM clock skew at SS, tree slew at TT (project's check) | 60 ps, 60 ps | 129.2 ps; 209.5 ps, `ring_clk` 82.2 ps at 3 pins (open) | `signoff-5` layout, d232a66 |
+| hold buffers | a few hundred | 887 after the tree, 4,332 in all after the repairs on global routes, 88 more in the ECO (open) | `cts-12`, `grepair-8`, `eco-11` |
+| detailed routing | clean | 0 violations; the ECO's whole route 55 min at 8 threads, 23.1 GB | `eco-11`, d232a66 |
+| SLVT share | at most 32% of cells | 4.93% | `signoff-5` layout, d232a66 |
 | utilization, base outline | 50% | 49.86% from the netlist, 52.2% with taps | `signoff-2` layout, 07524e8 |
 | outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | `signoff-2`, a52d2c8 |
 | trimmed outline | 56% | 56.15%, core 496.0 x 96.4 um, die 500.364 x 100.956 um | floorplan of the trim, 884e546 |
@@ -75,34 +84,32 @@ sign-off timing is its flat timing.
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- The clock tree. About 100 ps of skew appears between the placement
-  estimate that the tree stage balances against and the clock nets' routes,
-  carried by a few long trunk nets (`runs/clock-route.rst`). The global-route
-  stage now routes the clock nets above the leaves on M6 and M7 and balances
-  the registers again on their global routes: on the routed `droute-5` the
-  `clk` register skew is 39.2 ps at SS (93.2 ps on `droute-4`) and the worst
-  clock-pin slew at TT 68.4 ps (211.3 ps). Insertion stays at 446.0 to
-  485.2 ps at SS against 400, since padding only adds delay, and the SRAM
-  skew at 99.6 ps, since the SRAM branches are not balanced on the routes.
-  The registers moved later against the SRAMs and clock gates there, so
-  `droute-5` misses setup by 27.6 ps and hold by 16.9 ps on its own
-  extraction; it was not judged by `signoff`. `signoff-4`'s layout has the
-  tree balanced on the estimate, and its setup miss rides on that skew.
-- The routed ECO stage. Its earlier 1.56 million routing violations came
-  from extracting the database in the session that then routed it, which
-  strips the router's patch shapes (`runs/eco-8.rst`); extraction now runs
-  in a session of its own, and the ECO's route met 119 to 232 violations in
-  its first iteration and 43 in its second. No ECO has yet routed to the
-  end: `eco-8` was killed by the out-of-memory handler when two ECO routes
-  and CI ran together, and `eco-9` stopped in its third iteration on a pin
-  of an unchanged flop without an access point (DRT-1231), whose net keeps
-  its wire; taking such nets' wires off too is the next step. `eco-8`'s
-  setup repair found nothing to size against the skew-borne miss. The
-  finishing stage takes the detailed route without the ECO.
-- The scan enable's nets are now repaired with `scan_en` free on global
-  routes; 43 of their pins, and 24 other pins beside them in bank 6, still
-  exceed the slew limit once routed (`signoff-4`), which the routed ECO
-  repairs (6 buffers on 22 nets in `eco-8`).
+- Slew on the routed base. The scan enable reaches bank 6's clock gates and
+  scan flops through BUFx24 buffers with 36 to 83 loads each over 60 to 132
+  um, and a few long signal nets there are driven by BUFx3 to BUFx6f cells;
+  their routed slew exceeds the limit although the repairs on global routes
+  met it. The routed ECO's repair buffered 22 nets on their placement
+  estimate and left the count unchanged (`runs/eco-10.rst`). It needs a
+  margin on slew in the repairs before routing and a fanout bound on the
+  scan enable's tree, which means a new routed layout.
+- The clock tree of the signed layout. `eco-11` keeps the tree of `cts-12`,
+  balanced on the placement estimate, so its layout figures fail on
+  insertion, skew and SRAM skew. Two causes were found and fixed in the
+  scripts since: the tree's nets ran along the SRAM row, where only M6 is
+  free for them, and detoured (now every level splits at the row's middle,
+  `runs/trim-route-2.rst`), and the long nets' layers were chosen without
+  their resistance (now `-resistance_aware` in the trimmed revision). On the
+  trimmed revision's global routes the tree is within 32.9 ps with an
+  insertion of 387.4 ps at SS. The base revision has not yet been built
+  again with either change.
+- The routed ECO stage now routes to the end: when the route of the changed
+  nets stops on DRT-1231 (a pin of an unchanged flop without an access
+  point, in both ECOs that reached the third iteration), it routes every net
+  again on the kept guides (`eco-11`, 0 violations). The incremental global
+  router gave no route to such a pin's net in a session that had not routed
+  the whole design, so the narrower remedy of `signoff help closing` could
+  not be used (`runs/eco-10.rst`). `make finish` now takes the ECO's
+  database.
 - At four banks the design accepts 1.274 ACK events a cycle, below the
   "about 1.5" of the requirements. The deadline SRAM's single port is the
   limit (specification, Budgets): 64% of its cycles go to the lane, 29% to
@@ -114,26 +121,27 @@ Open items, each also in `signoff/pending` where a check judges it:
 - `cmd_rsp_status` is unknown after reset until the first response. It is
   response data read only with `cmd_rsp_valid`, so the four-state reset check
   leaves it out.
-- The bench's twelve runs take 55 to 57 s in all against the tool's 40 s
+- The bench's twelve runs take 49 to 57 s in all against the tool's 40 s
   budget, which it reports as a note.
-- The trimmed revision (`ganymede_pto_trim`) has been placed with the base's
-  chains, its SRAM row now centred in the trimmed core, and its own clock
-  tree built (`runs/trim-place-3.rst`). With the base's layer adjustments
-  its global route left 731 overflows, nearly all horizontal, in the tiles
-  beside the centre gap; with 20% in place of 30% held back on M4 and M6 it
-  ends without overflow (`trim-route-1`, 1,516,706 um, 12.5% more wire than
-  the base). On those routes one branch of its clock tree arrives 280 ps
-  after the earliest, and the balance on global routes, which has no bound,
-  padded the whole tree up to it (insertion 731 ps at SS); that branch's
-  route has to be mended first. It has not been repaired on global routes
-  or routed in detail,
-  and has no views or sign-off run yet; the pin comparison has run only on
-  placed databases (`runs/pins-1.rst`).
+- The trimmed revision (`ganymede_pto_trim`): its tree, split at the SRAM
+  row, and its global route with resistance-aware layers end within 2.1 ps
+  of setup and with hold met after the repairs on global routes
+  (`trim-route-4`, `runs/trim-route-2.rst`). Routed in detail with 0
+  violations (`trim-droute-1`), it is the first layout of the project whose
+  register insertion (351.6 to 399.3 ps at SS), register skew (47.7 ps) and
+  clock-pin slew (58.0 ps at TT) meet the plan's bars; its SRAM skew (156.9
+  ps) does not. On its own extraction it misses setup by 58.4 ps (419
+  endpoints, the worst at a clock gate's enable, whose clock pin stands one
+  stage above the registers the balance aligns) and hold by 21.2 ps (62
+  endpoints, the worst from `scan_in[0]`), with 441 slew pins. It has had
+  no routed ECO, no `signoff run` and no views yet. The pin comparison on
+  both final databases passes (`runs/pins-2.rst`).
 - `make signoff` from a clean checkout has not been run in one piece on the
-  current scripts: the layouts of `signoff-2` and `signoff-4` were built
+  current scripts: the layouts of `signoff-4` and `signoff-5` were built
   stage by stage in folders of their own from the committed scripts named
   in their records, and the stage checksums of `build/flow` do not cover
-  them.
+  them. The base's layout of `signoff-5` predates the tree split and the
+  bounded balance, which `make` would now apply.
 
 ## Building
 
@@ -150,8 +158,8 @@ platform folder; nothing of the kit is copied here.
 | `make formal` | the proof (sby, k-induction) that the command unit never loads its answer on the edge after its connection register changes, which the functional SDC's only multicycle path rests on, and the same proof failing on a copy of the unit that breaks it |
 | `make bench4` | the workload run on a four-bank build, in `build/bench4`, printing its `FIGURE ack_per_cycle` |
 | `make place` | synthesis through timing-driven detailed placement |
-| `make cts`, `make groute`, `make grepair`, `make droute`, `make eco` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, repairs on the routed database |
-| `make finish` | fill, final database, netlists, SDC and GDS |
+| `make cts`, `make groute`, `make grepair`, `make droute`, `make eco` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, repairs on the routed database with a detailed route of the changed nets (of every net once that stops on DRT-1231; `FLOW_ECO_ROUTE=all` at once) |
+| `make finish` | fill, final database, netlists, SDC and GDS, from the routed ECO's database |
 | `make views` | the hand-off views of both revisions: routed database, GDS, abstract, timing models and parasitics of both corners, netlist, SDC of both modes, pin placement |
 | `make signoff` | both revisions, the base first: everything to GDS, a whole `signoff run` in both modes and corners, then the scan shift, four-state reset and layout checks, and last `make compare-pins` |
 | `make signoff-trim` | the trimmed revision's part of `make signoff` alone, with `make compare-pins` |
