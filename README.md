@@ -48,6 +48,9 @@ stay open, each under its row in `signoff/pending`:
   the scan enable's high-fanout nets and long signal nets around bank 6
   (67 pins in `signoff-4`).
 
+`runs/signoff.csv` still holds the figures of `signoff-3`, the last run with
+`--record`.
+
 The project's own checks on the same layout: scan shift (16 chains, 19,900 flops) and
 four-state reset pass; the layout figures fail on the clock tree (below). The hand-off views
 were built for the layout of `signoff-2` (`runs/signoff-2.rst`), not yet for
