@@ -101,10 +101,10 @@ Open items, each also in `signoff/pending` where a check judges it:
   scripts since: the tree's nets ran along the SRAM row, where only M6 is
   free for them, and detoured (now every level splits at the row's middle,
   `runs/trim-route-2.rst`), and the long nets' layers were chosen without
-  their resistance (now `-resistance_aware` in the trimmed revision). On the
-  trimmed revision's global routes the tree is within 32.9 ps with an
-  insertion of 387.4 ps at SS. The base revision has not yet been built
-  again with either change.
+  their resistance (now `-resistance_aware` in the trimmed revision). The
+  trimmed revision, routed with both, has 47.7 ps of register skew and 351.6
+  to 399.3 ps of insertion at SS (`trim-droute-1`). The base revision has
+  not yet been built again with either change.
 - The routed ECO stage now routes to the end: when the route of the changed
   nets stops on DRT-1231 (a pin of an unchanged flop without an access
   point, in both ECOs that reached the third iteration), it routes every net
