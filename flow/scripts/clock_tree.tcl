@@ -161,3 +161,88 @@ proc clock_pad_plan {port label {ceiling 1e9}} {
     }
     return $plan
 }
+
+# Bring the SRAMs' clock pins into one window below their registers
+# Each SRAM hangs on an early branch, chosen in the tree stage before the
+# balance pads the registers. The balance then moves the registers later by
+# different amounts, so the SRAMs' leads differ too: in trim-droute-1 the
+# SRAMs were clocked from 150.7 to 307.6 ps at SS, against registers from
+# 351.6 to 399.3 ps. An SRAM must stay 40 ps ahead of the earliest register
+# that drives its inputs at the fast corner (the hold margin that the tree
+# stage plans). That slack, scaled by a pad's delay at the slow corner over its
+# delay at the fast corner, is how much later the SRAM may come at the slow
+# corner. The SRAMs that meet their margin are padded up to the least of those
+# allowances, in whole pads, so that they arrive within about one pad of each
+# other; an SRAM that misses its margin keeps its branch, and hold repair makes
+# up the rest. Returns a list of {cell count} for clock_pad_driver; changes
+# nothing.
+set clock_pad_step_fast 15.0
+proc fast_arrival {iterm} {
+    set value [get_property [sta::find_pin [$iterm getName]] arrival_min_rise]
+    if {$value eq "" || $value eq "NULL"} {
+        error "[$iterm getName] has no clock arrival"
+    }
+    return $value
+}
+proc sram_window_plan {label} {
+    set block [ord::get_db_block]
+    set info {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set clock [$inst findITerm clk]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set name [$inst getName]
+        if {![info exists ::sram_registers($name)]} {
+            set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+            set registers {}
+            foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+                set register [sta::sta_to_db_inst $cell]
+                if {$register eq "NULL" || [[$register getMaster] isBlock]} continue
+                set register_clock [$register findITerm CLK]
+                if {$register_clock ne "NULL" && [$register_clock getNet] ne "NULL"} {
+                    lappend registers $register_clock
+                }
+            }
+            if {![llength $registers]} {
+                error "$name has no register at its inputs"
+            }
+            set ::sram_registers($name) $registers
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap register $::sram_registers($name) {fast_arrival $register}]]
+        set fast [fast_arrival $clock]
+        set slow [late_arrival $clock]
+        set slack [expr {$earliest - 40.0 - $fast}]
+        dict set info $inst [list $slow $slack [expr {$slow + $slack * $::clock_pad_step / $::clock_pad_step_fast}]]
+    }
+    if {![dict size $info]} {
+        error "no SRAM clock pin found"
+    }
+    set slows [lmap {inst entry} $info {lindex $entry 0}]
+    set allowances [lmap {inst entry} $info {expr {[lindex $entry 1] >= 0 ? [lindex $entry 2] : [continue]}}]
+    set missed [expr {[dict size $info] - [llength $allowances]}]
+    puts [format "flow: SRAMs %s, clocked from %.1f to %.1f ps at the slow corner, %d short of their margin at the fast corner" \
+        $label [tcl::mathfunc::min {*}$slows] [tcl::mathfunc::max {*}$slows] $missed]
+    if {![llength $allowances]} {
+        return {}
+    }
+    set ceiling [tcl::mathfunc::min {*}$allowances]
+    set plan {}
+    dict for {inst entry} $info {
+        lassign $entry slow slack allowance
+        if {$slack < 0} continue
+        set count [expr {int(($ceiling - $slow) / $::clock_pad_step)}]
+        if {$count <= 0} continue
+        set driver NULL
+        foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [clock_input $driver] eq "NULL"} {
+            error "the clock of [$inst getName] has no tree cell driving it"
+        }
+        lappend plan [list $driver $count]
+    }
+    puts [format "flow: SRAMs %s, padded up to %.1f ps at the slow corner: %d branches" $label $ceiling [llength $plan]]
+    return $plan
+}

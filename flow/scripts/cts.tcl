@@ -553,6 +553,24 @@ estimate_parasitics -placement
 balance_clocks
 detailed_placement
 
+# Bring the SRAMs into one window below their registers
+# The balance has moved the registers later, each branch by its own amount,
+# and the SRAMs' branches with them only where they share it (see
+# sram_window_plan in clock_tree.tcl).
+set clock_pad_prefix clock_sram_pad
+estimate_parasitics -placement
+for {set round 1} {$round <= 2} {incr round} {
+    set plan [sram_window_plan "after the balance, round $round"]
+    if {![llength $plan]} break
+    foreach step $plan {
+        clock_pad_driver {*}$step
+    }
+    estimate_parasitics -placement
+}
+sram_window_plan "after their pads"
+set clock_pad_prefix clock_pad
+detailed_placement
+
 # Reorder the chains in the base revision only
 # The trimmed revision keeps the chains that its placement copied from the
 # base, because a reorder by its own clock branches would change the logic of

@@ -52,6 +52,12 @@ puts [format "flow: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack
 # are locked while the new ones are legalized, the wires of every net with a
 # new, resized or moved cell are removed, and those nets are routed
 # again. With nothing to repair the database passes through unchanged.
+#
+# The new nets are estimated from their placement, and their routes come out
+# longer: eco-11 buffered 22 nets so and the slew count on its own extraction
+# did not move (126 pins), with 88 pins over the limit at SS in signoff-5. So
+# the slew and capacitance repairs here aim 20% below the limits.
+set flow_slew_margin 20
 set slew_before [sta::max_slew_violation_count]
 puts "flow: $slew_before pins over their slew limit with scan_en held at 0"
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -175,9 +181,13 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
 
     delay_capture_clocks
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design
+    repair_design -slew_margin $::flow_slew_margin -cap_margin $::flow_slew_margin
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    if {[catch {repair_timing -setup -setup_margin 0 -verbose} message]} {
+    # Setup repair removes no buffer: on the trimmed revision's routed
+    # database its first move stopped it with GRT-0703 (no route segment at a
+    # pin's position) before any endpoint was repaired, with 70 endpoints
+    # left at -51.5 ps.
+    if {[catch {repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose} message]} {
         puts "flow: setup repair stopped early: $message"
     }
     unset_case_analysis [get_ports {scan_en test_mode}]

@@ -50,6 +50,13 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 # routed and extracted (signoff-2), since the port's wire is the whole path.
 # The margin is a minimum input delay of -10 ps during hold repair; the SDC's
 # 0 is restored after it.
+#
+# Slew and capacitance aim 20% below their limits. The nets of scan_en's
+# buffer tree, up to 83 loads over 60 to 132 um, met the slew limit on this
+# stage's estimate and missed it once routed and extracted: 88 pins at SS up to
+# 0.367 ns against 0.32 ns (signoff-5), which the routed ECO's repair on the
+# placement estimate did not move.
+set slew_margin 20
 set ring_data_inputs [get_ports {ring_in_valid ring_in_data* scan_in[15]}]
 set core_data_inputs {}
 foreach port [get_ports -quiet *] {
@@ -72,7 +79,7 @@ foreach round {1 2} {
     }
     global_route -start_incremental
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
     unset_case_analysis [get_ports {scan_en test_mode}]

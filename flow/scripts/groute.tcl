@@ -94,10 +94,26 @@ for {set round 1} {$round <= 5} {incr round} {
     global_route -end_incremental -congestion_report_file $build_dir/6_congestion_pads.rpt
     puts "flow: round $round padded [llength $plan] tree cells, $clock_pad_count delay buffers in all"
 }
+
+# Bring the SRAMs into one window below their registers again, on the global
+# routes and after the registers' pads
+set clock_pad_prefix clock_route_sram_pad
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    set plan [sram_window_plan "on global routes, round $round"]
+    if {![llength $plan]} break
+    global_route -start_incremental
+    foreach step $plan {
+        clock_pad_driver {*}$step
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/6_congestion_pads.rpt
+}
 estimate_parasitics -global_routing
 foreach port {clk ring_clk} {
     clock_pad_plan $port "on global routes after the pads" $clock_ceiling($port)
 }
+sram_window_plan "on global routes after the pads"
 check_placement -verbose
 global_connect
 check_supplies
