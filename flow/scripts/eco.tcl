@@ -80,8 +80,17 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # ps, their data inputs 110 ps). A BUFx2 pad takes about 24 ps at the slow
 # corner and less at the fast one, so the slow figure is the bound at both.
 # Where the room is short, nothing is changed and the miss is reported.
+#
+# The pads bring no register past 390 ps at SS, 10 ps inside the plan's
+# insertion delay of 400 ps: the trimmed revision's first ECO, without the
+# bound, put one or two pads (24 ps each) ahead of 30 tree cells, 21 of them
+# bank 0's queue entry gates, on a tree whose latest register stood at
+# 399.3 ps. A cell takes the whole pads that fit under the bound; what they
+# cannot take is left to the setup repair, which on that ECO ended at +0.7 ps
+# on its own estimate.
 source [file join [file dirname [info script]] clock_tree.tcl]
 set clock_pad_prefix clock_eco_pad
+set flow_insertion_bound 390.0
 proc pin_slack {pin which} {
     set value [get_property $pin $which]
     if {$value eq "" || $value eq "INF"} {
@@ -136,6 +145,24 @@ proc delay_capture_clocks {} {
         set enable [$cell findITerm ENA]
         if {$enable ne "NULL"} {
             set hold [expr {min($hold, [pin_slack [sta::find_pin [$enable getName]] slack_min])}]
+        }
+        set latest 0.0
+        foreach iterm [[[clock_output $cell] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+                set latest [expr {max($latest, [late_arrival $iterm])}]
+            }
+        }
+        set fit [expr {int(floor(($::flow_insertion_bound - $latest) / $::clock_pad_step))}]
+        if {$fit <= 0} {
+            puts [format "flow: no room to delay %s under the insertion bound (worst setup %.1f ps, latest register %.1f ps)" \
+                [$cell getName] $slack $latest]
+            continue
+        }
+        if {$fit < $count} {
+            puts [format "flow: %s takes %d of %d pads under the insertion bound (latest register %.1f ps)" \
+                [$cell getName] $fit $count $latest]
+            set count $fit
+            set need [expr {2.0 * $count * $::clock_pad_step}]
         }
         if {$least >= $need} {
             clock_pad_driver $cell $count
