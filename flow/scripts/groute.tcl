@@ -51,11 +51,16 @@ set_global_routing_layer_adjustment M6 0.3
 # micrometre and the same clock arrivals (trim-route-3). There the layer
 # assignment weighs each net's resistance against its slack
 # (-resistance_aware).
-set critical {}
+#
+# The base revision routes resistance-aware too. Without it, its tree split
+# at the SRAM row had its clk registers at 355.2 to 419.4 ps on global routes
+# before the pads and 401.5 to 434.2 ps after them (cts-15, groute-10), past
+# the plan's 400 ps, where the trimmed revision's resistance-aware route gave
+# 328.3 to 375.3 ps before its pads (trim-route-4).
+set critical {-resistance_aware}
 if {$::env(FLOW_REVISION) eq "trim"} {
     set_global_routing_layer_adjustment M4 0.2
     set_global_routing_layer_adjustment M6 0.2
-    set critical {-resistance_aware}
 }
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_congestion.rpt -verbose {*}$critical
