@@ -81,6 +81,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # corner and less at the fast one, so the slow figure is the bound at both.
 # Where the room is short, nothing is changed and the miss is reported.
 #
+# A miss at a clock gate's enable is met the same way, by pads ahead of the
+# gate's own clock input, with the registers that the gate clocks as the ones
+# whose room is checked: the gate's clock pin stands a stage above the
+# registers that the balance aligns, and after the trimmed revision's first
+# ECO the enables of u_wheel.u_pending.u_work_gate and its clones missed
+# setup by up to 24.8 ps, which the setup repair had not met.
+#
 # The pads bring no register past 390 ps at SS, 10 ps inside the plan's
 # insertion delay of 400 ps: the trimmed revision's first ECO, without the
 # bound, put one or two pads (24 ps each) ahead of 30 tree cells, 21 of them
@@ -104,13 +111,18 @@ proc delay_capture_clocks {} {
     foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -unique_paths_to_endpoint] {
         set endpoint [get_property $path endpoint]
         set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
-        if {$inst eq "NULL" || $inst eq "" || ![is_register $inst]} {
-            puts "flow: setup miss at [get_full_name $endpoint], not a register's pin"
+        if {$inst ne "NULL" && $inst ne "" && [$inst findITerm GCLK] ne "NULL"
+            && [get_property $endpoint lib_pin_name] eq "ENA"} {
+            # A clock gate's enable: the gate itself is the cell to delay
+            set cell $inst
+        } elseif {$inst eq "NULL" || $inst eq "" || ![is_register $inst]} {
+            puts "flow: setup miss at [get_full_name $endpoint], not a register's or clock gate's pin"
             continue
+        } else {
+            set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set cell [$driver getInst]
         }
-        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set cell [$driver getInst]
         set slack [get_property $path slack]
         if {![dict exists $worst $cell] || $slack < [dict get $worst $cell]} {
             dict set worst $cell $slack

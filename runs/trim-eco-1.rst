@@ -1,0 +1,69 @@
+Run trim-eco-1: the routed ECO of the trimmed revision
+=====================================================
+
+Input: the routed database of ``trim-droute-1`` (``runs/trim-route-2.rst``),
+whose own extraction missed setup by 58.4 ps (419 endpoints) and hold by
+21.2 ps (62 endpoints), with 441 pins over the slew limit. Stage script
+``eco.tcl`` of bb02b8f (slew margin 20%, setup repair without buffer
+removal), ``FLOW_ECO_ROUTE=all`` (every wire taken off and every net routed
+again on the kept guides, the route that ``eco-11`` fell back to), 8
+threads, in ``build/trim8``.
+
+A first start, with the slew margin but without ``-skip_buffer_removal``,
+was stopped: its setup repair ended at once with GRT-0703 ("No segment was
+found in the routing that connects to the pin position"), before its first
+move, and left 70 endpoints at -51.5 ps on its own estimate. The first move
+of the resizer's sequence there was ``UnbufferMove``, which is absent from
+the sequence with ``-skip_buffer_removal``, and with that option the same
+repair ran; the error was not traced further.
+
+.. code-block:: text
+
+   before       setup -58.4 ps, hold -21.2 ps, 441 slew pins (scan_en held or free)
+   clock pads   30 tree cells padded, 21 of them by 2 pads (bank 0's queue entry gates),
+                9 by 1; no insertion bound yet
+   slew         565 pins over the limits less 20%, 528 buffers in 563 nets, 5 resized
+   setup        70 endpoints from -51.5 ps to +0.7 ps on the ECO's estimate
+                (26 resized, 5 buffers, 3 pin swaps)
+   hold         449 endpoints, 378 hold buffers
+   route        1,077 new, resized or moved cells, 2,071 nets changed; all 110,869 wires
+                taken off; violations 37,547 / 4,940 / 3,349 / 133 / 0 in iterations 0 to 4
+                route 1 h 12 min, stage 1 h 44 min, peak 22.7 GB
+   after        own extraction: setup -27.2 ps (TNS -197.6 ps), hold +0.07 ps, 114 slew pins
+
+The setup misses left after the route, from the ECO's timing report:
+
+.. code-block:: text
+
+   -27.2  cmd_rsp_conn[3] (output port; also [4] -15.5, [6] -8.2)
+   -24.8  u_wheel.u_pending.u_work_gate.u_cell_clone_0/ENA (and its 3 siblings, -23.5 to -24.2)
+   -15.1  g_bank[3].u_port.u_dl_sram.u_macro (write data)
+   -12.4  g_bank[1].u_queue.g_body[6].u_entry_gate.u_cell_clone_725/ENA
+
+The finishing stage (``finish.tcl`` on ``8_eco.odb``) wrote the GDS with no
+orphan cell.
+
+Layout figures (``make layout-figures``, ``build/checks_trim8``):
+
+.. code-block:: text
+
+   utilization of the netlist (54.0 to 58.0 %)                     56.15 %    PASS
+   SLVT share of 111559 cells (at most 32.0 %)                      4.81 %    PASS
+   clk slow register insertion (at most 400.0)               352.0-409.0 ps   FAIL
+   clk slow register skew (at most 60.0)                            57.0 ps   PASS
+   clk slow SRAM skew (at most 60.0)                               157.0 ps   FAIL
+   clk typical register skew (at most 60.0)                         48.6 ps   PASS
+   clk typical SRAM skew (at most 60.0)                            119.6 ps   FAIL
+   clk typical clock pin slew (at most 60.0)                        57.7 ps   PASS
+   ring_clk slow register insertion, skew                  257.0-279.8 ps, 22.7 ps   PASS
+   ring_clk typical clock pin slew (at most 60.0)                   58.2 ps   PASS
+
+The ECO's clock pads took the latest register from 399.3 to 409.0 ps.
+``eco.tcl`` now stops its pads at 390 ps (7a21750); tried on the routed
+database of ``trim-droute-1`` with its extraction, 15 of the 30 cells then
+take one pad and 15 none. The SRAM skew is that of the tree of
+``trim-droute-1``, built before the SRAM window (bb02b8f).
+
+Pin comparison (``make compare-pins`` against the base's ``eco-11``):
+PASS, 134 north, 351 east, 101 west pins unchanged, 20 south pins in order
+and spacing.
