@@ -66,3 +66,12 @@ eco-11,2026-12-26,0f10588 (tree d232a66),routed ECO on droute-4 with every wire 
 signoff-5,2026-12-26,0f10588 (tree d232a66; layout eco-11),whole sign-off run in both modes (-j 5),-1.4,-1.4,+2.0,0,0,,,SIGNOFF FAIL: 27 passed; slack failed only on the stale hold row (hold met); setup 1 endpoint; electrical open (88 pins at SS up to 0.367 ns); IR 1.58%; 86.1 mW; own checks: scan shift and reset pass; layout figures fail (clk skew 92.9 ps; insertion 489.0 ps)
 trim-route-4,2026-12-26,0f10588 (tree 30c7de1),global routing with resistance-aware layers and repairs of the trimmed revision (6 threads),-2.1 (global routes),-2.9,+5.0,0,not run,,,1504973 um; global routing 29 min; clk 354.5 to 387.4 ps on global routes after 1153 pads; 1757 hold buffers in grepair
 trim-droute-1,2026-12-26,0f10588 (tree 30c7de1),fill and detailed routing of trim-route-4 and the finishing stage (8 threads),-58.4 (extracted),-6122,-21.2 (extracted),,0 (iteration 6),,,1235962 um; route 1 h 12 min; 22.1 GB; layout figures: clk insertion 351.6 to 399.3 ps and skew 47.7 ps at SS pass; SRAM skew 156.9 ps fails; worst setup at a clock gate's enable; pin comparison against eco-11 passes; not judged by signoff
+trim-eco-1,2026-12-27,0f10588 (tree bb02b8f),routed ECO of trim-droute-1 with every wire routed again (8 threads),-27.2 (extracted),-198,+0.07 (extracted),,0 (iteration 4),,,51 clock pads on 30 tree cells (no insertion bound); 528 slew buffers in 563 nets; setup repair +0.7 ps on its estimate; 378 hold buffers; route 1 h 12 min; stage 1 h 44 min; 22.7 GB; slew pins 441 to 114; layout figures: clk insertion 352.0 to 409.0 ps (fails) and skew 57.0 ps at SS; SRAM skew 157.0 ps (fails); scan shift and reset pass
+pins-3,2026-12-27,0f10588 (tree 2998dd8),pin comparison of eco-11 against trim-eco-1,,,,,,,,PASS: 134 north; 351 east; 101 west unchanged; 20 south in order and spacing
+cts-15,2026-12-27,0f10588 (tree bb02b8f),base clock tree split at the SRAM row with the SRAMs in one window on place-9 (4 threads),+0.33 (placement estimate),0,-0.06,,,,,clk 361.8 to 390.4 ps at SS on the estimate after 751 pads; SRAMs 258.3 to 300.9 ps; 642 hold buffers; 23 min 50 s
+groute-10,2026-12-27,0f10588 (tree bb02b8f),global routing of cts-15 without resistance-aware layers (4 threads),,,,0,not run,,,1345574 um; clk 355.2 to 419.4 ps before the pads and 404.3 to 436.5 ps after 1312 pads; SRAMs 306.0 to 325.8 ps; 35 min
+grepair-10,2026-12-27,0f10588 (tree bb02b8f),repairs on global routes of groute-10 with 20% slew margin (4 threads),-48.5,-2656,+5.0,0,not run,,,298 + 11 slew buffers; 897 + 18 hold buffers; worst u_wheel.tail_slot[0] into the work gate's enable; detailed routing of it stopped after 20 min in favour of groute-11
+groute-11,2026-12-27,0f10588 (tree 9383fbb),global routing of cts-15 with resistance-aware layers (3 threads),,,,0,not run,,,1340464 um; clk 351.4 to 398.1 ps before the pads and 390.7 to 419.6 ps after 1575 pads; SRAMs 286.7 to 313.4 ps; 42 min
+grepair-11,2026-12-27,0f10588 (tree 9383fbb),repairs on global routes of groute-11 with 20% slew margin (3 threads),-22.1,-240,+5.0,0,not run,,,285 + 8 slew buffers; 753 + 5 hold buffers (1400 with the tree's); worst at bank 5's deadline SRAM write data; 23 min
+trim-signoff-1,2026-12-27,0f10588 (tree bb02b8f; layout trim-eco-1),first whole sign-off run of ganymede_pto_trim in both modes (-j 5),-24.8,-145,+0.07,0,0,16715,,SIGNOFF FAIL: 27 passed (frozen; equiv; lvs; drc; ir; power 87.4 mW; clocks; gatesim; mutants ...); failed slack (setup 12 endpoints; output setup -24.2 ps on 3 ports); electrical (98 pins at SS up to 0.763 ns); record (no row yet); 1 h 41 min; 13.9 GB
+droute-6,2026-12-27,0f10588 (tree 9383fbb),fill and detailed routing of grepair-11 (8 threads),-1.2 (extracted),,-6.1 (extracted),,0 (iteration 6),,,1110379 um; 1270333 vias; 1 h 23 min; 23.1 GB; 34 slew pins on the flow's count

@@ -67,3 +67,45 @@ take one pad and 15 none. The SRAM skew is that of the tree of
 Pin comparison (``make compare-pins`` against the base's ``eco-11``):
 PASS, 134 north, 351 east, 101 west pins unchanged, 20 south pins in order
 and spacing.
+
+Run trim-signoff-1: the first sign-off run of ganymede_pto_trim
+---------------------------------------------------------------
+
+``signoff run signoff/ganymede_pto_trim.toml -j 5 -D layout=build/trim8 -D
+base=B``, where B holds the base's synthesized netlist and the final netlist
+of ``eco-11``, the base layout whose scan chains the trimmed revision copied
+(1 h 41 min, 13.9 GB, beside ``droute-6``):
+
+.. code-block:: text
+
+   PASS  frozen       1 of 1 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 98 pins over; worst _135108_/A1 0.7625 ns (at most 0.32)
+           fail slew/func/TT: 95 pins over; fail slew/func/FF: 105 pins over (and the same in shift)
+   FAIL  slack        34 of 36 items passed
+           fail setup/func/SS: -0.024833 ns (at least 0), u_wheel.tail_slot[0]$_DFFE_PP_/QN to
+                u_wheel.u_pending.u_work_gate.u_cell_clone_0/ENA; 12 of 42144 endpoints miss
+           fail output_setup/func/SS: -0.024212 ns (at least 0), u_cmd.conn_q[3]$_DFF_P_/QN to
+                cmd_rsp_conn[3]; 3 of 202 endpoints miss
+   PASS  power, ir, clocks, sdc, routing, rtl, gatesim, drc, mutants, ...
+   ERROR record       runs/signoff.csv has no row for ganymede_pto_trim: run once with --record
+   SIGNOFF FAIL ganymede_pto_trim (not signed off): 27 passed; failed: slack, electrical, record
+
+Hold is met in both modes at every corner (hold_slack_ns = 7.1e-05), power
+87.4 mW. The run had no pending rows for this level; they are now in
+``signoff/pending``, and the next whole run writes its row with
+``--record``.
+
+The worst slew pins sit on nets of placement-stage repair buffers that run
+along the SRAM row from channel to channel: ``net11777``, driven by
+``place11787`` (BUFx6f) at x = 214.9 um, y = 63.2 um, has loads at x = 146.7
+and 103.2 um at the same height, across the SRAMs between them, where only
+M5 to M7 are free (read from the final database with a scratch script).
+The ECO's repair, on the extracted parasitics of that net, buffered it on
+placement estimates, and the routes of its new nets detour in the same way.
+
+Own checks on the same layout (``build/checks_trim8``): scan shift through
+the 16 chains (19,900 flops) PASS, four-state reset PASS, layout figures as
+above (FAIL on insertion and SRAM skew).
