@@ -710,9 +710,15 @@ branch. Their delay counts in the choice. An SRAM that no branch reaches in
 time takes the earliest it can reach, and hold repair makes up the rest. An
 SRAM that comes out more than 30 ps earlier than needed gets delay buffers
 ahead of its branch buffer, because its read data would otherwise reach the
-capturing registers too early. Port registers on all four
-edges are timed from the mean clock arrival, and the skew between them is read
-at sign-off.
+capturing registers too early. Each balance of the registers then moves
+them later by its own amount for each branch, so after the balance in the
+tree stage, and again after the balance on global routes, the SRAMs are
+brought into one window: each SRAM that keeps its 40 ps lead may come later
+at the slow corner by its slack at the fast corner scaled by a pad's delay
+at the two corners, and those SRAMs are padded up to the least such
+allowance. The skew between SRAM clock pins is held to 60 ps at SS. Port
+registers on all four edges are timed from the mean clock arrival, and the
+skew between them is read at sign-off.
 
 The grid uses M1 and M2 rails, M5 and M6 straps over the core and across the
 SRAMs' M4 supply pins, and M7 to M9 straps. The M8 and M9 straps are the block's

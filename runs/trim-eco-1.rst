@@ -109,3 +109,23 @@ placement estimates, and the routes of its new nets detour in the same way.
 Own checks on the same layout (``build/checks_trim8``): scan shift through
 the 16 chains (19,900 flops) PASS, four-state reset PASS, layout figures as
 above (FAIL on insertion and SRAM skew).
+
+Views of trim-eco-1
+-------------------
+
+The commands of ``make revision-views`` (``flow/finish.mk``), run by hand in
+``build/trim8``, since make's stage checksums do not cover that folder: two
+``views.tcl`` sessions, one a corner with only that corner's libraries
+(about 4.5 minutes and 2.6 GB each at 2 threads), ``pins.tcl``, and the
+copies of the final database, netlist, SDC and GDS:
+
+.. code-block:: text
+
+   ganymede_pto.lef          SIZE 500.364 BY 100.956
+   ganymede_pto_slow.lib     SS, 608 pins, with ganymede_pto_slow.spef
+   ganymede_pto_fast.lib     FF, 608 pins, with ganymede_pto_fast.spef
+   ganymede_pto_pins.csv     668 pin shapes
+   ganymede_pto.odb, .gds, .v, .sdc, _shift.sdc
+
+These are views of a layout that is not signed off. The base revision's
+views are built the same way once its layout is chosen.
