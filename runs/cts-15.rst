@@ -95,3 +95,49 @@ Against ``droute-4``, the routed input of ``eco-11`` (tree of ``cts-12``):
 setup -1.2 ps for -10.2 ps, hold -6.1 ps for -1.2 ps (sign-off's figures for
 ``droute-4``, own extraction here), and 34 slew pins for 126 on the flow's
 count.
+
+Run eco-12
+----------
+
+The routed ECO of ``droute-6`` (``eco.tcl`` of 2998dd8, ``FLOW_ECO_ROUTE=all``,
+8 threads, beside the trimmed revision's stages):
+
+.. code-block:: text
+
+   before       own extraction: setup -1.2 ps, hold -6.1 ps, 34 slew pins
+   clock pads   3 tree cells clock registers with setup misses (-0.2 to -1.2 ps);
+                none padded: their latest registers stand at 398.5 to 400.6 ps,
+                above the 390 ps bound
+   slew         106 pins over the limits less 20%, 57 buffers in 106 nets
+   setup        3 endpoints, 2 cells resized
+   hold         165 endpoints, 137 hold buffers
+   route        228 new, resized or moved cells, 456 nets changed; every wire taken off;
+                violations 31,230 / 3,428 / 1,856 / 32 / 5 / 1 / 1 / 0 in iterations 0 to 7
+                route 1 h 0 min, stage 1 h 28 min, peak 23.3 GB
+   after        own extraction: setup +0.85 ps, hold +1.95 ps, 27 slew pins (scan_en free)
+
+Setup and hold are met on the flow's own extraction; sign-off has not
+judged this layout.
+
+Layout figures of eco-12 (``make layout-figures``, ``build/checks_b9r``):
+
+.. code-block:: text
+
+   utilization of the netlist (48.0 to 52.0 %)                       49.86 %    PASS
+   SLVT share of 109097 cells (at most 32.0 %)                        4.87 %    PASS
+   clk slow register insertion (at most 400.0)                 382.1-424.4 ps   FAIL
+   clk slow register skew (at most 60.0)                              42.3 ps   PASS
+   clk slow SRAM skew (at most 60.0)                                  27.6 ps   PASS
+   clk typical register skew (at most 60.0)                           39.8 ps   PASS
+   clk typical SRAM skew (at most 60.0)                               24.7 ps   PASS
+   clk typical clock pin slew (at most 60.0)                          64.1 ps   FAIL
+       slowest at clock_trunk_buffer_543/A, 1 of 27909 pins over 60.0 ps
+   ring_clk slow register insertion, skew                  233.8-255.7 ps, 21.9 ps   PASS
+   ring_clk typical clock pin slew (at most 60.0)                     51.8 ps   PASS
+
+Against ``eco-11`` (tree of ``cts-12``): register skew 42.3 ps for 92.9 ps,
+SRAM skew 27.6 ps for 129.2 ps, clock-pin slew at TT 64.1 ps at one pin for
+209.5 ps, latest register 424.4 ps for 489.0 ps.
+
+Scan shift through the 16 chains (19,900 flops) and the four-state reset
+check on ``eco-12``'s final database: both PASS (``build/checks_b9r``).

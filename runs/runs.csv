@@ -75,3 +75,4 @@ groute-11,2026-12-27,0f10588 (tree 9383fbb),global routing of cts-15 with resist
 grepair-11,2026-12-27,0f10588 (tree 9383fbb),repairs on global routes of groute-11 with 20% slew margin (3 threads),-22.1,-240,+5.0,0,not run,,,285 + 8 slew buffers; 753 + 5 hold buffers (1400 with the tree's); worst at bank 5's deadline SRAM write data; 23 min
 trim-signoff-1,2026-12-27,0f10588 (tree bb02b8f; layout trim-eco-1),first whole sign-off run of ganymede_pto_trim in both modes (-j 5),-24.8,-145,+0.07,0,0,16715,,SIGNOFF FAIL: 27 passed (frozen; equiv; lvs; drc; ir; power 87.4 mW; clocks; gatesim; mutants ...); failed slack (setup 12 endpoints; output setup -24.2 ps on 3 ports); electrical (98 pins at SS up to 0.763 ns); record (no row yet); 1 h 41 min; 13.9 GB
 droute-6,2026-12-27,0f10588 (tree 9383fbb),fill and detailed routing of grepair-11 (8 threads),-1.2 (extracted),,-6.1 (extracted),,0 (iteration 6),,,1110379 um; 1270333 vias; 1 h 23 min; 23.1 GB; 34 slew pins on the flow's count
+eco-12,2026-12-27,0f10588 (tree 2998dd8),routed ECO of droute-6 with every wire routed again (8 threads),+0.85 (extracted),0,+1.95 (extracted),,0 (iteration 7),,,no clock pad (3 cells above the 390 ps bound); 57 slew buffers in 106 nets; 2 resized for setup; 137 hold buffers; route 1 h 0 min; stage 1 h 28 min; 23.3 GB; 27 slew pins on the flow's count; not judged by signoff

@@ -9,16 +9,17 @@ It is one flat ASAP7 block, `ganymede_pto`, clocked at 800 MHz, with 16
 
 ![Routed design](runs/final.png)
 
-The picture is the routed design of run `eco-11` (the routed ECO of
-`droute-4`, RTL of 0f10588, stage scripts of 240f34a less the clock layer
-range up to detailed routing and `eco.tcl` of d232a66 with the whole-route
-fallback), judged by `signoff-5`, as written by `flow/scripts/finish.tcl`
-without supply nets and fill and scaled down as `make picture` does: the 16
-bank SRAMs in one row and the wheel's two SRAMs in the centre gap.
+The picture is the base revision's routed design of run `eco-12` (the
+routed ECO of `droute-6`, on the tree of `cts-15`, stage scripts of 9383fbb
+up to detailed routing and `eco.tcl` of 2998dd8), not yet judged by a whole
+`signoff run`, as written by `flow/scripts/finish.tcl` without supply nets
+and fill and scaled down as `make picture` does: the 16 bank SRAMs in one
+row and the wheel's two SRAMs in the centre gap.
 `runs/place.png` shows the placed design of `place-9`, `runs/trim-place.png`
 the placed trimmed revision (`trim-place-3`), and `runs/trim-final.png` the
-trimmed revision routed in detail (`trim-droute-1`, stage scripts of
-30c7de1), not judged by `signoff`:
+trimmed revision after its routed ECO (`trim-eco-1` on `trim-droute-1`,
+stage scripts of 30c7de1 and `eco.tcl` of bb02b8f), judged by
+`trim-signoff-1`:
 
 ![Routed trimmed revision](runs/trim-final.png)
 
@@ -31,30 +32,55 @@ its own name. Later RTL changes need a reason from a report, a review or a
 failing test. The outline figures of both revisions come from its
 scan-inserted netlist (specification, Floorplan, Outline at RTL freeze).
 
-Nothing is signed off. The last whole sign-off run, `signoff-5`, judged the
-routed GDS of `eco-11` (`runs/signoff-5.rst`) and ended in SIGNOFF FAIL: 27 checks passed, among them DRC, LVS, IR drop,
+Nothing is signed off.
+
+**Base revision.** The last whole sign-off run of `ganymede_pto`,
+`signoff-5`, judged the routed GDS of `eco-11` (`runs/signoff-5.rst`) and
+ended in SIGNOFF FAIL: 27 checks passed, among them DRC, LVS, IR drop,
 crossings, clocks (port skew and clock-pin slew), structure, routing, the
 register and macro comparison against the RTL, gate-level simulation and
-mutants. It failed on slack only because the pending row for hold had
-nothing left under it (hold is met), and that row is now removed. Two checks
-stay open, each under its row in `signoff/pending`:
+mutants. Two checks stay open, each under its row in `signoff/pending`:
+setup by 1.4 ps at SS on one endpoint, and 88 pins at SS over the 0.32 ns
+slew limit. Hold is met in both modes at every corner. `eco-11` keeps the
+clock tree of `cts-12`, whose layout figures fail (insertion up to 489.0
+ps, skew 92.9 ps).
 
-- slack: setup by 1.4 ps at SS on one endpoint (`u_wheel.op_conn[2][1]`
-  into `u_wheel.wx_valid[0]`), which the ECO's whole route moved there; the
-  11 endpoints of the `conn_q[2]` family (-10.2 ps in `signoff-4`) are met
-  since the ECO delayed their capture gate's clock by one pad, and hold is
-  met in both modes at every corner;
-- electrical: 88 pins at SS over the 0.32 ns slew limit, up to 0.367 ns, on
-  the scan enable's high-fanout nets and long signal nets around bank 6
-  (67 pins in `signoff-4`).
+The base has since been built again from its placement on the tree split at
+the SRAM row, with the SRAMs padded into one window below their registers,
+a 20% margin on slew in the repairs and resistance-aware global routing
+(`cts-15` to `droute-6`, `runs/cts-15.rst`): routed with 0 violations, its
+own extraction gives setup -1.2 ps, hold -6.1 ps and 34 slew pins, against
+-10.2 ps, -1.2 ps and 126 for `droute-4`, the input of `eco-11`; 1,400 hold
+buffers before routing for 4,332. Its routed ECO, `eco-12`, meets setup
+(+0.85 ps) and hold (+1.95 ps) on the flow's own extraction, with 27 pins
+over the slew limit left. Its layout figures pass register skew (42.3 ps at
+SS), SRAM skew (27.6 ps) and utilization (49.86%), and fail insertion
+(382.1 to 424.4 ps at SS) and, at one trunk buffer's input, clock-pin slew
+(64.1 ps at TT). Its scan shift (16 chains, 19,900 flops) and four-state
+reset checks pass. This layout has not been judged by a whole `signoff
+run`.
+
+**Trimmed revision.** `ganymede_pto_trim` had its first whole sign-off run,
+`trim-signoff-1`, on the routed ECO of `trim-droute-1` (`trim-eco-1`,
+`runs/trim-eco-1.rst`): SIGNOFF FAIL, 27 checks passed, among them the
+`[frozen]` comparison of its logic with the base's final netlist,
+equivalence, LVS, DRC, IR drop, clocks, gate-level simulation and mutants;
+hold is met. It failed on setup (-24.8 ps, 12 endpoints, the worst at the
+wheel's pending-set work gate's enable), on output setup (-24.2 ps at
+`cmd_rsp_conn[3]` and two more ports), on slew (98 pins at SS up to 0.763
+ns, on nets that run along the SRAM row from channel to channel), and on
+`record`, since `runs/signoff.csv` has no row for it yet. Its misses now
+have rows in `signoff/pending`. Its scan shift and four-state reset checks
+pass; its layout figures fail on insertion (409.0 ps at SS, after the ECO's
+clock pads, which are now bounded at 390 ps) and SRAM skew (157.0 ps, a tree
+built before the SRAM window). Its hand-off views were built from that
+layout (`runs/trim-eco-1.rst`); the pin comparison against `eco-11` passes.
+The trimmed revision copies the base's scan chains from the base's tree
+stage, so it is built again from `cts-15`'s chains for the new base; that
+build has been started, not finished.
 
 `runs/signoff.csv` still holds the figures of `signoff-3`, the last run with
-`--record`.
-
-The project's own checks on the same layout: scan shift (16 chains, 19,900 flops) and
-four-state reset pass; the layout figures fail on the clock tree (below). The hand-off views
-were built for the layout of `signoff-2` (`runs/signoff-2.rst`), not yet for
-`signoff-5`'s. The block is flat, so its sign-off timing is its flat timing.
+`--record`. The block is flat, so its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -65,54 +91,56 @@ were built for the layout of `signoff-2` (`runs/signoff-2.rst`), not yet for
 | line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
-| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | -1.4 ps, 1 endpoint (open; -10.2 ps in `signoff-4`) | `signoff-5`, d232a66 |
-| routed hold, func and shift | met | met at every corner (-1.2 ps in `signoff-4`) | `signoff-5`, d232a66 |
-| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass | `signoff-5`, d232a66 |
-| slew, capacitance, fanout | Liberty and SDC limits | 88 pins over 0.32 ns at SS, up to 0.367 ns (open) | `signoff-5`, d232a66 |
-| DRC, LVS, IR drop | clean, clean, 2% a rail | clean (123 of 612 windows), clean, 1.58% on VDD | `signoff-5`, d232a66 |
-| power | reported | 86.1 mW at TT on the workload | `signoff-5`, d232a66 |
-| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | 396.1 to 489.0 ps, 92.9 ps (open) | `signoff-5` layout, `make own-checks`, d232a66 |
-| the same, tree balanced on its global routes (project's check) | 400 ps, 60 ps | 446.0 to 485.2 ps (open), 39.2 ps | `droute-5`, `make layout-figures`, 240f34a |
-| the same, trimmed revision routed, tree split at the SRAM row, resistance-aware layers (project's check) | 400 ps, 60 ps | 351.6 to 399.3 ps, 47.7 ps; clock-pin slew 58.0 ps at TT; SRAM skew 156.9 ps (open) | `trim-droute-1`, `make layout-figures`, 30c7de1 |
-| routed setup and hold, trimmed revision (own extraction, not sign-off) | met | -58.4 ps (419 endpoints), -21.2 ps (62 endpoints) (open) | `trim-droute-1`, 30c7de1 |
-| pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | pass on both final databases | `pins-2`, 30c7de1 |
-| SRAM clock skew at SS, tree slew at TT (project's check) | 60 ps, 60 ps | 129.2 ps; 209.5 ps, `ring_clk` 82.2 ps at 3 pins (open) | `signoff-5` layout, d232a66 |
-| hold buffers | a few hundred | 887 after the tree, 4,332 in all after the repairs on global routes, 88 more in the ECO (open) | `cts-12`, `grepair-8`, `eco-11` |
-| detailed routing | clean | 0 violations; the ECO's whole route 55 min at 8 threads, 23.1 GB | `eco-11`, d232a66 |
-| SLVT share | at most 32% of cells | 4.93% | `signoff-5` layout, d232a66 |
-| utilization, base outline | 50% | 49.86% from the netlist, 52.2% with taps | `signoff-2` layout, 07524e8 |
+| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base -1.4 ps, 1 endpoint (open); trimmed -24.8 ps, 12 endpoints, and -24.2 ps at 3 outputs (open) | `signoff-5`, d232a66; `trim-signoff-1`, 2998dd8 |
+| routed hold, func and shift | met | met at every corner in both revisions | `signoff-5`, d232a66; `trim-signoff-1`, 2998dd8 |
+| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass in both revisions | `signoff-5`; `trim-signoff-1` |
+| slew, capacitance, fanout | Liberty and SDC limits | base 88 pins over 0.32 ns at SS, up to 0.367 ns; trimmed 98 pins, up to 0.763 ns (open) | `signoff-5`; `trim-signoff-1` |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | clean, clean, 1.58% on VDD (base); clean, clean, pass (trimmed) | `signoff-5`; `trim-signoff-1` |
+| power | reported | 86.1 mW (base), 87.4 mW (trimmed) at TT on the workload | `signoff-5`; `trim-signoff-1` |
+| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | `eco-12`: 382.1 to 424.4 ps (open), 42.3 ps; `trim-eco-1`: 352.0 to 409.0 ps (open), 57.0 ps; `eco-11`: 396.1 to 489.0 ps, 92.9 ps | `make layout-figures`, 2998dd8 |
+| SRAM clock skew at SS (project's check) | 60 ps | `eco-12` 27.6 ps; `trim-eco-1` 157.0 ps (open, tree built before the SRAM window); `eco-11` 129.2 ps | `make layout-figures`, 2998dd8 |
+| clock-pin slew at TT (project's check) | 60 ps | `eco-12` 64.1 ps at 1 pin (open); `trim-eco-1` 57.7 ps; `eco-11` 209.5 ps | `make layout-figures`, 2998dd8 |
+| routed setup and hold, base rebuilt (own extraction, not sign-off) | met | +0.85 ps, +1.95 ps; 27 slew pins (open) | `eco-12`, 2998dd8 |
+| pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | pass | `pins-3` (`eco-11` against `trim-eco-1`), 2998dd8 |
+| hold buffers | a few hundred | base rebuilt: 642 after the tree, 1,400 before routing and 137 in its ECO (open); `eco-11`: 4,332 and 88 in its ECO | `cts-15`, `grepair-11`, `eco-12` |
+| detailed routing | clean | 0 violations in every routed run; base 1 h 23 min at 8 threads, 23.1 GB | `droute-6`, 9383fbb |
+| SLVT share | at most 32% of cells | 4.87% (base, `eco-12`), 4.81% (trimmed) | `make layout-figures`, 2998dd8 |
+| utilization, base outline | 50% | 49.86% from the netlist, 52.17% with taps | `eco-12` layout figures, 2998dd8 |
 | outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | `signoff-2`, a52d2c8 |
-| trimmed outline | 56% | 56.15%, core 496.0 x 96.4 um, die 500.364 x 100.956 um | floorplan of the trim, 884e546 |
+| trimmed outline | 56% | 56.15%, core 496.0 x 96.4 um, die 500.364 x 100.956 um | `trim-eco-1` layout figures, 2998dd8 |
 | cells | about 100,000, at most 150,000 | 109,971 logic cells routed | `signoff-2`, a52d2c8 |
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- Slew on the routed base. The scan enable reaches bank 6's clock gates and
-  scan flops through BUFx24 buffers with 36 to 83 loads each over 60 to 132
-  um, and a few long signal nets there are driven by BUFx3 to BUFx6f cells;
-  their routed slew exceeds the limit although the repairs on global routes
-  met it. The routed ECO's repair buffered 22 nets on their placement
-  estimate and left the count unchanged (`runs/eco-10.rst`). It needs a
-  margin on slew in the repairs before routing and a fanout bound on the
-  scan enable's tree, which means a new routed layout.
-- The clock tree of the signed layout. `eco-11` keeps the tree of `cts-12`,
-  balanced on the placement estimate, so its layout figures fail on
-  insertion, skew and SRAM skew. Two causes were found and fixed in the
-  scripts since: the tree's nets ran along the SRAM row, where only M6 is
-  free for them, and detoured (now every level splits at the row's middle,
-  `runs/trim-route-2.rst`), and the long nets' layers were chosen without
-  their resistance (now `-resistance_aware` in the trimmed revision). The
-  trimmed revision, routed with both, has 47.7 ps of register skew and 351.6
-  to 399.3 ps of insertion at SS (`trim-droute-1`). The base revision has
-  not yet been built again with either change.
-- The routed ECO stage now routes to the end: when the route of the changed
-  nets stops on DRT-1231 (a pin of an unchanged flop without an access
-  point, in both ECOs that reached the third iteration), it routes every net
-  again on the kept guides (`eco-11`, 0 violations). The incremental global
-  router gave no route to such a pin's net in a session that had not routed
-  the whole design, so the narrower remedy of `signoff help closing` could
-  not be used (`runs/eco-10.rst`). `make finish` now takes the ECO's
-  database.
+- Base sign-off. The rebuilt base (`eco-12`) has not had a whole `signoff
+  run`; `signoff-5`'s rows still describe the last judged layout, and its
+  27 slew pins on the flow's count are expected to fail `electrical`.
+  `make signoff` from a clean checkout has not been run in one piece on the
+  current scripts: the layouts were built stage by stage in folders of their
+  own from the committed scripts named in their records.
+- Clock insertion. On the split tree the base's registers reach 390.7 to
+  419.6 ps on global routes and 382.1 to 424.4 ps routed (`eco-12`), past
+  the plan's 400 ps at SS; one trunk buffer's input sees 64.1 ps of slew at
+  TT. The balance only
+  adds pads, and each round of pads raised the latest register (398.1 to
+  414.6 ps over four rounds in `groute-11`), since a pad ahead of a tree
+  cell changes the net above it, which is routed again with its other
+  branches. The latest branches need speeding up, not the early ones
+  slowing down.
+- Slew along the SRAM row. In the trimmed revision the worst slew pins sit
+  on nets of placement-stage repair buffers that run from channel to
+  channel across SRAMs, where only M5 to M7 are free; the ECO's repair
+  buffers them on placement estimates and their new nets detour the same
+  way.
+- Clock gate enables. The wheel's pending-set work gate's enable misses
+  setup in both revisions (-48.5 ps on the base's global routes without
+  resistance-aware layers, -24.8 ps in `trim-signoff-1`); the gate's clock
+  pin stands a stage above the registers that the balance aligns. The
+  routed ECO now delays such a gate's clock within the insertion bound.
+- The routed ECO routes every net again (`FLOW_ECO_ROUTE=all`), since a
+  route of the changed nets alone stopped on DRT-1231 in both ECOs that got
+  that far; the whole route moves paths that its repairs had met
+  (`trim-eco-1`: +0.7 ps on the ECO's estimate, -27.2 ps once routed).
 - At four banks the design accepts 1.274 ACK events a cycle, below the
   "about 1.5" of the requirements. The deadline SRAM's single port is the
   limit (specification, Budgets): 64% of its cycles go to the lane, 29% to
@@ -126,25 +154,8 @@ Open items, each also in `signoff/pending` where a check judges it:
   leaves it out.
 - The bench's twelve runs take 49 to 57 s in all against the tool's 40 s
   budget, which it reports as a note.
-- The trimmed revision (`ganymede_pto_trim`): its tree, split at the SRAM
-  row, and its global route with resistance-aware layers end within 2.1 ps
-  of setup and with hold met after the repairs on global routes
-  (`trim-route-4`, `runs/trim-route-2.rst`). Routed in detail with 0
-  violations (`trim-droute-1`), it is the first layout of the project whose
-  register insertion (351.6 to 399.3 ps at SS), register skew (47.7 ps) and
-  clock-pin slew (58.0 ps at TT) meet the plan's bars; its SRAM skew (156.9
-  ps) does not. On its own extraction it misses setup by 58.4 ps (419
-  endpoints, the worst at a clock gate's enable, whose clock pin stands one
-  stage above the registers the balance aligns) and hold by 21.2 ps (62
-  endpoints, the worst from `scan_in[0]`), with 441 slew pins. It has had
-  no routed ECO, no `signoff run` and no views yet. The pin comparison on
-  both final databases passes (`runs/pins-2.rst`).
-- `make signoff` from a clean checkout has not been run in one piece on the
-  current scripts: the layouts of `signoff-4` and `signoff-5` were built
-  stage by stage in folders of their own from the committed scripts named
-  in their records, and the stage checksums of `build/flow` do not cover
-  them. The base's layout of `signoff-5` predates the tree split and the
-  bounded balance, which `make` would now apply.
+- No release: neither revision signs off, so `signoff run --release` has not
+  been run and release 1.0 is not made.
 
 ## Building
 
