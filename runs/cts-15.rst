@@ -141,3 +141,38 @@ SRAM skew 27.6 ps for 129.2 ps, clock-pin slew at TT 64.1 ps at one pin for
 
 Scan shift through the 16 chains (19,900 flops) and the four-state reset
 check on ``eco-12``'s final database: both PASS (``build/checks_b9r``).
+
+Run signoff-6p: slack, electrical and clocks on eco-12 (partial)
+----------------------------------------------------------------
+
+``signoff run signoff/ganymede_pto.toml -j 8 -D layout=B --only
+slack,electrical,clocks``, where B is ``eco-12``'s folder. A run with
+``--only`` is no sign-off. Slack and electrical ended after 12 minutes; the
+run was stopped before ``clocks`` ended, so port skew and clock-pin slew
+were not judged on this layout.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 27 pins over; worst place11746/A 0.3982 ns (at most 0.32),
+                g_bank[3].u_lane.u_stage4_gate.u_cell/SE 0.3874 ns (at most 0.32)
+           fail slew/func/FF: 27 pins over; worst g_bank[3].u_lane.u_stage4_gate.u_cell/SE 0.3993 ns
+           (27 pins at TT, and the same in shift)
+   FAIL  slack        36 of 37 items passed
+           fail pending/setup/func/SS: nothing fails under the pending row
+                ganymede_pto:slack:setup/func/SS: remove the row
+
+From the run's timing tables (``timing/MODE/CORNER/sta.tsv``), least slack
+of each kind:
+
+.. code-block:: text
+
+   func  SS  setup +0.85 ps (g_bank[5].u_queue.g_body[6].u_entry_gate.u_cell_clone_463/ENA
+             from g_bank[0].u_queue.free_count[0]), hold +1.5 ps, output setup +79.8 ps
+   func  TT  setup +199.6 ps, hold +6.2 ps
+   func  FF  setup +256.7 ps, hold +2.0 ps, output hold +32.7 ps
+   shift     setup +1,081.8 ps at SS; hold as in func
+
+Setup and hold are met in both modes at every corner on sign-off's own
+extraction; the slack check failed only on the pending row of ``eco-11``'s
+setup miss, which is now removed. The slew row now holds this run's figures.

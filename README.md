@@ -39,9 +39,8 @@ Nothing is signed off.
 ended in SIGNOFF FAIL: 27 checks passed, among them DRC, LVS, IR drop,
 crossings, clocks (port skew and clock-pin slew), structure, routing, the
 register and macro comparison against the RTL, gate-level simulation and
-mutants. Two checks stay open, each under its row in `signoff/pending`:
-setup by 1.4 ps at SS on one endpoint, and 88 pins at SS over the 0.32 ns
-slew limit. Hold is met in both modes at every corner. `eco-11` keeps the
+mutants. Two checks were open there: setup by 1.4 ps at SS on one
+endpoint, and 88 pins at SS over the 0.32 ns slew limit. Hold was met in both modes at every corner. `eco-11` keeps the
 clock tree of `cts-12`, whose layout figures fail (insertion up to 489.0
 ps, skew 92.9 ps).
 
@@ -49,16 +48,21 @@ The base has since been built again from its placement on the tree split at
 the SRAM row, with the SRAMs padded into one window below their registers,
 a 20% margin on slew in the repairs and resistance-aware global routing
 (`cts-15` to `droute-6`, `runs/cts-15.rst`): routed with 0 violations, its
-own extraction gives setup -1.2 ps, hold -6.1 ps and 34 slew pins, against
--10.2 ps, -1.2 ps and 126 for `droute-4`, the input of `eco-11`; 1,400 hold
+own extraction gives setup -1.2 ps, hold -6.1 ps and 34 slew pins, where
+`droute-4`, the input of `eco-11`, had -10.2 ps and -1.2 ps at sign-off and
+126 slew pins on the flow's count; 1,400 hold
 buffers before routing for 4,332. Its routed ECO, `eco-12`, meets setup
 (+0.85 ps) and hold (+1.95 ps) on the flow's own extraction, with 27 pins
 over the slew limit left. Its layout figures pass register skew (42.3 ps at
 SS), SRAM skew (27.6 ps) and utilization (49.86%), and fail insertion
 (382.1 to 424.4 ps at SS) and, at one trunk buffer's input, clock-pin slew
 (64.1 ps at TT). Its scan shift (16 chains, 19,900 flops) and four-state
-reset checks pass. This layout has not been judged by a whole `signoff
-run`.
+reset checks pass. A partial sign-off run of slack, electrical and clocks
+on it (`signoff-6p`, `runs/cts-15.rst`) found setup (+0.85 ps at SS) and
+hold (+1.5 ps) met in both modes at every corner; its slack check failed
+only on the pending row of `eco-11`'s setup miss, now removed, and 27 pins
+stay over the slew limit (up to 0.399 ns). The run was stopped before its
+`clocks` check ended, and no whole `signoff run` has judged this layout.
 
 **Trimmed revision.** `ganymede_pto_trim` had its first whole sign-off run,
 `trim-signoff-1`, on the routed ECO of `trim-droute-1` (`trim-eco-1`,
@@ -76,8 +80,8 @@ clock pads, which are now bounded at 390 ps) and SRAM skew (157.0 ps, a tree
 built before the SRAM window). Its hand-off views were built from that
 layout (`runs/trim-eco-1.rst`); the pin comparison against `eco-11` passes.
 The trimmed revision copies the base's scan chains from the base's tree
-stage, so it is built again from `cts-15`'s chains for the new base; that
-build has been started, not finished.
+stage, so it is to be built again from `cts-15`'s chains for the new base;
+that build was started and stopped before detailed routing.
 
 `runs/signoff.csv` still holds the figures of `signoff-3`, the last run with
 `--record`. The block is flat, so its sign-off timing is its flat timing.
@@ -91,16 +95,15 @@ build has been started, not finished.
 | line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
-| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base -1.4 ps, 1 endpoint (open); trimmed -24.8 ps, 12 endpoints, and -24.2 ps at 3 outputs (open) | `signoff-5`, d232a66; `trim-signoff-1`, 2998dd8 |
-| routed hold, func and shift | met | met at every corner in both revisions | `signoff-5`, d232a66; `trim-signoff-1`, 2998dd8 |
-| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass in both revisions | `signoff-5`; `trim-signoff-1` |
-| slew, capacitance, fanout | Liberty and SDC limits | base 88 pins over 0.32 ns at SS, up to 0.367 ns; trimmed 98 pins, up to 0.763 ns (open) | `signoff-5`; `trim-signoff-1` |
+| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base +0.85 ps (partial run); trimmed -24.8 ps, 12 endpoints, and -24.2 ps at 3 outputs (open) | `signoff-6p` on `eco-12`, 2998dd8; `trim-signoff-1`, 2998dd8 |
+| routed hold, func and shift | met | base +1.5 ps (partial run); met at every corner in the trimmed revision | `signoff-6p`; `trim-signoff-1`, 2998dd8 |
+| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass on `eco-11` and `trim-eco-1`; not judged on `eco-12` | `signoff-5`; `trim-signoff-1` |
+| slew, capacitance, fanout | Liberty and SDC limits | base 27 pins over 0.32 ns at SS, up to 0.399 ns (open); trimmed 98 pins, up to 0.763 ns (open) | `signoff-6p` on `eco-12`; `trim-signoff-1` |
 | DRC, LVS, IR drop | clean, clean, 2% a rail | clean, clean, 1.58% on VDD (base); clean, clean, pass (trimmed) | `signoff-5`; `trim-signoff-1` |
 | power | reported | 86.1 mW (base), 87.4 mW (trimmed) at TT on the workload | `signoff-5`; `trim-signoff-1` |
 | register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | `eco-12`: 382.1 to 424.4 ps (open), 42.3 ps; `trim-eco-1`: 352.0 to 409.0 ps (open), 57.0 ps; `eco-11`: 396.1 to 489.0 ps, 92.9 ps | `make layout-figures`, 2998dd8 |
 | SRAM clock skew at SS (project's check) | 60 ps | `eco-12` 27.6 ps; `trim-eco-1` 157.0 ps (open, tree built before the SRAM window); `eco-11` 129.2 ps | `make layout-figures`, 2998dd8 |
 | clock-pin slew at TT (project's check) | 60 ps | `eco-12` 64.1 ps at 1 pin (open); `trim-eco-1` 57.7 ps; `eco-11` 209.5 ps | `make layout-figures`, 2998dd8 |
-| routed setup and hold, base rebuilt (own extraction, not sign-off) | met | +0.85 ps, +1.95 ps; 27 slew pins (open) | `eco-12`, 2998dd8 |
 | pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | pass | `pins-3` (`eco-11` against `trim-eco-1`), 2998dd8 |
 | hold buffers | a few hundred | base rebuilt: 642 after the tree, 1,400 before routing and 137 in its ECO (open); `eco-11`: 4,332 and 88 in its ECO | `cts-15`, `grepair-11`, `eco-12` |
 | detailed routing | clean | 0 violations in every routed run; base 1 h 23 min at 8 threads, 23.1 GB | `droute-6`, 9383fbb |
@@ -112,9 +115,12 @@ build has been started, not finished.
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- Base sign-off. The rebuilt base (`eco-12`) has not had a whole `signoff
-  run`; `signoff-5`'s rows still describe the last judged layout, and its
-  27 slew pins on the flow's count are expected to fail `electrical`.
+- Base sign-off. The rebuilt base (`eco-12`) has had only a partial run
+  (`signoff-6p`: timing met, 27 slew pins). The slew misses sit on the SE
+  pins of bank 3's lane clock gates and on repair-buffer nets, although the
+  repairs aimed 20% below the limit on their estimated wires; their routes
+  have not yet been read. No whole `signoff run` has judged it, and its layout figures fail on
+  insertion.
   `make signoff` from a clean checkout has not been run in one piece on the
   current scripts: the layouts were built stage by stage in folders of their
   own from the committed scripts named in their records.
