@@ -77,3 +77,4 @@ trim-signoff-1,2026-12-27,0f10588 (tree bb02b8f; layout trim-eco-1),first whole 
 droute-6,2026-12-27,0f10588 (tree 9383fbb),fill and detailed routing of grepair-11 (8 threads),-1.2 (extracted),,-6.1 (extracted),,0 (iteration 6),,,1110379 um; 1270333 vias; 1 h 23 min; 23.1 GB; 34 slew pins on the flow's count
 eco-12,2026-12-27,0f10588 (tree 2998dd8),routed ECO of droute-6 with every wire routed again (8 threads),+0.85 (extracted),0,+1.95 (extracted),,0 (iteration 7),,,no clock pad (3 cells above the 390 ps bound); 57 slew buffers in 106 nets; 2 resized for setup; 137 hold buffers; route 1 h 0 min; stage 1 h 28 min; 23.3 GB; 27 slew pins on the flow's count; not judged by signoff
 signoff-6p,2026-12-27,0f10588 (tree 2998dd8; layout eco-12),partial sign-off run: slack; electrical and clocks (--only; -j 8; clocks not ended),+0.85,0,+1.5,0,,16486,,slack: setup and hold met in both modes at every corner; fails only on the stale setup row (removed); electrical open: 27 slew pins at SS/TT/FF up to 0.399 ns; clocks not judged (run stopped)
+trim-route-5,2026-12-27,0f10588 (tree 2998dd8),floorplan to repairs on global routes of the trimmed revision on cts-15's chains (3 threads),-1.2 (global routes),-1.2,+5.0,0,not run,,,clk on global routes 354.4 to 386.5 ps after the pads; SRAMs 258.6 to 298.1 ps; 1092 hold buffers in the tree stage; not routed in detail

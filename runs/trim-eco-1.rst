@@ -129,3 +129,24 @@ copies of the final database, netlist, SDC and GDS:
 
 These are views of a layout that is not signed off. The base revision's
 views are built the same way once its layout is chosen.
+
+Run trim-route-5: the trimmed revision on the chains of cts-15
+--------------------------------------------------------------
+
+The trimmed revision takes its scan chains from the base's tree stage, so
+the base of ``cts-15`` needs a trimmed layout of its own. The stage scripts
+of 2998dd8, floorplan to the repairs on global routes, with the base's
+chains read from ``cts-15``'s database, at 3 threads beside ``droute-6``,
+``eco-12`` and ``trim-signoff-1``:
+
+.. code-block:: text
+
+   floorplan  strip 11.904 um (248 M4 pitches), trimmed core 496.044 x 96.390 um, 56.15%
+   place      41 min
+   cts        SRAMs after their pads 244.4 to 300.9 ps at SS (2 short of their lead at FF);
+              1,092 hold buffers; worst slack max +0.79 ps, min -1.04 ps; 33 min
+   groute     1,502,579 um; clk on global routes 328.3 to 375.9 ps before the pads,
+              354.4 to 386.5 ps after them; SRAMs 258.6 to 298.1 ps; 1 h 18 min
+   grepair    setup -1.2 ps, hold +5.0 ps; 22 min
+
+It was not routed in detail.

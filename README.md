@@ -81,7 +81,9 @@ built before the SRAM window). Its hand-off views were built from that
 layout (`runs/trim-eco-1.rst`); the pin comparison against `eco-11` passes.
 The trimmed revision copies the base's scan chains from the base's tree
 stage, so it is to be built again from `cts-15`'s chains for the new base;
-that build was started and stopped before detailed routing.
+that build reached the repairs on global routes with setup -1.2 ps, hold
+met and its registers at 354.4 to 386.5 ps (`trim-route-5`), and has not
+been routed in detail.
 
 `runs/signoff.csv` still holds the figures of `signoff-3`, the last run with
 `--record`. The block is flat, so its sign-off timing is its flat timing.
