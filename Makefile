@@ -19,9 +19,11 @@ endif
 
 all: finish views
 
-# The finishing stage takes the routed ECO's database (make eco), which
-# repairs what the routed parasitics show and routes again.
-FLOW_ROUTED = $(FLOW_BUILD)/8_eco.odb
+# The finishing stage takes the second routed ECO round's database (make
+# eco2). The first round (make eco) repairs what the routed parasitics show and
+# routes every net again; the second repairs what that route left and routes
+# only the nets it changed.
+FLOW_ROUTED = $(FLOW_BUILD)/9_eco.odb
 
 include flow/flow.mk
 include flow/finish.mk

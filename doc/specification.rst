@@ -720,6 +720,17 @@ allowance. The skew between SRAM clock pins is held to 60 ps at SS. Port
 registers on all four edges are timed from the mean clock arrival, and the
 skew between them is read at sign-off.
 
+The routed design is timed once more on its extracted wires. Where its
+latest register then arrives later than 390 ps at SS, 10 ps inside the
+insertion limit, every buffer of the trunk (the root, the trunk buffers and
+the repeaters on their nets, above the branch buffers) becomes the SLVT cell
+of its size. Those cells share the LVT cells' pins and footprint, so no wire
+moves, and they take about a third off each trunk stage. The routed trunk
+comes out about 25 ps later than its estimate across the whole tree, not on a
+few branches, so no branch can be sped up or padded alone. A trunk buffer
+whose clock input still sees more than 60 ps of slew at SS becomes an SLVT
+BUFx12, whose input takes less charge, and its nets are routed again.
+
 The grid uses M1 and M2 rails, M5 and M6 straps over the core and across the
 SRAMs' M4 supply pins, and M7 to M9 straps. The M8 and M9 straps are the block's
 share of the top-level grid and carry its supply pins on M9. Static drop is

@@ -49,7 +49,7 @@ flow_sign = @mkdir -p $(@D); \
 	{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: $(@F) changed"; fi
 
-.PHONY: synth floorplan pdn place cts groute grepair droute eco check-floorplan flow-sign
+.PHONY: synth floorplan pdn place cts groute grepair droute eco eco2 check-floorplan flow-sign
 synth: $(flow_netlist)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
@@ -59,6 +59,7 @@ groute: $(FLOW_BUILD)/6_1_route.odb
 grepair: $(FLOW_BUILD)/6_groute.odb
 droute: $(FLOW_BUILD)/7_droute.odb
 eco: $(FLOW_BUILD)/8_eco.odb
+eco2: $(FLOW_BUILD)/9_eco.odb
 
 flow-sign:
 
@@ -131,10 +132,17 @@ $(FLOW_BUILD)/7_droute.odb: $(FLOW_BUILD)/droute.sig
 
 # Repairs on the routed database
 $(FLOW_BUILD)/eco.sig: $(FLOW_BUILD)/7_droute.odb flow-sign
-	$(call flow_sign,$(FLOW_BUILD)/7_droute.odb $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco.tcl,$(flow_dont_use))
+	$(call flow_sign,$(FLOW_BUILD)/7_droute.odb $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco.tcl flow/scripts/slew_split.tcl flow/scripts/clock_tree.tcl,$(flow_dont_use))
 
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/eco.sig
-	$(flow_openroad) -log $(FLOW_BUILD)/8_eco.log flow/scripts/eco.tcl
+	FLOW_ECO_ROUND=1 FLOW_ECO_ROUTE=all $(flow_openroad) -log $(FLOW_BUILD)/8_eco.log flow/scripts/eco.tcl
+
+# A second round on what the first round's whole route left
+$(FLOW_BUILD)/eco2.sig: $(FLOW_BUILD)/8_eco.odb flow-sign
+	$(call flow_sign,$(FLOW_BUILD)/8_eco.odb $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco.tcl flow/scripts/slew_split.tcl flow/scripts/clock_tree.tcl $(wildcard flow/eco_reroute_$(FLOW_REVISION).txt),$(flow_dont_use))
+
+$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/eco2.sig
+	FLOW_ECO_ROUND=2 $(flow_openroad) -log $(FLOW_BUILD)/9_eco.log flow/scripts/eco.tcl
 
 # Floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_BUILD)/4_place.odb

@@ -246,3 +246,90 @@ proc sram_window_plan {label} {
     puts [format "flow: SRAMs %s, padded up to %.1f ps at the slow corner: %d branches" $label $ceiling [llength $plan]]
     return $plan
 }
+
+# The clock trunk in SLVT where the registers come too late
+# The trunk (the cells named clock_trunk_buffer_* and the repair buffers on
+# their nets, through the balance's pads, down to the branch buffers and
+# gates; the pads keep their cells) carries every
+# register's clock over the long wires of the bands. On eco-12 the registers
+# arrived from 382.1 to 424.4 ps at SS, over the plan's 400 ps, about 25 ps
+# late across the whole tree rather than in a tail (10,439 of 19,532 registers
+# over 400 ps, under 791 of 1,440 leaf drivers), so no branch can be padded or
+# sped up alone. The SLVT cell of the same size and footprint takes about a
+# third off each trunk buffer's delay, and the LVT and SLVT cells differ only
+# in their implant layers, so pins and routed wires stay as they are. When the
+# latest register at the slow corner is past the bound, every trunk cell with
+# an SLVT twin of its size is swapped to it. A trunk cell whose clock input
+# then still has a slew over slew_limit at the slow corner (eco-12:
+# clock_trunk_buffer_543 at the west end of a 166 um trunk net, 69.1 ps at SS
+# and 64.1 ps at TT, against the plan's 60 ps at TT), is listed for the SLVT
+# BUFx12, whose input takes less charge; its footprint differs, so the caller
+# applies it among the changes that are legalized and routed again.
+# Returns {swapped resizes}, where resizes is a list of {cell master}.
+proc clock_trunk_registers_latest {port} {
+    set latest 0.0
+    clock_tree_nets $port
+    dict for {net registers} $::tree_registers {
+        foreach iterm $registers {
+            set latest [expr {max($latest, [late_arrival $iterm])}]
+        }
+    }
+    return $latest
+}
+
+proc clock_trunk_cells {port} {
+    set block [ord::get_db_block]
+    set cells {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] || [$iterm getMTerm] ne [[$inst getMaster] findMTerm A]} continue
+            if {[string match clock_trunk_buffer_* $name] || ![string match clock_* $name]} {
+                lappend cells $inst
+            } elseif {![string match clock_*pad* $name]} {
+                continue
+            }
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+    return $cells
+}
+
+proc clock_trunk_fast_vt {port bound slew_limit} {
+    set db [ord::get_db]
+    set latest [clock_trunk_registers_latest $port]
+    if {$latest <= $bound} {
+        puts [format "flow: latest %s register at %.1f ps, within %.1f ps; the trunk keeps its cells" $port $latest $bound]
+        return [list 0 {}]
+    }
+    set swapped 0
+    set cells [clock_trunk_cells $port]
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+        set twin [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        incr swapped
+    }
+    set after [clock_trunk_registers_latest $port]
+    puts [format "flow: %d of %d %s trunk cells to SLVT: latest register %.1f ps before, %.1f ps after" \
+        $swapped [llength $cells] $port $latest $after]
+    set resizes {}
+    foreach inst $cells {
+        set pin [sta::find_pin [[$inst findITerm A] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew > $slew_limit && [[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_SL"} {
+            lappend resizes [list $inst BUFx12_ASAP7_75t_SL]
+            puts [format "flow: %s input slew %.1f ps at the slow corner, over %.1f ps: to BUFx12_ASAP7_75t_SL" \
+                [$inst getName] $slew $slew_limit]
+        }
+    }
+    return [list $swapped $resizes]
+}

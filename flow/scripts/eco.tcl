@@ -1,8 +1,21 @@
 # Ganymede-PTO routed ECO
+#
+# Two rounds run with this script. The first (FLOW_ECO_ROUND=1, the default)
+# repairs the detailed route, 7_droute.odb, into 8_eco.odb, and routes the
+# whole design again; the second (FLOW_ECO_ROUND=2) repairs what that route
+# left, on 8_eco.odb, into 9_eco.odb, and routes only the nets that it
+# changes when it can. Its files carry the stage's name (8_eco_* or 9_eco_*).
 
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build_dir/7_droute.odb
+set eco_round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+switch $eco_round {
+    1 { set eco_input 7_droute; set eco_stage 8_eco; set eco_tag eco }
+    2 { set eco_input 8_eco; set eco_stage 9_eco; set eco_tag eco2 }
+    default { error "FLOW_ECO_ROUND is '$eco_round', not 1 or 2" }
+}
+puts "flow: ECO round $eco_round, $eco_input.odb to $eco_stage.odb"
+read_db $build_dir/$eco_input.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -22,8 +35,8 @@ proc read_corners {spef} {
         read_spef -corner $corner $spef
     }
 }
-set before_spef $build_dir/8_eco_before.spef
-exec env FLOW_EXTRACT_DB=$build_dir/7_droute.odb FLOW_EXTRACT_SPEF=$before_spef \
+set before_spef $build_dir/${eco_stage}_before.spef
+exec env FLOW_EXTRACT_DB=$build_dir/$eco_input.odb FLOW_EXTRACT_SPEF=$before_spef \
     openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
     [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
 read_corners $before_spef
@@ -56,7 +69,11 @@ puts [format "flow: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack
 # The new nets are estimated from their placement, and their routes come out
 # longer: eco-11 buffered 22 nets so and the slew count on its own extraction
 # did not move (126 pins), with 88 pins over the limit at SS in signoff-5. So
-# the slew and capacitance repairs here aim 20% below the limits.
+# the slew and capacitance repairs here aim 20% below the limits. Even so,
+# eco-12 left 27 pins over the limit on four long nets that the repair had
+# judged on estimates, so the nets with a pin over its limit on the routed
+# parasitics first have their loads above 80% of the limit split off behind
+# buffers of their own (slew_split.tcl).
 set flow_slew_margin 20
 set slew_before [sta::max_slew_violation_count]
 puts "flow: $slew_before pins over their slew limit with scan_en held at 0"
@@ -96,8 +113,20 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # cannot take is left to the setup repair, which on that ECO ended at +0.7 ps
 # on its own estimate.
 source [file join [file dirname [info script]] clock_tree.tcl]
-set clock_pad_prefix clock_eco_pad
+source [file join [file dirname [info script]] slew_split.tcl]
+set clock_pad_prefix clock_${eco_tag}_pad
 set flow_insertion_bound 390.0
+
+# The clock trunk in SLVT where the registers come late (clock_tree.tcl): the
+# swap keeps every pin and wire, so its cells count as unchanged; a trunk
+# cell resized for its input slew (the plan's 60 ps clock-pin slew, judged
+# here at the slow corner) is changed with the repairs below.
+lassign [clock_trunk_fast_vt clk $flow_insertion_bound 60.0] trunk_swapped trunk_resizes
+if {$trunk_swapped} {
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "flow: with the trunk in SLVT setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+}
 proc pin_slack {pin which} {
     set value [get_property $pin $which]
     if {$value eq "" || $value eq "INF"} {
@@ -200,7 +229,27 @@ proc take_guides_off {touched} {
     puts "flow: guides taken off $unguided nets that keep their wires"
 }
 
-if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
+# Nets to route again whatever the repairs change
+# The detailed router's own count ends at 0, but the routing check of
+# sign-off, which reads the routed nets back and checks them in strips, has
+# found a violation between two nets that the router left (eco-12: an M3
+# corner spacing between _012053_ and net14939). The second round takes the
+# wires off the nets listed for the revision in flow/eco_reroute_<revision>.txt
+# and routes them again with its changed nets.
+set eco_reroute {}
+set reroute_file [file join [file dirname [info script]] .. eco_reroute_$::env(FLOW_REVISION).txt]
+if {$eco_round == 2 && [file exists $reroute_file]} {
+    set channel [open $reroute_file]
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend eco_reroute $line
+    }
+    close $channel
+    puts "flow: [llength $eco_reroute] nets listed in $reroute_file to route again"
+}
+
+if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0 || [llength $trunk_resizes] || [llength $eco_reroute]} {
     set placed {}
     foreach inst [$block getInsts] {
         dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -217,6 +266,17 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
     puts "flow: $removed fill and decap cells taken out"
     global_route -start_incremental
     est::set_parasitics_src placement
+    foreach resize $trunk_resizes {
+        lassign $resize inst master
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+
+    # Split the loads of nets that miss their slew limit on the routed
+    # parasitics (slew_split.tcl), before the repairs that judge on estimates
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set split [split_slew_nets $::flow_slew_margin slew_${eco_tag}]
+    puts "flow: $split buffers split the loads of nets over their slew limit"
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 
     delay_capture_clocks
     unset_case_analysis [get_ports {scan_en test_mode}]
@@ -262,6 +322,13 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
             }
         }
     }
+    foreach name $eco_reroute {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name of the reroute list is not in the design"
+        }
+        dict set touched $name $net
+    }
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -290,9 +357,9 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
     # whole detailed route of the repaired placement, on the global routes of
     # the first route stage and of the ECO's incremental route (about 75
     # minutes). FLOW_ECO_ROUTE=all goes to it at once.
-    set guided_db $build_dir/8_eco_guided.odb
+    set guided_db $build_dir/${eco_stage}_guided.odb
     write_db $guided_db
-    set routed_db $build_dir/8_eco_routed.odb
+    set routed_db $build_dir/${eco_stage}_routed.odb
     file delete -force $routed_db
     set routes {changed all}
     if {[info exists ::env(FLOW_ECO_ROUTE)] && $::env(FLOW_ECO_ROUTE) eq "all"} {
@@ -301,15 +368,15 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
     foreach wires $routes {
         if {$wires eq "changed"} {
             take_guides_off $touched
-            set input_db $build_dir/8_eco_placed.odb
+            set input_db $build_dir/${eco_stage}_placed.odb
             write_db $input_db
         } else {
             set input_db $guided_db
         }
-        set route_log $build_dir/8_eco_route_$wires.log
+        set route_log $build_dir/${eco_stage}_route_$wires.log
         puts "flow: detailed route of the ECO, $wires nets, log $route_log"
         set failed [catch {exec env FLOW_ECO_PLACED=$input_db FLOW_ECO_ROUTED=$routed_db \
-            FLOW_ECO_WIRES=$wires FLOW_ECO_DRC=$build_dir/8_eco_drc.rpt \
+            FLOW_ECO_WIRES=$wires FLOW_ECO_DRC=$build_dir/${eco_stage}_drc.rpt \
             openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) -log $route_log \
             [file join [file dirname [info script]] eco_route.tcl] >@ stdout 2>@ stderr} message]
         if {!$failed && [file exists $routed_db]} {
@@ -326,15 +393,15 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0} {
     if {![file exists $routed_db]} {
         error "the ECO's detailed route wrote no database"
     }
-    file rename -force $routed_db $build_dir/8_eco.odb
+    file rename -force $routed_db $build_dir/$eco_stage.odb
 } else {
-    write_db $build_dir/8_eco.odb
+    write_db $build_dir/$eco_stage.odb
 }
-puts "flow: wrote $build_dir/8_eco.odb"
+puts "flow: wrote $build_dir/$eco_stage.odb"
 
 # Time the result on its own extraction
-set after_spef $build_dir/8_eco_after.spef
-exec env FLOW_EXTRACT_DB=$build_dir/8_eco.odb FLOW_EXTRACT_SPEF=$after_spef \
+set after_spef $build_dir/${eco_stage}_after.spef
+exec env FLOW_EXTRACT_DB=$build_dir/$eco_stage.odb FLOW_EXTRACT_SPEF=$after_spef \
     openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
     [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
 read_corners $after_spef
@@ -345,7 +412,7 @@ puts "flow: [sta::max_slew_violation_count] pins over their slew limit with scan
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Report timing at both corners
-set timing_report $build_dir/8_eco_timing.rpt
+set timing_report $build_dir/${eco_stage}_timing.rpt
 report_worst_slack -max > $timing_report
 report_tns >> $timing_report
 report_worst_slack -min >> $timing_report
