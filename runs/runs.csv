@@ -78,3 +78,5 @@ droute-6,2026-12-27,0f10588 (tree 9383fbb),fill and detailed routing of grepair-
 eco-12,2026-12-27,0f10588 (tree 2998dd8),routed ECO of droute-6 with every wire routed again (8 threads),+0.85 (extracted),0,+1.95 (extracted),,0 (iteration 7),,,no clock pad (3 cells above the 390 ps bound); 57 slew buffers in 106 nets; 2 resized for setup; 137 hold buffers; route 1 h 0 min; stage 1 h 28 min; 23.3 GB; 27 slew pins on the flow's count; not judged by signoff
 signoff-6p,2026-12-27,0f10588 (tree 2998dd8; layout eco-12),partial sign-off run: slack; electrical and clocks (--only; -j 8; clocks not ended),+0.85,0,+1.5,0,,16486,,slack: setup and hold met in both modes at every corner; fails only on the stale setup row (removed); electrical open: 27 slew pins at SS/TT/FF up to 0.399 ns; clocks not judged (run stopped)
 trim-route-5,2026-12-27,0f10588 (tree 2998dd8),floorplan to repairs on global routes of the trimmed revision on cts-15's chains (3 threads),-1.2 (global routes),-1.2,+5.0,0,not run,,,clk on global routes 354.4 to 386.5 ps after the pads; SRAMs 258.6 to 298.1 ps; 1092 hold buffers in the tree stage; not routed in detail
+signoff-7,2026-12-27,0f10588 (tree 2998dd8; layout eco-12),first whole sign-off run of eco-12 (-j 5; --record),+0.85,0,+1.5,0,1 (M3 corner spacing),16486,,SIGNOFF FAIL: 26 passed; failed routing (1 M3 corner spacing between _012053_ and net14939); open electrical (27 slew pins up to 0.398 ns at SS); slack; clocks; drc; lvs; gatesim; mutants; power 87.6 mW pass; 1 h 37 min; 14.3 GB
+eco-13,2026-12-27,0f10588 (tree 40a2cf4),second routed ECO round on eco-12 (8 threads),+11.1 (extracted),0,+4.6 (extracted),,0 (router count),,,61 trunk cells to SLVT (latest register 424.4 to 386.7 ps at SS); 1 trunk buffer to BUFx12 SLVT; 8 split buffers and 10 repair buffers for slew; 20 hold buffers; 76 nets routed again; 0 slew pins on the flow's count; database lost with its machine before finish; not judged by signoff

@@ -35,34 +35,28 @@ scan-inserted netlist (specification, Floorplan, Outline at RTL freeze).
 Nothing is signed off.
 
 **Base revision.** The last whole sign-off run of `ganymede_pto`,
-`signoff-5`, judged the routed GDS of `eco-11` (`runs/signoff-5.rst`) and
-ended in SIGNOFF FAIL: 27 checks passed, among them DRC, LVS, IR drop,
-crossings, clocks (port skew and clock-pin slew), structure, routing, the
-register and macro comparison against the RTL, gate-level simulation and
-mutants. Two checks were open there: setup by 1.4 ps at SS on one
-endpoint, and 88 pins at SS over the 0.32 ns slew limit. Hold was met in both modes at every corner. `eco-11` keeps the
-clock tree of `cts-12`, whose layout figures fail (insertion up to 489.0
-ps, skew 92.9 ps).
+`signoff-7`, judged the routed ECO `eco-12` (`runs/signoff-7.rst`): SIGNOFF
+FAIL, 26 checks passed, among them slack (setup +0.85 ps and hold +1.5 ps,
+both modes, every corner), clocks (port skew and clock-pin slew), DRC, LVS,
+IR drop, the register and macro comparison against the RTL, gate-level
+simulation and mutants. It failed on one M3 corner spacing that the detailed
+router's own count had left at 0 (`routing`), and 27 pins at SS stay over
+the 0.32 ns slew limit, up to 0.398 ns (`electrical`, open). Its layout
+figures pass register skew (42.3 ps at SS), SRAM skew (27.6 ps) and
+utilization (49.86%), and fail insertion (382.1 to 424.4 ps at SS) and, at
+one trunk buffer's input, clock-pin slew (64.1 ps at TT). Its scan shift
+(16 chains, 19,900 flops) and four-state reset checks pass.
 
-The base has since been built again from its placement on the tree split at
-the SRAM row, with the SRAMs padded into one window below their registers,
-a 20% margin on slew in the repairs and resistance-aware global routing
-(`cts-15` to `droute-6`, `runs/cts-15.rst`): routed with 0 violations, its
-own extraction gives setup -1.2 ps, hold -6.1 ps and 34 slew pins, where
-`droute-4`, the input of `eco-11`, had -10.2 ps and -1.2 ps at sign-off and
-126 slew pins on the flow's count; 1,400 hold
-buffers before routing for 4,332. Its routed ECO, `eco-12`, meets setup
-(+0.85 ps) and hold (+1.95 ps) on the flow's own extraction, with 27 pins
-over the slew limit left. Its layout figures pass register skew (42.3 ps at
-SS), SRAM skew (27.6 ps) and utilization (49.86%), and fail insertion
-(382.1 to 424.4 ps at SS) and, at one trunk buffer's input, clock-pin slew
-(64.1 ps at TT). Its scan shift (16 chains, 19,900 flops) and four-state
-reset checks pass. A partial sign-off run of slack, electrical and clocks
-on it (`signoff-6p`, `runs/cts-15.rst`) found setup (+0.85 ps at SS) and
-hold (+1.5 ps) met in both modes at every corner; its slack check failed
-only on the pending row of `eco-11`'s setup miss, now removed, and 27 pins
-stay over the slew limit (up to 0.399 ns). The run was stopped before its
-`clocks` check ended, and no whole `signoff run` has judged this layout.
+A second routed ECO round on it, `eco-13` (`runs/eco-13.rst`), turned the
+trunk's 61 buffers into SLVT cells (latest register 424.4 to 386.7 ps at SS),
+the slow trunk buffer into a BUFx12 SLVT, split the slew nets on their
+routed slews and routed the two nets of the corner spacing again: setup
++11.1 ps, hold +4.6 ps and 0 slew pins on the flow's own extraction. Its
+build folder was lost with its machine before the finishing stage, so no
+sign-off run, layout figure or picture judged it. The base is now being
+built again from a clean checkout with `make`, whose first ECO round takes
+the trunk and slew steps of `eco-13`, and whose second round routes again
+what the first left; no stage of that build is recorded yet.
 
 **Trimmed revision.** `ganymede_pto_trim` had its first whole sign-off run,
 `trim-signoff-1`, on the routed ECO of `trim-droute-1` (`trim-eco-1`,
@@ -85,7 +79,7 @@ that build reached the repairs on global routes with setup -1.2 ps, hold
 met and its registers at 354.4 to 386.5 ps (`trim-route-5`), and has not
 been routed in detail.
 
-`runs/signoff.csv` still holds the figures of `signoff-3`, the last run with
+`runs/signoff.csv` holds the figures of `signoff-7`, the last run with
 `--record`. The block is flat, so its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
@@ -97,12 +91,12 @@ been routed in detail.
 | line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
-| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base +0.85 ps (partial run); trimmed -24.8 ps, 12 endpoints, and -24.2 ps at 3 outputs (open) | `signoff-6p` on `eco-12`, 2998dd8; `trim-signoff-1`, 2998dd8 |
-| routed hold, func and shift | met | base +1.5 ps (partial run); met at every corner in the trimmed revision | `signoff-6p`; `trim-signoff-1`, 2998dd8 |
-| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass on `eco-11` and `trim-eco-1`; not judged on `eco-12` | `signoff-5`; `trim-signoff-1` |
-| slew, capacitance, fanout | Liberty and SDC limits | base 27 pins over 0.32 ns at SS, up to 0.399 ns (open); trimmed 98 pins, up to 0.763 ns (open) | `signoff-6p` on `eco-12`; `trim-signoff-1` |
-| DRC, LVS, IR drop | clean, clean, 2% a rail | clean, clean, 1.58% on VDD (base); clean, clean, pass (trimmed) | `signoff-5`; `trim-signoff-1` |
-| power | reported | 86.1 mW (base), 87.4 mW (trimmed) at TT on the workload | `signoff-5`; `trim-signoff-1` |
+| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base +0.85 ps; trimmed -24.8 ps, 12 endpoints, and -24.2 ps at 3 outputs (open) | `signoff-7` on `eco-12`, 2998dd8; `trim-signoff-1`, 2998dd8 |
+| routed hold, func and shift | met | base +1.5 ps; met at every corner in the trimmed revision | `signoff-7`; `trim-signoff-1`, 2998dd8 |
+| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass on `eco-12` and `trim-eco-1` | `signoff-7`; `trim-signoff-1` |
+| slew, capacitance, fanout | Liberty and SDC limits | base 27 pins over 0.32 ns at SS, up to 0.398 ns (open; 0 on the flow's count after `eco-13`, not judged); trimmed 98 pins, up to 0.763 ns (open) | `signoff-7` on `eco-12`; `trim-signoff-1` |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | base: DRC and LVS clean, IR pass, 1 M3 corner spacing in the routing check (open); trimmed: clean, clean, pass | `signoff-7`; `trim-signoff-1` |
+| power | reported | 87.6 mW (base), 87.4 mW (trimmed) at TT on the workload | `signoff-7`; `trim-signoff-1` |
 | register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | `eco-12`: 382.1 to 424.4 ps (open), 42.3 ps; `trim-eco-1`: 352.0 to 409.0 ps (open), 57.0 ps; `eco-11`: 396.1 to 489.0 ps, 92.9 ps | `make layout-figures`, 2998dd8 |
 | SRAM clock skew at SS (project's check) | 60 ps | `eco-12` 27.6 ps; `trim-eco-1` 157.0 ps (open, tree built before the SRAM window); `eco-11` 129.2 ps | `make layout-figures`, 2998dd8 |
 | clock-pin slew at TT (project's check) | 60 ps | `eco-12` 64.1 ps at 1 pin (open); `trim-eco-1` 57.7 ps; `eco-11` 209.5 ps | `make layout-figures`, 2998dd8 |
@@ -117,24 +111,25 @@ been routed in detail.
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- Base sign-off. The rebuilt base (`eco-12`) has had only a partial run
-  (`signoff-6p`: timing met, 27 slew pins). The slew misses sit on the SE
-  pins of bank 3's lane clock gates and on repair-buffer nets, although the
-  repairs aimed 20% below the limit on their estimated wires; their routes
-  have not yet been read. No whole `signoff run` has judged it, and its layout figures fail on
-  insertion.
-  `make signoff` from a clean checkout has not been run in one piece on the
-  current scripts: the layouts were built stage by stage in folders of their
-  own from the committed scripts named in their records.
+- Base sign-off. `eco-12` fails the routing check on one M3 corner spacing
+  and keeps 27 slew pins (`signoff-7`); `eco-13`, which addressed both and
+  the insertion, was lost before it could be judged, and the clean rebuild
+  with `make` has not reached its routed stages. `make signoff` from a clean
+  checkout has not been run in one piece on the current scripts: the
+  layouts so far were built stage by stage in folders of their own from the
+  committed scripts named in their records.
+- Flow time. Detailed routing (about 1 h 20 min at 8 threads) and the first
+  ECO round's whole route (about 1 h 30 min) each take about 23 GB, so the
+  two revisions cannot route side by side on this 47 GB machine, and a
+  `make signoff` of both revisions takes well over six hours. What drives
+  the router's memory is not found (`runs/droute-mem.rst`).
 - Clock insertion. On the split tree the base's registers reach 390.7 to
   419.6 ps on global routes and 382.1 to 424.4 ps routed (`eco-12`), past
-  the plan's 400 ps at SS; one trunk buffer's input sees 64.1 ps of slew at
-  TT. The balance only
-  adds pads, and each round of pads raised the latest register (398.1 to
-  414.6 ps over four rounds in `groute-11`), since a pad ahead of a tree
-  cell changes the net above it, which is routed again with its other
-  branches. The latest branches need speeding up, not the early ones
-  slowing down.
+  the plan's 400 ps at SS; each round of pads raised the latest register,
+  since a pad ahead of a tree cell changes the net above it. The routed ECO
+  now speeds up the trunk instead (SLVT cells of the same size), which gave
+  350.3 to 386.7 ps in `eco-13` on the flow's extraction, not yet judged by
+  the layout figures.
 - Slew along the SRAM row. In the trimmed revision the worst slew pins sit
   on nets of placement-stage repair buffers that run from channel to
   channel across SRAMs, where only M5 to M7 are free; the ECO's repair
@@ -145,10 +140,12 @@ Open items, each also in `signoff/pending` where a check judges it:
   resistance-aware layers, -24.8 ps in `trim-signoff-1`); the gate's clock
   pin stands a stage above the registers that the balance aligns. The
   routed ECO now delays such a gate's clock within the insertion bound.
-- The routed ECO routes every net again (`FLOW_ECO_ROUTE=all`), since a
-  route of the changed nets alone stopped on DRT-1231 in both ECOs that got
-  that far; the whole route moves paths that its repairs had met
-  (`trim-eco-1`: +0.7 ps on the ECO's estimate, -27.2 ps once routed).
+- The routed ECO's first round routes every net again
+  (`FLOW_ECO_ROUTE=all`), since a route of the changed nets alone stopped on
+  DRT-1231 in both ECOs that tried it then; the whole route moves paths that
+  its repairs had met (`trim-eco-1`: +0.7 ps on the ECO's estimate, -27.2 ps
+  once routed). The second round routes the changed nets alone, which ended
+  with 0 violations in `eco-13`.
 - At four banks the design accepts 1.274 ACK events a cycle, below the
   "about 1.5" of the requirements. The deadline SRAM's single port is the
   limit (specification, Budgets): 64% of its cycles go to the lane, 29% to
@@ -180,8 +177,8 @@ platform folder; nothing of the kit is copied here.
 | `make formal` | the proof (sby, k-induction) that the command unit never loads its answer on the edge after its connection register changes, which the functional SDC's only multicycle path rests on, and the same proof failing on a copy of the unit that breaks it |
 | `make bench4` | the workload run on a four-bank build, in `build/bench4`, printing its `FIGURE ack_per_cycle` |
 | `make place` | synthesis through timing-driven detailed placement |
-| `make cts`, `make groute`, `make grepair`, `make droute`, `make eco` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, repairs on the routed database with a detailed route of the changed nets (of every net once that stops on DRT-1231; `FLOW_ECO_ROUTE=all` at once) |
-| `make finish` | fill, final database, netlists, SDC and GDS, from the routed ECO's database |
+| `make cts`, `make groute`, `make grepair`, `make droute`, `make eco`, `make eco2` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, then two rounds of repairs on the routed database: the first routes every net again, the second only the nets it changes (of every net if that stops on DRT-1231) |
+| `make finish` | fill, final database, netlists, SDC and GDS, from the second routed ECO round's database |
 | `make views` | the hand-off views of both revisions: routed database, GDS, abstract, timing models and parasitics of both corners, netlist, SDC of both modes, pin placement |
 | `make signoff` | both revisions, the base first: everything to GDS, a whole `signoff run` in both modes and corners, then the scan shift, four-state reset and layout checks, and last `make compare-pins` |
 | `make signoff-trim` | the trimmed revision's part of `make signoff` alone, with `make compare-pins` |
