@@ -44,6 +44,43 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "flow: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
 
+# Input ports get 10 ps more hold margin than the registers. Their first flops
+# met hold by 5 ps on global routes and missed it by up to 4.3 ps at FF once
+# routed and extracted (signoff-2), since the port's wire is the whole path;
+# after the routed ECO, which gave them no such margin, one port missed by
+# 0.7 ps at FF where the ECO's own timing read +4.2 ps (signoff-8, ack0_data[38]
+# into the intake register). The port budgets count from the register nearest
+# the mean clock arrival (the SDC's at_mean_arrival), which sign-off picks on
+# its own extraction, so the flow's reference pin is a few picoseconds off.
+# The margin is a minimum input delay of -10 ps during hold repair; the SDC's
+# 0 is restored after it. The lists are made after the SDC is read.
+#
+# grepair.tcl holds the same lists and procedure: a change to that script
+# reruns it and every stage after it, so the two copies become one shared
+# file when that stage next changes for a reason of its own.
+
+set ring_data_inputs [get_ports {ring_in_valid ring_in_data* scan_in[15]}]
+set core_data_inputs {}
+foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "input"} continue
+    set name [get_full_name $port]
+    if {$name in {clk ring_clk rst_n ring_rst_n scan_en test_mode ring_in_valid scan_in[15]}} continue
+    if {[string match ring_in_data* $name]} continue
+    lappend core_data_inputs $port
+}
+proc flow_input_hold_delay {delay} {
+    set_input_delay {*}[at_mean_arrival clk] -min $delay $::core_data_inputs
+    set_input_delay {*}[at_mean_arrival ring_clk] -min $delay $::ring_data_inputs
+}
+puts "flow: [llength $core_data_inputs] clk and [llength $ring_data_inputs] ring_clk data inputs get the input hold margin"
+
+# Hold at the input ports is judged with that margin, so that a port short of
+# it brings the stage in and is repaired below
+flow_input_hold_delay -10
+set port_hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+flow_input_hold_delay 0
+puts [format "flow: hold slack %.1f ps with the input ports' 10 ps margin" $port_hold_slack]
+
 # Repair what the routed parasitics show
 # Three classes of miss are left on the routed database (signoff-2): the slew
 # of the scan enable's nets at the clock gates' and flops' SE pins, which the
@@ -216,17 +253,25 @@ proc delay_capture_clocks {} {
     }
 }
 
-# Take the guides off every net that keeps its wire
-proc take_guides_off {touched} {
-    set unguided 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
-        if {[llength [$net getGuides]]} {
-            $net clearGuides
-            incr unguided
-        }
+# The net of a pin named as the detailed router prints it (instance, then
+# '/', then the cell's pin; brackets escaped), or "" if there is none
+proc eco_pin_net {name} {
+    set split [string last / $name]
+    set inst_name [string range $name 0 [expr {$split - 1}]]
+    set term [string range $name [expr {$split + 1}] end]
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {"\\\[" "[" "\\\]" "]"} $inst_name]]
     }
-    puts "flow: guides taken off $unguided nets that keep their wires"
+    if {$inst eq "NULL"} {
+        return ""
+    }
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    return [[$iterm getNet] getName]
 }
 
 # Nets to route again whatever the repairs change
@@ -249,7 +294,7 @@ if {$eco_round == 2 && [file exists $reroute_file]} {
     puts "flow: [llength $eco_reroute] nets listed in $reroute_file to route again"
 }
 
-if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0 || [llength $trunk_resizes] || [llength $eco_reroute]} {
+if {$hold_slack < 0 || $port_hold_slack < 0 || $setup_slack < 0 || $slew_free > 0 || [llength $trunk_resizes] || [llength $eco_reroute]} {
     set placed {}
     foreach inst [$block getInsts] {
         dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -290,9 +335,11 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0 || [llength $trunk_res
         puts "flow: setup repair stopped early: $message"
     }
     unset_case_analysis [get_ports {scan_en test_mode}]
+    flow_input_hold_delay -10
     if {[catch {repair_timing -hold -hold_margin 5 -verbose} message]} {
         puts "flow: hold repair stopped early: $message"
     }
+    flow_input_hold_delay 0
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 
     set unchanged {}
@@ -365,18 +412,31 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0 || [llength $trunk_res
     if {[info exists ::env(FLOW_ECO_ROUTE)] && $::env(FLOW_ECO_ROUTE) eq "all"} {
         set routes {all}
     }
-    foreach wires $routes {
-        if {$wires eq "changed"} {
-            take_guides_off $touched
-            set input_db $build_dir/${eco_stage}_placed.odb
-            write_db $input_db
-        } else {
-            set input_db $guided_db
-        }
+    # The route of the changed nets stopped with DRT-1231 on the SE pin of a
+    # flop that the ECO had not touched (eco-15, after eco-9 and eco-10), and
+    # the whole route that then ran moved other nets over their slew limit
+    # again (13 pins where the round had left none to repair). 'signoff help
+    # closing' names the narrower remedy: route that pin's net again too.
+    # The guided database keeps every net's guides from the first global
+    # route, so such a net is routed on its own guides: each try writes the
+    # list of nets to route, eco_route.tcl takes the guides off every other
+    # net and the wires off the listed ones, and a DRT-1231 adds the pin's
+    # net to the list, up to three times before the whole route.
+    set route_nets [dict keys $touched]
+    set tries 0
+    while {[llength $routes]} {
+        set wires [lindex $routes 0]
+        set nets_file $build_dir/${eco_stage}_route_nets.txt
+        set channel [open $nets_file w]
+        puts $channel [join $route_nets "\n"]
+        close $channel
         set route_log $build_dir/${eco_stage}_route_$wires.log
-        puts "flow: detailed route of the ECO, $wires nets, log $route_log"
-        set failed [catch {exec env FLOW_ECO_PLACED=$input_db FLOW_ECO_ROUTED=$routed_db \
-            FLOW_ECO_WIRES=$wires FLOW_ECO_DRC=$build_dir/${eco_stage}_drc.rpt \
+        if {$wires eq "changed" && $tries > 0} {
+            set route_log $build_dir/${eco_stage}_route_changed_$tries.log
+        }
+        puts "flow: detailed route of the ECO, $wires nets ([llength $route_nets] listed), log $route_log"
+        set failed [catch {exec env FLOW_ECO_PLACED=$guided_db FLOW_ECO_ROUTED=$routed_db \
+            FLOW_ECO_WIRES=$wires FLOW_ECO_NETS=$nets_file FLOW_ECO_DRC=$build_dir/${eco_stage}_drc.rpt \
             openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) -log $route_log \
             [file join [file dirname [info script]] eco_route.tcl] >@ stdout 2>@ stderr} message]
         if {!$failed && [file exists $routed_db]} {
@@ -385,10 +445,24 @@ if {$hold_slack < 0 || $setup_slack < 0 || $slew_free > 0 || [llength $trunk_res
         set channel [open $route_log]
         set text [read $channel]
         close $channel
-        if {$wires eq "all" || ![regexp {DRT-1231\] (Pin \S+ does not have access point)} $text -> stop]} {
+        if {$wires eq "changed" && [regexp {net (\S+) of the route list has no guides} $text -> bare]} {
+            puts "flow: net $bare of the route list has no guides; every net is routed again"
+            set routes [lrange $routes 1 end]
+            continue
+        }
+        if {$wires eq "all" || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> stop_pin]} {
             error "the ECO's detailed route of $wires nets failed: $message"
         }
-        puts "flow: the route of the changed nets stopped: $stop"
+        puts "flow: the route of the changed nets stopped: pin $stop_pin has no access point"
+        set stop_net [eco_pin_net $stop_pin]
+        if {$tries < 3 && $stop_net ne "" && $stop_net ni $route_nets} {
+            incr tries
+            lappend route_nets $stop_net
+            puts "flow: net $stop_net of that pin is routed again with the changed nets"
+        } else {
+            puts "flow: no further net to add (try $tries, net '$stop_net'); every net is routed again"
+            set routes [lrange $routes 1 end]
+        }
     }
     if {![file exists $routed_db]} {
         error "the ECO's detailed route wrote no database"

@@ -1,9 +1,10 @@
 # Ganymede-PTO routed ECO: detailed route in a session of its own
 #
-# Reads FLOW_ECO_PLACED, the ECO's database with its new cells legalized and
-# the wires of its changed nets taken off, routes it in detail, fills the rows
-# again and writes FLOW_ECO_ROUTED. With FLOW_ECO_WIRES=changed only the nets
-# that have guides are routed (eco.tcl took the guides off the others); with
+# Reads FLOW_ECO_PLACED, the ECO's database with its new cells legalized, the
+# wires of its changed nets taken off and every net's guides, routes it in
+# detail, fills the rows again and writes FLOW_ECO_ROUTED. With
+# FLOW_ECO_WIRES=changed only the nets listed in FLOW_ECO_NETS are routed:
+# the others lose their guides and keep their wires; with
 # FLOW_ECO_WIRES=all every wire is taken off first and every net routed on its
 # guides, as in the detailed-route stage. eco.tcl runs this script in a
 # session of its own, so that it can go on when the router stops.
@@ -15,6 +16,39 @@ source [file join [file dirname [info script]] fill.tcl]
 
 switch $::env(FLOW_ECO_WIRES) {
     changed {
+        # Route the listed nets alone: every other net keeps its wire and
+        # loses its guides, since the router routes every net with guides
+        set listed {}
+        set channel [open $::env(FLOW_ECO_NETS)]
+        foreach name [split [read $channel] "\n"] {
+            if {$name ne ""} {
+                dict set listed $name 1
+            }
+        }
+        close $channel
+        set unguided 0
+        set unwired 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial]} continue
+            if {[dict exists $listed [$net getName]]} {
+                if {![llength [$net getGuides]]} {
+                    error "net [$net getName] of the route list has no guides"
+                }
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    incr unwired
+                }
+                dict unset listed [$net getName]
+            } elseif {[llength [$net getGuides]]} {
+                $net clearGuides
+                incr unguided
+            }
+        }
+        if {[dict size $listed]} {
+            error "[dict size $listed] nets of the route list are not in the design: [dict keys $listed]"
+        }
+        puts "flow: guides taken off $unguided nets that keep their wires; wires taken off $unwired listed nets that still had them"
         set limit {}
     }
     all {
