@@ -132,14 +132,14 @@ $(FLOW_BUILD)/7_droute.odb: $(FLOW_BUILD)/droute.sig
 
 # Repairs on the routed database
 $(FLOW_BUILD)/eco.sig: $(FLOW_BUILD)/7_droute.odb flow-sign
-	$(call flow_sign,$(FLOW_BUILD)/7_droute.odb $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco.tcl flow/scripts/slew_split.tcl flow/scripts/clock_tree.tcl,$(flow_dont_use))
+	$(call flow_sign,$(FLOW_BUILD)/7_droute.odb $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/wire_check.tcl flow/scripts/eco.tcl flow/scripts/slew_split.tcl flow/scripts/clock_tree.tcl,$(flow_dont_use))
 
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/eco.sig
 	FLOW_ECO_ROUND=1 FLOW_ECO_ROUTE=all $(flow_openroad) -log $(FLOW_BUILD)/8_eco.log flow/scripts/eco.tcl
 
 # A second round on what the first round's whole route left
 $(FLOW_BUILD)/eco2.sig: $(FLOW_BUILD)/8_eco.odb flow-sign
-	$(call flow_sign,$(FLOW_BUILD)/8_eco.odb $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco.tcl flow/scripts/slew_split.tcl flow/scripts/clock_tree.tcl $(wildcard flow/eco_reroute_$(FLOW_REVISION).txt),$(flow_dont_use))
+	$(call flow_sign,$(FLOW_BUILD)/8_eco.odb $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/wire_check.tcl flow/scripts/eco.tcl flow/scripts/slew_split.tcl flow/scripts/clock_tree.tcl $(wildcard flow/eco_reroute_$(FLOW_REVISION).txt),$(flow_dont_use))
 
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/eco2.sig
 	FLOW_ECO_ROUND=2 $(flow_openroad) -log $(FLOW_BUILD)/9_eco.log flow/scripts/eco.tcl

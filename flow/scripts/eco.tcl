@@ -450,6 +450,22 @@ if {$hold_slack < 0 || $port_hold_slack < 0 || $setup_slack < 0 || $slew_free > 
             set routes [lrange $routes 1 end]
             continue
         }
+        if {$wires eq "changed" && [regexp {flow: nets left without a wire: ([^\n]+)} $text -> bare_list]} {
+            # The route of the changed nets left nets that it was not asked to
+            # route without a wire (eco-16); they join the list and keep
+            # their guides in the next try
+            set added [lmap name [split [string trim $bare_list] " "] {expr {$name ni $route_nets ? $name : [continue]}}]
+            puts "flow: the route of the changed nets left [llength [split [string trim $bare_list] { }]] nets without a wire"
+            if {$tries < 3 && [llength $added]} {
+                incr tries
+                lappend route_nets {*}$added
+                puts "flow: [llength $added] nets without a wire are routed again with the changed nets: $added"
+            } else {
+                puts "flow: no further net to add (try $tries); every net is routed again"
+                set routes [lrange $routes 1 end]
+            }
+            continue
+        }
         if {$wires eq "all" || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> stop_pin]} {
             error "the ECO's detailed route of $wires nets failed: $message"
         }

@@ -80,5 +80,13 @@ global_connect
 check_placement -verbose
 check_supplies
 puts "flow: [detailed_route_num_drvs] routing violations left"
+# A net that lost its wire stops the stage before the database is written;
+# eco.tcl then routes it again with the changed nets (wire_check.tcl)
+source [file join [file dirname [info script]] wire_check.tcl]
+set unwired [unwired_nets]
+if {[llength $unwired]} {
+    puts "flow: nets left without a wire: [join $unwired { }]"
+    error "[llength $unwired] nets left without a wire"
+}
 write_db $::env(FLOW_ECO_ROUTED)
 puts "flow: wrote $::env(FLOW_ECO_ROUTED)"
