@@ -330,8 +330,11 @@ if {$hold_slack < 0 || $port_hold_slack < 0 || $setup_slack < 0 || $slew_free > 
     # Setup repair removes no buffer: on the trimmed revision's routed
     # database its first move stopped it with GRT-0703 (no route segment at a
     # pin's position) before any endpoint was repaired, with 70 endpoints
-    # left at -51.5 ps.
-    if {[catch {repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose} message]} {
+    # left at -51.5 ps. It aims 5 ps above zero: the nets that the round
+    # changes are judged on their placement estimate, and their routes took
+    # 1.2 ps (eco-14) and 0.35 ps (eco-16, signoff-9, at a queue entry
+    # gate's enable) from paths that the repair at zero had left met.
+    if {[catch {repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose} message]} {
         puts "flow: setup repair stopped early: $message"
     }
     unset_case_analysis [get_ports {scan_en test_mode}]
