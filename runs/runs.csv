@@ -80,3 +80,16 @@ signoff-6p,2026-12-27,0f10588 (tree 2998dd8; layout eco-12),partial sign-off run
 trim-route-5,2026-12-27,0f10588 (tree 2998dd8),floorplan to repairs on global routes of the trimmed revision on cts-15's chains (3 threads),-1.2 (global routes),-1.2,+5.0,0,not run,,,clk on global routes 354.4 to 386.5 ps after the pads; SRAMs 258.6 to 298.1 ps; 1092 hold buffers in the tree stage; not routed in detail
 signoff-7,2026-12-27,0f10588 (tree 2998dd8; layout eco-12),first whole sign-off run of eco-12 (-j 5; --record),+0.85,0,+1.5,0,1 (M3 corner spacing),16486,,SIGNOFF FAIL: 26 passed; failed routing (1 M3 corner spacing between _012053_ and net14939); open electrical (27 slew pins up to 0.398 ns at SS); slack; clocks; drc; lvs; gatesim; mutants; power 87.6 mW pass; 1 h 37 min; 14.3 GB
 eco-13,2026-12-27,0f10588 (tree 40a2cf4),second routed ECO round on eco-12 (8 threads),+11.1 (extracted),0,+4.6 (extracted),,0 (router count),,,61 trunk cells to SLVT (latest register 424.4 to 386.7 ps at SS); 1 trunk buffer to BUFx12 SLVT; 8 split buffers and 10 repair buffers for slew; 20 hold buffers; 76 nets routed again; 0 slew pins on the flow's count; database lost with its machine before finish; not judged by signoff
+place-10,2026-12-27,0f10588 (tree 40a2cf4),make-1: synthesis to timing-driven placement from an empty build folder (8 threads),+19.95,0,not run,not run,not run,,103095,synthesis 4 min; placement 25 min; 5.1% SLVT; density 0.492
+cts-16,2026-12-27,0f10588 (tree 40a2cf4),make-1: clock tree (8 threads),+0.83 (placement estimate),0,+0.04,,,,,clk 361.7 to 392.4 ps at SS on the estimate after 737 pads; SRAMs 264.0 to 301.7 ps; 618 hold buffers; 10 min
+groute-12,2026-12-27,0f10588 (tree 40a2cf4),make-1: global routing with the balance on global routes (8 threads),-39.9 (global routes),,-16.6,0,not run,,,1342258 um; clk 352.3 to 401.6 ps before the pads and 382.2 to 413.4 ps after 1275 pads; SRAMs 281.8 to 297.7 ps; 14 min
+grepair-12,2026-12-27,0f10588 (tree 40a2cf4),make-1: repairs on global routes (8 threads),-25.6,-222,+5.0,0,not run,,,340 slew buffers; 701 hold buffers; worst bank 5's deadline SRAM write data; 10 min
+droute-7,2026-12-27,0f10588 (tree 40a2cf4),make-1: fill and detailed routing (8 threads),-7.8 (extracted),,-2.4 (extracted),,0 (iteration 7),,,1108204 um; 1270014 vias; route 28 min; stage 32 min; 22.4 GB; 44 slew pins on the flow's count
+eco-14,2026-12-27,0f10588 (tree 40a2cf4),make-1: first routed ECO round with every wire routed again (8 threads),-1.2 (extracted),,+3.4 (extracted),,0 (iteration 6),,,61 trunk cells to SLVT (latest register 412.2 to 377.7 ps); 11 split and 54 repair buffers for slew; 5 hold buffers; route 28 min; stage 42 min; 22.6 GB; 11 slew pins on the flow's count
+eco-15,2026-12-27,0f10588 (tree 40a2cf4),make-1: second routed ECO round (8 threads),+0.7 (extracted),0,+4.2 (extracted),,0 (iteration 6),,,1 clock pad; 2 split and 15 repair buffers; 3 hold buffers; the route of the changed nets stopped on DRT-1231 and every wire was routed again; 28 min; stage 47 min; 22.8 GB; 13 slew pins on the flow's count; layout figures pass (clk 338.6 to 379.0 ps and skew 40.3 ps at SS; SRAM skew 29.0 ps; clock-pin slew 58.3 ps at TT); scan shift and reset pass
+signoff-8,2026-12-27,0f10588 (tree 40a2cf4; layout make-1),whole sign-off run of make-1 (-j 5; --record),+0.65,0,-0.68,0,0,16447,,SIGNOFF FAIL: 25 passed; failed slack (hold -0.68 ps at FF on 2 input-port endpoints) and routing (only a stale pending row; every rule passed); open electrical (13 pins at FF up to 0.338 ns); clocks; drc; lvs; ir; gatesim; mutants pass; power 87.5 mW; 45 min 36 s; 12.1 GB; own checks pass (scan shift; reset; layout figures)
+eco-16,2026-12-27,0f10588 (tree b2383c1; first round of make-1),second routed ECO round by hand on make-1's eco-14 with the input ports' hold margin and the DRT-1231 remedy (8 threads),-0.4 (extracted),,-11.5 (extracted),,0 (iteration 15),,,2 split and 15 repair buffers; 1 clock pad; 4 hold buffers; route of 100 changed nets stopped on DRT-1231; again with the stopped pin's net: 0 violations in 12 min; 20.2 GB; 0 slew pins; two scan nets left without wires (_001672_; _001680_)
+trim-place-4,2026-12-27,0f10588 (tree 40a2cf4),make-1 (trimmed revision): floorplan to clock tree on make-1's chains (8 threads; beside the base),-49.0 (placed); +0.57 (tree),,-0.11 (tree),,,,103393,placement 26 min; clock tree 11 min; clk 338.6 to 367.3 ps at SS on the estimate after 808 pads; 1093 hold buffers in the tree stage
+trim-route-6,2026-12-27,0f10588 (tree 40a2cf4),make-1 (trimmed revision): global routing and repairs (8 threads),-21.8,-106,+5.0,0,not run,,,1494873 um after 20 extra iterations; clk on global routes 356.5 to 390.5 ps after the pads; SRAMs 261.1 to 297.1 ps; 678 slew and 1306 hold buffers in grepair; 35 min
+trim-droute-2,2026-12-27,0f10588 (tree 40a2cf4),make-1 (trimmed revision): fill and detailed routing of trim-route-6 (8 threads; beside the base's ECO and sign-off runs),,,,,30 after 20 iterations,,,1214732 um; 1385117 vias; route 1 h 38 min; 22.9 GB; 23 shorts and 5 spacings on M6 in one spot at x 192.7 to 196.1 um and y 45.0 to 52.4 um; not routed by an ECO round yet
+signoff-9,2026-12-27,0f10588 (tree b2383c1; layout eco-16),whole sign-off run of eco-16 (-j 5; --record),-0.35,-0.35,-11.5,0,0,16448,,SIGNOFF FAIL: 24 passed; failed lvs and routing (2 open nets: _001672_; _001680_); parasitics (the same 2 nets); slack (setup -0.35 ps at a queue entry gate's enable; hold -11.5 ps on the paths through the open nets); electrical passes (0 slew pins); input-port hold met; 41 min 40 s; 14.7 GB

@@ -9,13 +9,13 @@ It is one flat ASAP7 block, `ganymede_pto`, clocked at 800 MHz, with 16
 
 ![Routed design](runs/final.png)
 
-The picture is the base revision's routed design of run `eco-12` (the
-routed ECO of `droute-6`, on the tree of `cts-15`, stage scripts of 9383fbb
-up to detailed routing and `eco.tcl` of 2998dd8), not yet judged by a whole
-`signoff run`, as written by `flow/scripts/finish.tcl` without supply nets
-and fill and scaled down as `make picture` does: the 16 bank SRAMs in one
-row and the wheel's two SRAMs in the centre gap.
-`runs/place.png` shows the placed design of `place-9`, `runs/trim-place.png`
+The picture is the base revision's routed design of `make-1`, the flow of
+40a2cf4 run by `make finish` from an empty build folder (its second routed
+ECO round, `eco-15`), judged by `signoff-8`, as written by
+`flow/scripts/finish.tcl` without supply nets and fill and scaled down as
+`make picture` does: the 16 bank SRAMs in one row and the wheel's two SRAMs
+in the centre gap.
+`runs/place.png` shows the placed design of `place-10` (`make-1`), `runs/trim-place.png`
 the placed trimmed revision (`trim-place-3`), and `runs/trim-final.png` the
 trimmed revision after its routed ECO (`trim-eco-1` on `trim-droute-1`,
 stage scripts of 30c7de1 and `eco.tcl` of bb02b8f), judged by
@@ -34,29 +34,44 @@ scan-inserted netlist (specification, Floorplan, Outline at RTL freeze).
 
 Nothing is signed off.
 
-**Base revision.** The last whole sign-off run of `ganymede_pto`,
-`signoff-7`, judged the routed ECO `eco-12` (`runs/signoff-7.rst`): SIGNOFF
-FAIL, 26 checks passed, among them slack (setup +0.85 ps and hold +1.5 ps,
-both modes, every corner), clocks (port skew and clock-pin slew), DRC, LVS,
-IR drop, the register and macro comparison against the RTL, gate-level
-simulation and mutants. It failed on one M3 corner spacing that the detailed
-router's own count had left at 0 (`routing`), and 27 pins at SS stay over
-the 0.32 ns slew limit, up to 0.398 ns (`electrical`, open). Its layout
-figures pass register skew (42.3 ps at SS), SRAM skew (27.6 ps) and
-utilization (49.86%), and fail insertion (382.1 to 424.4 ps at SS) and, at
-one trunk buffer's input, clock-pin slew (64.1 ps at TT). Its scan shift
-(16 chains, 19,900 flops) and four-state reset checks pass.
+**Base revision.** The build folder of every earlier layout was lost with
+its machine, and the base was built again by `make finish` from an empty
+build folder on the flow of 40a2cf4 (`make-1`, `runs/make-1.rst`): 3 h 8
+min from synthesis to GDS at 8 threads. Its whole sign-off run, `signoff-8`
+(`runs/signoff-8.rst`), ended in SIGNOFF FAIL with 25 checks passed, among
+them setup (+0.65 ps, both modes, every corner), clocks (port skew and
+clock-pin slew), DRC, LVS, IR drop, the register and macro comparison
+against the RTL, gate-level simulation, mutants and power (87.5 mW). It
+failed on hold by 0.68 ps at FF on two input-port endpoints, on 13 pins over
+the slew limit at FF (up to 0.338 ns, open), and in `routing` only on a
+pending row of the earlier layout that had nothing under it; every routing
+rule passed. Its own checks all pass: scan shift (16 chains, 19,900 flops),
+four-state reset, and the layout figures, among them register insertion
+338.6 to 379.0 ps and skew 40.3 ps at SS, SRAM skew 29.0 ps and clock-pin
+slew 58.3 ps at TT, where `eco-12` had failed insertion (424.4 ps) and
+clock-pin slew (64.1 ps): the routed ECO now turns the trunk into SLVT cells
+of the same size once the latest register passes 390 ps (`eco-13`,
+`runs/eco-13.rst`, whose layout was lost before it was judged).
 
-A second routed ECO round on it, `eco-13` (`runs/eco-13.rst`), turned the
-trunk's 61 buffers into SLVT cells (latest register 424.4 to 386.7 ps at SS),
-the slow trunk buffer into a BUFx12 SLVT, split the slew nets on their
-routed slews and routed the two nets of the corner spacing again: setup
-+11.1 ps, hold +4.6 ps and 0 slew pins on the flow's own extraction. Its
-build folder was lost with its machine before the finishing stage, so no
-sign-off run, layout figure or picture judged it. The base is now being
-built again from a clean checkout with `make`, whose first ECO round takes
-the trunk and slew steps of `eco-13`, and whose second round routes again
-what the first left; no stage of that build is recorded yet.
+Both misses have causes read on the layout (`runs/signoff-8.rst`): the
+routed ECO picked the port budgets' reference register before it read the
+extracted parasitics and gave the input ports no hold margin; and the
+second ECO round, whose route of the changed nets stopped on DRT-1231,
+routed every net again and moved a scan-enable net of 56 loads back over
+the slew limit. b2383c1 answers both: the ECO picks the reference on the
+extracted routes and repairs the inputs with 10 ps of margin, and on
+DRT-1231 it routes the stopped pin's net again on its own guides with the
+changed nets. Its second round, run by hand on `make-1`'s first round
+(`eco-16`, `runs/eco-16.rst`), routed only its changed nets and the stopped
+pin's net, to 0 violations and 0 slew pins; but the router left two scan
+nets that it was not asked to route without any wire, with its own count
+at 0. Its sign-off run, `signoff-9` (`runs/signoff-9.rst`), passed
+electrical (no slew pin) and hold at the inputs, and failed on those two
+opens (lvs, routing, parasitics), on hold over them (-11.5 ps) and on setup
+by 0.35 ps at a queue entry gate. 6d96008 stops the ECO on a net without a
+wire and routes it again with the changed nets, with a check that fails on
+`eco-16`'s database and passes on its input, and def510d gives the ECO's
+setup repair 5 ps of margin.
 
 **Trimmed revision.** `ganymede_pto_trim` had its first whole sign-off run,
 `trim-signoff-1`, on the routed ECO of `trim-droute-1` (`trim-eco-1`,
@@ -74,13 +89,16 @@ clock pads, which are now bounded at 390 ps) and SRAM skew (157.0 ps, a tree
 built before the SRAM window). Its hand-off views were built from that
 layout (`runs/trim-eco-1.rst`); the pin comparison against `eco-11` passes.
 The trimmed revision copies the base's scan chains from the base's tree
-stage, so it is to be built again from `cts-15`'s chains for the new base;
-that build reached the repairs on global routes with setup -1.2 ps, hold
-met and its registers at 354.4 to 386.5 ps (`trim-route-5`), and has not
-been routed in detail.
+stage, so it was built again by `make` on `make-1`'s chains, beside the
+base: after the repairs on global routes setup -21.8 ps and hold +5.0 ps,
+its registers at 356.5 to 390.5 ps on global routes (`trim-route-6`); its
+detailed route left 30 violations after 20 iterations, 23 of them shorts on
+M6 in one spot about 195 um from the west edge and 45 to 52 um up
+(`trim-droute-2`). Its routed ECO rounds, which route every net again in the
+first round, have not run on it.
 
-`runs/signoff.csv` holds the figures of `signoff-7`, the last run with
-`--record`. The block is flat, so its sign-off timing is its flat timing.
+`runs/signoff.csv` holds the figures of `signoff-9` (the layout of
+`eco-16`, with two open nets), the last run with `--record`. The block is flat, so its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -91,45 +109,40 @@ been routed in detail.
 | line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
-| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base +0.85 ps; trimmed -24.8 ps, 12 endpoints, and -24.2 ps at 3 outputs (open) | `signoff-7` on `eco-12`, 2998dd8; `trim-signoff-1`, 2998dd8 |
-| routed hold, func and shift | met | base +1.5 ps; met at every corner in the trimmed revision | `signoff-7`; `trim-signoff-1`, 2998dd8 |
-| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass on `eco-12` and `trim-eco-1` | `signoff-7`; `trim-signoff-1` |
-| slew, capacitance, fanout | Liberty and SDC limits | base 27 pins over 0.32 ns at SS, up to 0.398 ns (open; 0 on the flow's count after `eco-13`, not judged); trimmed 98 pins, up to 0.763 ns (open) | `signoff-7` on `eco-12`; `trim-signoff-1` |
-| DRC, LVS, IR drop | clean, clean, 2% a rail | base: DRC and LVS clean, IR pass, 1 M3 corner spacing in the routing check (open); trimmed: clean, clean, pass | `signoff-7`; `trim-signoff-1` |
-| power | reported | 87.6 mW (base), 87.4 mW (trimmed) at TT on the workload | `signoff-7`; `trim-signoff-1` |
-| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | `eco-12`: 382.1 to 424.4 ps (open), 42.3 ps; `trim-eco-1`: 352.0 to 409.0 ps (open), 57.0 ps; `eco-11`: 396.1 to 489.0 ps, 92.9 ps | `make layout-figures`, 2998dd8 |
-| SRAM clock skew at SS (project's check) | 60 ps | `eco-12` 27.6 ps; `trim-eco-1` 157.0 ps (open, tree built before the SRAM window); `eco-11` 129.2 ps | `make layout-figures`, 2998dd8 |
-| clock-pin slew at TT (project's check) | 60 ps | `eco-12` 64.1 ps at 1 pin (open); `trim-eco-1` 57.7 ps; `eco-11` 209.5 ps | `make layout-figures`, 2998dd8 |
+| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base +0.65 ps; trimmed -24.8 ps, 12 endpoints, and -24.2 ps at 3 outputs (open) | `signoff-8` on `make-1`, 40a2cf4; `trim-signoff-1`, 2998dd8 |
+| routed hold, func and shift | met | base -0.68 ps at FF on 2 input ports (open); met at every corner in the trimmed revision | `signoff-8`, 40a2cf4; `trim-signoff-1`, 2998dd8 |
+| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass on `make-1` and `trim-eco-1` | `signoff-8`; `trim-signoff-1` |
+| slew, capacitance, fanout | Liberty and SDC limits | base 13 pins over 0.32 ns at FF, up to 0.338 ns (open; 0 on the flow's count in `eco-16`, a layout with two unwired nets); trimmed 98 pins, up to 0.763 ns (open) | `signoff-8` on `make-1`; `trim-signoff-1` |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | clean, clean, pass (base and trimmed); every routing rule passes on the base | `signoff-8`; `trim-signoff-1` |
+| power | reported | 87.5 mW (base), 87.4 mW (trimmed) at TT on the workload | `signoff-8`; `trim-signoff-1` |
+| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | `make-1`: 338.6 to 379.0 ps, 40.3 ps; `trim-eco-1`: 352.0 to 409.0 ps (open), 57.0 ps | `make own-checks` on `make-1`, 40a2cf4; `make layout-figures`, 2998dd8 |
+| SRAM clock skew at SS (project's check) | 60 ps | `make-1` 29.0 ps; `trim-eco-1` 157.0 ps (open, tree built before the SRAM window) | `make own-checks`, 40a2cf4; 2998dd8 |
+| clock-pin slew at TT (project's check) | 60 ps | `make-1` 58.3 ps; `trim-eco-1` 57.7 ps | `make own-checks`, 40a2cf4; 2998dd8 |
 | pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | pass | `pins-3` (`eco-11` against `trim-eco-1`), 2998dd8 |
-| hold buffers | a few hundred | base rebuilt: 642 after the tree, 1,400 before routing and 137 in its ECO (open); `eco-11`: 4,332 and 88 in its ECO | `cts-15`, `grepair-11`, `eco-12` |
-| detailed routing | clean | 0 violations in every routed run; base 1 h 23 min at 8 threads, 23.1 GB | `droute-6`, 9383fbb |
-| SLVT share | at most 32% of cells | 4.87% (base, `eco-12`), 4.81% (trimmed) | `make layout-figures`, 2998dd8 |
-| utilization, base outline | 50% | 49.86% from the netlist, 52.17% with taps | `eco-12` layout figures, 2998dd8 |
+| hold buffers | a few hundred | base `make-1`: 618 after the tree, 701 on global routes and 8 in its ECO rounds (1,327; open) | `cts-16`, `grepair-12`, `eco-14`, `eco-15` |
+| detailed routing | clean | 0 violations in every routed run; base 28 min of routing at 8 threads, 22.4 GB | `droute-7`, 40a2cf4 |
+| SLVT share | at most 32% of cells | 4.96% (base, `make-1`), 4.81% (trimmed) | `make own-checks`, 40a2cf4; 2998dd8 |
+| utilization, base outline | 50% | 49.86% from the netlist, 52.10% with taps | `make-1` layout figures, 40a2cf4 |
 | outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | `signoff-2`, a52d2c8 |
 | trimmed outline | 56% | 56.15%, core 496.0 x 96.4 um, die 500.364 x 100.956 um | `trim-eco-1` layout figures, 2998dd8 |
-| cells | about 100,000, at most 150,000 | 109,971 logic cells routed | `signoff-2`, a52d2c8 |
+| cells | about 100,000, at most 150,000 | 108,635 cells routed, fill and taps aside (layout figures' count) | `make-1`, 40a2cf4 |
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- Base sign-off. `eco-12` fails the routing check on one M3 corner spacing
-  and keeps 27 slew pins (`signoff-7`); `eco-13`, which addressed both and
-  the insertion, was lost before it could be judged, and the clean rebuild
-  with `make` has not reached its routed stages. `make signoff` from a clean
-  checkout has not been run in one piece on the current scripts: the
-  layouts so far were built stage by stage in folders of their own from the
-  committed scripts named in their records.
-- Flow time. Detailed routing (about 1 h 20 min at 8 threads) and the first
-  ECO round's whole route (about 1 h 30 min) each take about 23 GB, so the
-  two revisions cannot route side by side on this 47 GB machine, and a
-  `make signoff` of both revisions takes well over six hours. What drives
-  the router's memory is not found (`runs/droute-mem.rst`).
-- Clock insertion. On the split tree the base's registers reach 390.7 to
-  419.6 ps on global routes and 382.1 to 424.4 ps routed (`eco-12`), past
-  the plan's 400 ps at SS; each round of pads raised the latest register,
-  since a pad ahead of a tree cell changes the net above it. The routed ECO
-  now speeds up the trunk instead (SLVT cells of the same size), which gave
-  350.3 to 386.7 ps in `eco-13` on the flow's extraction, not yet judged by
-  the layout figures.
+- Base sign-off. `make-1` misses hold by 0.68 ps at two input ports and
+  keeps 13 slew pins at FF (`signoff-8`). The routed ECO of 6d96008, which
+  answers both, has not yet made a layout that a sign-off run has judged
+  (`runs/eco-16.rst`). `make signoff` from a clean checkout has not been
+  run in one piece: `make-1` ran `make finish`, then the sign-off run and
+  `make own-checks` by their commands.
+- Hold buffers: 1,327 in `make-1`, where a balanced tree should need a few
+  hundred; most come in the tree stage (618) and on global routes (701).
+- Flow time. At 8 threads the base takes 3 h 8 min from synthesis to GDS
+  and its sign-off run 46 min (`make-1`, `signoff-8`), so both revisions
+  one after the other take about 8 h. Detailed routing and each routed ECO
+  round's route take 20 to 23 GB each, so two of them cannot run side by
+  side on this 47 GB machine. What drives the router's memory is not found
+  (`runs/droute-mem.rst`).
 - Slew along the SRAM row. In the trimmed revision the worst slew pins sit
   on nets of placement-stage repair buffers that run from channel to
   channel across SRAMs, where only M5 to M7 are free; the ECO's repair
@@ -141,11 +154,12 @@ Open items, each also in `signoff/pending` where a check judges it:
   pin stands a stage above the registers that the balance aligns. The
   routed ECO now delays such a gate's clock within the insertion bound.
 - The routed ECO's first round routes every net again
-  (`FLOW_ECO_ROUTE=all`), since a route of the changed nets alone stopped on
-  DRT-1231 in both ECOs that tried it then; the whole route moves paths that
-  its repairs had met (`trim-eco-1`: +0.7 ps on the ECO's estimate, -27.2 ps
-  once routed). The second round routes the changed nets alone, which ended
-  with 0 violations in `eco-13`.
+  (`FLOW_ECO_ROUTE=all`); the whole route moves paths and slews that its
+  repairs had met (`trim-eco-1`: +0.7 ps on the ECO's estimate, -27.2 ps
+  once routed; `make-1`: 11 slew pins after it). The second round routes
+  its changed nets alone, and on DRT-1231 or a net left without a wire it
+  adds those nets and tries again, up to three times, before it routes
+  every net.
 - At four banks the design accepts 1.274 ACK events a cycle, below the
   "about 1.5" of the requirements. The deadline SRAM's single port is the
   limit (specification, Budgets): 64% of its cycles go to the lane, 29% to
