@@ -71,7 +71,11 @@ opens (lvs, routing, parasitics), on hold over them (-11.5 ps) and on setup
 by 0.35 ps at a queue entry gate. 6d96008 stops the ECO on a net without a
 wire and routes it again with the changed nets, with a check that fails on
 `eco-16`'s database and passes on its input, and def510d gives the ECO's
-setup repair 5 ps of margin.
+setup repair 5 ps of margin. That round on the same input (`eco-17`,
+`runs/eco-17.rst`) routed the stopped pin's net and then the two unwired
+nets again with its changed nets and ended with every net wired, setup +7.4
+ps, hold +4.3 ps and 0 slew pins on the flow's own extraction; its finishing
+stage and sign-off run had not ended at the close of the session.
 
 **Trimmed revision.** `ganymede_pto_trim` had its first whole sign-off run,
 `trim-signoff-1`, on the routed ECO of `trim-droute-1` (`trim-eco-1`,
@@ -131,8 +135,9 @@ Open items, each also in `signoff/pending` where a check judges it:
 
 - Base sign-off. `make-1` misses hold by 0.68 ps at two input ports and
   keeps 13 slew pins at FF (`signoff-8`). The routed ECO of 6d96008, which
-  answers both, has not yet made a layout that a sign-off run has judged
-  (`runs/eco-16.rst`). `make signoff` from a clean checkout has not been
+  answers both, has made one layout so far, by hand on `make-1`'s first
+  round (`eco-17`: setup +7.4 ps, hold +4.3 ps, 0 slew pins on the flow's
+  extraction), which no sign-off run has judged. `make signoff` from a clean checkout has not been
   run in one piece: `make-1` ran `make finish`, then the sign-off run and
   `make own-checks` by their commands.
 - Hold buffers: 1,327 in `make-1`, where a balanced tree should need a few
