@@ -66,6 +66,6 @@ setup +7.4 ps, hold +4.3 ps and 0 slew pins on the round's own extraction,
      - 0 (the route's own check)
 
 Not done: the finishing stage, a whole sign-off run and the own checks of
-this layout had not ended when the session stopped, so no sign-off figure
+this layout had not ended when this record was written, so no sign-off figure
 exists for it. It is a hand-run second round on a first round made with
 40a2cf4's ``eco.tcl``; ``make`` on def510d reruns the first round too.

@@ -75,7 +75,7 @@ setup repair 5 ps of margin. That round on the same input (`eco-17`,
 `runs/eco-17.rst`) routed the stopped pin's net and then the two unwired
 nets again with its changed nets and ended with every net wired, setup +7.4
 ps, hold +4.3 ps and 0 slew pins on the flow's own extraction; its finishing
-stage and sign-off run had not ended at the close of the session.
+stage and sign-off run had not ended when these figures were written.
 
 **Trimmed revision.** `ganymede_pto_trim` had its first whole sign-off run,
 `trim-signoff-1`, on the routed ECO of `trim-droute-1` (`trim-eco-1`,
