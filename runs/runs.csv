@@ -94,3 +94,4 @@ trim-route-6,2026-12-27,0f10588 (tree 40a2cf4),make-1 (trimmed revision): global
 trim-droute-2,2026-12-27,0f10588 (tree 40a2cf4),make-1 (trimmed revision): fill and detailed routing of trim-route-6 (8 threads; beside the base's ECO and sign-off runs),,,,,30 after 20 iterations,,,1214732 um; 1385117 vias; route 1 h 38 min; 22.9 GB; 23 shorts and 5 spacings on M6 in one spot at x 192.7 to 196.1 um and y 45.0 to 52.4 um; not routed by an ECO round yet
 signoff-9,2026-12-27,0f10588 (tree b2383c1; layout eco-16),whole sign-off run of eco-16 (-j 5; --record),-0.35,-0.35,-11.5,0,0,16448,,SIGNOFF FAIL: 24 passed; failed lvs and routing (2 open nets: _001672_; _001680_); parasitics (the same 2 nets); slack (setup -0.35 ps at a queue entry gate's enable; hold -11.5 ps on the paths through the open nets); electrical passes (0 slew pins); input-port hold met; 41 min 40 s; 14.7 GB
 eco-17,2026-12-27,0f10588 (tree def510d; first round of make-1),second routed ECO round by hand on make-1's eco-14 with the wire check and 5 ps setup margin (8 threads),+7.4 (extracted),0,+4.3 (extracted),,0 (iteration 15),,,2 split and 15 repair buffers; 4 VT swaps for setup; 1 clock pad; 4 hold buffers; route of 113 changed nets: DRT-1231 (net14591 added); then 2 nets left without wires (added); third try 0 violations and every net wired; 0 slew pins; 48 min; 20.3 GB; not finished or judged by signoff
+signoff-10,2026-12-27,0f10588 (tree 4206df1; layout eco-17),whole sign-off run of eco-17 (-j 5; without --record),+7.4,0,+4.3,0,0,16448,,SIGNOFF PASS: 29 passed; 0 slew pins (worst 0.3166 ns at FF); 0 opens; IR 1.58 % and 1.49 %; power 87.48 mW; 42 min 46 s; 13.4 GB; own checks pass (scan shift; reset; layout figures: clk 339.9 to 378.3 ps and skew 38.4 ps at SS; SRAM skew 30.6 ps; clock-pin slew 58.3 ps at TT)
