@@ -453,16 +453,27 @@ if {$hold_slack < 0 || $port_hold_slack < 0 || $setup_slack < 0 || $slew_free > 
             set routes [lrange $routes 1 end]
             continue
         }
-        if {$wires eq "changed" && [regexp {flow: nets left without a wire: ([^\n]+)} $text -> bare_list]} {
+        set bare_list ""
+        set violation_list ""
+        regexp {flow: nets left without a wire: ([^\n]+)} $text -> bare_list
+        regexp {flow: nets in routing violations: ([^\n]+)} $text -> violation_list
+        if {$wires eq "changed" && ($bare_list ne "" || $violation_list ne "")} {
             # The route of the changed nets left nets that it was not asked to
-            # route without a wire (eco-16); they join the list and keep
+            # route without a wire (eco-16), or left violations whose nets it
+            # could not move (make-2); those nets join the list and keep
             # their guides in the next try
-            set added [lmap name [split [string trim $bare_list] " "] {expr {$name ni $route_nets ? $name : [continue]}}]
-            puts "flow: the route of the changed nets left [llength [split [string trim $bare_list] { }]] nets without a wire"
+            set named [concat [split [string trim $bare_list] " "] [split [string trim $violation_list] " "]]
+            set added {}
+            foreach name $named {
+                if {$name ne "" && $name ni $route_nets && $name ni $added} {
+                    lappend added $name
+                }
+            }
+            puts "flow: the route of the changed nets left [llength [split [string trim $bare_list] { }]] nets without a wire and violations on [llength [split [string trim $violation_list] { }]] nets"
             if {$tries < 3 && [llength $added]} {
                 incr tries
                 lappend route_nets {*}$added
-                puts "flow: [llength $added] nets without a wire are routed again with the changed nets: $added"
+                puts "flow: [llength $added] nets without a wire or in violations are routed again with the changed nets: [join $added { }]"
             } else {
                 puts "flow: no further net to add (try $tries); every net is routed again"
                 set routes [lrange $routes 1 end]

@@ -14,6 +14,38 @@ read_db $::env(FLOW_ECO_PLACED)
 set_routing_layers -signal M2-M7 -clock M6-M7
 source [file join [file dirname [info script]] fill.tcl]
 
+# Signal nets named in the router's violation report ("srcs: net:NAME ..."),
+# each once; supply nets and names that are no signal net of the design are
+# left out, and a report that cannot be read stops the session
+proc violation_nets {report} {
+    set block [ord::get_db_block]
+    set names {}
+    set channel [open $report]
+    set sources 0
+    foreach line [split [read $channel] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> srcs]} continue
+        incr sources
+        foreach src [regexp -all -inline {net:\S+} $srcs] {
+            # The report escapes brackets; the database keeps some names so
+            set name [string range $src 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {"\\" ""} $name]]
+            }
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            set name [$net getName]
+            if {$name ni $names} {
+                lappend names $name
+            }
+        }
+    }
+    close $channel
+    if {!$sources} {
+        error "no violation found in $report"
+    }
+    return $names
+}
+
 switch $::env(FLOW_ECO_WIRES) {
     changed {
         # Route the listed nets alone: every other net keeps its wire and
@@ -79,13 +111,27 @@ if {$::env(FLOW_ECO_WIRES) eq "changed"} {
 global_connect
 check_placement -verbose
 check_supplies
-puts "flow: [detailed_route_num_drvs] routing violations left"
+set violations [detailed_route_num_drvs]
+puts "flow: $violations routing violations left"
 # A net that lost its wire stops the stage before the database is written;
 # eco.tcl then routes it again with the changed nets (wire_check.tcl)
 source [file join [file dirname [info script]] wire_check.tcl]
 set unwired [unwired_nets]
 if {[llength $unwired]} {
     puts "flow: nets left without a wire: [join $unwired { }]"
+}
+# A route of the changed nets alone that leaves violations stops too. The
+# nets that keep their wires have no guides in it, so the router cannot move
+# them out of the way: make-2's second round left 57 violations on M2 below
+# bank 0's channel over 64 iterations in two tries, and wrote them into its
+# database. The nets of each violation are listed, and eco.tcl routes them
+# again with the changed nets, on their own guides.
+if {$::env(FLOW_ECO_WIRES) eq "changed" && $violations > 0} {
+    set in_violation [violation_nets $::env(FLOW_ECO_DRC)]
+    puts "flow: nets in routing violations: [join $in_violation { }]"
+    error "$violations routing violations left by the route of the changed nets"
+}
+if {[llength $unwired]} {
     error "[llength $unwired] nets left without a wire"
 }
 write_db $::env(FLOW_ECO_ROUTED)
