@@ -95,3 +95,5 @@ trim-droute-2,2026-12-27,0f10588 (tree 40a2cf4),make-1 (trimmed revision): fill 
 signoff-9,2026-12-27,0f10588 (tree b2383c1; layout eco-16),whole sign-off run of eco-16 (-j 5; --record),-0.35,-0.35,-11.5,0,0,16448,,SIGNOFF FAIL: 24 passed; failed lvs and routing (2 open nets: _001672_; _001680_); parasitics (the same 2 nets); slack (setup -0.35 ps at a queue entry gate's enable; hold -11.5 ps on the paths through the open nets); electrical passes (0 slew pins); input-port hold met; 41 min 40 s; 14.7 GB
 eco-17,2026-12-27,0f10588 (tree def510d; first round of make-1),second routed ECO round by hand on make-1's eco-14 with the wire check and 5 ps setup margin (8 threads),+7.4 (extracted),0,+4.3 (extracted),,0 (iteration 15),,,2 split and 15 repair buffers; 4 VT swaps for setup; 1 clock pad; 4 hold buffers; route of 113 changed nets: DRT-1231 (net14591 added); then 2 nets left without wires (added); third try 0 violations and every net wired; 0 slew pins; 48 min; 20.3 GB; not finished or judged by signoff
 signoff-10,2026-12-27,0f10588 (tree 4206df1; layout eco-17),whole sign-off run of eco-17 (-j 5; without --record),+7.4,0,+4.3,0,0,16448,,SIGNOFF PASS: 29 passed; 0 slew pins (worst 0.3166 ns at FF); 0 opens; IR 1.58 % and 1.49 %; power 87.48 mW; 42 min 46 s; 13.4 GB; own checks pass (scan shift; reset; layout figures: clk 339.9 to 378.3 ps and skew 38.4 ps at SS; SRAM skew 30.6 ps; clock-pin slew 58.3 ps at TT)
+eco-18,2026-12-27,0f10588 (tree 4206df1),make-2: first routed ECO round of def510d on make-1's detailed route with every wire routed again (8 threads),+9.2 (extracted),,+3.0 (extracted),,0 (iteration 6),,,61 trunk cells to SLVT (latest register 412.2 to 377.7 ps); 11 split buffers; 185 new or changed cells; 40 min; 22.3 GB; 13 slew pins on the flow's count
+eco-19,2026-12-27,0f10588 (tree 4206df1),make-2: second routed ECO round of def510d (8 threads),+9.2 (extracted),,+3.4 (extracted),,57 after two tries,,,5 split buffers; 38 new or changed cells; route of 72 changed nets: 57 violations on M2 below bank 0's channel and 2 unwired nets; second try with them: 57 violations written into the database; 50 min; 21.1 GB; 0 slew pins; the session stopped in its report step after eco.tcl was edited under it; not finished
