@@ -97,3 +97,4 @@ eco-17,2026-12-27,0f10588 (tree def510d; first round of make-1),second routed EC
 signoff-10,2026-12-27,0f10588 (tree 4206df1; layout eco-17),whole sign-off run of eco-17 (-j 5; without --record),+7.4,0,+4.3,0,0,16448,,SIGNOFF PASS: 29 passed; 0 slew pins (worst 0.3166 ns at FF); 0 opens; IR 1.58 % and 1.49 %; power 87.48 mW; 42 min 46 s; 13.4 GB; own checks pass (scan shift; reset; layout figures: clk 339.9 to 378.3 ps and skew 38.4 ps at SS; SRAM skew 30.6 ps; clock-pin slew 58.3 ps at TT)
 eco-18,2026-12-27,0f10588 (tree 4206df1),make-2: first routed ECO round of def510d on make-1's detailed route with every wire routed again (8 threads),+9.2 (extracted),,+3.0 (extracted),,0 (iteration 6),,,61 trunk cells to SLVT (latest register 412.2 to 377.7 ps); 11 split buffers; 185 new or changed cells; 40 min; 22.3 GB; 13 slew pins on the flow's count
 eco-19,2026-12-27,0f10588 (tree 4206df1),make-2: second routed ECO round of def510d (8 threads),+9.2 (extracted),,+3.4 (extracted),,57 after two tries,,,5 split buffers; 38 new or changed cells; route of 72 changed nets: 57 violations on M2 below bank 0's channel and 2 unwired nets; second try with them: 57 violations written into the database; 50 min; 21.1 GB; 0 slew pins; the session stopped in its report step after eco.tcl was edited under it; not finished
+trim-route-7,2026-12-27,0f10588 (tree 7ed0dff with a trim-only change to groute.tcl; reverted),make (trimmed revision): global route with half of M6 held back over the 16 SRAM pin edges (8 threads),,,,454 after 50 extra iterations (GRT-0116),not run,,,M4 29; M6 167; M7 255 overflows; 77 min; the change was reverted; a rerun of the repairs with the layer adjustments set in their session gave the same result as trim-route-6 to the digit
