@@ -9,12 +9,11 @@ It is one flat ASAP7 block, `ganymede_pto`, clocked at 800 MHz, with 16
 
 ![Routed design](runs/final.png)
 
-The picture is the base revision's routed design of `make-1`, the flow of
-40a2cf4 run by `make finish` from an empty build folder (its second routed
-ECO round, `eco-15`), judged by `signoff-8`, as written by
-`flow/scripts/finish.tcl` without supply nets and fill and scaled down as
-`make picture` does: the 16 bank SRAMs in one row and the wheel's two SRAMs
-in the centre gap.
+The picture is the base revision's routed design of `eco-20`, signed off
+by `signoff-11`: `make-2`'s first routed ECO round and the second round of
+7ed0dff, as written by `flow/scripts/finish.tcl` without supply nets and
+fill and scaled down as `make picture` does: the 16 bank SRAMs in one row
+and the wheel's two SRAMs in the centre gap.
 `runs/place.png` shows the placed design of `place-10` (`make-1`), `runs/trim-place.png`
 the placed trimmed revision (`trim-place-3`), and `runs/trim-final.png` the
 trimmed revision after its routed ECO (`trim-eco-1` on `trim-droute-1`,
@@ -32,77 +31,64 @@ its own name. Later RTL changes need a reason from a report, a review or a
 failing test. The outline figures of both revisions come from its
 scan-inserted netlist (specification, Floorplan, Outline at RTL freeze).
 
-Nothing is signed off.
+**The base revision `ganymede_pto` gives SIGNOFF PASS** on the layout of
+`eco-20`: `signoff-11` (`runs/signoff-11.rst`), run with `--record` on
+7ed0dff's configuration, passed all 28 checks that apply, among them setup
+(+9.2 ps), hold (+3.4 ps at FF), slew (0 pins), DRC, LVS, routing, IR drop,
+clocks, gate-level simulation, mutants and the register comparison with the
+RTL; its own checks pass too (scan shift, four-state reset, layout
+figures). The layout was not made by one `make` run: `make finish` on
+def510d (`make-2`, `runs/make-2.rst`) reran both routed ECO rounds on
+`make-1`'s detailed route; its second round wrote 57 routing violations into
+its database, where the route of the changed nets could not move the nets
+that kept their wires. 7ed0dff stops such a route, lists the nets of its
+violations and routes them again on their own guides with the changed
+nets; that second round, run by hand with the stage's environment on
+`make-2`'s first round, ended with 0 violations (`eco-20`,
+`runs/eco-20.rst`). The first round's code path is the same at 7ed0dff, but
+`make finish` at 7ed0dff has not run, so `make` has not yet been seen to
+rebuild this layout. `signoff-10` (`runs/signoff-10.rst`) had already given
+SIGNOFF PASS on `eco-17`, def510d's second round on `make-1`'s first round.
+No release has been made: `signoff run --release` waits for both
+revisions.
 
-**Base revision.** The build folder of every earlier layout was lost with
-its machine, and the base was built again by `make finish` from an empty
-build folder on the flow of 40a2cf4 (`make-1`, `runs/make-1.rst`): 3 h 8
-min from synthesis to GDS at 8 threads. Its whole sign-off run, `signoff-8`
-(`runs/signoff-8.rst`), ended in SIGNOFF FAIL with 25 checks passed, among
-them setup (+0.65 ps, both modes, every corner), clocks (port skew and
-clock-pin slew), DRC, LVS, IR drop, the register and macro comparison
-against the RTL, gate-level simulation, mutants and power (87.5 mW). It
-failed on hold by 0.68 ps at FF on two input-port endpoints, on 13 pins over
-the slew limit at FF (up to 0.338 ns, open), and in `routing` only on a
-pending row of the earlier layout that had nothing under it; every routing
-rule passed. Its own checks all pass: scan shift (16 chains, 19,900 flops),
-four-state reset, and the layout figures, among them register insertion
-338.6 to 379.0 ps and skew 40.3 ps at SS, SRAM skew 29.0 ps and clock-pin
-slew 58.3 ps at TT, where `eco-12` had failed insertion (424.4 ps) and
-clock-pin slew (64.1 ps): the routed ECO now turns the trunk into SLVT cells
-of the same size once the latest register passes 390 ps (`eco-13`,
-`runs/eco-13.rst`, whose layout was lost before it was judged).
-
-Both misses have causes read on the layout (`runs/signoff-8.rst`): the
-routed ECO picked the port budgets' reference register before it read the
-extracted parasitics and gave the input ports no hold margin; and the
-second ECO round, whose route of the changed nets stopped on DRT-1231,
-routed every net again and moved a scan-enable net of 56 loads back over
-the slew limit. b2383c1 answers both: the ECO picks the reference on the
-extracted routes and repairs the inputs with 10 ps of margin, and on
-DRT-1231 it routes the stopped pin's net again on its own guides with the
-changed nets. Its second round, run by hand on `make-1`'s first round
-(`eco-16`, `runs/eco-16.rst`), routed only its changed nets and the stopped
-pin's net, to 0 violations and 0 slew pins; but the router left two scan
-nets that it was not asked to route without any wire, with its own count
-at 0. Its sign-off run, `signoff-9` (`runs/signoff-9.rst`), passed
-electrical (no slew pin) and hold at the inputs, and failed on those two
-opens (lvs, routing, parasitics), on hold over them (-11.5 ps) and on setup
-by 0.35 ps at a queue entry gate. 6d96008 stops the ECO on a net without a
-wire and routes it again with the changed nets, with a check that fails on
-`eco-16`'s database and passes on its input, and def510d gives the ECO's
-setup repair 5 ps of margin. That round on the same input (`eco-17`,
-`runs/eco-17.rst`) routed the stopped pin's net and then the two unwired
-nets again with its changed nets and ended with every net wired, setup +7.4
-ps, hold +4.3 ps and 0 slew pins on the flow's own extraction; its finishing
-stage and sign-off run had not ended when these figures were written.
+**Base revision, history of this closure.** `make-1` (`runs/make-1.rst`),
+the base rebuilt by `make finish` from an empty build folder on 40a2cf4 in
+3 h 8 min at 8 threads, failed `signoff-8` on hold (-0.68 ps at two input
+ports) and slew (13 pins at FF). b2383c1 picks the port budgets' reference
+on the extracted routes and repairs inputs with 10 ps of margin, and on
+DRT-1231 routes the stopped pin's net again with the changed nets;
+6d96008 routes again nets that the route left without a wire; def510d gives
+the setup repair 5 ps of margin; 7ed0dff handles violations left by the
+route of the changed nets, as above.
 
 **Trimmed revision.** `ganymede_pto_trim` had its first whole sign-off run,
 `trim-signoff-1`, on the routed ECO of `trim-droute-1` (`trim-eco-1`,
 `runs/trim-eco-1.rst`): SIGNOFF FAIL, 27 checks passed, among them the
 `[frozen]` comparison of its logic with the base's final netlist,
 equivalence, LVS, DRC, IR drop, clocks, gate-level simulation and mutants;
-hold is met. It failed on setup (-24.8 ps, 12 endpoints, the worst at the
-wheel's pending-set work gate's enable), on output setup (-24.2 ps at
-`cmd_rsp_conn[3]` and two more ports), on slew (98 pins at SS up to 0.763
-ns, on nets that run along the SRAM row from channel to channel), and on
-`record`, since `runs/signoff.csv` has no row for it yet. Its misses now
-have rows in `signoff/pending`. Its scan shift and four-state reset checks
-pass; its layout figures fail on insertion (409.0 ps at SS, after the ECO's
-clock pads, which are now bounded at 390 ps) and SRAM skew (157.0 ps, a tree
-built before the SRAM window). Its hand-off views were built from that
-layout (`runs/trim-eco-1.rst`); the pin comparison against `eco-11` passes.
-The trimmed revision copies the base's scan chains from the base's tree
-stage, so it was built again by `make` on `make-1`'s chains, beside the
-base: after the repairs on global routes setup -21.8 ps and hold +5.0 ps,
-its registers at 356.5 to 390.5 ps on global routes (`trim-route-6`); its
-detailed route left 30 violations after 20 iterations, 23 of them shorts on
-M6 in one spot about 195 um from the west edge and 45 to 52 um up
-(`trim-droute-2`). Its routed ECO rounds, which route every net again in the
-first round, have not run on it.
+hold is met. It failed on setup (-24.8 ps, 12 endpoints), on output setup
+(-24.2 ps at `cmd_rsp_conn[3]` and two more ports), on slew (98 pins at SS
+up to 0.763 ns), and on `record`. Its misses have rows in
+`signoff/pending`. Its scan shift and four-state reset checks pass; its
+layout figures fail on insertion (409.0 ps at SS) and SRAM skew (157.0 ps).
+Its hand-off views were built from that layout; the pin comparison against
+`eco-11` passes. Built again by `make` on `make-1`'s chains, it reached
+setup -21.8 ps and hold +5.0 ps on global routes (`trim-route-6`), but its
+detailed route stopped at 30 violations after 20 iterations
+(`trim-droute-2`). They lie on M6 within 3.5 um of bank 3's deadline SRAM
+pin edge, where east-west routes fill M6 over the SRAM nearly track for
+track and the M5 jogs down to the M4 pins cut those tracks
+(`runs/trim-route-7.rst`, `runs/trim-droute-2-hotspot.png`). Holding back
+half of M6 over the 16 SRAM pin edges overflowed the global route (454
+overflows after 50 iterations, `trim-route-7`) and was not kept; a
+continuation of the detailed route with the router's whole schedule made no
+progress in two iterations of 5.75 min each and was stopped
+(`trim-droute-3`). Its routed ECO rounds, finishing stage and sign-off run
+have not run on the current layouts.
 
-`runs/signoff.csv` holds the figures of `signoff-9` (the layout of
-`eco-16`, with two open nets), the last run with `--record`. The block is flat, so its sign-off timing is its flat timing.
+`runs/signoff.csv` holds the figures of `signoff-11`. The block is flat, so
+its sign-off timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -113,37 +99,39 @@ first round, have not run on it.
 | line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
-| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base +0.65 ps; trimmed -24.8 ps, 12 endpoints, and -24.2 ps at 3 outputs (open) | `signoff-8` on `make-1`, 40a2cf4; `trim-signoff-1`, 2998dd8 |
-| routed hold, func and shift | met | base -0.68 ps at FF on 2 input ports (open); met at every corner in the trimmed revision | `signoff-8`, 40a2cf4; `trim-signoff-1`, 2998dd8 |
-| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | pass on `make-1` and `trim-eco-1` | `signoff-8`; `trim-signoff-1` |
-| slew, capacitance, fanout | Liberty and SDC limits | base 13 pins over 0.32 ns at FF, up to 0.338 ns (open; 0 on the flow's count in `eco-16`, a layout with two unwired nets); trimmed 98 pins, up to 0.763 ns (open) | `signoff-8` on `make-1`; `trim-signoff-1` |
-| DRC, LVS, IR drop | clean, clean, 2% a rail | clean, clean, pass (base and trimmed); every routing rule passes on the base | `signoff-8`; `trim-signoff-1` |
-| power | reported | 87.5 mW (base), 87.4 mW (trimmed) at TT on the workload | `signoff-8`; `trim-signoff-1` |
-| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | `make-1`: 338.6 to 379.0 ps, 40.3 ps; `trim-eco-1`: 352.0 to 409.0 ps (open), 57.0 ps | `make own-checks` on `make-1`, 40a2cf4; `make layout-figures`, 2998dd8 |
-| SRAM clock skew at SS (project's check) | 60 ps | `make-1` 29.0 ps; `trim-eco-1` 157.0 ps (open, tree built before the SRAM window) | `make own-checks`, 40a2cf4; 2998dd8 |
-| clock-pin slew at TT (project's check) | 60 ps | `make-1` 58.3 ps; `trim-eco-1` 57.7 ps | `make own-checks`, 40a2cf4; 2998dd8 |
+| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base +9.2 ps (outputs +36.4 ps); trimmed -24.8 ps, 12 endpoints, and -24.2 ps at 3 outputs (open) | `signoff-11` on `eco-20`, 7ed0dff; `trim-signoff-1`, 2998dd8 |
+| routed hold, func and shift | met | base +3.4 ps at FF, +7.2 ps at TT, +10.4 ps at SS; met at every corner in the trimmed revision | `signoff-11`, 7ed0dff; `trim-signoff-1`, 2998dd8 |
+| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | base 14.0 ps (clk, SS), 43.7 ps; pass on `trim-eco-1` | `signoff-11`; `trim-signoff-1` |
+| slew, capacitance, fanout | Liberty and SDC limits | base 0 pins over, worst slew 0.3068 ns at FF against 0.32 ns; trimmed 98 pins, up to 0.763 ns (open) | `signoff-11` on `eco-20`; `trim-signoff-1` |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | clean, clean, 1.58% (VDD) and 1.49% (VSS) on the base; clean, clean, pass on the trimmed revision | `signoff-11`; `trim-signoff-1` |
+| power | reported | 87.49 mW (base), 87.4 mW (trimmed) at TT on the workload | `signoff-11`; `trim-signoff-1` |
+| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | `eco-20`: 340.3 to 377.4 ps, 37.1 ps; `trim-eco-1`: 352.0 to 409.0 ps (open), 57.0 ps | own checks on `eco-20`, 7ed0dff; `make layout-figures`, 2998dd8 |
+| SRAM clock skew at SS (project's check) | 60 ps | `eco-20` 31.3 ps; `trim-eco-1` 157.0 ps (open, tree built before the SRAM window) | own checks on `eco-20`, 7ed0dff; 2998dd8 |
+| clock-pin slew at TT (project's check) | 60 ps | `eco-20` 58.3 ps; `trim-eco-1` 57.7 ps | own checks on `eco-20`, 7ed0dff; 2998dd8 |
 | pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | pass | `pins-3` (`eco-11` against `trim-eco-1`), 2998dd8 |
-| hold buffers | a few hundred | base `make-1`: 618 after the tree, 701 on global routes and 8 in its ECO rounds (1,327; open) | `cts-16`, `grepair-12`, `eco-14`, `eco-15` |
-| detailed routing | clean | 0 violations in every routed run; base 28 min of routing at 8 threads, 22.4 GB | `droute-7`, 40a2cf4 |
-| SLVT share | at most 32% of cells | 4.96% (base, `make-1`), 4.81% (trimmed) | `make own-checks`, 40a2cf4; 2998dd8 |
-| utilization, base outline | 50% | 49.86% from the netlist, 52.10% with taps | `make-1` layout figures, 40a2cf4 |
+| hold buffers | a few hundred | base `eco-20`: 618 after the tree, 701 on global routes and 22 in its ECO rounds (1,341; open) | `cts-16`, `grepair-12`, `eco-18`, `eco-20` |
+| detailed routing | clean | base: 0 violations (`droute-7`, 28 min of routing at 8 threads, 22.4 GB; `eco-20`); trimmed: 30 violations after 20 iterations (open) | `droute-7`, 40a2cf4; `eco-20`, 7ed0dff; `trim-droute-2` |
+| SLVT share | at most 32% of cells | 4.96% (base, `eco-20`), 4.81% (trimmed) | own checks on `eco-20`, 7ed0dff; 2998dd8 |
+| utilization, base outline | 50% | 49.86% from the netlist, 52.10% with taps | `eco-20` layout figures, 7ed0dff |
 | outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | `signoff-2`, a52d2c8 |
 | trimmed outline | 56% | 56.15%, core 496.0 x 96.4 um, die 500.364 x 100.956 um | `trim-eco-1` layout figures, 2998dd8 |
-| cells | about 100,000, at most 150,000 | 108,635 cells routed, fill and taps aside (layout figures' count) | `make-1`, 40a2cf4 |
+| cells | about 100,000, at most 150,000 | 108,665 cells routed, fill and taps aside (layout figures' count) | `eco-20`, 7ed0dff |
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- Base sign-off. `make-1` misses hold by 0.68 ps at two input ports and
-  keeps 13 slew pins at FF (`signoff-8`). The routed ECO of 6d96008, which
-  answers both, has made one layout so far, by hand on `make-1`'s first
-  round (`eco-17`: setup +7.4 ps, hold +4.3 ps, 0 slew pins on the flow's
-  extraction), which no sign-off run has judged. `make signoff` from a clean checkout has not been
-  run in one piece: `make-1` ran `make finish`, then the sign-off run and
-  `make own-checks` by their commands.
-- Hold buffers: 1,327 in `make-1`, where a balanced tree should need a few
+- Base sign-off by `make`. The signed-off layout `eco-20` has a second ECO
+  round run by hand on `make-2`'s first round; `make finish` at 7ed0dff,
+  which reruns both rounds, has not run, and `make signoff` from a clean
+  checkout has not been run in one piece.
+- Trimmed revision's detailed route: 30 violations on M6 at bank 3's
+  deadline SRAM pin edge (`trim-droute-2`); the one remedy tried at global
+  route overflowed (`trim-route-7`). Its ECO rounds, finish, sign-off run,
+  views and pin comparison on the current layouts remain, and with them
+  release 1.0.
+- Hold buffers: 1,341 in `eco-20`, where a balanced tree should need a few
   hundred; most come in the tree stage (618) and on global routes (701).
 - Flow time. At 8 threads the base takes 3 h 8 min from synthesis to GDS
-  and its sign-off run 46 min (`make-1`, `signoff-8`), so both revisions
+  and its sign-off run 46 min (`make-1`, `signoff-11`), so both revisions
   one after the other take about 8 h. Detailed routing and each routed ECO
   round's route take 20 to 23 GB each, so two of them cannot run side by
   side on this 47 GB machine. What drives the router's memory is not found
@@ -162,9 +150,9 @@ Open items, each also in `signoff/pending` where a check judges it:
   (`FLOW_ECO_ROUTE=all`); the whole route moves paths and slews that its
   repairs had met (`trim-eco-1`: +0.7 ps on the ECO's estimate, -27.2 ps
   once routed; `make-1`: 11 slew pins after it). The second round routes
-  its changed nets alone, and on DRT-1231 or a net left without a wire it
-  adds those nets and tries again, up to three times, before it routes
-  every net.
+  its changed nets alone, and on DRT-1231, a net left without a wire or
+  violations left it adds those nets and tries again, up to three times,
+  before it routes every net.
 - At four banks the design accepts 1.274 ACK events a cycle, below the
   "about 1.5" of the requirements. The deadline SRAM's single port is the
   limit (specification, Budgets): 64% of its cycles go to the lane, 29% to
@@ -178,8 +166,15 @@ Open items, each also in `signoff/pending` where a check judges it:
   leaves it out.
 - The bench's twelve runs take 49 to 57 s in all against the tool's 40 s
   budget, which it reports as a note.
-- No release: neither revision signs off, so `signoff run --release` has not
-  been run and release 1.0 is not made.
+- No release: the trimmed revision does not sign off, so `signoff run
+  --release` has not been run and release 1.0 is not made.
+- The input ports' lists and hold-margin procedure are written twice, in
+  `grepair.tcl` and `eco.tcl`; they become one file when `grepair.tcl` next
+  changes, since a change there reruns it and every later stage.
+- Hand-off views of the signed-off base (`eco-20`) were written by
+  `views.tcl` and `pins.tcl` in sessions of their own with the stage's
+  environment, not by `make views`, which builds them from `make`'s own
+  layout.
 
 ## Building
 
