@@ -52,5 +52,19 @@ kept in this record's text only.
 Next: the detailed router stopped at its 20-iteration limit while its count
 was still falling (58, 40, 33, 32, 30), and its later repair modes, which
 cut make-2's ECO route from 163 to 57 violations after iteration 50, never
-ran. ``trim-droute-3`` continues the route of ``trim-droute-2`` with the
-router's whole schedule.
+ran. ``trim-droute-3`` continued the route of ``trim-droute-2`` on its
+database, in a session of its own, with the router's whole schedule (no
+``-droute_end_iter``), 17:49 to 18:08:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0267] cpu time = 00:40:43, elapsed time = 00:05:45, memory = 19624.73 (MB), peak = 20822.64 (MB)
+
+The router starts its schedule again from the first iteration, and each
+iteration walks the whole die, 5 min 45 s with 30 violations left, so the
+later repair modes (after iteration 50) lay about five hours away. It was
+stopped after two iterations without change.
