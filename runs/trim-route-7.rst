@@ -49,6 +49,23 @@ which had no room either: 454 overflows after 50 extra iterations, where
 revision's database of ``trim-route-6`` stands. The region adjustment is
 kept in this record's text only.
 
+``trim-route-8`` held back 30% of M6 instead of half over the same 16
+columns (the rest of M6 holds back 20%), in a scratch folder from the
+same tree stage, 18:06 to 19:18:
+
+.. code-block:: text
+
+   M4             1047558        625845           59.74%             2 /  0 / 30
+   M6              908613        412473           45.40%             3 /  1 / 203
+   M7              556719        106138           19.06%             1 /  2 / 269
+   Total          4803307       2378954           49.53%             7 /  3 / 505
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The milder setting left more overflow than the stronger one, and most of it
+on M7, which neither setting touches, so the overflow does not follow the
+capacity taken from the columns in any simple way; the region adjustments
+were not pursued further.
+
 Next: the detailed router stopped at its 20-iteration limit while its count
 was still falling (58, 40, 33, 32, 30), and its later repair modes, which
 cut make-2's ECO route from 163 to 57 violations after iteration 50, never

@@ -81,7 +81,8 @@ pin edge, where east-west routes fill M6 over the SRAM nearly track for
 track and the M5 jogs down to the M4 pins cut those tracks
 (`runs/trim-route-7.rst`, `runs/trim-droute-2-hotspot.png`). Holding back
 half of M6 over the 16 SRAM pin edges overflowed the global route (454
-overflows after 50 iterations, `trim-route-7`) and was not kept; a
+overflows after 50 iterations, `trim-route-7`), and holding back 30% left
+505 (`trim-route-8`), so neither was kept; a
 continuation of the detailed route with the router's whole schedule made no
 progress in two iterations of 5.75 min each and was stopped
 (`trim-droute-3`). Its routed ECO rounds, finishing stage and sign-off run
@@ -124,8 +125,8 @@ Open items, each also in `signoff/pending` where a check judges it:
   which reruns both rounds, has not run, and `make signoff` from a clean
   checkout has not been run in one piece.
 - Trimmed revision's detailed route: 30 violations on M6 at bank 3's
-  deadline SRAM pin edge (`trim-droute-2`); the one remedy tried at global
-  route overflowed (`trim-route-7`). Its ECO rounds, finish, sign-off run,
+  deadline SRAM pin edge (`trim-droute-2`); both strengths of the remedy
+  tried at global route overflowed (`trim-route-7`, `trim-route-8`). Its ECO rounds, finish, sign-off run,
   views and pin comparison on the current layouts remain, and with them
   release 1.0.
 - Hold buffers: 1,341 in `eco-20`, where a balanced tree should need a few
