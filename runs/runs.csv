@@ -102,3 +102,4 @@ eco-20,2026-12-27,0f10588 (tree 7ed0dff; first round of make-2),second routed EC
 signoff-11,2026-12-27,0f10588 (tree 7ed0dff; layout eco-20),whole sign-off run of eco-20 (-j 5; --record),+9.2,0,+3.4,0,0,16449,,SIGNOFF PASS: 28 passed (record written; not compared); 0 slew pins (worst 0.3068 ns at FF); 0 opens; IR 1.58 % and 1.49 %; power 87.49 mW; 45 min 51 s; 15.2 GB; own checks pass (scan shift; reset; layout figures: clk 340.3 to 377.4 ps and skew 37.1 ps at SS; SRAM skew 31.3 ps; clock-pin slew 58.3 ps at TT); hold buffers 1341
 trim-droute-3,2026-12-27,0f10588 (tree 7ed0dff),continuation of trim-droute-2's detailed route on its database with the router's whole schedule (8 threads; scratch session),,,,,30 after 2 iterations,,,5 min 45 s an iteration over the whole die; 20.8 GB; stopped
 trim-route-8,2026-12-27,0f10588 (tree 7ed0dff with a scratch copy of groute.tcl),global route of the trimmed revision with 30% of M6 held back over the 16 SRAM pin edges (8 threads; scratch folder),,,,505 after 50 extra iterations (GRT-0116),not run,,,M2 3; M4 30; M6 203; M7 269 overflows; 72 min; not kept
+make-3,2026-12-27,0f10588 (tree db58601),make finish at db58601: both routed ECO rounds on make-1's detailed route and the finishing stage (8 threads),+9.2 (extracted),,+3.4 (extracted),,0,,,round 1 as eco-18; round 2 as eco-20 (57 violations in its first try; 0 in its second); final DEF and netlist equal to eco-20's once comment and date lines are set aside; 1 h 40 min; 23.3 GB

@@ -45,9 +45,11 @@ that kept their wires. 7ed0dff stops such a route, lists the nets of its
 violations and routes them again on their own guides with the changed
 nets; that second round, run by hand with the stage's environment on
 `make-2`'s first round, ended with 0 violations (`eco-20`,
-`runs/eco-20.rst`). The first round's code path is the same at 7ed0dff, but
-`make finish` at 7ed0dff has not run, so `make` has not yet been seen to
-rebuild this layout. `signoff-10` (`runs/signoff-10.rst`) had already given
+`runs/eco-20.rst`). `make finish` at db58601 (`make-3`, `runs/make-3.rst`)
+then rebuilt it: both ECO rounds repeated their hand-run twins, and its
+final DEF and netlist equal those of `eco-20` line for line, comment and
+date lines aside. The stages up to detailed routing were kept from
+`make-1` (40a2cf4), whose scripts have not changed since. `signoff-10` (`runs/signoff-10.rst`) had already given
 SIGNOFF PASS on `eco-17`, def510d's second round on `make-1`'s first round.
 No release has been made: `signoff run --release` waits for both
 revisions.
@@ -120,10 +122,10 @@ its sign-off timing is its flat timing.
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- Base sign-off by `make`. The signed-off layout `eco-20` has a second ECO
-  round run by hand on `make-2`'s first round; `make finish` at 7ed0dff,
-  which reruns both rounds, has not run, and `make signoff` from a clean
-  checkout has not been run in one piece.
+- Base sign-off by `make signoff` in one piece. `make finish` at db58601
+  rebuilds the signed-off layout (`make-3`) from the stages that `make-1`
+  built; `make signoff` from a clean checkout, for both revisions, has not
+  run in one piece, and no sign-off run has read `make-3`'s own files.
 - Trimmed revision's detailed route: 30 violations on M6 at bank 3's
   deadline SRAM pin edge (`trim-droute-2`); both strengths of the remedy
   tried at global route overflowed (`trim-route-7`, `trim-route-8`). Its ECO rounds, finish, sign-off run,
