@@ -43,7 +43,7 @@ grepair-6,2026-12-26,0f10588 (tree def37b5 with the grepair script of 2044c9c),r
 grepair-7,2026-12-26,0f10588 (tree 3c7fd7f),repairs on global-route parasitics of groute-6 in two rounds,-42.4,-2063,+5.0,0,not run,,,3317 hold buffers in the stage; worst path u_cmd.conn_q[2] to bank 0's queue entries
 droute-3,2026-12-26,0f10588 (tree 3c7fd7f),fill and detailed routing of grepair-7 (8 threads),,,,,0 (iteration 5),,,1125540 um; 1240313 vias; 1 h 15 min; violations 18839 2438 1168 53 3 0 in iterations 0 to 5; peak memory 22.9 GB
 signoff-2,2026-12-26,0f10588 (tree a52d2c8; layout droute-3 finished without the ECO),whole sign-off run in both modes,-3.8,-29,-4.3,0,0,16511,109971,SIGNOFF FAIL: 22 passed; rtl structure routing clocks record failed (stale pending rows and configuration); slack and electrical open; DRC and LVS pass; IR 1.58%; 86.1 mW; own checks: scan shift and reset pass; layout figures fail (clk skew 92.3 ps; insertion 488.9 ps)
-eco-6,2026-12-26,0f10588 (tree 07524e8 with the ECO script later committed as 9e59f47 less its guide step),routed ECO on droute-3: slew of the scan enable's nets, setup and hold with scan_en free (stopped),-3.8 (before),,-6.3 (before),,1563919 at 30% of iteration 0,,,33 buffers on 42 nets; 98 hold buffers; with plain fill alone out none of 131 new cells legalized; with all fill out the route re-routed every net (940033 wires in track assignment); stopped
+eco-6,2026-12-26,0f10588 (tree 07524e8 with the ECO script later committed as 9e59f47 less its guide step),routed ECO on droute-3: slew of the scan enable's nets; setup and hold with scan_en free (stopped),-3.8 (before),,-6.3 (before),,1563919 at 30% of iteration 0,,,33 buffers on 42 nets; 98 hold buffers; with plain fill alone out none of 131 new cells legalized; with all fill out the route re-routed every net (940033 wires in track assignment); stopped
 eco-7,2026-12-26,0f10588 (tree 9e59f47),routed ECO on droute-3 routing only the changed nets (stopped),-3.8 (before),,-6.3 (before),,1563853 at 30% of iteration 0,,,guides taken off 111222 nets; 5908 wires in track assignment; 26.6 GB at 30%; stopped; cause of the violations not read
 trim-place-2,2026-12-26,0f10588 (tree a52d2c8),floorplan to global routing of the trimmed revision (global routing stopped),-55.1 (placed); +0.07 (tree),-433 (placed),-0.29 (tree),not ended,not run,,103407,strip 11.904 um; 56.15%; floorplan check passes; clk 379.4 to 407.5 ps; 1149 hold buffers; global routing stopped in its 21st extra iteration after 66 min
 signoff-3,2026-12-26,0f10588 (tree c69c5b2; layout of signoff-2),whole sign-off run with the corrected configuration and pending rows (--record),-3.8,-29,-4.3,0,0,16511,109971,SIGNOFF OPEN: 26 passed; slack and electrical open under their pending rows; figures recorded in runs/signoff.csv
@@ -103,3 +103,10 @@ signoff-11,2026-12-27,0f10588 (tree 7ed0dff; layout eco-20),whole sign-off run o
 trim-droute-3,2026-12-27,0f10588 (tree 7ed0dff),continuation of trim-droute-2's detailed route on its database with the router's whole schedule (8 threads; scratch session),,,,,30 after 2 iterations,,,5 min 45 s an iteration over the whole die; 20.8 GB; stopped
 trim-route-8,2026-12-27,0f10588 (tree 7ed0dff with a scratch copy of groute.tcl),global route of the trimmed revision with 30% of M6 held back over the 16 SRAM pin edges (8 threads; scratch folder),,,,505 after 50 extra iterations (GRT-0116),not run,,,M2 3; M4 30; M6 203; M7 269 overflows; 72 min; not kept
 make-3,2026-12-27,0f10588 (tree db58601),make finish at db58601: both routed ECO rounds on make-1's detailed route and the finishing stage (8 threads),+9.2 (extracted),,+3.4 (extracted),,0,,,round 1 as eco-18; round 2 as eco-20 (57 violations in its first try; 0 in its second); final DEF and netlist equal to eco-20's once comment and date lines are set aside; 1 h 40 min; 23.3 GB
+trim-reroute-1,2026-12-27,0f10588 (flow 1737389),detailed route of trim-droute-2's 38 nets in violations on their guides with every other net held (eco_route.tcl changed mode by hand; 8 threads; scratch folder),,,,,20 to 148 over 26 iterations (stopped),,,691 after the first iteration; 20 at the 12th; rose again at the router's whole-die iterations; 22.6 GB peak; 36 min
+trim-reroute-2,2026-12-27,0f10588 (flow 1737389),the same with the 240 nets whose wires pass within 2 um of the violations (8 threads; scratch folder),,,,,21 after 13 iterations (stopped),,,1758 after the first; about 5 min for two iterations as the spot's workers run on one thread; 25.2 GB peak; 68 min
+trim-reroute-3,2026-12-27,0f10588 (flow 1737389),the same 240 nets with the fill cells taken out (8 threads; scratch folder),,,,,not reached,,,stopped in the first iteration after 13 min; no result
+trim-relief-1,2026-12-27,0f10588 (flow 1737389),incremental global route of the 452 nets across bank 3's deadline SRAM pin-edge column with 40% and 100% of M6 held back there (scratch session on trim-route-6's 6_groute.odb),,,,,not run,,,guides across the column unchanged (46 62 97 97 85 80 51 per 6 um); no line from the incremental route
+trim-route-9,2026-12-27,0f10588 (flow 1737389 with M6 held back 40% at bank 3's deadline SRAM pin edge),global route of the trimmed revision from trim-place-4's tree stage (make groute; 8 threads),,,,427 after 50 extra iterations (GRT-0116),not run,,,M2 7; M3 1; M4 106; M5 2; M6 169; M7 142 overflows; 44 min; reverted
+trim-grepair-1,2026-12-27,0f10588 (flow 1737389 with a global route in the repair session),repairs on global routes after a global route of the whole design in the same session (scratch copy of grepair.tcl on trim-route-6's 6_1_route.odb; 4 threads),-273.6 (global routes),,+3.4 (global routes),0 (before the repairs),not run,,,M6 guides across the SRAM edges 7957 against 9815 after the flow's repairs; bank 3's pin edge at most 62 against 93; 227 slew violations and setup -306.9 ps after the first round; 28 min
+router-memory-1,2026-12-27,0f10588 (flow 1737389),trim-reroute-1's route at 4 threads (scratch folder),,,,,not reached,,,19.4 GB at 30% of the first iteration against 19.9 GB at 8 threads; memory does not follow the thread count; stopped after 14 min

@@ -87,8 +87,24 @@ overflows after 50 iterations, `trim-route-7`), and holding back 30% left
 505 (`trim-route-8`), so neither was kept; a
 continuation of the detailed route with the router's whole schedule made no
 progress in two iterations of 5.75 min each and was stopped
-(`trim-droute-3`). Its routed ECO rounds, finishing stage and sign-off run
-have not run on the current layouts.
+(`trim-droute-3`). Routing again only the 38 nets of the violations, or
+the 240 nets within 2 um of them, on their own guides with every other net
+held did not clear the spot either: the counts settled at 20 to 56 and 21
+(`trim-reroute-1`, `trim-reroute-2`, `runs/trim-reroute-1.rst`), and the
+spot's crowding made each of the router's iterations there run on one
+thread. Holding back 40% of M6 in the one column at that edge overflowed the
+whole global route (427 overflows, `trim-route-9`), so the trimmed outline's
+global route closes only without any such change. The cause found
+(`trim-grepair-1`, `runs/trim-grepair-1.rst`): the repairs on global
+routes route their nets against more room than the global route allowed,
+and add about 2,000 M6 crossings of the macro row, up to 93 per 6 um at
+that edge where the global route had left 64; routed in the session of a
+whole global route, with its congestion, the same repairs' nets detour and
+setup falls to -273.6 ps. The nets there belong to
+the command unit's answer multiplexer and to the wheel, whose gates the
+placer put in bank 2's channel, and to a ring input register placed 200 um
+from its port. Its routed ECO rounds, finishing stage and sign-off run have
+not run on the current layouts.
 
 `runs/signoff.csv` holds the figures of `signoff-11`. The block is flat, so
 its sign-off timing is its flat timing.
@@ -127,10 +143,19 @@ Open items, each also in `signoff/pending` where a check judges it:
   built; `make signoff` from a clean checkout, for both revisions, has not
   run in one piece, and no sign-off run has read `make-3`'s own files.
 - Trimmed revision's detailed route: 30 violations on M6 at bank 3's
-  deadline SRAM pin edge (`trim-droute-2`); both strengths of the remedy
-  tried at global route overflowed (`trim-route-7`, `trim-route-8`). Its ECO rounds, finish, sign-off run,
-  views and pin comparison on the current layouts remain, and with them
-  release 1.0.
+  deadline SRAM pin edge (`trim-droute-2`). Tried and not kept: M6 held
+  back at the 16 pin edges (`trim-route-7`, `trim-route-8`) or at that
+  edge alone (`trim-route-9`), all overflowing the global route; the
+  router's whole schedule on its database (`trim-droute-3`); the nets of
+  the violations, or all nets within 2 um, routed again on their guides
+  (`trim-reroute-1`, `trim-reroute-2`). The cause lies before the detailed
+  route: the repairs on global routes route their nets against more room
+  than the global route allowed, and the answer multiplexer's and the wheel's gates sit in
+  bank 2's channel, so their nets cross two SRAMs on M6 (`trim-grepair-1`).
+  The remedy that this points to, keeping that logic out of the channels
+  beside the centre gap at placement, is not yet written. The ECO rounds,
+  finish, sign-off run, views and pin comparison on the current layouts
+  remain, and with them release 1.0.
 - Hold buffers: 1,341 in `eco-20`, where a balanced tree should need a few
   hundred; most come in the tree stage (618) and on global routes (701).
 - Flow time. At 8 threads the base takes 3 h 8 min from synthesis to GDS
@@ -138,7 +163,10 @@ Open items, each also in `signoff/pending` where a check judges it:
   one after the other take about 8 h. Detailed routing and each routed ECO
   round's route take 20 to 23 GB each, so two of them cannot run side by
   side on this 47 GB machine. What drives the router's memory is not found
-  (`runs/droute-mem.rst`).
+  (`runs/droute-mem.rst`); it follows neither the thread count (19.4 GB at
+  4 threads against 19.9 GB at 8 at the same point of one route,
+  `router-memory-1`, `runs/router-memory-1.rst`) nor the number of nets
+  routed.
 - Slew along the SRAM row. In the trimmed revision the worst slew pins sit
   on nets of placement-stage repair buffers that run from channel to
   channel across SRAMs, where only M5 to M7 are free; the ECO's repair
