@@ -110,3 +110,4 @@ trim-relief-1,2026-12-27,0f10588 (flow 1737389),incremental global route of the 
 trim-route-9,2026-12-27,0f10588 (flow 1737389 with M6 held back 40% at bank 3's deadline SRAM pin edge),global route of the trimmed revision from trim-place-4's tree stage (make groute; 8 threads),,,,427 after 50 extra iterations (GRT-0116),not run,,,M2 7; M3 1; M4 106; M5 2; M6 169; M7 142 overflows; 44 min; reverted
 trim-grepair-1,2026-12-27,0f10588 (flow 1737389 with a global route in the repair session),repairs on global routes after a global route of the whole design in the same session (scratch copy of grepair.tcl on trim-route-6's 6_1_route.odb; 4 threads),-273.6 (global routes),,+3.4 (global routes),0 (before the repairs),not run,,,M6 guides across the SRAM edges 7957 against 9815 after the flow's repairs; bank 3's pin edge at most 62 against 93; 227 slew violations and setup -306.9 ps after the first round; 28 min
 router-memory-1,2026-12-27,0f10588 (flow 1737389),trim-reroute-1's route at 4 threads (scratch folder),,,,,not reached,,,19.4 GB at 30% of the first iteration against 19.9 GB at 8 threads; memory does not follow the thread count; stopped after 14 min
+hold-buffers-1,2026-12-27,0f10588 (layout make-3),count of the hold buffers of the base's final database by what drives and what ends each chain (scratch sessions),,,,,,,,1456 BUFx2 named hold (stage logs 1341); 944 chains: 215 from input ports; 552 from register outputs with 350 ends on scan inputs; 177 from logic; none at an SRAM pin

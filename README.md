@@ -158,6 +158,13 @@ Open items, each also in `signoff/pending` where a check judges it:
   remain, and with them release 1.0.
 - Hold buffers: 1,341 in `eco-20`, where a balanced tree should need a few
   hundred; most come in the tree stage (618) and on global routes (701).
+  Of the 944 chains of hold buffers in its final database, 215 start at
+  input ports, which get 10 ps more hold margin, and 552 at a register's
+  output, 350 of whose ends are scan inputs of the next register in the
+  chain; none drives an SRAM pin (`hold-buffers-1`,
+  `runs/hold-buffers-1.rst`). The chains are stitched by location, so
+  neighbours on different clock leaves see the leaves' skew; stitching
+  them by leaf after the tree is not tried.
 - Flow time. At 8 threads the base takes 3 h 8 min from synthesis to GDS
   and its sign-off run 46 min (`make-1`, `signoff-11`), so both revisions
   one after the other take about 8 h. Detailed routing and each routed ECO
