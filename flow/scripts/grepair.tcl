@@ -12,6 +12,28 @@ set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 
+# Route the trimmed revision globally again in this session
+# The repairs' incremental routes below, in a session that opens a saved
+# database, route their nets against more room than the global route
+# allowed: in the trimmed revision they added about 2,000 M6 crossings of the
+# macro row, up to 93 guides per 6 um at bank 3's deadline SRAM pin edge
+# where the global route had left 64 (trim-grepair-1), and the detailed route
+# left 30 violations there (trim-droute-2). After a global route of the whole
+# design in this session the incremental routes see its congestion. With M4
+# and M6 holding back 20%, as the global-route stage does, the repairs' nets
+# then detoured and setup fell to -273.6 ps (trim-grepair-1); with 10%, the
+# route closed after 5 extra iterations, no SRAM edge carried more than 67
+# M6 guides per 6 um, and the repairs ended at setup -17.0 ps and hold
+# +5.0 ps (trim-grepair-2). The detailed route had taken up to 90 per 6 um
+# at the other edges. The base revision keeps the stage's routes.
+if {$::env(FLOW_REVISION) eq "trim"} {
+    set_global_routing_layer_adjustment M2-M7 0.5
+    set_global_routing_layer_adjustment M4 0.1
+    set_global_routing_layer_adjustment M6 0.1
+    global_route -congestion_iterations 50 -verbose -resistance_aware
+    puts "flow: trimmed revision routed globally again, M4 and M6 holding back 10%"
+}
+
 # Time every net on its global route, then estimate changed nets by placement
 # With global-route parasitics as the source, the resizer routes the whole
 # design again after each inserted buffer, which made hold repair take about a

@@ -49,7 +49,11 @@ nets; that second round, run by hand with the stage's environment on
 then rebuilt it: both ECO rounds repeated their hand-run twins, and its
 final DEF and netlist equal those of `eco-20` line for line, comment and
 date lines aside. The stages up to detailed routing were kept from
-`make-1` (40a2cf4), whose scripts have not changed since. `signoff-10` (`runs/signoff-10.rst`) had already given
+`make-1` (40a2cf4), whose scripts have not changed since for the base
+revision: the global route of the whole design that `grepair.tcl` now runs
+before its repairs is for the trimmed revision alone, but since the script's
+text changed, `make` will run the base's repairs on global routes and every
+later stage again, which no run has done yet. `signoff-10` (`runs/signoff-10.rst`) had already given
 SIGNOFF PASS on `eco-17`, def510d's second round on `make-1`'s first round.
 No release has been made: `signoff run --release` waits for both
 revisions.
@@ -103,8 +107,16 @@ whole global route, with its congestion, the same repairs' nets detour and
 setup falls to -273.6 ps. The nets there belong to
 the command unit's answer multiplexer and to the wheel, whose gates the
 placer put in bank 2's channel, and to a ring input register placed 200 um
-from its port. Its routed ECO rounds, finishing stage and sign-off run have
-not run on the current layouts.
+from its port. The remedy: the trimmed revision's repair session first
+routes the whole design globally, with M4 and M6 holding back 10% instead of
+the global-route stage's 20%, so that the repairs' routes see that
+congestion. In a scratch run the repairs then ended at setup -17.0 ps and
+hold +5.0 ps, no SRAM edge carried more than 67 M6 guides per 6 um
+(`trim-grepair-2`), and the detailed route ended with 0 violations after 7
+iterations in 32 minutes (`trim-droute-5`, `runs/trim-droute-5.rst`). That
+change is in `grepair.tcl` since the commit that records it; `make` has not
+yet rebuilt the trimmed revision with it, and its routed ECO rounds,
+finishing stage and sign-off run have not run on the current layouts.
 
 `runs/signoff.csv` holds the figures of `signoff-11`. The block is flat, so
 its sign-off timing is its flat timing.
@@ -152,10 +164,13 @@ Open items, each also in `signoff/pending` where a check judges it:
   route: the repairs on global routes route their nets against more room
   than the global route allowed, and the answer multiplexer's and the wheel's gates sit in
   bank 2's channel, so their nets cross two SRAMs on M6 (`trim-grepair-1`).
-  The remedy that this points to, keeping that logic out of the channels
-  beside the centre gap at placement, is not yet written. The ECO rounds,
-  finish, sign-off run, views and pin comparison on the current layouts
-  remain, and with them release 1.0.
+  With a global route of the whole design in the repair session (M4 and M6
+  holding back 10%), the repairs' routes spread and the detailed route of
+  the result ended at 0 violations in scratch runs (`trim-grepair-2`,
+  `trim-droute-5`); `grepair.tcl` does so for the trimmed revision, and
+  `make` has yet to rebuild that revision with it. The ECO rounds, finish,
+  sign-off run, views and pin comparison on the current layouts remain, and
+  with them release 1.0.
 - Hold buffers: 1,341 in `eco-20`, where a balanced tree should need a few
   hundred; most come in the tree stage (618) and on global routes (701).
   Of the 944 chains of hold buffers in its final database, 215 start at
