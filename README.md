@@ -103,8 +103,9 @@ global route closes only without any such change. The cause found
 routes route their nets against more room than the global route allowed,
 and add about 2,000 M6 crossings of the macro row, up to 93 per 6 um at
 that edge where the global route had left 64; routed in the session of a
-whole global route, with its congestion, the same repairs' nets detour and
-setup falls to -273.6 ps. The nets there belong to
+whole global route, with its congestion and M4 and M6 holding back 20% as
+in the global-route stage, the same repairs' nets detour and setup falls to
+-273.6 ps. The nets there belong to
 the command unit's answer multiplexer and to the wheel, whose gates the
 placer put in bank 2's channel, and to a ring input register placed 200 um
 from its port. The remedy: the trimmed revision's repair session first
@@ -114,9 +115,14 @@ congestion. In a scratch run the repairs then ended at setup -17.0 ps and
 hold +5.0 ps, no SRAM edge carried more than 67 M6 guides per 6 um
 (`trim-grepair-2`), and the detailed route ended with 0 violations after 7
 iterations in 32 minutes (`trim-droute-5`, `runs/trim-droute-5.rst`). That
-change is in `grepair.tcl` since the commit that records it; `make` has not
-yet rebuilt the trimmed revision with it, and its routed ECO rounds,
-finishing stage and sign-off run have not run on the current layouts.
+change is in `grepair.tcl` since 86d4c83. `make finish` at 86d4c83
+(`trim-make-1`, `runs/trim-make-1.rst`) rebuilt the repairs and the
+detailed route with it, byte for byte equal to the scratch runs' databases,
+with 0 violations; on its own extraction the route stands at setup
+-62.4 ps, hold -24.3 ps and 70 slew pins before the routed ECO rounds,
+which were running at the stop. The ECO rounds, finishing stage and
+sign-off run of the trimmed revision have not run to their end on this
+route.
 
 `runs/signoff.csv` holds the figures of `signoff-11`. The block is flat, so
 its sign-off timing is its flat timing.
@@ -168,7 +174,7 @@ Open items, each also in `signoff/pending` where a check judges it:
   holding back 10%), the repairs' routes spread and the detailed route of
   the result ended at 0 violations in scratch runs (`trim-grepair-2`,
   `trim-droute-5`); `grepair.tcl` does so for the trimmed revision, and
-  `make` has yet to rebuild that revision with it. The ECO rounds, finish,
+  `make` rebuilt its detailed route clean with it (`trim-make-1`). The ECO rounds, finish,
   sign-off run, views and pin comparison on the current layouts remain, and
   with them release 1.0.
 - Hold buffers: 1,341 in `eco-20`, where a balanced tree should need a few
@@ -222,8 +228,10 @@ Open items, each also in `signoff/pending` where a check judges it:
 - No release: the trimmed revision does not sign off, so `signoff run
   --release` has not been run and release 1.0 is not made.
 - The input ports' lists and hold-margin procedure are written twice, in
-  `grepair.tcl` and `eco.tcl`; they become one file when `grepair.tcl` next
-  changes, since a change there reruns it and every later stage.
+  `grepair.tcl` and `eco.tcl`. `grepair.tcl` changed for the trimmed
+  revision's global route without the fold, since the trimmed revision's
+  `make` run had already passed that stage when the fold came up; it waits
+  for the next change that reruns both revisions' repairs anyway.
 - Hand-off views of the signed-off base (`eco-20`) were written by
   `views.tcl` and `pins.tcl` in sessions of their own with the stage's
   environment, not by `make views`, which builds them from `make`'s own
