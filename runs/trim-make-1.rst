@@ -5,9 +5,9 @@ Run trim-make-1: make rebuilds the trimmed revision's repairs and detailed route
 on the build folder of ``trim-route-6`` (the global-route stage's database
 and signature of that run, whose inputs are unchanged). ``make`` found the
 repair stage's script changed and ran it, then the detailed route, then the
-first routed ECO round. This record was written while that round ran; the
-session's stop ends it, so the ECO rounds, finishing stage and sign-off run
-are left for the next run.
+first routed ECO round. This record was written while that round ran, and
+the run was stopped during it, so the ECO rounds, finishing stage and
+sign-off run are left for the next run.
 
 .. code-block:: text
 
