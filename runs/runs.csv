@@ -114,3 +114,6 @@ hold-buffers-1,2026-12-27,0f10588 (layout make-3),count of the hold buffers of t
 trim-grepair-2,2026-12-28,0f10588 (flow 1737389 with a global route in the repair session; M4 and M6 held back 10%),repairs on global routes after a global route of the whole design in the same session (scratch copy of grepair.tcl on trim-route-6's 6_1_route.odb; 4 threads),-17.0 (global routes),,+5.0 (global routes),0 after 5 extra iterations,not run,,,300 and 18 slew buffers; 1252 and 14 hold buffers; M6 guides across the SRAM edges 9704 with at most 67 per 6 um (bank 3's pin edge 63); 13 min
 trim-droute-5,2026-12-28,0f10588 (flow 1737389; repairs of trim-grepair-2),detailed route of trim-grepair-2's database with droute.tcl (8 threads; scratch folder),,,,,0 after 7 iterations,,,35167 4718 3156 86 19 16 0; 32 min of routing; 22.1 GB peak; 1201069 um; 1352662 vias
 trim-make-1,2026-12-28,0f10588 (flow 86d4c83),make finish (trimmed revision) from trim-route-6's global route: repairs with the remedy; detailed route; first routed ECO round (8 threads),-62.4 (extracted; before the ECO),,-24.3 (extracted; before the ECO),0 (repair session),0 after 7 iterations,,,6_groute.odb and 7_droute.odb equal to trim-grepair-2's and trim-droute-5's byte for byte; 70 slew pins before the ECO; ECO round 1 running at the stop
+hold-buffers-2,2026-12-28,0f10588 (flow db58601; make-3's databases),count of cells named hold* in each stage's database (scratch session),,,,,,,,618 after the tree; 1319 after the repairs on global routes; 1319 after detailed route; 1437 and 1456 after the routed ECO rounds; the first round's RSZ-0032 line reports 6 of its 118
+base-grepair-1,2026-12-28,0f10588 (flow d7e9a24),make grepair (base revision) on make-3's build folder (4 threads),,,,,,,,6_groute.odb equal to make-1's byte for byte; later stages' checksums unchanged; 11 min; 5.5 GB
+signoff-12,2026-12-28,0f10588 (flow d7e9a24),make signoff-revision (base revision) on make's build folder: views; signoff run -j 4; own checks,+9.2,,+3.4 (FF),0,clean,16449,108665,SIGNOFF PASS 29 checks (record 30 of 30); scan shift; reset and layout figures pass; 1 h 5 min; 14.5 GB

@@ -31,32 +31,26 @@ its own name. Later RTL changes need a reason from a report, a review or a
 failing test. The outline figures of both revisions come from its
 scan-inserted netlist (specification, Floorplan, Outline at RTL freeze).
 
-**The base revision `ganymede_pto` gives SIGNOFF PASS** on the layout of
-`eco-20`: `signoff-11` (`runs/signoff-11.rst`), run with `--record` on
-7ed0dff's configuration, passed all 28 checks that apply, among them setup
-(+9.2 ps), hold (+3.4 ps at FF), slew (0 pins), DRC, LVS, routing, IR drop,
-clocks, gate-level simulation, mutants and the register comparison with the
-RTL; its own checks pass too (scan shift, four-state reset, layout
-figures). The layout was not made by one `make` run: `make finish` on
-def510d (`make-2`, `runs/make-2.rst`) reran both routed ECO rounds on
-`make-1`'s detailed route; its second round wrote 57 routing violations into
-its database, where the route of the changed nets could not move the nets
-that kept their wires. 7ed0dff stops such a route, lists the nets of its
-violations and routes them again on their own guides with the changed
-nets; that second round, run by hand with the stage's environment on
-`make-2`'s first round, ended with 0 violations (`eco-20`,
-`runs/eco-20.rst`). `make finish` at db58601 (`make-3`, `runs/make-3.rst`)
-then rebuilt it: both ECO rounds repeated their hand-run twins, and its
-final DEF and netlist equal those of `eco-20` line for line, comment and
-date lines aside. The stages up to detailed routing were kept from
-`make-1` (40a2cf4), whose scripts have not changed since for the base
-revision: the global route of the whole design that `grepair.tcl` now runs
-before its repairs is for the trimmed revision alone, but since the script's
-text changed, `make` will run the base's repairs on global routes and every
-later stage again, which no run has done yet. `signoff-10` (`runs/signoff-10.rst`) had already given
-SIGNOFF PASS on `eco-17`, def510d's second round on `make-1`'s first round.
-No release has been made: `signoff run --release` waits for both
-revisions.
+**The base revision `ganymede_pto` gives SIGNOFF PASS** on `make`'s own
+layout: `signoff-12` (`runs/signoff-12.rst`), `make signoff-revision
+FLOW_REVISION=base` at d7e9a24, the base half of `make signoff`, built the
+hand-off views, ran `signoff run` (29 checks passed, among them setup
++9.2 ps, hold +3.4 ps at FF, slew 0 pins, DRC, LVS, routing, IR drop,
+clocks, gate-level simulation, mutants, the register comparison with the
+RTL and `record` against `runs/signoff.csv`) and the own checks (scan shift,
+four-state reset, layout figures), all passing, in 1 h 5 min. Its figures
+equal those of `signoff-11` (`runs/signoff-11.rst`), which first signed off
+that layout (`eco-20`, run by hand with 7ed0dff's second ECO round) with
+`--record`. The build folder it read is what `make finish` writes from
+committed files at d7e9a24: `make-1` (40a2cf4) built the stages up to
+detailed routing, `make-3` (db58601) the two routed ECO rounds and the
+finishing stage, whose final DEF and netlist equal `eco-20`'s line for
+line, and `base-grepair-1` (`runs/base-grepair-1.rst`) ran the repairs on
+global routes again with the script of 86d4c83, whose new global route is
+for the trimmed revision alone: its database equals `make-1`'s byte for
+byte, so no later stage changed. What has not run is one `make signoff` from
+an empty build folder. No release has been made: `signoff run --release`
+waits for both revisions.
 
 **Base revision, history of this closure.** `make-1` (`runs/make-1.rst`),
 the base rebuilt by `make finish` from an empty build folder on 40a2cf4 in
@@ -146,7 +140,7 @@ its sign-off timing is its flat timing.
 | SRAM clock skew at SS (project's check) | 60 ps | `eco-20` 31.3 ps; `trim-eco-1` 157.0 ps (open, tree built before the SRAM window) | own checks on `eco-20`, 7ed0dff; 2998dd8 |
 | clock-pin slew at TT (project's check) | 60 ps | `eco-20` 58.3 ps; `trim-eco-1` 57.7 ps | own checks on `eco-20`, 7ed0dff; 2998dd8 |
 | pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | pass | `pins-3` (`eco-11` against `trim-eco-1`), 2998dd8 |
-| hold buffers | a few hundred | base `eco-20`: 618 after the tree, 701 on global routes and 22 in its ECO rounds (1,341; open) | `cts-16`, `grepair-12`, `eco-18`, `eco-20` |
+| hold buffers | a few hundred | base `eco-20`: 618 after the tree, 701 on global routes and 137 in its ECO rounds (1,456; open) | `hold-buffers-2` on `make-3`'s databases, db58601 |
 | detailed routing | clean | base: 0 violations (`droute-7`, 28 min of routing at 8 threads, 22.4 GB; `eco-20`); trimmed: 30 violations after 20 iterations (open) | `droute-7`, 40a2cf4; `eco-20`, 7ed0dff; `trim-droute-2` |
 | SLVT share | at most 32% of cells | 4.96% (base, `eco-20`), 4.81% (trimmed) | own checks on `eco-20`, 7ed0dff; 2998dd8 |
 | utilization, base outline | 50% | 49.86% from the netlist, 52.10% with taps | `eco-20` layout figures, 7ed0dff |
@@ -156,10 +150,11 @@ its sign-off timing is its flat timing.
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- Base sign-off by `make signoff` in one piece. `make finish` at db58601
-  rebuilds the signed-off layout (`make-3`) from the stages that `make-1`
-  built; `make signoff` from a clean checkout, for both revisions, has not
-  run in one piece, and no sign-off run has read `make-3`'s own files.
+- Base sign-off by `make signoff` in one piece. `make signoff-revision`
+  signed off `make`'s own build folder at d7e9a24 with its views and own
+  checks (`signoff-12`), but its stages were built by `make-1`, `make-3` and
+  `base-grepair-1`; `make signoff` from an empty build folder, for both
+  revisions, has not run in one piece.
 - Trimmed revision's detailed route: 30 violations on M6 at bank 3's
   deadline SRAM pin edge (`trim-droute-2`). Tried and not kept: M6 held
   back at the 16 pin edges (`trim-route-7`, `trim-route-8`) or at that
@@ -177,8 +172,12 @@ Open items, each also in `signoff/pending` where a check judges it:
   `make` rebuilt its detailed route clean with it (`trim-make-1`). The ECO rounds, finish,
   sign-off run, views and pin comparison on the current layouts remain, and
   with them release 1.0.
-- Hold buffers: 1,341 in `eco-20`, where a balanced tree should need a few
-  hundred; most come in the tree stage (618) and on global routes (701).
+- Hold buffers: 1,456 in `eco-20`, where a balanced tree should need a few
+  hundred: 618 in the tree stage, 701 on global routes and 118 and 19 in the
+  routed ECO rounds, counted in each stage's database (`hold-buffers-2`,
+  `runs/hold-buffers-2.rst`); the first ECO round's `RSZ-0032` line reports
+  6 of its 118, its repair's count having started again midway, which is
+  where the earlier figure of 1,341 came from.
   Of the 944 chains of hold buffers in its final database, 215 start at
   input ports, which get 10 ps more hold margin, and 552 at a register's
   output, 350 of whose ends are scan inputs of the next register in the
@@ -232,10 +231,6 @@ Open items, each also in `signoff/pending` where a check judges it:
   revision's global route without the fold, since the trimmed revision's
   `make` run had already passed that stage when the fold came up; it waits
   for the next change that reruns both revisions' repairs anyway.
-- Hand-off views of the signed-off base (`eco-20`) were written by
-  `views.tcl` and `pins.tcl` in sessions of their own with the stage's
-  environment, not by `make views`, which builds them from `make`'s own
-  layout.
 
 ## Building
 
