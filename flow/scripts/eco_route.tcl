@@ -81,7 +81,15 @@ switch $::env(FLOW_ECO_WIRES) {
             error "[dict size $listed] nets of the route list are not in the design: [dict keys $listed]"
         }
         puts "flow: guides taken off $unguided nets that keep their wires; wires taken off $unwired listed nets that still had them"
-        set limit {}
+        # The route stops after 20 iterations, as the whole route does. Where
+        # it left violations, their count was lowest by the 18th iteration and
+        # rose in the later ones, which rip up more of the fixed wiring round
+        # them: make-3's first try fell to 1 by the 4th iteration and ended at
+        # 57 after the 45th; the trimmed revision's (trim-make-2) fell to 12
+        # by the 18th and ended at 369 violations on 172 nets after the 56th,
+        # 45 minutes in. A try that stops early hands eco.tcl the nets of
+        # fewer violations for the next try.
+        set limit {-droute_end_iter 20}
     }
     all {
         set taken 0
