@@ -86,14 +86,32 @@ ci:
 	$(MAKE) model function formal
 	$(MAKE) place check-floorplan early FLOW_PLACE_MODE=quick
 
-# Full sign-off of both revisions, the base first, then the trimmed
-# revision and its pins against the base's
-# The trimmed revision is still built and judged when the base misses, so one
-# run lists the misses of both, and the target then fails.
+# Full sign-off of both revisions, side by side
+# The base's stages up to its clock tree come first, since the trimmed
+# revision stitches its scan chains in that tree's order. Then both revisions
+# build and are judged at once, each writing to its own log, their routes
+# taking turns (flow.mk), and each sign-off run with SIGNOFF_PAIR_JOBS jobs;
+# the pins of both are compared last. A revision that misses does not stop
+# the other, so one run lists the misses of both, and the target then fails.
+SIGNOFF_PAIR_JOBS ?= 4
+SIGNOFF_LOGS      ?= build/signoff_logs
+
 signoff:
-	status=0; \
-	$(MAKE) signoff-revision FLOW_REVISION=base FLOW_BUILD=$(FLOW_BASE_BUILD) || status=1; \
-	$(MAKE) signoff-trim || status=1; \
+	$(MAKE) cts FLOW_REVISION=base FLOW_BUILD=$(FLOW_BASE_BUILD)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: both revisions side by side, logs in $(SIGNOFF_LOGS)/base.log and $(SIGNOFF_LOGS)/trim.log"
+	@status=0; \
+	$(MAKE) signoff-revision FLOW_REVISION=base FLOW_BUILD=$(FLOW_BASE_BUILD) SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
+		> $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	$(MAKE) signoff-revision FLOW_REVISION=trim FLOW_BUILD=$(FLOW_TRIM_BUILD) FLOW_BASE_BUILT=1 SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
+		> $(SIGNOFF_LOGS)/trim.log 2>&1 & trim=$$!; \
+	wait $$base || { status=1; echo "signoff: the base revision's build or checks failed"; }; \
+	wait $$trim || { status=1; echo "signoff: the trimmed revision's build or checks failed"; }; \
+	for revision in base trim; do \
+		echo "signoff: $$revision"; \
+		grep -E '^SIGNOFF |^(scan_shift|reset_xsim|layout_figures): (PASS|FAIL)|^make.*Error' $(SIGNOFF_LOGS)/$$revision.log; \
+	done; \
+	$(MAKE) compare-pins || status=1; \
 	exit $$status
 
 # The trimmed revision alone, then its pins against the base's

@@ -64,6 +64,11 @@ eco2: $(FLOW_BUILD)/9_eco.odb
 flow-sign:
 
 # Synthesis
+# With FLOW_BASE_BUILT=1 (make signoff, which builds the base's clock tree
+# first and then both revisions side by side) the trimmed revision takes the
+# base's netlist and clock tree database as they are, so that two make runs
+# never sign or build the same base stage at once.
+ifneq ($(FLOW_REVISION)$(FLOW_BASE_BUILT),trim1)
 $(flow_synth_build)/synth.sig: flow-sign
 	$(call flow_sign,$(flow_rtl) flow/config.mk flow/scripts/synth.tcl $(flow_sdc),$(flow_dont_use))
 
@@ -71,6 +76,7 @@ $(flow_netlist): $(flow_synth_build)/synth.sig
 	$(flow_orfs) clean_synth
 	$(flow_orfs) synth
 	cp $(flow_results)/1_2_yosys.v $@
+endif
 
 # Floorplan
 $(FLOW_BUILD)/floorplan.sig: $(flow_netlist) flow-sign
@@ -92,8 +98,10 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.sig
 ifeq ($(FLOW_REVISION),trim)
 flow_scan_order := $(FLOW_BASE_BUILD)/5_cts.odb
 
+ifneq ($(FLOW_BASE_BUILT),1)
 $(flow_scan_order): flow-sign
 	$(MAKE) cts FLOW_REVISION=base FLOW_BUILD=$(FLOW_BASE_BUILD)
+endif
 endif
 
 $(FLOW_BUILD)/place.sig: $(FLOW_BUILD)/3_pdn.odb $(flow_scan_order) flow-sign
@@ -123,26 +131,35 @@ $(FLOW_BUILD)/grepair.sig: $(FLOW_BUILD)/6_1_route.odb flow-sign
 $(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/grepair.sig
 	$(flow_openroad) -log $(FLOW_BUILD)/6_groute.log flow/scripts/grepair.tcl
 
+# Routes, one at a time
+# The detailed router takes 20 to 23 GB whatever its thread count or the
+# number of nets it routes (router-memory-1), so two routes do not fit this
+# 47 GB machine side by side. With both revisions building at once (make
+# signoff), the detailed route and the routed ECO rounds take turns through
+# one lock file; the stages' results do not depend on it.
+FLOW_ROUTE_LOCK ?= build/route.lock
+flow_route_turn = mkdir -p $(dir $(FLOW_ROUTE_LOCK)) && flock $(FLOW_ROUTE_LOCK) env
+
 # Detailed routing
 $(FLOW_BUILD)/droute.sig: $(FLOW_BUILD)/6_groute.odb flow-sign
 	$(call flow_sign,$(FLOW_BUILD)/6_groute.odb $(flow_setup) flow/scripts/fill.tcl flow/scripts/droute.tcl)
 
 $(FLOW_BUILD)/7_droute.odb: $(FLOW_BUILD)/droute.sig
-	$(flow_openroad) -log $(FLOW_BUILD)/7_droute.log flow/scripts/droute.tcl
+	$(flow_route_turn) $(flow_openroad) -log $(FLOW_BUILD)/7_droute.log flow/scripts/droute.tcl
 
 # Repairs on the routed database
 $(FLOW_BUILD)/eco.sig: $(FLOW_BUILD)/7_droute.odb flow-sign
 	$(call flow_sign,$(FLOW_BUILD)/7_droute.odb $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/wire_check.tcl flow/scripts/eco.tcl flow/scripts/slew_split.tcl flow/scripts/clock_tree.tcl,$(flow_dont_use))
 
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/eco.sig
-	FLOW_ECO_ROUND=1 FLOW_ECO_ROUTE=all $(flow_openroad) -log $(FLOW_BUILD)/8_eco.log flow/scripts/eco.tcl
+	$(flow_route_turn) FLOW_ECO_ROUND=1 FLOW_ECO_ROUTE=all $(flow_openroad) -log $(FLOW_BUILD)/8_eco.log flow/scripts/eco.tcl
 
 # A second round on what the first round's whole route left
 $(FLOW_BUILD)/eco2.sig: $(FLOW_BUILD)/8_eco.odb flow-sign
 	$(call flow_sign,$(FLOW_BUILD)/8_eco.odb $(flow_sdc) $(flow_setup) flow/scripts/fill.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/wire_check.tcl flow/scripts/eco.tcl flow/scripts/slew_split.tcl flow/scripts/clock_tree.tcl $(wildcard flow/eco_reroute_$(FLOW_REVISION).txt),$(flow_dont_use))
 
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/eco2.sig
-	FLOW_ECO_ROUND=2 $(flow_openroad) -log $(FLOW_BUILD)/9_eco.log flow/scripts/eco.tcl
+	$(flow_route_turn) FLOW_ECO_ROUND=2 $(flow_openroad) -log $(FLOW_BUILD)/9_eco.log flow/scripts/eco.tcl
 
 # Floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_BUILD)/4_place.odb

@@ -48,8 +48,13 @@ finishing stage, whose final DEF and netlist equal `eco-20`'s line for
 line, and `base-grepair-1` (`runs/base-grepair-1.rst`) ran the repairs on
 global routes again with the script of 86d4c83, whose new global route is
 for the trimmed revision alone: its database equals `make-1`'s byte for
-byte, so no later stage changed. What has not run is one `make signoff` from
-an empty build folder. No release has been made: `signoff run --release`
+byte, so no later stage changed. Since 3ab8656 the route of a routed ECO
+round's changed nets stops after 20 iterations (`trim-make-2`,
+`runs/trim-make-2.rst`); `eco_route.tcl` enters both rounds' checksums, so
+`make` would now run the base's two routed ECO rounds, finishing stage and
+sign-off again, which has not been done: the base's sign-off stands for the
+flow of d7e9a24. What has not run either is one `make signoff` from an
+empty build folder. No release has been made: `signoff run --release`
 waits for both revisions.
 
 **Base revision, history of this closure.** `make-1` (`runs/make-1.rst`),
@@ -186,14 +191,20 @@ Open items, each also in `signoff/pending` where a check judges it:
   neighbours on different clock leaves see the leaves' skew; stitching
   them by leaf after the tree is not tried.
 - Flow time. At 8 threads the base takes 3 h 8 min from synthesis to GDS
-  and its sign-off run 46 min (`make-1`, `signoff-11`), so both revisions
-  one after the other take about 8 h. Detailed routing and each routed ECO
-  round's route take 20 to 23 GB each, so two of them cannot run side by
-  side on this 47 GB machine. What drives the router's memory is not found
-  (`runs/droute-mem.rst`); it follows neither the thread count (19.4 GB at
-  4 threads against 19.9 GB at 8 at the same point of one route,
-  `router-memory-1`, `runs/router-memory-1.rst`) nor the number of nets
-  routed.
+  (`make-1`), about 2 h of it in detailed routing and the routed ECO rounds,
+  and its views, sign-off run and own checks 1 h 5 min at 4 jobs
+  (`signoff-12`), so both revisions one after the other would take about
+  8.5 h. Detailed routing and each routed ECO round's route take 20 to 23
+  GB each, so two of them cannot run side by side on this 47 GB machine.
+  What drives the router's memory is not found (`runs/droute-mem.rst`); it
+  follows neither the thread count (19.4 GB at 4 threads against 19.9 GB at
+  8 at the same point of one route, `router-memory-1`,
+  `runs/router-memory-1.rst`) nor the number of nets routed. `make signoff`
+  therefore builds both revisions side by side once the base's
+  clock tree stands, their routes taking turns through a lock file: by the
+  stage times above that comes to about 6.3 h (the trimmed revision's routes
+  waiting for the base's, the base's sign-off run beside them). It has not
+  run in one piece yet.
 - Slew along the SRAM row. In the trimmed revision the worst slew pins sit
   on nets of placement-stage repair buffers that run from channel to
   channel across SRAMs, where only M5 to M7 are free; the ECO's repair
@@ -250,7 +261,7 @@ platform folder; nothing of the kit is copied here.
 | `make cts`, `make groute`, `make grepair`, `make droute`, `make eco`, `make eco2` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, then two rounds of repairs on the routed database: the first routes every net again, the second only the nets it changes (of every net if that stops on DRT-1231) |
 | `make finish` | fill, final database, netlists, SDC and GDS, from the second routed ECO round's database |
 | `make views` | the hand-off views of both revisions: routed database, GDS, abstract, timing models and parasitics of both corners, netlist, SDC of both modes, pin placement |
-| `make signoff` | both revisions, the base first: everything to GDS, a whole `signoff run` in both modes and corners, then the scan shift, four-state reset and layout checks, and last `make compare-pins` |
+| `make signoff` | both revisions: the base up to its clock tree, then both side by side (logs in `build/signoff_logs`), each to GDS with its views, a whole `signoff run` in both modes and corners and the scan shift, four-state reset and layout checks, their detailed routes and routed ECO rounds taking turns through a lock file; last `make compare-pins` |
 | `make signoff-trim` | the trimmed revision's part of `make signoff` alone, with `make compare-pins` |
 | `make compare-pins` | the trimmed revision's pins against the base's, on both final databases |
 | `make own-checks` | the scan shift, four-state reset and layout checks alone, on `build/flow/final.odb` |
