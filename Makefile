@@ -135,6 +135,9 @@ clean:
 	rm -rf build/flow build/trim build/signoff
 
 # Scaled-down layout pictures of the placed and the final design
+# The trimmed revision's carry the prefix trim-.
+picture_prefix := $(if $(filter trim,$(FLOW_REVISION)),trim-)
+
 picture: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/final.odb
-	convert $(FLOW_BUILD)/place.png -resize 1000x runs/place.png
-	convert $(FLOW_BUILD)/final.png -resize 1000x runs/final.png
+	convert $(FLOW_BUILD)/place.png -resize 1000x runs/$(picture_prefix)place.png
+	convert $(FLOW_BUILD)/final.png -resize 1000x runs/$(picture_prefix)final.png
