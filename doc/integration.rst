@@ -364,8 +364,8 @@ um against 500.364 x 112.860 um for the base.
 its edge, layer and place in both. It fails on any north, east or west pin
 that differs, on any south pin that is out of order, spaced differently or
 moved in x, and on any supply strap that differs. ``make signoff`` builds
-and signs off the base revision, then the trimmed revision, and then runs the
-pin comparison. The trimmed revision has its own sign-off configuration,
+and signs off both revisions side by side, once the base revision's clock
+tree stands, and then runs the pin comparison. The trimmed revision has its own sign-off configuration,
 ``ganymede_pto_trim``, at the same limits as the base, and it compares the
 trimmed revision's logic with the base's final netlist, where only buffers,
 sizes and cloned clock gates may differ. ``make signoff-trim`` repeats the

@@ -5,10 +5,13 @@ CHECKS_THREADS ?= 3
 OPENROAD       ?= openroad
 
 # Judge the trimmed revision at its own utilization, on the base's netlist
+# A make that runs these checks from a base-revision make (make signoff,
+# make signoff-trim) finds LAYOUT_UTILIZATION and LAYOUT_NETLIST exported
+# empty by its parent, which ?= would keep, so an empty value counts as unset.
 ifeq ($(FLOW_REVISION),trim)
 CHECKS_BUILD       ?= build/checks_trim
-LAYOUT_UTILIZATION ?= 56
-LAYOUT_NETLIST     ?= $(flow_netlist)
+LAYOUT_UTILIZATION := $(or $(LAYOUT_UTILIZATION),56)
+LAYOUT_NETLIST     := $(or $(LAYOUT_NETLIST),$(flow_netlist))
 else
 CHECKS_BUILD       ?= build/checks
 endif

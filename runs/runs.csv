@@ -119,3 +119,5 @@ base-grepair-1,2026-12-28,0f10588 (flow d7e9a24),make grepair (base revision) on
 signoff-12,2026-12-28,0f10588 (flow d7e9a24),make signoff-revision (base revision) on make's build folder: views; signoff run -j 4; own checks,+9.2,,+3.4 (FF),0,clean,16449,108665,SIGNOFF PASS 29 checks (record 30 of 30); scan shift; reset and layout figures pass; 1 h 5 min; 14.5 GB
 trim-make-2,2026-12-28,0f10588 (flow d7e9a24),make finish (trimmed revision) from trim-make-1's detailed route: both routed ECO rounds (8 threads),-11.9 (extracted; after the first round),,+2.2 (extracted; after the first round),,0 after the first round's whole route; 369 after try 1 of the second round,,,first round 668 cells and 1270 nets; 108 slew pins after it; second round stopped in its route's try 2 at 16 violations; try 1 took 45 min and its count was lowest (12) at the 18th iteration
 trim-make-3,2026-12-28,0f10588 (flow 3ab8656),make finish (trimmed revision) from trim-make-1's detailed route: both routed ECO rounds with the route of the changed nets capped at 20 iterations; finishing stage (8 threads),-3.7 (extracted; cmd_rsp_conn[5]),-3.7,+3.2 (extracted),,0,,110680,first round byte for byte trim-make-2's; second round 149 cells and 283 nets; its route left 20 violations after try 1 and 0 after try 2 (301 nets); 0 slew pins; 1 h 35 min; 23.2 GB
+trim-signoff-3,2026-12-28,0f10588 (flow 3ab8656; trim-make-3's layout),signoff run of the trimmed revision with --record (-j 8); own checks and pin comparison beside it (trim-own-3),+3.3 (outputs +4.2),,+3.2 (FF),0,clean,16605,110680,SIGNOFF PASS 29 checks (record written); scan shift and reset pass; layout figures miss ring_clk clock-pin slew 65.0 ps at TT (one tree pin); pins pass; 26.5 min; 15.0 GB
+trim-signoff-4,2026-12-28,0f10588 (flow 13ab1cc; trim-make-3's layout),make signoff-trim (-j 8),+3.3 (outputs +4.2),,+3.2 (FF),0,clean,16605,110680,SIGNOFF PASS 30 checks (record 30 of 30); layout figures judged utilization at the base's 48 to 52% through the nested make (fixed in checks.mk) and miss ring_clk slew; pins pass; 30 min

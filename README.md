@@ -14,11 +14,11 @@ by `signoff-11`: `make-2`'s first routed ECO round and the second round of
 7ed0dff, as written by `flow/scripts/finish.tcl` without supply nets and
 fill and scaled down as `make picture` does: the 16 bank SRAMs in one row
 and the wheel's two SRAMs in the centre gap.
-`runs/place.png` shows the placed design of `place-10` (`make-1`), `runs/trim-place.png`
-the placed trimmed revision (`trim-place-3`), and `runs/trim-final.png` the
-trimmed revision after its routed ECO (`trim-eco-1` on `trim-droute-1`,
-stage scripts of 30c7de1 and `eco.tcl` of bb02b8f), judged by
-`trim-signoff-1`:
+`runs/place.png` shows the placed design of `place-10` (`make-1`),
+`runs/trim-place.png` the placed trimmed revision (`trim-place-4`, the
+placement that its signed-off layout grew from), and `runs/trim-final.png`
+the trimmed revision's routed design of `trim-make-3`, signed off by
+`trim-signoff-3`:
 
 ![Routed trimmed revision](runs/trim-final.png)
 
@@ -67,64 +67,52 @@ DRT-1231 routes the stopped pin's net again with the changed nets;
 the setup repair 5 ps of margin; 7ed0dff handles violations left by the
 route of the changed nets, as above.
 
-**Trimmed revision.** `ganymede_pto_trim` had its first whole sign-off run,
-`trim-signoff-1`, on the routed ECO of `trim-droute-1` (`trim-eco-1`,
-`runs/trim-eco-1.rst`): SIGNOFF FAIL, 27 checks passed, among them the
-`[frozen]` comparison of its logic with the base's final netlist,
-equivalence, LVS, DRC, IR drop, clocks, gate-level simulation and mutants;
-hold is met. It failed on setup (-24.8 ps, 12 endpoints), on output setup
-(-24.2 ps at `cmd_rsp_conn[3]` and two more ports), on slew (98 pins at SS
-up to 0.763 ns), and on `record`. Its misses have rows in
-`signoff/pending`. Its scan shift and four-state reset checks pass; its
-layout figures fail on insertion (409.0 ps at SS) and SRAM skew (157.0 ps).
-Its hand-off views were built from that layout; the pin comparison against
-`eco-11` passes. Built again by `make` on `make-1`'s chains, it reached
-setup -21.8 ps and hold +5.0 ps on global routes (`trim-route-6`), but its
-detailed route stopped at 30 violations after 20 iterations
-(`trim-droute-2`). They lie on M6 within 3.5 um of bank 3's deadline SRAM
-pin edge, where east-west routes fill M6 over the SRAM nearly track for
-track and the M5 jogs down to the M4 pins cut those tracks
-(`runs/trim-route-7.rst`, `runs/trim-droute-2-hotspot.png`). Holding back
-half of M6 over the 16 SRAM pin edges overflowed the global route (454
-overflows after 50 iterations, `trim-route-7`), and holding back 30% left
-505 (`trim-route-8`), so neither was kept; a
-continuation of the detailed route with the router's whole schedule made no
-progress in two iterations of 5.75 min each and was stopped
-(`trim-droute-3`). Routing again only the 38 nets of the violations, or
-the 240 nets within 2 um of them, on their own guides with every other net
-held did not clear the spot either: the counts settled at 20 to 56 and 21
-(`trim-reroute-1`, `trim-reroute-2`, `runs/trim-reroute-1.rst`), and the
-spot's crowding made each of the router's iterations there run on one
-thread. Holding back 40% of M6 in the one column at that edge overflowed the
-whole global route (427 overflows, `trim-route-9`), so the trimmed outline's
-global route closes only without any such change. The cause found
-(`trim-grepair-1`, `runs/trim-grepair-1.rst`): the repairs on global
-routes route their nets against more room than the global route allowed,
-and add about 2,000 M6 crossings of the macro row, up to 93 per 6 um at
-that edge where the global route had left 64; routed in the session of a
-whole global route, with its congestion and M4 and M6 holding back 20% as
-in the global-route stage, the same repairs' nets detour and setup falls to
--273.6 ps. The nets there belong to
-the command unit's answer multiplexer and to the wheel, whose gates the
-placer put in bank 2's channel, and to a ring input register placed 200 um
-from its port. The remedy: the trimmed revision's repair session first
-routes the whole design globally, with M4 and M6 holding back 10% instead of
-the global-route stage's 20%, so that the repairs' routes see that
-congestion. In a scratch run the repairs then ended at setup -17.0 ps and
-hold +5.0 ps, no SRAM edge carried more than 67 M6 guides per 6 um
-(`trim-grepair-2`), and the detailed route ended with 0 violations after 7
-iterations in 32 minutes (`trim-droute-5`, `runs/trim-droute-5.rst`). That
-change is in `grepair.tcl` since 86d4c83. `make finish` at 86d4c83
-(`trim-make-1`, `runs/trim-make-1.rst`) rebuilt the repairs and the
-detailed route with it, byte for byte equal to the scratch runs' databases,
-with 0 violations; on its own extraction the route stands at setup
--62.4 ps, hold -24.3 ps and 70 slew pins before the routed ECO rounds,
-which were running at the stop. The ECO rounds, finishing stage and
-sign-off run of the trimmed revision have not run to their end on this
-route.
+**The trimmed revision `ganymede_pto_trim` gives SIGNOFF PASS** on
+`make`'s own layout: `trim-signoff-3` (`runs/trim-signoff-3.rst`), run with
+`--record` on the layout of `trim-make-3` (`make finish
+FLOW_REVISION=trim` with the flow of 3ab8656, `runs/trim-make-3.rst`),
+passed all 29 checks that apply, among them the `[frozen]` comparison of its
+logic with the base's netlist (0 changes), equivalence, setup (+3.3 ps,
+outputs +4.2 ps), hold (+3.2 ps at FF), slew (0 pins), DRC, LVS, routing,
+IR drop, clocks, gate-level simulation and mutants. Its scan shift and
+four-state reset checks pass and its pins match the base's (`compare_pins`);
+its layout figures miss on one: the ring_clk clock-pin slew at TT, 65.0 ps
+at the input of one branch buffer against 60 ps, where sign-off, which
+takes the register clock pins, reads 46.5 ps. That pin sits 80 um from its
+trunk driver on a 140 um net of 2.3 kOhm that the tree stage's 90 um
+repeater spacing allows, and read 64.6 ps already on the detailed route;
+it has a row in `signoff/pending`. `trim-signoff-4`
+(`runs/trim-signoff-4.rst`) ran the same layout through `make
+signoff-trim`: SIGNOFF PASS with `record` compared (30 checks). Its layout
+figures judged the utilization against the base's 48 to 52%, since the
+nested make kept the limits that its base-revision parent had exported
+empty; `flow/checks.mk` now treats an empty limit as unset, and the figure
+then passes at 56.15% against 54 to 58%.
 
-`runs/signoff.csv` holds the figures of `signoff-11`. The block is flat, so
-its sign-off timing is its flat timing.
+**Trimmed revision, history of this closure.** `trim-signoff-1` (on
+`trim-eco-1`, 2998dd8) failed on setup (-24.8 ps), output setup (-24.2 ps),
+slew (98 pins) and `record`. Built again by `make` on `make-1`'s chains,
+the detailed route stopped at 30 violations on M6 at bank 3's deadline SRAM
+pin edge (`trim-droute-2`). Tried and not kept there: M6 held back at the
+16 pin edges or at that edge alone (`trim-route-7` to `trim-route-9`, all
+overflowing the global route), the router's whole schedule again
+(`trim-droute-3`), and the nets of the violations, or all 240 nets within
+2 um of them, routed again on their own guides (`trim-reroute-1`,
+`trim-reroute-2`). The cause (`trim-grepair-1`): the repairs on global
+routes routed their nets against more room than the global route allowed,
+about 2,000 more M6 crossings of the macro row. Since 86d4c83 the trimmed
+revision's repair session first routes the whole design globally, M4 and M6
+holding back 10%, and its detailed route ends clean (`trim-droute-5`,
+`trim-make-1`). Its second routed ECO round then stopped making progress in
+the route of its changed nets, which ran the router's whole schedule: 12
+violations at the 18th iteration and 369 on 172 nets after the 56th, 45
+minutes in (`trim-make-2`, stopped). Since 3ab8656 that route stops after
+20 iterations and hands the nets of its violations to the next try; in
+`trim-make-3` the second try ended clean.
+
+`runs/signoff.csv` holds the figures of `signoff-11` (base) and
+`trim-signoff-3` (trimmed revision). The block is flat, so its sign-off
+timing is its flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -135,48 +123,41 @@ its sign-off timing is its flat timing.
 | line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
 | mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
-| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base +9.2 ps (outputs +36.4 ps); trimmed -24.8 ps, 12 endpoints, and -24.2 ps at 3 outputs (open) | `signoff-11` on `eco-20`, 7ed0dff; `trim-signoff-1`, 2998dd8 |
-| routed hold, func and shift | met | base +3.4 ps at FF, +7.2 ps at TT, +10.4 ps at SS; met at every corner in the trimmed revision | `signoff-11`, 7ed0dff; `trim-signoff-1`, 2998dd8 |
-| port skew, clock-pin slew at TT (sign-off) | 62.5 ps, 60 ps | base 14.0 ps (clk, SS), 43.7 ps; pass on `trim-eco-1` | `signoff-11`; `trim-signoff-1` |
-| slew, capacitance, fanout | Liberty and SDC limits | base 0 pins over, worst slew 0.3068 ns at FF against 0.32 ns; trimmed 98 pins, up to 0.763 ns (open) | `signoff-11` on `eco-20`; `trim-signoff-1` |
-| DRC, LVS, IR drop | clean, clean, 2% a rail | clean, clean, 1.58% (VDD) and 1.49% (VSS) on the base; clean, clean, pass on the trimmed revision | `signoff-11`; `trim-signoff-1` |
-| power | reported | 87.49 mW (base), 87.4 mW (trimmed) at TT on the workload | `signoff-11`; `trim-signoff-1` |
-| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | `eco-20`: 340.3 to 377.4 ps, 37.1 ps; `trim-eco-1`: 352.0 to 409.0 ps (open), 57.0 ps | own checks on `eco-20`, 7ed0dff; `make layout-figures`, 2998dd8 |
-| SRAM clock skew at SS (project's check) | 60 ps | `eco-20` 31.3 ps; `trim-eco-1` 157.0 ps (open, tree built before the SRAM window) | own checks on `eco-20`, 7ed0dff; 2998dd8 |
-| clock-pin slew at TT (project's check) | 60 ps | `eco-20` 58.3 ps; `trim-eco-1` 57.7 ps | own checks on `eco-20`, 7ed0dff; 2998dd8 |
-| pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | pass | `pins-3` (`eco-11` against `trim-eco-1`), 2998dd8 |
+| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base +9.2 ps (outputs +36.4 ps); trimmed +3.3 ps (outputs +4.2 ps) | `signoff-11` and `signoff-12` on `eco-20`, 7ed0dff and d7e9a24; `trim-signoff-3` on `trim-make-3`, 3ab8656 |
+| routed hold, func and shift | met | base +3.4 ps at FF, +7.2 ps at TT, +10.4 ps at SS; trimmed +3.2 ps at FF, +10.2 ps at TT, +15.4 ps at SS | `signoff-11`, `signoff-12`; `trim-signoff-3` |
+| port skew, clock-pin slew at TT (sign-off, register clock pins) | 62.5 ps, 60 ps | base 14.0 ps (clk, SS), 43.7 ps; trimmed 16.4 ps, 46.5 ps | `signoff-11`, `signoff-12`; `trim-signoff-3` |
+| slew, capacitance, fanout | Liberty and SDC limits | base 0 pins over, worst slew 0.3068 ns at FF against 0.32 ns; trimmed 0 pins over, worst 0.316 ns at FF | `signoff-11`, `signoff-12`; `trim-signoff-3` |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | clean, clean, 1.58% (VDD) and 1.49% (VSS) on the base; clean, clean, 1.65% and 1.56% on the trimmed revision | `signoff-11`, `signoff-12`; `trim-signoff-3` |
+| power | reported | 87.49 mW (base), 87.87 mW (trimmed) at TT on the workload | `signoff-11`, `signoff-12`; `trim-signoff-3` |
+| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | `eco-20`: 340.3 to 377.4 ps, 37.1 ps; `trim-make-3`: 329.5 to 386.1 ps, 56.6 ps | own checks of `signoff-12`, d7e9a24; `trim-own-3`, 3ab8656 |
+| SRAM clock skew at SS (project's check) | 60 ps | `eco-20` 31.3 ps; `trim-make-3` 51.6 ps | own checks of `signoff-12`; `trim-own-3` |
+| clock-pin slew at TT, every tree pin (project's check) | 60 ps | `eco-20` 58.3 ps (clk), 55.5 ps (ring_clk); `trim-make-3` 58.3 ps (clk), 65.0 ps (ring_clk, one branch buffer's input; open) | own checks of `signoff-12`; `trim-own-3` |
+| pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | pass | `trim-own-3` (`make compare-pins`, `eco-20` against `trim-make-3`), 3ab8656 |
 | hold buffers | a few hundred | base `eco-20`: 618 after the tree, 701 on global routes and 137 in its ECO rounds (1,456; open) | `hold-buffers-2` on `make-3`'s databases, db58601 |
-| detailed routing | clean | base: 0 violations (`droute-7`, 28 min of routing at 8 threads, 22.4 GB; `eco-20`); trimmed: 30 violations after 20 iterations (open) | `droute-7`, 40a2cf4; `eco-20`, 7ed0dff; `trim-droute-2` |
-| SLVT share | at most 32% of cells | 4.96% (base, `eco-20`), 4.81% (trimmed) | own checks on `eco-20`, 7ed0dff; 2998dd8 |
+| detailed routing | clean | base: 0 violations (`droute-7`, 28 min of routing at 8 threads, 22.4 GB; `eco-20`); trimmed: 0 violations (`trim-make-1`, 31 min of routing; `trim-make-3`) | `droute-7`, 40a2cf4; `eco-20`, 7ed0dff; `trim-make-1`, 86d4c83; `trim-make-3`, 3ab8656 |
+| SLVT share | at most 32% of cells | 4.96% (base, `eco-20`), 4.87% (trimmed, `trim-make-3`) | own checks of `signoff-12`; `trim-own-3` |
 | utilization, base outline | 50% | 49.86% from the netlist, 52.10% with taps | `eco-20` layout figures, 7ed0dff |
 | outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | `signoff-2`, a52d2c8 |
-| trimmed outline | 56% | 56.15%, core 496.0 x 96.4 um, die 500.364 x 100.956 um | `trim-eco-1` layout figures, 2998dd8 |
+| trimmed outline | 56% | 56.15%, core 496.0 x 96.4 um, die 500.364 x 100.956 um (50,515 um2) | `trim-own-3` layout figures, `trim-signoff-3`, 3ab8656 |
 | cells | about 100,000, at most 150,000 | 108,665 cells routed, fill and taps aside (layout figures' count) | `eco-20`, 7ed0dff |
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- Base sign-off by `make signoff` in one piece. `make signoff-revision`
-  signed off `make`'s own build folder at d7e9a24 with its views and own
-  checks (`signoff-12`), but its stages were built by `make-1`, `make-3` and
-  `base-grepair-1`; `make signoff` from an empty build folder, for both
-  revisions, has not run in one piece.
-- Trimmed revision's detailed route: 30 violations on M6 at bank 3's
-  deadline SRAM pin edge (`trim-droute-2`). Tried and not kept: M6 held
-  back at the 16 pin edges (`trim-route-7`, `trim-route-8`) or at that
-  edge alone (`trim-route-9`), all overflowing the global route; the
-  router's whole schedule on its database (`trim-droute-3`); the nets of
-  the violations, or all nets within 2 um, routed again on their guides
-  (`trim-reroute-1`, `trim-reroute-2`). The cause lies before the detailed
-  route: the repairs on global routes route their nets against more room
-  than the global route allowed, and the answer multiplexer's and the wheel's gates sit in
-  bank 2's channel, so their nets cross two SRAMs on M6 (`trim-grepair-1`).
-  With a global route of the whole design in the repair session (M4 and M6
-  holding back 10%), the repairs' routes spread and the detailed route of
-  the result ended at 0 violations in scratch runs (`trim-grepair-2`,
-  `trim-droute-5`); `grepair.tcl` does so for the trimmed revision, and
-  `make` rebuilt its detailed route clean with it (`trim-make-1`). The ECO rounds, finish,
-  sign-off run, views and pin comparison on the current layouts remain, and
-  with them release 1.0.
+- Both revisions by `make signoff` in one piece, and release 1.0. The base
+  is signed off on `make`'s own build folder at the flow of d7e9a24
+  (`signoff-12`), whose stages `make-1`, `make-3` and `base-grepair-1`
+  built; the routed ECO's capped route of 3ab8656 means that `make` would
+  now run its two routed ECO rounds again, which has not run. The trimmed
+  revision is signed off on the layout that `make finish` built at 3ab8656
+  (`trim-signoff-3`, `trim-signoff-4`). `make signoff` from an empty build
+  folder, for both revisions, has not run in one piece, so `signoff run
+  --release` has not been run and release 1.0 is not made.
+- Trimmed revision's layout figures: the ring_clk clock-pin slew at TT
+  misses at one tree pin (65.0 ps against 60 ps, `trim-own-3`), the input of
+  a branch buffer 80 um from its trunk driver on a net of 2.3 kOhm; the tree
+  stage places its repeaters up to 90 um apart. Register clock pins read
+  46.5 ps (`trim-signoff-3`). Not tried: a tighter repeater spacing on the
+  trunk, which reruns both revisions from the tree stage.
 - Hold buffers: 1,456 in `eco-20`, where a balanced tree should need a few
   hundred: 618 in the tree stage, 701 on global routes and 118 and 19 in the
   routed ECO rounds, counted in each stage's database (`hold-buffers-2`,
@@ -205,23 +186,24 @@ Open items, each also in `signoff/pending` where a check judges it:
   stage times above that comes to about 6.3 h (the trimmed revision's routes
   waiting for the base's, the base's sign-off run beside them). It has not
   run in one piece yet.
-- Slew along the SRAM row. In the trimmed revision the worst slew pins sit
-  on nets of placement-stage repair buffers that run from channel to
-  channel across SRAMs, where only M5 to M7 are free; the ECO's repair
-  buffers them on placement estimates and their new nets detour the same
-  way.
-- Clock gate enables. The wheel's pending-set work gate's enable misses
-  setup in both revisions (-48.5 ps on the base's global routes without
-  resistance-aware layers, -24.8 ps in `trim-signoff-1`); the gate's clock
-  pin stands a stage above the registers that the balance aligns. The
-  routed ECO now delays such a gate's clock within the insertion bound.
+- Clock gate enables. The setup paths with the least slack in both
+  revisions end at clock gate enables (the queue entry gates': +9.2 ps in
+  `signoff-11`, +3.3 ps in `trim-signoff-3`), whose clock pins stand a stage
+  above the registers that the balance aligns; the routed ECO delays such a
+  gate's clock within the insertion bound where the registers below it have
+  room.
 - The routed ECO's first round routes every net again
   (`FLOW_ECO_ROUTE=all`); the whole route moves paths and slews that its
   repairs had met (`trim-eco-1`: +0.7 ps on the ECO's estimate, -27.2 ps
   once routed; `make-1`: 11 slew pins after it). The second round routes
   its changed nets alone, and on DRT-1231, a net left without a wire or
   violations left it adds those nets and tries again, up to three times,
-  before it routes every net.
+  before it routes every net. That route stops after 20 iterations since
+  3ab8656 (`trim-make-2`, `trim-make-3`).
+- The flow's own extraction and sign-off differ at output ports: the
+  trimmed revision's `cmd_rsp_conn[5]` reads -3.7 ps after the routed ECO
+  (`trim-make-3`) and +4.2 ps in `trim-signoff-3`, since sign-off sets the
+  port budgets' reference register on its own extraction.
 - At four banks the design accepts 1.274 ACK events a cycle, below the
   "about 1.5" of the requirements. The deadline SRAM's single port is the
   limit (specification, Budgets): 64% of its cycles go to the lane, 29% to
@@ -235,8 +217,6 @@ Open items, each also in `signoff/pending` where a check judges it:
   leaves it out.
 - The bench's twelve runs take 49 to 57 s in all against the tool's 40 s
   budget, which it reports as a note.
-- No release: the trimmed revision does not sign off, so `signoff run
-  --release` has not been run and release 1.0 is not made.
 - The input ports' lists and hold-margin procedure are written twice, in
   `grepair.tcl` and `eco.tcl`. `grepair.tcl` changed for the trimmed
   revision's global route without the fold, since the trimmed revision's
