@@ -55,7 +55,8 @@ round's changed nets stops after 20 iterations (`trim-make-2`,
 sign-off again, which has not been done: the base's sign-off stands for the
 flow of d7e9a24. What has not run either is one `make signoff` from an
 empty build folder. No release has been made: `signoff run --release`
-waits for both revisions.
+waits for both revisions to pass in one `make signoff` from an empty build
+folder.
 
 **Base revision, history of this closure.** `make-1` (`runs/make-1.rst`),
 the base rebuilt by `make finish` from an empty build folder on 40a2cf4 in
