@@ -60,21 +60,30 @@ function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Proof of the SDC's multicycle path on the command unit's answer
-# The proof must pass on the RTL, and must fail on a copy of the command unit
-# whose answer gate also opens in the check state, the cycle after the load.
+# The proof must pass on the RTL at eight and at four banks, and must fail on
+# two copies of the command unit: one whose answer gate also opens in the
+# check state after a lane answer, one (at four banks) whose zero answer for a
+# bank that is not built loads in the check state, the cycle after the load.
 FORMAL_BUILD ?= build/formal
 SBY          ?= sby
 
 formal:
 	mkdir -p $(FORMAL_BUILD)
 	sed 's/wire lane_answer = (state == WAIT) & lane_valid;/wire lane_answer = ((state == WAIT) | (state == CHECK)) \& lane_valid;/' \
-	  rtl/pto_cmd_unit.v > $(FORMAL_BUILD)/pto_cmd_unit_bad.v
-	! cmp -s rtl/pto_cmd_unit.v $(FORMAL_BUILD)/pto_cmd_unit_bad.v
-	cd formal && $(SBY) -f -d ../$(FORMAL_BUILD)/prove cmd_answer.sby prove
-	grep -q '^PASS' $(FORMAL_BUILD)/prove/status
-	cd formal && { $(SBY) -f -d ../$(FORMAL_BUILD)/bad cmd_answer.sby bad || true; }
-	grep -q '^FAIL' $(FORMAL_BUILD)/bad/status
-	@echo "formal: answer multicycle path proven, and refuted on the bad copy"
+	  rtl/pto_cmd_unit.v > $(FORMAL_BUILD)/pto_cmd_unit_bad8.v
+	! cmp -s rtl/pto_cmd_unit.v $(FORMAL_BUILD)/pto_cmd_unit_bad8.v
+	sed 's/wire absent_answer = (state == ABSENT) & ~built;/wire absent_answer = ((state == ABSENT) | (state == CHECK)) \& ~built;/' \
+	  rtl/pto_cmd_unit.v > $(FORMAL_BUILD)/pto_cmd_unit_bad4.v
+	! cmp -s rtl/pto_cmd_unit.v $(FORMAL_BUILD)/pto_cmd_unit_bad4.v
+	for t in prove8 prove4; do \
+	  (cd formal && $(SBY) -f -d ../$(FORMAL_BUILD)/$$t cmd_answer.sby $$t) || exit 1; \
+	  grep -q '^PASS' $(FORMAL_BUILD)/$$t/status || exit 1; \
+	done
+	for t in bad8 bad4; do \
+	  (cd formal && { $(SBY) -f -d ../$(FORMAL_BUILD)/$$t cmd_answer.sby $$t || true; }); \
+	  grep -q '^FAIL' $(FORMAL_BUILD)/$$t/status || exit 1; \
+	done
+	@echo "formal: answer multicycle path proven at eight and four banks, and refuted on both bad copies"
 
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/4_place.odb

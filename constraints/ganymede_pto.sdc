@@ -117,11 +117,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # state, and the unit then steps through the check and mark states before it
 # waits. The answer registers (answer_data_q, status_q) load only through
 # u_answer_gate, whose enable is the waiting state with the selected bank's
-# response valid, or the check state for a bank that is not built (never, with
-# eight banks). So a path from conn_q to those registers, or to their gate's
-# enable, is never captured on the edge after conn_q changes. The property is
-# proven on the command unit by the formal check of the answer multicycle path
-# (formal/cmd_answer.sby, make formal). Hold stays on the launch edge.
+# response valid, or for a bank that is not built the state after the check
+# (never, with eight banks). So a path from conn_q to those registers, or to
+# their gate's enable, is never captured on the edge after conn_q changes. The
+# property is proven on the command unit at eight and at four banks by the
+# formal check of the answer multicycle path (formal/cmd_answer.sby, make
+# formal). Hold stays on the launch edge.
 set answer_launch [get_cells {u_cmd.conn_q*}]
 set answer_capture [concat [get_cells {u_cmd.answer_data_q* u_cmd.status_q*}] [get_pins {u_cmd.u_answer_gate.u_cell*/ENA}]]
 set_multicycle_path 2 -setup -from $answer_launch -to $answer_capture

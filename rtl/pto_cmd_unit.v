@@ -41,6 +41,7 @@ module pto_cmd_unit #(
     localparam MARK = 3'd2;
     localparam WAIT = 3'd3;
     localparam ANSWER = 3'd4;
+    localparam ABSENT = 3'd5;
 
     reg [2:0]   state;
     reg         ready_q;
@@ -108,9 +109,12 @@ module pto_cmd_unit #(
                         mark_q <= 1'b1;
                         state <= MARK;
                     end else begin
-                        answer_q <= 1'b1;
-                        state <= ANSWER;
+                        state <= ABSENT;
                     end
+                end
+                ABSENT: begin
+                    answer_q <= 1'b1;
+                    state <= ANSWER;
                 end
                 MARK: begin
                     if (cm_taken) begin
@@ -151,8 +155,9 @@ module pto_cmd_unit #(
         context_q <= cmd_data[103:0];
     end
 
-    // Load the answer, zero for a bank that is not built
-    wire absent_answer = (state == CHECK) & ~built;
+    // Load the answer, zero for a bank that is not built. That answer loads in the cycle after the
+    // check, so every path from conn_q to the answer has two periods at any bank count.
+    wire absent_answer = (state == ABSENT) & ~built;
     wire answer_clk;
 
     pto_clock_gate u_answer_gate (

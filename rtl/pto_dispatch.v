@@ -148,11 +148,16 @@ module pto_dispatch #(
     wire       mark_room = (ack0_here | ack1_here) ? (~(ack0_here & ack1_here) & room_two[mark_bank]) : room_one[mark_bank];
     wire       mark_go = mark_clear & mark_room;
 
-    // Count the entries that were in the intakes when the marker arrived, and age a clear marker
+    // Count the entries that were in the intakes when the marker arrived, and age a clear marker.
+    // Without a waiting marker each count follows the entries that stay in its intake, so an
+    // event that enters after the marker arrived is never taken as older than the command.
+    wire [1:0] held0 = {1'b0, p0_ent_valid[0]} + {1'b0, p0_ent_valid[1]} + {1'b0, p0_ent_valid[2]} - {1'b0, p0_pop};
+    wire [1:0] held1 = {1'b0, p1_ent_valid[0]} + {1'b0, p1_ent_valid[1]} + {1'b0, p1_ent_valid[2]} - {1'b0, p1_pop};
+
     always @(posedge clk) begin
         if (rst) begin
-            ahead0 <= 2'd3;
-            ahead1 <= 2'd3;
+            ahead0 <= 2'd0;
+            ahead1 <= 2'd0;
             wait_count <= 3'd0;
         end else if (cm_valid & ~mark_go) begin
             ahead0 <= ahead0 - {1'b0, p0_pop & (ahead0 != 2'd0)};
@@ -161,8 +166,8 @@ module pto_dispatch #(
                 wait_count <= wait_count + 3'd1;
             end
         end else begin
-            ahead0 <= 2'd3;
-            ahead1 <= 2'd3;
+            ahead0 <= held0;
+            ahead1 <= held1;
             wait_count <= 3'd0;
         end
     end

@@ -723,8 +723,10 @@ module pto_wheel #(
     wire [21:0] s0_late     = now_tick - s0_deadline;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // P1: bucket by distance
-    wire        s1_behind = s1_dist[21];
+    // P1: bucket by distance. Only a due entry behind the base joins the due list: an entry that is not
+    // due lies 0 to 2^21 + lag ticks ahead of the base, so its distance counts as unsigned, and one
+    // beyond level 3 takes the far slot.
+    wire        s1_behind = s1_dist[21] && s1_due;
     wire        s1_in_l1  = ~|s1_dist[21:6];
     wire        s1_in_l2  = ~|s1_dist[21:12];
     wire        s1_in_l3  = ~|s1_dist[21:18];

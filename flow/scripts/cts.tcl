@@ -256,14 +256,14 @@ foreach port {clk ring_clk} {
 }
 
 # Buffer the tree's long wires
-# BUFx16f repeaters at most 90 um apart keep the slew at every tree pin well
-# within the 60 ps limit at the typical corner. At 60 um the longest path from
-# the port took one repeater more.
+# BUFx16f repeaters at most 70 um apart keep the slew at every tree pin within
+# the 60 ps limit at the typical corner. At 90 um one trunk net of ring_clk in
+# the trimmed outline reached 65 ps at a branch buffer 80 um from its driver.
 # Only BUFx16f is offered, since the resizer would pick small buffers whose
 # slew breaks the limit on the next wire.
 set_dont_use [get_lib_cells BUF*]
 unset_dont_use [get_lib_cells BUFx16f_ASAP7_75t_L]
-repair_clock_nets -max_wire_length 90
+repair_clock_nets -max_wire_length 70
 unset_dont_use [get_lib_cells BUF*]
 set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
 set_propagated_clock [all_clocks]
