@@ -63,8 +63,11 @@ find the reference registers of the port budgets, so you need that tool's
 The functional constraints hold one multicycle path inside the block: two
 periods from the command unit's connection register to its answer
 registers and their clock gate's enable, with hold on the launch edge
-(specification, Expiry collector and commands). Keep it if you time the
-block flat in your own netlist; the timing models already hold it.
+(specification, Expiry collector and commands). The formal check
+(``make formal``) proves that the answer never loads on the edge after the
+connection register changes, at eight and at four banks, and refutes this on
+two bad copies of the unit. Keep the path if you time the block flat in your
+own netlist. The timing models already hold it.
 
 Pins
 ----
@@ -254,11 +257,13 @@ output with a 4 fF load. The minimum delay of each budget is 0.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. The raw reset reaches only that
-synchronizer, within one core period of the pin. Every ready and valid output
-is gated by its domain's synchronized reset, so no transfer completes once a
-reset has begun.
+Each reset passes a two-flop synchronizer in its own domain for both
+assertion and release, so a domain enters and leaves reset two edges of its
+own clock after the pin changes. The clock must run for the whole minimum
+length below, because with the clock stopped the domain does not enter reset
+at all. The raw reset reaches only that synchronizer, within one core period
+of the pin. Every ready and valid output is gated by its domain's
+synchronized reset, so no transfer completes once the domain is in reset.
 
 .. list-table::
    :header-rows: 1

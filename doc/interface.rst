@@ -5,7 +5,9 @@ This is what you see at the boundary of ``ganymede_pto``: its ports, the
 formats of its transfers, its registers, and the outcome wherever two
 requests meet on one connection or resource. Every valid/ready interface
 transfers on a rising edge of its clock where both are high. Every input and
-output is registered at the block edge.
+output is registered at the block edge. A source may withdraw or change a
+transfer before it is accepted. ``exp_*`` and ``cmd_rsp_*`` hold still until
+taken or until a core reset.
 
 Ports
 -----
@@ -135,9 +137,12 @@ Ports
      - per chain
      - scan chains 0 to 14 on ``clk``, 15 on ``ring_clk``
 
-``time_us`` must not step backwards and must advance by less than 2^21 ticks
-between two reads of it. ``scan_en`` and ``test_mode`` must be low in
-function.
+``time_us`` must count microseconds at real rate and never step backwards.
+The lateness bounds of the specification (Budgets) hold at that rate. After a
+faster advance the sweep catches up at about two cycles a tick while the
+wheel is empty. A due deadline stays due until the sweep meets it only while
+the sweep lags ``time_us`` by less than 2^20 ticks (16.8 s), which a count at
+real rate guarantees. ``scan_en`` and ``test_mode`` must be low in function.
 
 ACK event
 ---------
@@ -237,7 +242,7 @@ Command and context
    * - 0
      - load
      - state set from the context and marked loaded; the deadline is armed
-       as given
+       as given, except a tick 2^20 ticks or more past (see below)
      - zero
    * - 1
      - unload
@@ -246,7 +251,7 @@ Command and context
    * - 2
      - close
      - connection marked idle and disarmed
-     - zero
+     - zero; the idle context for an idle connection
    * - 3
      - read
      - none
@@ -254,11 +259,20 @@ Command and context
 
 A load over a loaded connection replaces its state. An unload, close or
 read of an idle connection answers status 1 with its (idle) context. A
-command for a bank that is not built answers status 2 and zero data. One
-command is in flight at a time: ``cmd_ready`` stays low from the accepting
-edge until the response has been taken.
+command for a bank that is not built answers status 2 and zero data, with
+``cmd_rsp_valid`` rising at the second edge after the accepting one. With
+eight banks every bank is built. One command is in flight at a time:
+``cmd_ready`` stays low from the accepting edge until the response has been
+taken.
 
-A load with a deadline already due is reported within one tick.
+A load whose deadline is already due is reported when the next tick begins,
+at most 16 us after the load. A load whose deadline tick ``d`` lies 2^20 ticks
+or more in the past, with ``(now_tick - d) mod 2^22`` from 2^20 to
+2^21 - 1, stores ``now_tick`` as its deadline tick instead, whatever its
+kind. Here ``now_tick`` is bits 25 to 4 of ``time_us`` as the lane takes the
+load. Such a load is still due when the sweep meets it, and a read before its
+report returns the stored tick. A load less than 2^20 ticks past keeps its
+tick.
 
 Expiry records
 --------------
@@ -287,7 +301,8 @@ Register ring
 
 Every frame passes the node in exactly two ``ring_clk`` cycles. A read or write
 addressed to node 1 leaves as a reply carrying the register's value after the
-frame: a write is applied first, so its reply shows the written value masked
+frame. A reply keeps the frame's node and register address, with operation 3.
+A write is applied first, so its reply shows the written value masked
 to the register's width. A read-only or unknown register ignores a write and
 replies with its read value, zero for an unknown one. Every other frame, and a frame with ``ring_in_valid`` low, leaves
 unchanged.
@@ -344,7 +359,7 @@ unchanged.
      - ``COMMANDS``
      - RO
      - 0
-     - commands answered
+     - responses taken
    * - 0x15
      - ``PENDING_SETS``
      - RO
@@ -353,10 +368,12 @@ unchanged.
        bit of the pending set
 
 Counters are 32 bits and wrap. ``PENDING_SETS`` counts every such request,
-including several from different banks in one cycle. A ring read shows a
+including several from different banks in one cycle. ``ACKS_DROPPED`` counts
+an event for a bank that is not built when the dispatch drops it, and an
+event for an idle connection when its lane reaches it. A ring read shows a
 counter as it was at most 16 ``ring_clk`` cycles earlier. After a core reset
-the shadows keep the counts from before the reset until the clear pass has
-ended, then show the restarted counts within 16 ``ring_clk`` cycles. After a
+the shadows keep the last counts copied before the reset until the clear
+pass has ended, then show the restarted counts within 16 ``ring_clk`` cycles. After a
 ring reset the shadows read zero until the next copy arrives, within 16
 ``ring_clk`` cycles. A new granularity or initial RTT reaches the lanes within
 16 ``ring_clk`` cycles of the reply and applies to events that enter a lane
@@ -398,6 +415,9 @@ Where requests meet
      - order free: a due entry is reported wherever the sweep meets it,
        including an entry rewritten in place in an earlier slot and one
        met while a coarser slot is cascaded
+   * - an ACK event and the sweep of its new deadline's tick
+     - an ACK accepted at least 12 cycles before ``time_us`` enters the tick
+       of its new deadline is reported by that tick's sweep
    * - an ACK event right after a file request of the same connection
      - waits for the wheel's list operation on that entry (about 15 cycles),
        so its deadline reaches the sweep up to about 21 cycles after

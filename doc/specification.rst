@@ -36,8 +36,9 @@ The timing wheel reports each armed deadline once its 16 us tick has come.
 The lane checks the report against the connection's current state, so an
 ACK that moved the deadline in the meantime cancels it. A reported loss
 deadline re-arms as a probe deadline one probe timeout from now, with the
-backoff count unchanged. A reported probe deadline increments the backoff
-count, saturating at 15, and re-arms one doubled probe timeout from now.
+backoff count unchanged and the same space. A reported probe deadline
+increments the backoff count, saturating at 15, and re-arms in the same space
+one doubled probe timeout from now.
 
 Arithmetic
 ~~~~~~~~~~
@@ -99,10 +100,18 @@ capped at 32 s, which keeps every armed deadline within the 2^21 ticks
 (33.5 s) that the modulo compare can order.
 
 An ACK that disarms the timer clears only the kind, and the deadline tick
-and space keep their old values, as an unload or close leaves them. A load
-is filed by the wheel like any other deadline, so a load whose deadline has
-already passed is reported by the sweep within one tick. Kind 3 is reserved,
-and a context that holds it gives undefined results.
+and space keep their old values, as an unload or close leaves them. Kind 3 is
+reserved, and a context that holds it gives undefined results.
+
+A load is filed by the wheel like any other deadline, and the lane never
+reports it, so a load whose deadline has already passed is reported by the
+sweep when the next tick begins. A load whose deadline tick is 2^20 ticks or
+more past (``(now_tick - tick) mod 2^22`` from 2^20 to 2^21 - 1) is stored
+with ``now_tick`` as its deadline tick, so that it is still due when the sweep
+meets it. A load less than 2^20 ticks past keeps its tick. The sweep's due
+test and the lane's check of an expiry event both read the modulo rule, so
+together these hold as long as the sweep lags ``time_us`` by less than 2^20
+ticks, which ``time_us`` counting at real rate guarantees.
 
 The deviations from RFC 9002 and every saturation are listed in the
 interface description.
@@ -113,9 +122,13 @@ Ordering
 Events and commands on one connection take effect in the order in which they
 enter its bank queue. The dispatch keeps acceptance order between the two
 ACK ports, port 0 first when both are accepted in one cycle. A command's marker
-waits while an ACK event for the same connection that was accepted before the
-command is still in an intake buffer, so every such event takes effect first.
-ACK events accepted later do not hold the marker back. The marker takes a
+waits while an intake still holds an ACK event for the same connection that
+was accepted at or before the edge that accepted the command, so every such
+event takes effect first. While no marker waits, each intake's count of
+entries ahead of a marker follows the entries present (its valid places less
+this cycle's pop), and once the marker arrives that count only falls as those
+entries leave. An ACK event accepted at a later edge is therefore never taken
+as older than the command and never holds the marker back. The marker takes a
 write place that the ACK events leave free in its bank queue, and once it has
 been clear to go for 8 cycles the dispatch holds back ACK events for that bank
 until the marker is in, so steady traffic cannot starve a command. Only that
@@ -301,13 +314,14 @@ whole command.
      - new state
    * - load
      - zero
-     - RTT word and deadline fields from the command, loaded flag set,
-       links kept; file request if armed
+     - RTT word and deadline fields from the command (the tick as
+       Arithmetic gives it), loaded flag set, links kept; file request if
+       armed
    * - unload
      - context before the command
      - loaded flag, kind and backoff cleared, links kept
    * - close
-     - zero
+     - zero; the idle context for an idle connection
      - as unload
    * - read
      - context
@@ -358,15 +372,16 @@ due list, as doubly linked lists through the deadline words with insertion at
 the head. One list engine owns every link, and the sweep is one of its users.
 
 **Filing.** Let ``W`` be the last tick that the sweep has finished and
-``F = W + 1`` the filing base. An entry with deadline tick ``d`` goes
+``F = W + 1`` the filing base. An entry with deadline tick ``d`` joins the due
+list when it is due by the modulo rule (Arithmetic) and ``d - F``, read as a
+signed 22-bit number, is below 0. Any other entry reads ``d - F`` as unsigned
+and goes
 
 .. list-table::
    :header-rows: 1
 
-   * - distance ``d - F`` (mod 2^22, signed)
+   * - distance ``d - F`` (mod 2^22, unsigned)
      - bucket
-   * - below 0
-     - due list
    * - 0 to 63
      - level 1, slot ``d mod 64``
    * - 64 to 4,095
@@ -375,6 +390,12 @@ the head. One list engine owns every link, and the sweep is one of its users.
      - level 3, slot ``(d >> 12) mod 64``
    * - 262,144 and more
      - level 3, slot ``((F >> 12) + 63) mod 64``, filed again when swept
+
+An entry that is not due lies up to 2^21 ticks ahead of ``now_tick``, and so
+up to 2^21 ticks plus the sweep's lag ahead of the base. One just under 2^21
+ticks ahead of a lagging base therefore takes the far slot of level 3. A due
+entry at or ahead of the base, which occurs only while the sweep lags, is
+filed by its distance and reported when the sweep reaches its slot.
 
 **Sweep.** When the sweep has finished tick ``W``, it moves the base to
 ``F = W + 1`` at once, before ``F`` is due. If ``F`` is a multiple of 4,096 it
@@ -434,20 +455,26 @@ still outstanding.
 The command unit takes one command at a time. It checks the bank, passes a
 marker through the dispatch to the connection's bank queue, holds the command
 data for the lane, waits for the lane's response and presents it on
-``cmd_rsp_*``. A command for a bank that is not built is answered at once.
+``cmd_rsp_*``. A command for a bank that is not built sends no marker. The
+unit goes from the check state to a state of its own, which loads status 2
+and zero data and raises ``cmd_rsp_valid`` at the second edge after the
+accepting one.
 
 The answer is a multicycle path. The unit's connection register loads only
-when a command is accepted in the idle state, and the unit then spends at
-least one cycle each in the check and mark states before it waits for the
-lane, so the answer registers never load on the edge after the connection
-changes. The timing constraints give the paths from the connection register
-to the answer registers and to their clock gate's enable two periods (hold on
-the launch edge); those paths cross the bank select from the centre to the
-far banks and back, about 1.3 ns on global-route parasitics. The project's
-formal check (``make formal``) proves on the command unit, with ``scan_en``
-low, that the answer gate's enable is low in every cycle right after the
-connection changes, and shows the proof failing on a copy whose gate also
-opens in the check state.
+when a command is accepted in the idle state, and the unit then spends one
+cycle in the check state. From there it passes the mark state before it waits
+for the lane, or for a bank that is not built enters the state that loads the
+zero answer. The answer registers therefore never load on the edge after the
+connection changes, at any bank count. The timing constraints give the paths
+from the connection register to the answer registers and to their clock
+gate's enable two periods (hold on the launch edge). Those paths cross the
+bank select from the centre to the far banks and back, about 1.3 ns on
+global-route parasitics. The project's formal check (``make formal``) proves
+on the command unit, with ``scan_en`` low, that the answer gate's enable is
+low in every cycle right after the connection changes. It proves this at
+eight and at four banks and refutes it on two bad copies of the unit: one
+whose gate also opens for a lane's answer in the check state, and one, at
+four banks, that loads the zero answer in the check state.
 
 Register ring and clock crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,6 +551,11 @@ is well before the clear pass ends (256 ``clk`` cycles, 64 ``ring_clk``
 cycles), so no event sees the defaults. After a ring reset alone, the ring
 registers return to their defaults and the core takes those in the same way
 while it keeps running.
+
+``ring_clk`` may stop in function, or never start. The core then keeps the
+configuration that it last took, which is the defaults after a core reset,
+and takes the ring's values within 16 ``ring_clk`` cycles once ``ring_clk``
+runs, after a ring reset if it has never run.
 
 Floorplan
 ---------
@@ -653,7 +685,7 @@ the slow corner in the first routed design.
      - at most 20 registers within 30 um
    * - repeater
      - BUFx16f
-     - any clock wire longer than 90 um
+     - any clock wire longer than 70 um
    * - pad
      - BUFx2
      - a branch whose registers arrive early
@@ -1024,8 +1056,14 @@ late by at most 7,744 cycles. The ``crowd`` run of the testbench holds the
 sweep of its crowded slot to the budget under full ACK load, counting the
 entries that the slot holds when its tick begins.
 
-**Cells.** About 55,000 cells and 14,000 flip-flops at 8 banks, measured at
-each synthesis in the run records.
+**Cells.** At 8 banks the scan-inserted netlist of the frozen RTL (0f10588)
+holds 103,095 cells (run make-1, flow 40a2cf4), 19,900 of them scan flops,
+all on the 16 chains (scan shift check of run signoff-11, 7ed0dff). The
+routed base revision holds 108,665 cells, fill and taps aside (layout eco-20,
+counted by the layout figures of run signoff-12 at d7e9a24), and the routed
+trimmed revision 110,680 (run trim-make-3, flow 3ab8656). No bank count from
+4 to 8 comes near the 50,000 cells of the requirements (run synth-banks), so
+the sign-off limits plan 100,000 cells and accept up to 1.5 times that.
 
 Project checks at sign-off
 --------------------------

@@ -50,12 +50,19 @@ one distribution register.
 
 The intake holds the ACK port's input register and a two-entry skid buffer,
 and gives ``ackN_ready`` from a register. ``open`` (engine out of reset and
-clear pass done) must be high for ready to rise. The dispatch sees both
-entries of both skid buffers, keeps acceptance order between the ports,
-drops events for banks that are not built (pulse ``cnt_ack_nobank``), and
-inserts the command marker when no skid entry holds its connection. Each
-bank queue takes up to two writes a cycle (lower index first) and gives one
-read:
+clear pass done) must be high for ready to rise. The dispatch sees the
+three places of each intake (``ent_valid[2:0]``, both skid entries and the
+port register), keeps acceptance order between the ports, and drops events
+for banks that are not built (pulse ``cnt_ack_nobank``). It inserts the
+command marker into a free place of its bank queue once no intake entry of
+the marker's connection that was already there when the marker arrived
+remains. For this it keeps one count
+per intake of the entries ahead of a marker (``ahead0``, ``ahead1``). While
+no marker waits, each count follows the entries present, the valid places
+less this cycle's pop. While a marker waits, the count only falls as those
+entries pop. An ACK event accepted after the marker arrived is therefore
+never taken as older than the command. Each bank queue takes up to two
+writes a cycle (lower index first) and gives one read:
 
 .. list-table:: bank queue to lane
    :header-rows: 1
