@@ -72,7 +72,7 @@ formal:
 	sed 's/wire lane_answer = (state == WAIT) & lane_valid;/wire lane_answer = ((state == WAIT) | (state == CHECK)) \& lane_valid;/' \
 	  rtl/pto_cmd_unit.v > $(FORMAL_BUILD)/pto_cmd_unit_bad8.v
 	! cmp -s rtl/pto_cmd_unit.v $(FORMAL_BUILD)/pto_cmd_unit_bad8.v
-	sed 's/wire absent_answer = (state == ABSENT) & ~built;/wire absent_answer = ((state == ABSENT) | (state == CHECK)) \& ~built;/' \
+	sed 's/wire absent_answer = absent_q;/wire absent_answer = absent_q | ((state == CHECK) \& ~built);/' \
 	  rtl/pto_cmd_unit.v > $(FORMAL_BUILD)/pto_cmd_unit_bad4.v
 	! cmp -s rtl/pto_cmd_unit.v $(FORMAL_BUILD)/pto_cmd_unit_bad4.v
 	for t in prove8 prove4; do \

@@ -66,10 +66,10 @@
    "+test=arith",
    "+test=wheel",
    "+test=crowd",
-   "+test=order",
+   "+test=order,queue_full",
    "+test=commands",
    "+test=backpressure",
-   "+test=latency",
+   "+test=latency,late_load",
    "+test=resets",
    "+test=ring",
    "+test=pending",

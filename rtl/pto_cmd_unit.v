@@ -29,6 +29,8 @@ module pto_cmd_unit #(
     input  wire                     cm_taken,
 
     output wire [103:0]             cmd_ctx,
+    output wire                     cmd_old,
+    input  wire [21:0]              now_tick,
     input  wire [NUM_BANKS-1:0]     rsp_valid,
     input  wire [NUM_BANKS*2-1:0]   rsp_status,
     input  wire [NUM_BANKS*104-1:0] rsp_ctx,
@@ -41,7 +43,6 @@ module pto_cmd_unit #(
     localparam MARK = 3'd2;
     localparam WAIT = 3'd3;
     localparam ANSWER = 3'd4;
-    localparam ABSENT = 3'd5;
 
     reg [2:0]   state;
     reg         ready_q;
@@ -51,6 +52,9 @@ module pto_cmd_unit #(
     reg [1:0]   op_q;
     reg [10:0]  conn_q;
     reg [103:0] context_q;
+    reg [21:0]  accept_tick_q;
+    reg         old_q;
+    reg         absent_q;
     reg [1:0]   status_q;
     reg [103:0] answer_data_q;
 
@@ -94,9 +98,12 @@ module pto_cmd_unit #(
             ready_q <= 1'b0;
             mark_q <= 1'b0;
             answer_q <= 1'b0;
+            absent_q <= 1'b0;
             count_q <= 1'b0;
         end else begin
             count_q <= taken;
+            answer_q <= (answer_q & ~taken) | lane_answer | absent_q;
+            absent_q <= (state == CHECK) & ~built;
             case (state)
                 IDLE: begin
                     ready_q <= open & ~accept;
@@ -109,12 +116,8 @@ module pto_cmd_unit #(
                         mark_q <= 1'b1;
                         state <= MARK;
                     end else begin
-                        state <= ABSENT;
+                        state <= ANSWER;
                     end
-                end
-                ABSENT: begin
-                    answer_q <= 1'b1;
-                    state <= ANSWER;
                 end
                 MARK: begin
                     if (cm_taken) begin
@@ -124,13 +127,11 @@ module pto_cmd_unit #(
                 end
                 WAIT: begin
                     if (lane_answer) begin
-                        answer_q <= 1'b1;
                         state <= ANSWER;
                     end
                 end
                 default: begin
                     if (taken) begin
-                        answer_q <= 1'b0;
                         ready_q <= open;
                         state <= IDLE;
                     end
@@ -153,11 +154,25 @@ module pto_cmd_unit #(
         op_q <= cmd_op;
         conn_q <= cmd_conn;
         context_q <= cmd_data[103:0];
+        accept_tick_q <= now_tick;
     end
 
-    // Load the answer, zero for a bank that is not built. That answer loads in the cycle after the
-    // check, so every path from conn_q to the answer has two periods at any bank count.
-    wire absent_answer = (state == ABSENT) & ~built;
+    // Flag a loaded deadline tick 2^20 ticks or more past at the accepting edge
+    // The lane then stores now_tick in its place, so that a deadline about to
+    // leave the due window is still due when the sweep meets it.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [21:0] load_age = accept_tick_q - context_q[85:64];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        old_q <= ~load_age[21] & load_age[20];
+    end
+
+    // Load the answer, status 2 and zero data for a bank that is not built
+    // The zero answer loads in the cycle after the check, from a register, so
+    // every path from conn_q to the answer has two periods at any bank count.
+    // A bank that is not built selects an all-zero lane word.
+    wire absent_answer = absent_q;
     wire answer_clk;
 
     pto_clock_gate u_answer_gate (
@@ -168,13 +183,8 @@ module pto_cmd_unit #(
     );
 
     always @(posedge answer_clk) begin
-        if (absent_answer) begin
-            status_q <= 2'd2;
-            answer_data_q <= 104'd0;
-        end else begin
-            status_q <= lane_status;
-            answer_data_q <= lane_ctx;
-        end
+        status_q <= {lane_status[1] | absent_answer, lane_status[0]};
+        answer_data_q <= lane_ctx;
     end
 
     assign cmd_ready = ready_q & ~rst;
@@ -186,6 +196,7 @@ module pto_cmd_unit #(
     assign cm_conn = conn_q;
     assign cm_op = op_q;
     assign cmd_ctx = context_q;
+    assign cmd_old = old_q;
     assign cnt_cmd = count_q;
 
 endmodule

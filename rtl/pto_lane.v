@@ -45,6 +45,7 @@ module pto_lane #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [103:0] cmd_ctx,
     /* verilator lint_on UNUSEDSIGNAL */
+    input  wire         cmd_old,
     output reg          rsp_valid,
     output wire [1:0]   rsp_status,
     output wire [103:0] rsp_ctx,
@@ -352,14 +353,9 @@ module pto_lane #(
     wire [21:0] send_tick3 = now_tick23 - {8'd0, age3};
     wire [14:0] age_left3 = {1'b0, age3} - {14'd0, now_carry3};
 
-    // A load's deadline tick, kept as now_tick when it is 2^20 ticks or more past, so that a deadline
-    // about to leave the due window is still due when the sweep meets it
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [21:0] load_gap3 = now_tick23 + ~cmd_ctx[85:64] + {21'd0, ~now_carry3};
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Store now_tick for a load that the command unit found 2^20 ticks or more past
     wire [21:0] now_exact3 = now_tick23 - {21'd0, now_carry3};
-    wire        load_old3 = ~load_gap3[21] & load_gap3[20];
-    wire [21:0] load_tick3 = load_old3 ? now_exact3 : cmd_ctx[85:64];
+    wire [21:0] load_tick3 = cmd_old ? now_exact3 : cmd_ctx[85:64];
 
     // Hold the event through L4 and L5
     wire        stage4_clk;

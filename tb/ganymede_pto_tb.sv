@@ -164,6 +164,7 @@ module ganymede_pto_tb;
     longint      sup_expire;
     bit          maybe;
     int          alt_of;
+    bit          load_now;
   } inst_t;
 
   typedef struct {
@@ -227,10 +228,21 @@ module ganymede_pto_tb;
   longint n_loss = 0;
   longint n_probe = 0;
   longint n_cmds = 0;
+  longint n_dropped_free = 0;
   longint n_acc_window = 0;
+  bit     measuring = 1'b0;
   int     max_late_ticks = -1000;
   longint n_reports_total = 0;
   int     reports_of [NCONN];
+
+  // ACKs accepted while a command of their connection is in flight, when a run allows it
+  bit          ack_meets_cmd = 1'b0;
+  logic [63:0] held_acks[$];
+  logic [31:0] held_now[$];
+
+  // File requests that the accepted ACK events imply, counted while measuring
+  longint wl_acks_seen = 0;
+  longint wl_requests_seen = 0;
 
   function automatic logic [31:0] time_at(longint c);
     return time_hist[int'(c % 256)];
@@ -287,6 +299,7 @@ module ganymede_pto_tb;
     x.sup_expire = 0;
     x.maybe = 1'b0;
     x.alt_of = 0;
+    x.load_now = 1'b0;
     return x;
   endfunction
 
@@ -315,6 +328,9 @@ module ganymede_pto_tb;
     n_loss = 0;
     n_probe = 0;
     n_cmds = 0;
+    n_dropped_free = 0;
+    held_acks.delete();
+    held_now.delete();
   endfunction
 
   //--------------------------------------------------------------------------
@@ -324,13 +340,6 @@ module ganymede_pto_tb;
   function automatic void sb_ack(int port, logic [63:0] data);
     ack_t a;
     int c;
-    rtt_t s;
-    longint off_lo;
-    longint off_hi;
-    logic [1:0] kind;
-    logic [1:0] kind_hi;
-    inst_t x;
-    int uid;
     a = ack_t'(data);
     c = a.conn;
     n_acks++;
@@ -341,8 +350,31 @@ module ganymede_pto_tb;
       n_dropped++;
       return;
     end
-    if (c_cmd_busy[c])
+    if (c_cmd_busy[c]) begin
+      if (ack_meets_cmd) begin
+        held_acks.push_back(data);
+        held_now.push_back(time_at(cyc - 4));
+        return;
+      end
       err($sformatf("bench rule broken: ACK on port %0d for connection %0d while its command is in flight", port, c));
+    end
+    ack_apply(data, time_at(cyc - 4));
+  endfunction
+
+  function automatic void ack_apply(logic [63:0] data, logic [31:0] now_lo);
+    ack_t a;
+    int c;
+    int ci;
+    rtt_t s;
+    longint off_lo;
+    longint off_hi;
+    logic [1:0] kind;
+    logic [1:0] kind_hi;
+    inst_t x;
+    int uid;
+    a = ack_t'(data);
+    c = a.conn;
+    ci = current_index(c);
     s = rtt_update(c_rtt[c], a, c_mad[c]);
     c_rtt[c] = s;
     uid = next_uid++;
@@ -364,12 +396,19 @@ module ganymede_pto_tb;
       x.count = '0;
       x.rtt = s;
       x.mad = c_mad[c];
-      x.now_lo = time_at(cyc - 4);
+      x.now_lo = now_lo;
       x.dlo = deadline_tick(x.now_lo, off_lo);
       x.dhi = x.dlo;
       x.hi_open = 1'b1;
       x.off_hi = off_hi;
       c_inst[c].push_back(x);
+    end
+
+    // Count the requests that the new deadline files, for a re-arm or an earlier tick
+    if (measuring) begin
+      wl_acks_seen++;
+      if (kind != 2'd0 && (ci < 0 || tick_diff(x.dlo, c_inst[c][ci].dlo) < 0))
+        wl_requests_seen++;
     end
     open_q.push_back('{conn: c, uid: uid, due: cyc + sup_window});
   endfunction
@@ -416,12 +455,15 @@ module ganymede_pto_tb;
   bit           cmd_lost [int];
   logic [1:0]   cmd_status_of [int];
   logic [127:0] cmd_data_of [int];
+  longint       cmd_acc_cyc [int];
+  longint       cmd_rsp_cyc [int];
 
   function automatic void sb_cmd(cmd_t k);
     int c;
     int ci;
     ctx_t x;
     inst_t n;
+    logic [21:0] past;
     c = k.conn;
     if (c == trace_conn)
       note($sformatf("trace: command op %0d conn %0d %h", k.op, c, k.data));
@@ -429,6 +471,7 @@ module ganymede_pto_tb;
       err("command accepted while another is in flight");
     cmd_inflight = 1'b1;
     cmd_cur = k;
+    cmd_acc_cyc[k.id] = cyc;
     c_cmd_busy[c] = 1'b1;
     cmd_was_loaded = c_loaded[c];
     cmd_was_ever = c_ever[c];
@@ -462,6 +505,16 @@ module ganymede_pto_tb;
         n.dhi = x.deadline;
         n.now_lo = time_at(cyc - 4);
         n.evidence = 1'b0;
+
+        // Keep a deadline 2^20 to 2^21 - 1 ticks past as the lane's now_tick, the
+        // upper end being set when the response is taken. The lane decides a few
+        // cycles after acceptance, so a load right at a tick boundary is ambiguous.
+        past = now_tick_of(time_us) - x.deadline;
+        if (past[21:20] == 2'b01) begin
+          n.dlo = now_tick_of(time_us);
+          n.dhi = n.dlo;
+          n.load_now = 1'b1;
+        end
         c_inst[c].push_back(n);
       end else begin
         c_count_idle[c] = x.count;
@@ -469,50 +522,55 @@ module ganymede_pto_tb;
     end
   endfunction
 
+  function automatic bit rtt_fits(int c, ctx_t got);
+    return got.min_rtt == c_rtt[c].min_rtt && got.smoothed == c_rtt[c].smoothed && got.rttvar == c_rtt[c].rttvar &&
+           got.sampled == c_rtt[c].sampled && got.mad == c_mad[c] && got.zero == 2'b00;
+  endfunction
+
+  function automatic bit timer_fits(inst_t x, ctx_t got);
+    logic [21:0] hi;
+    hi = x.hi_open ? deadline_tick(time_us, x.off_hi) : x.dhi;
+    return got.kind == (x.kind ? 2'd2 : 2'd1) && got.count == x.count && got.space == x.space &&
+           tick_diff(got.deadline, x.dlo) >= 0 && tick_diff(hi, got.deadline) >= 0;
+  endfunction
+
+  // Whole context against the connection's current state alone
+  function automatic bit ctx_fits(int c, ctx_t got);
+    int ci;
+    ci = current_index(c);
+    if (!rtt_fits(c, got))
+      return 1'b0;
+    if (ci >= 0)
+      return timer_fits(c_inst[c][ci], got);
+    return got.kind == 2'd0 && got.count == c_count_idle[c];
+  endfunction
+
   function automatic void check_ctx(int c, ctx_t got, string what);
-    ctx_t want;
     int ci;
     bit has;
     inst_t cur;
     bit ok_cur;
     bit ok_snap;
-    logic [21:0] hi;
-    want = '0;
-    want.min_rtt = c_rtt[c].min_rtt;
-    want.smoothed = c_rtt[c].smoothed;
-    want.rttvar = c_rtt[c].rttvar;
-    want.sampled = c_rtt[c].sampled;
-    want.mad = c_mad[c];
-    if (got.min_rtt != want.min_rtt || got.smoothed != want.smoothed || got.rttvar != want.rttvar ||
-        got.sampled != want.sampled || got.mad != want.mad || got.zero != 2'b00)
+    if (!rtt_fits(c, got))
       err($sformatf("%s conn %0d: RTT fields got min %0d srtt %0d var %0d sampled %0d mad %0d, want %0d %0d %0d %0d %0d",
                     what, c, got.min_rtt, got.smoothed, got.rttvar, got.sampled, got.mad,
-                    want.min_rtt, want.smoothed, want.rttvar, want.sampled, want.mad));
+                    c_rtt[c].min_rtt, c_rtt[c].smoothed, c_rtt[c].rttvar, c_rtt[c].sampled, c_mad[c]));
     ci = current_index(c);
     has = (ci >= 0);
     if (has)
       cur = c_inst[c][ci];
-    ok_cur = 1'b0;
-    if (has) begin
-      hi = cur.hi_open ? deadline_tick(time_us, cur.off_hi) : cur.dhi;
-      ok_cur = (got.kind == (cur.kind ? 2'd2 : 2'd1)) && got.count == cur.count && got.space == cur.space &&
-               tick_diff(got.deadline, cur.dlo) >= 0 && tick_diff(hi, got.deadline) >= 0;
-    end else begin
+    if (has)
+      ok_cur = timer_fits(cur, got);
+    else
       ok_cur = (got.kind == 2'd0) && (got.count == c_count_idle[c]);
-    end
     if (!ok_cur && has && cur.alt_of != 0) begin
       ci = find_uid(c, cur.alt_of);
       if (ci >= 0) begin
         cur = c_inst[c][ci];
-        ok_cur = (got.kind == (cur.kind ? 2'd2 : 2'd1)) && got.count == cur.count && got.space == cur.space &&
-                 tick_diff(got.deadline, cur.dlo) >= 0 && tick_diff(cur.dhi, got.deadline) >= 0;
+        ok_cur = timer_fits(cur, got);
       end
     end
-    ok_snap = 1'b0;
-    if (cmd_snap_has)
-      ok_snap = (got.kind == (cmd_snap.kind ? 2'd2 : 2'd1)) && got.count == cmd_snap.count &&
-                got.space == cmd_snap.space && tick_diff(got.deadline, cmd_snap.dlo) >= 0 &&
-                tick_diff(cmd_snap.hi_open ? deadline_tick(time_us, cmd_snap.off_hi) : cmd_snap.dhi, got.deadline) >= 0;
+    ok_snap = cmd_snap_has && timer_fits(cmd_snap, got);
     if (!ok_cur && !ok_snap)
       err($sformatf("%s conn %0d: timer got kind %0d count %0d space %0d deadline %0d, want kind %0d count %0d space %0d deadline %0d..%0d",
                     what, c, got.kind, got.count, got.space, got.deadline,
@@ -523,6 +581,7 @@ module ganymede_pto_tb;
   function automatic void sb_rsp(logic [1:0] status, logic [10:0] conn, logic [127:0] data);
     int c;
     logic [1:0] want_status;
+    bit ack_first;
     if (!cmd_inflight) begin
       err("response with no command in flight");
       return;
@@ -541,10 +600,27 @@ module ganymede_pto_tb;
         c_inst[c][i].hi_open = 1'b0;
         c_inst[c][i].dhi = deadline_tick(time_us, c_inst[c][i].off_hi);
       end
+
+    // Apply held ACKs first when the returned context is not the state that
+    // the command found
+    ack_first = 1'b0;
+    if (held_acks.size() > 0 && cmd_was_loaded && (cmd_cur.op == 2'd1 || cmd_cur.op == 2'd3))
+      ack_first = !ctx_fits(c, ctx_t'(data[103:0]));
+    if (ack_first) begin
+      foreach (held_acks[i])
+        ack_apply(held_acks[i], held_now[i]);
+      held_acks.delete();
+      held_now.delete();
+      cmd_snap_has = 1'b0;
+    end
+
     case (cmd_cur.op)
       2'd0: begin
         if (data != '0)
           err($sformatf("load conn %0d: response data not zero", c));
+        for (int i = 0; i < c_inst[c].size(); i++)
+          if (!c_inst[c][i].sup && c_inst[c][i].load_now)
+            c_inst[c][i].dhi = now_tick();
         for (int i = 0; i < c_inst[c].size(); i++)
           if (!c_inst[c][i].sup) begin
             c_inst[c][i].evidence = (tick_diff(c_inst[c][i].dlo, now_tick()) > 0);
@@ -585,12 +661,30 @@ module ganymede_pto_tb;
       c_loaded[c] = 1'b0;
       c_count_idle[c] = '0;
     end
+
+    // Apply the remaining held ACKs after the command. After an unload they
+    // meet an idle connection and are dropped, and a close returns no context,
+    // so the drop count may go either way.
+    if (held_acks.size() > 0) begin
+      case (cmd_cur.op)
+        2'd3: begin
+          foreach (held_acks[i])
+            ack_apply(held_acks[i], held_now[i]);
+        end
+        2'd1: n_dropped += held_acks.size();
+        2'd2: n_dropped_free += held_acks.size();
+        default: err($sformatf("bench rule broken: ACK for connection %0d while its load is in flight", c));
+      endcase
+      held_acks.delete();
+      held_now.delete();
+    end
     c_cmd_busy[c] = 1'b0;
     c_cmd_queued[c]--;
     cmd_inflight = 1'b0;
     cmd_done[cmd_cur.id] = 1'b1;
     cmd_status_of[cmd_cur.id] = status;
     cmd_data_of[cmd_cur.id] = data;
+    cmd_rsp_cyc[cmd_cur.id] = cyc;
   endfunction
 
   //--------------------------------------------------------------------------
@@ -850,7 +944,6 @@ module ganymede_pto_tb;
   logic [17:0] exp_seen;
   bit     rsp_pending = 1'b0;
   logic [141:0] rsp_seen;
-  bit     measuring = 1'b0;
 
   always @(posedge clk) begin
     cyc = cyc + 1;
@@ -1072,6 +1165,14 @@ module ganymede_pto_tb;
   longint wheel_sweep_cycles = 0;
   longint wheel_sweep_ticks = 0;
 
+  // Workload shape: banks in strict rotation or connections uniformly at random,
+  // and one request in wl_request_every events (0 keeps the generator's own mix)
+  localparam int PICK_ROTATION = 0;
+  localparam int PICK_UNIFORM = 1;
+  int     wl_pick = PICK_ROTATION;
+  int     wl_request_every = 0;
+  int     wl_request_debt = 0;
+
   int     time_div = 0;
   int     time_step = 1;
   int     time_phase = 0;
@@ -1123,7 +1224,9 @@ module ganymede_pto_tb;
     int other;
     other = offer_valid[1 - p] ? int'(offer_data[1 - p][10:0]) : -1;
     for (int tries = 0; tries < 16; tries++) begin
-      if (gen_mode == GEN_WORKLOAD) begin
+      if (gen_mode == GEN_WORKLOAD && wl_pick == PICK_UNIFORM) begin
+        c = ($urandom_range(0, 255) << 3) | $urandom_range(0, bank_count - 1);
+      end else if (gen_mode == GEN_WORKLOAD) begin
         c = ($urandom_range(0, 255) << 3) | ((wl_bank[p] + bank_count / 2 * p) % bank_count);
       end else if (gen_mode == GEN_CROWD && gen_crowd_pct > 0 && $urandom_range(0, 99) < gen_crowd_pct) begin
         c = $urandom_range(gen_crowd_lo, gen_crowd_hi);
@@ -1173,6 +1276,48 @@ module ganymede_pto_tb;
     return 64'(a);
   endfunction
 
+  // Probe ACK whose deadline lands on an exact tick: one tick earlier than the
+  // current one while a request is owed, which files a request, else the
+  // latest tick that the event reaches at age 0, which the lane writes in place.
+  // Each unit of age takes one tick off. The events carry no RTT sample, so a
+  // connection's probe timeout stays fixed and that latest tick never moves back.
+  function automatic logic [63:0] paced_ack(int c);
+    ack_t a;
+    rtt_t s;
+    logic [1:0] k;
+    longint off;
+    int ci;
+    int cur;
+    int top;
+    int want;
+    logic [21:0] t;
+    t = now_tick();
+    a = '0;
+    a.conn = c;
+    a.space = $urandom_range(0, 1);
+    a.confirmed = $urandom_range(0, 1);
+    a.in_flight = 1'b1;
+    a.latest = c_rtt[c].smoothed;
+    a.ack_delay = $urandom_range(0, 6);
+    s = rtt_update(c_rtt[c], a, c_mad[c]);
+    off = ack_offset(s, a, c_mad[c], cfg_gran_hi, cfg_init_hi, k);
+    top = tick_diff(deadline_tick(time_us, off), t);
+    ci = current_index(c);
+    cur = (ci >= 0) ? tick_diff(c_inst[c][ci].dlo, t) : -1;
+    if ($urandom_range(0, wl_request_every - 1) == 0)
+      wl_request_debt++;
+    if (wl_request_debt > 0 && cur >= 2 && cur - 1 <= top)
+      want = cur - 1;
+    else
+      want = top;
+
+    // Let every move to an earlier tick pay one owed request
+    if (want < cur && wl_request_debt > 0)
+      wl_request_debt--;
+    a.age = 14'(top - want);
+    return 64'(a);
+  endfunction
+
   function automatic logic [63:0] gen_ack(int p, output bit ok);
     int c;
     int kind;
@@ -1186,6 +1331,8 @@ module ganymede_pto_tb;
     ok = 1'b1;
     if (gen_mode == GEN_WORKLOAD)
       wl_bank[p] = (wl_bank[p] + 1) % bank_count;
+    if (gen_mode == GEN_WORKLOAD && wl_request_every > 0)
+      return paced_ack(c);
     r = $urandom_range(0, 99);
     if (r < gen_pct_none)
       kind = 0;
@@ -1598,8 +1745,8 @@ module ganymede_pto_tb;
     if (v != 32'(n_acks))
       err($sformatf("ACKS reads %0d, %0d accepted", v, n_acks));
     ring_read(8'h11, v);
-    if (v != 32'(n_dropped))
-      err($sformatf("ACKS_DROPPED reads %0d, want %0d", v, n_dropped));
+    if (longint'(v) < n_dropped || longint'(v) > n_dropped + n_dropped_free)
+      err($sformatf("ACKS_DROPPED reads %0d, want %0d to %0d", v, n_dropped, n_dropped + n_dropped_free));
     ring_read(8'h12, v);
     if (v != 32'(n_loss))
       err($sformatf("LOSS_REPORTS reads %0d, want %0d", v, n_loss));
@@ -1772,7 +1919,22 @@ module ganymede_pto_tb;
     longint w0;
     real rate;
     logic [31:0] v;
+    string pick;
     max_cycles = 150_000;
+
+    // Take the workload's shape from the plusargs
+    pick = "rotation";
+    void'($value$plusargs("pick=%s", pick));
+    void'($value$plusargs("requests=%d", wl_request_every));
+    if (pick == "uniform")
+      wl_pick = PICK_UNIFORM;
+    else if (pick != "rotation")
+      err($sformatf("unknown pick %0s, use rotation or uniform", pick));
+    if (wl_request_every < 0)
+      err("requests must be one in a positive number of events");
+    note($sformatf("workload: %0s over %0d banks, %0s", pick == "uniform" ? "connections uniformly at random" :
+                   "banks in strict rotation", bank_count,
+                   wl_request_every > 0 ? $sformatf("one request in %0d events", wl_request_every) : "the generator's own mix"));
     start_bench(32'h0001_0000 + $urandom_range(0, 4095));
     cfg_write(8'h01, 32'd8);
 
@@ -1815,6 +1977,8 @@ module ganymede_pto_tb;
     $display("FIGURE window_end_ns %0d", longint'($realtime));
     rate = real'(n_acc_window) / real'(cyc - w0);
     $display("FIGURE ack_per_cycle %0.3f", rate);
+    note($sformatf("%0d of %0d ACK events moved a deadline earlier or re-armed it, one in %0.1f",
+                   wl_requests_seen, wl_acks_seen, real'(wl_acks_seen) / real'(wl_requests_seen > 0 ? wl_requests_seen : 1)));
     stop_traffic();
     drain(40_000);
     check_counters();
@@ -2327,6 +2491,250 @@ module ganymede_pto_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // queue_full: a command, then an ACK of its connection, with the bank queue full
+  //--------------------------------------------------------------------------
+
+  // Answer bound of a command accepted while its bank queue is full. Up to 15
+  // events leave the queue before the marker has passed it: the 6 places of
+  // the two intakes (port register and skid buffer) that may hold older events
+  // of the connection, one for the marker's own place and 7 ahead of it in the
+  // 8-entry queue, then the marker. The lane starts an event of one entry only
+  // once the last has left L5 and a list operation on it has closed (about 15
+  // cycles), so each takes at most 16 cycles. The marker also waits up to 8
+  // clear cycles before ACK events are held back, and needs cycles 2 to 9 of the
+  // latency table and the response register once it leaves the queue.
+  localparam int FULL_QUEUE_ANSWER_CYCLES = 15 * 16 + 8 + 10;
+  localparam int FULL_QUEUE_WATCH_CYCLES = 4000;
+
+  // ACKs of B and C every second cycle from E - 100. The lane takes two of
+  // them in six cycles, so the queue and ack1's intake are full well before E.
+  localparam int FULL_QUEUE_FILL_CYCLES = 100;
+
+  function automatic logic [63:0] full_queue_ack(int c);
+    ack_t a;
+    a = '0;
+    a.conn = 11'(c);
+    a.sample = 1'b1;
+    a.in_flight = 1'b1;
+    a.latest = 19'd1000;
+    return 64'(a);
+  endfunction
+
+  function automatic string edge_name(int offset);
+    if (offset < 0)
+      return $sformatf("E%0d", offset);
+    return $sformatf("E+%0d", offset);
+  endfunction
+
+  function automatic string op_name(logic [1:0] op);
+    case (op)
+      2'd0: return "load";
+      2'd1: return "unload";
+      2'd2: return "close";
+      default: return "read";
+    endcase
+  endfunction
+
+  // Reset the core after a hang, so that the next case starts clean
+  task automatic reset_after_hang();
+    note("core reset to clear the hang");
+    dq[0].delete();
+    dq[1].delete();
+    cq.delete();
+    core_reset_to(time_us);
+    for (int i = 0; i < NCONN; i++)
+      c_cmd_queued[i] = 0;
+  endtask
+
+  // Connections A, B and C of the last built bank: ACKs of B and C fill the
+  // bank queue, a command for A is accepted at edge E, and an ACK of A comes
+  // on ack0 at E + offset
+  task automatic full_queue_case(logic [1:0] op, int offset);
+    int bank;
+    int conn_a;
+    int conn_b;
+    int conn_c;
+    int id;
+    int r;
+    int k;
+    int side;
+    longint e;
+    longint took;
+    longint quiet;
+    longint sent;
+    longint acc0;
+    longint acc1;
+    logic [127:0] ctx;
+    ctx_t prior_ctx;
+    ctx_t acked_ctx;
+    ctx_t got;
+    rtt_t s;
+    logic [1:0] kind;
+    logic [63:0] ack_a;
+    logic [31:0] dropped0;
+    logic [31:0] dropped1;
+    bit refused;
+    string what;
+    bank = bank_count - 1;
+    conn_a = 40 + bank;
+    conn_b = 336 + bank;
+    conn_c = 632 + bank;
+    what = $sformatf("%0s of conn %0d, ACK at %0s", op_name(op), conn_a, edge_name(offset));
+
+    // Load the three connections with a probe deadline far ahead
+    ctx = make_ctx(19'd1000, 19'd10, 4'd0, 1'b1, now_tick() + 22'd100_000, 2'd2, 2'd0, 14'd0);
+    load(conn_a, ctx);
+    load(conn_b, ctx);
+    load(conn_c, ctx);
+
+    // Work out A's context before and after its ACK, with time_us held still
+    ack_a = full_queue_ack(conn_a);
+    prior_ctx = ctx_t'(ctx[103:0]);
+    s.min_rtt = prior_ctx.min_rtt;
+    s.smoothed = prior_ctx.smoothed;
+    s.rttvar = prior_ctx.rttvar;
+    s.sampled = prior_ctx.sampled;
+    s = rtt_update(s, ack_t'(ack_a), prior_ctx.mad);
+    acked_ctx = prior_ctx;
+    acked_ctx.min_rtt = s.min_rtt;
+    acked_ctx.smoothed = s.smoothed;
+    acked_ctx.rttvar = s.rttvar;
+    acked_ctx.deadline = deadline_tick(time_us, ack_offset(s, ack_t'(ack_a), prior_ctx.mad, cfg_gran_hi, cfg_init_hi, kind));
+    wait_cycles(32);
+    ring_read(8'h11, dropped0);
+
+    // Offer B and C on ack1 every second cycle up to E + 40, the command at E
+    // and A's ACK on ack0 at E + offset. A push is offered from the next
+    // falling edge, so it meets the second edge from now.
+    e = cyc + 2 + FULL_QUEUE_FILL_CYCLES + 2;
+    k = 0;
+    id = 0;
+    refused = 1'b0;
+    while (cyc + 2 <= e + 40) begin
+      r = int'(cyc + 2 - e);
+      if (r == 1 && !refused)
+        err($sformatf("bench error: %s: ack1 still accepting at E, so the bank queue is not full", what));
+      if (ack1_valid && !ack1_ready)
+        refused = 1'b1;
+      if (r >= -FULL_QUEUE_FILL_CYCLES && r % 2 == 0 && dq[1].size() == 0) begin
+        dq[1].push_back(full_queue_ack((k & 1) ? conn_c : conn_b));
+        k++;
+      end
+      if (r == 0)
+        id = cmd_issue(op, conn_a, '0);
+      if (r == offset)
+        dq[0].push_back(ack_a);
+      tick();
+    end
+    while ((!cmd_done[id] || offer_valid[0] || dq[0].size() > 0) && cyc - e < FULL_QUEUE_WATCH_CYCLES)
+      tick();
+    if (!cmd_acc_cyc.exists(id) || cmd_acc_cyc[id] != e)
+      err($sformatf("bench error: %s: command not accepted at edge E", what));
+
+    // Check the answer against the bound
+    if (!cmd_done[id]) begin
+      err($sformatf("%s: no answer %0d cycles after E; ready ack0 %0d ack1 %0d cmd %0d", what,
+                    cyc - e, ack0_ready, ack1_ready, cmd_ready));
+      reset_after_hang();
+      return;
+    end
+    took = cmd_rsp_cyc[id] - e;
+    if (took > FULL_QUEUE_ANSWER_CYCLES)
+      err($sformatf("%s: answered %0d cycles after E, bound %0d", what, took, FULL_QUEUE_ANSWER_CYCLES));
+    if (offer_valid[0])
+      err($sformatf("%s: ACK of A not accepted %0d cycles after E", what, cyc - e));
+
+    // Check that the context is the state before A's ACK or after it, never a mix
+    side = -1;
+    if (op != 2'd2) begin
+      got = ctx_t'(cmd_data_of[id][103:0]);
+      side = (got == prior_ctx) ? 0 : (got == acked_ctx) ? 1 : -1;
+      if (side < 0)
+        err($sformatf("%s: context %h is neither the state before the ACK (%h) nor after it (%h)",
+                      what, got, prior_ctx, acked_ctx));
+      else if (acc_cyc[0] < e && side != 1)
+        err($sformatf("%s: ACK accepted before the command, but the context is the state before it", what));
+      else if (acc_cyc[0] >= cmd_rsp_cyc[id] && side != 0)
+        err($sformatf("%s: ACK accepted after the response, but the context shows it", what));
+    end
+    note($sformatf("%s: ACK accepted at %0s, answered %0d cycles after E, context %0s", what,
+                   edge_name(int'(acc_cyc[0] - e)), took,
+                   side == 0 ? "before the ACK" : side == 1 ? "after the ACK" : "not returned"));
+
+    // Check that both ACK ports and the command port accept again
+    quiet = cyc;
+    while (!(ack0_ready && ack1_ready && cmd_ready) && cyc - quiet <= FULL_QUEUE_ANSWER_CYCLES)
+      tick();
+    if (!(ack0_ready && ack1_ready && cmd_ready))
+      err($sformatf("%s: ports not ready %0d cycles after the traffic ended; ready ack0 %0d ack1 %0d cmd %0d",
+                    what, cyc - quiet, ack0_ready, ack1_ready, cmd_ready));
+    sent = cyc;
+    dq[0].push_back(full_queue_ack(conn_b));
+    dq[1].push_back(full_queue_ack(conn_c));
+    while ((dq[0].size() > 0 || dq[1].size() > 0 || offer_valid[0] || offer_valid[1]) &&
+           cyc - sent <= FULL_QUEUE_ANSWER_CYCLES)
+      tick();
+    acc0 = acc_cyc[0] - sent;
+    acc1 = acc_cyc[1] - sent;
+    if (offer_valid[0] || offer_valid[1] || acc0 <= 0 || acc1 <= 0)
+      err($sformatf("%s: ACKs offered on both ports afterwards not accepted within %0d cycles", what,
+                    FULL_QUEUE_ANSWER_CYCLES));
+
+    // Read A to see that its ACK took effect, or that A is idle
+    sent = cyc;
+    id = cmd_issue(2'd3, conn_a, '0);
+    while (!cmd_done[id] && cyc - sent < FULL_QUEUE_WATCH_CYCLES)
+      tick();
+    if (!cmd_done[id]) begin
+      err($sformatf("%s: read afterwards not answered", what));
+      reset_after_hang();
+      return;
+    end
+    if (cmd_rsp_cyc[id] - cmd_acc_cyc[id] > FULL_QUEUE_ANSWER_CYCLES)
+      err($sformatf("%s: read afterwards answered %0d cycles after acceptance", what,
+                    cmd_rsp_cyc[id] - cmd_acc_cyc[id]));
+    got = ctx_t'(cmd_data_of[id][103:0]);
+    if (op == 2'd3 && got != acked_ctx)
+      err($sformatf("%s: read afterwards returns %h, want the state after the ACK %h", what, got, acked_ctx));
+    if (op != 2'd3 && (cmd_status_of[id] != 2'd1 || got.kind != 2'd0))
+      err($sformatf("%s: read afterwards returns status %0d kind %0d, want an idle connection", what,
+                    cmd_status_of[id], got.kind));
+
+    // Count A's ACK as dropped when it came after the unload or close
+    if (op != 2'd3) begin
+      wait_cycles(200);
+      ring_read(8'h11, dropped1);
+      if (op == 2'd1 && dropped1 - dropped0 != 32'(side == 0))
+        err($sformatf("%s: ACKS_DROPPED rose by %0d, but the unload returned the state %0s the ACK", what,
+                      dropped1 - dropped0, side == 0 ? "before" : "after"));
+      if (op == 2'd2 && dropped1 - dropped0 > 32'd1)
+        err($sformatf("%s: ACKS_DROPPED rose by %0d for one ACK", what, dropped1 - dropped0));
+      if (op == 2'd2)
+        note($sformatf("%s: the ACK took effect %0s the close", what, dropped1 == dropped0 ? "before" : "after"));
+    end
+  endtask
+
+  task automatic run_queue_full();
+    logic [31:0] v;
+    int offsets[14] = '{8, 9, -2, -1, 1, 2, 3, 4, 5, 6, 7, 10, 11, 12};
+    logic [1:0] ops[3] = '{2'd3, 2'd1, 2'd2};
+    max_cycles = 400_000;
+    start_bench(32'h0C00_0000 + $urandom_range(0, 4095));
+    ack_meets_cmd = 1'b1;
+    if (bank_count != 8) begin
+      ring_read(8'h03, v);
+      if (v != 32'(bank_count))
+        err($sformatf("BANKS reads %0d, the run asked for %0d", v, bank_count));
+    end
+    note($sformatf("command and ACK of one connection with bank %0d's queue full", bank_count - 1));
+    foreach (ops[i])
+      foreach (offsets[j])
+        full_queue_case(ops[i], offsets[j]);
+    drain(20_000);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
   // latency: already-due deadline and an earlier deadline one tick ahead
   //--------------------------------------------------------------------------
 
@@ -2432,6 +2840,176 @@ module ganymede_pto_tb;
       if (idx < 0 || find_record(48 + i, rec_log[idx].first_cyc) < 0)
         err($sformatf("re-arm of conn %0d after a due ACK over a far deadline not reported", 48 + i));
     end
+    log_records = 1'b0;
+    drain(20_000);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // late_load: loads of deadlines long past, with time_us at its real rate
+  //--------------------------------------------------------------------------
+
+  // A tick whose sweep finds a few entries due reports the last of them within
+  // the lateness budget: 64 cycles for the first read and the last record's way
+  // to exp_*, and ten cycles a step
+  localparam int LATE_LOAD_ENTRIES = 4;
+  localparam int LATE_LOAD_REPORT_CYCLES = SWEEP_START_CYCLES + SWEEP_STEP_BUDGET * LATE_LOAD_ENTRIES;
+  localparam int HALF_TICKS = 1 << 21;
+  localparam int QUARTER_TICKS = 1 << 20;
+
+  // Connections of banks 0 to 3, so that the run fits a four-bank build
+  function automatic int late_conn(int i);
+    return 1024 + 8 * i + (i % 4);
+  endfunction
+
+  task automatic next_tick_start();
+    logic [21:0] t;
+    t = now_tick();
+    while (now_tick() == t)
+      tick();
+  endtask
+
+  // Wait for the first half of a tick, well clear of its end
+  task automatic early_in_tick();
+    if (time_us[3:0] >= 4'd8)
+      next_tick_start();
+    wait_cycles(16);
+  endtask
+
+  function automatic logic [127:0] late_ctx(logic [21:0] deadline);
+    return make_ctx(19'd1000, 19'd10, 4'd0, 1'b1, deadline, 2'd2, 2'd0, 14'd0);
+  endfunction
+
+  // Read a connection and check the deadline tick that its load left
+  task automatic check_load_tick(int c, logic [21:0] want, string what);
+    int id;
+    ctx_t got;
+    id = cmd_issue(2'd3, c, '0);
+    cmd_wait(id);
+    got = ctx_t'(cmd_data_of[id][103:0]);
+    if (got.kind != 2'd2 || got.deadline != want)
+      err($sformatf("%s: read returns kind %0d deadline tick %0d, want kind 2 tick %0d", what, got.kind,
+                    got.deadline, want));
+  endtask
+
+  // Check that a connection has been reported since its load, and give the
+  // report's cycle from a reference
+  task automatic check_report(int c, longint loaded, longint from, string what);
+    int idx;
+    idx = find_record(c, loaded);
+    if (idx < 0)
+      err($sformatf("%s: not reported within %0d cycles", what, cyc - from));
+    else
+      note($sformatf("%s: reported after %0d cycles", what, rec_log[idx].first_cyc - from));
+  endtask
+
+  task automatic check_unreported(int c, longint loaded, string what);
+    int idx;
+    idx = find_record(c, loaded);
+    if (idx >= 0)
+      err($sformatf("%s: reported at tick %0d", what, rec_log[idx].tick));
+  endtask
+
+  task automatic run_late_load();
+    int ages[LATE_LOAD_ENTRIES] = '{1, QUARTER_TICKS - 1, QUARTER_TICKS, HALF_TICKS - 2};
+    int conn_a;
+    int conn_b;
+    int conn_z;
+    int conn_lag_a;
+    int conn_lag_z;
+    int conn_d;
+    logic [21:0] n;
+    logic [21:0] want;
+    longint loaded;
+    longint start;
+    int idx;
+    max_cycles = 400_000;
+    sup_window = 16;
+    start_bench(32'h0D00_0000 + $urandom_range(0, 4095));
+    log_records = 1'b1;
+    time_div = CYCLES_PER_US;
+    time_step = 1;
+
+    // Load deadlines 1 to 2^21 - 2 ticks past. One 2^20 ticks or more past keeps
+    // now_tick, a nearer one its own tick.
+    note("loads of deadlines 1 to 2^21 - 2 ticks past");
+    early_in_tick();
+    n = now_tick();
+    loaded = cyc;
+    foreach (ages[i])
+      load(late_conn(i), late_ctx(n - 22'(ages[i])));
+    foreach (ages[i]) begin
+      want = (ages[i] >= QUARTER_TICKS && ages[i] < HALF_TICKS) ? n : n - 22'(ages[i]);
+      check_load_tick(late_conn(i), want, $sformatf("load %0d ticks past at tick %0d", ages[i], n));
+    end
+    if (now_tick() != n)
+      err("bench error: loads crossed a tick");
+    next_tick_start();
+    start = cyc;
+    wait_cycles(LATE_LOAD_REPORT_CYCLES);
+    foreach (ages[i])
+      check_report(late_conn(i), loaded, start, $sformatf("load %0d ticks past, from the start of the next tick", ages[i]));
+
+    note("load 2^21 - 1 ticks past, then loads 3 and 2^21 ticks ahead");
+    conn_a = late_conn(4);
+    conn_b = late_conn(5);
+    conn_z = late_conn(6);
+    early_in_tick();
+    n = now_tick();
+    loaded = cyc;
+    load(conn_a, late_ctx(n - 22'(HALF_TICKS - 1)));
+    load(conn_b, late_ctx(n + 22'd3));
+    load(conn_z, late_ctx(n + 22'(HALF_TICKS)));
+    check_load_tick(conn_a, n, "load 2^21 - 1 ticks past");
+    check_load_tick(conn_z, n + 22'(HALF_TICKS), "load 2^21 ticks ahead");
+    if (now_tick() != n)
+      err("bench error: loads crossed a tick");
+    next_tick_start();
+    start = cyc;
+    wait_cycles(LATE_LOAD_REPORT_CYCLES);
+    check_report(conn_a, loaded, start, "load 2^21 - 1 ticks past, from the start of the next tick");
+
+    // Check B at its own tick, not before
+    while (now_tick() != n + 22'd3)
+      tick();
+    start = cyc;
+    idx = find_record(conn_b, loaded);
+    if (idx >= 0)
+      err($sformatf("load 3 ticks ahead reported %0d cycles before its tick", start - rec_log[idx].first_cyc));
+    wait_cycles(LATE_LOAD_REPORT_CYCLES);
+    check_report(conn_b, loaded, start, "load 3 ticks ahead, from the start of its tick");
+    cmd_run(2'd3, conn_a, '0);
+
+    // Step time 40 ticks, so that the sweep's base lags behind now_tick, and load
+    // once time_us has reached the lanes
+    note("loads 2^21 ticks ahead and 2^21 - 1 past while the sweep lags 40 ticks");
+    conn_lag_a = late_conn(7);
+    conn_lag_z = late_conn(8);
+    conn_d = late_conn(9);
+    early_in_tick();
+    apply_time(time_us + 32'd640);
+    wait_cycles(8);
+    n = now_tick();
+    loaded = cyc;
+    load(conn_lag_z, late_ctx(n + 22'(HALF_TICKS)));
+    load(conn_lag_a, late_ctx(n - 22'(HALF_TICKS - 1)));
+    load(conn_d, late_ctx(n + 22'd2));
+    next_tick_start();
+    wait_cycles(LATE_LOAD_REPORT_CYCLES);
+    check_report(conn_lag_a, loaded, loaded, "load 2^21 - 1 ticks past while the sweep lags, from the load");
+    while (now_tick() != n + 22'd2)
+      tick();
+    start = cyc;
+    wait_cycles(LATE_LOAD_REPORT_CYCLES);
+    check_report(conn_d, loaded, start, "load 2 ticks ahead after the lag, from the start of its tick");
+
+    // Check that neither load 2^21 ticks ahead is reported, since the modulo
+    // rule takes that deadline as not due
+    while (tick_diff(now_tick(), n) < 6)
+      tick();
+    check_unreported(conn_z, 0, "load 2^21 ticks ahead");
+    check_unreported(conn_lag_z, 0, "load 2^21 ticks ahead while the sweep lagged");
+    check_load_tick(conn_lag_z, n + 22'(HALF_TICKS), "load 2^21 ticks ahead while the sweep lagged");
     log_records = 1'b0;
     drain(20_000);
     check_counters();
@@ -3087,9 +3665,41 @@ module ganymede_pto_tb;
     log_records = 1'b0;
     measuring = 1'b0;
     test_mode = 1'b0;
+    ack_meets_cmd = 1'b0;
+    wl_pick = PICK_ROTATION;
+    wl_request_every = 0;
+    wl_request_debt = 0;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     run_workload();
+      "arith":        run_arith();
+      "wheel":        run_wheel();
+      "crowd":        run_crowd();
+      "order":        run_order();
+      "queue_full":   run_queue_full();
+      "commands":     run_commands();
+      "backpressure": run_backpressure();
+      "latency":      run_latency();
+      "late_load":    run_late_load();
+      "reset_core":   run_reset_core();
+      "reset_ring":   run_reset_ring();
+      "resets": begin
+        run_reset_core();
+        note("core reset run done, ring reset run follows");
+        restore_knobs();
+        run_reset_ring();
+      end
+      "ring":         run_ring();
+      "pending":      run_pending();
+      "resume":       run_resume();
+      default:        err($sformatf("unknown test %0s", name));
+    endcase
   endtask
 
   initial begin
+    int first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace=%d", trace_conn));
@@ -3104,28 +3714,22 @@ module ganymede_pto_tb;
     wl_bank[0] = 0;
     wl_bank[1] = 0;
     $display("run %0s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload":     run_workload();
-      "arith":        run_arith();
-      "wheel":        run_wheel();
-      "crowd":        run_crowd();
-      "order":        run_order();
-      "commands":     run_commands();
-      "backpressure": run_backpressure();
-      "latency":      run_latency();
-      "reset_core":   run_reset_core();
-      "reset_ring":   run_reset_ring();
-      "resets": begin
-        run_reset_core();
-        note("core reset run done, ring reset run follows");
-        restore_knobs();
-        run_reset_ring();
+
+    // Run a comma-separated list of tests one after the other. The core goes
+    // into reset before the next test moves time_us, since time must not step
+    // back while the core runs.
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (first > 0) begin
+          note($sformatf("%0s done, %0s follows", test_name.substr(0, first - 2), test_name.substr(first, i - 1)));
+          restore_knobs();
+          rst_n = 1'b0;
+          wait_cycles(4);
+        end
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
       end
-      "ring":         run_ring();
-      "pending":      run_pending();
-      "resume":       run_resume();
-      default:        err($sformatf("unknown test %0s", test_name));
-    endcase
     finish_run();
   end
 
