@@ -37,9 +37,10 @@ model:
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
 
-# Workload at four banks, a measurement outside sign-off
+# Directed runs and the workload at four banks, outside sign-off
 # Verilator can set a parameter only on the top module, which is the bench, so
 # a copy of the bench in the build folder gives its design instance four banks.
+# sim/icg_cell.v stands in for the library clock gate that sign-off supplies.
 BENCH4_BUILD ?= build/bench4
 VERILATOR    ?= verilator
 
@@ -49,8 +50,10 @@ bench4:
 	grep -q 'NUM_BANKS(4)) dut' $(BENCH4_BUILD)/ganymede_pto_tb.sv
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
 	  --top-module ganymede_pto_tb --Mdir $(BENCH4_BUILD)/obj -o bench -Isim -Itb -Irtl \
-	  $(wildcard rtl/*.v) sim/fakeram_256x64.v sim/fakeram7_64x28.v tb/ganymede_pto_tb_pkg.sv \
+	  $(wildcard rtl/*.v) sim/icg_cell.v sim/fakeram_256x64.v sim/fakeram7_64x28.v tb/ganymede_pto_tb_pkg.sv \
 	  $(BENCH4_BUILD)/ganymede_pto_tb.sv > $(BENCH4_BUILD)/build.log 2>&1
+	$(BENCH4_BUILD)/obj/bench +test=queue_full,late_load +banks=4 +period_ns=1.25 > $(BENCH4_BUILD)/directed.log
+	grep -q '^BENCH PASS' $(BENCH4_BUILD)/directed.log
 	$(BENCH4_BUILD)/obj/bench +test=workload +banks=4 +period_ns=1.25 > $(BENCH4_BUILD)/workload.log
 	grep -q '^BENCH PASS' $(BENCH4_BUILD)/workload.log
 	grep '^FIGURE ack_per_cycle' $(BENCH4_BUILD)/workload.log

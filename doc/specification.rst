@@ -105,10 +105,14 @@ reserved, and a context that holds it gives undefined results.
 
 A load is filed by the wheel like any other deadline, and the lane never
 reports it, so a load whose deadline has already passed is reported by the
-sweep when the next tick begins. A load whose deadline tick is 2^20 ticks or
-more past (``(now_tick - tick) mod 2^22`` from 2^20 to 2^21 - 1) is stored
-with ``now_tick`` as its deadline tick, so that it is still due when the sweep
-meets it. A load less than 2^20 ticks past keeps its tick. The sweep's due
+sweep when the next tick begins (the tick after that for a load accepted in
+the last 12 cycles of a tick). The command unit registers ``now_tick``
+with each command it accepts and flags a load whose deadline tick is then
+2^20 ticks or more past (``(now_tick - tick) mod 2^22`` from 2^20 to
+2^21 - 1). The lane stores such a load with its own ``now_tick`` as the
+deadline tick, so that it is still due when the sweep meets it, even when a
+tick boundary falls between acceptance and the lane. A load less than 2^20
+ticks past keeps its tick. The sweep's due
 test and the lane's check of an expiry event both read the modulo rule, so
 together these hold as long as the sweep lags ``time_us`` by less than 2^20
 ticks, which ``time_us`` counting at real rate guarantees.
@@ -456,15 +460,15 @@ The command unit takes one command at a time. It checks the bank, passes a
 marker through the dispatch to the connection's bank queue, holds the command
 data for the lane, waits for the lane's response and presents it on
 ``cmd_rsp_*``. A command for a bank that is not built sends no marker. The
-unit goes from the check state to a state of its own, which loads status 2
-and zero data and raises ``cmd_rsp_valid`` at the second edge after the
-accepting one.
+check state then sets a register that, in the next cycle, loads status 2 and
+the all-zero word of the missing lane and raises ``cmd_rsp_valid``, at the
+second edge after the accepting one.
 
 The answer is a multicycle path. The unit's connection register loads only
 when a command is accepted in the idle state, and the unit then spends one
 cycle in the check state. From there it passes the mark state before it waits
-for the lane, or for a bank that is not built enters the state that loads the
-zero answer. The answer registers therefore never load on the edge after the
+for the lane, or for a bank that is not built loads the zero answer a cycle
+later from that register. The answer registers therefore never load on the edge after the
 connection changes, at any bank count. The timing constraints give the paths
 from the connection register to the answer registers and to their clock
 gate's enable two periods (hold on the launch edge). Those paths cross the

@@ -2855,6 +2855,7 @@ module ganymede_pto_tb;
   localparam int LATE_LOAD_ENTRIES = 4;
   localparam int LATE_LOAD_REPORT_CYCLES = SWEEP_START_CYCLES + SWEEP_STEP_BUDGET * LATE_LOAD_ENTRIES;
   localparam int HALF_TICKS = 1 << 21;
+  localparam int PORT_BOUND_CYCLES = 12;
   localparam int QUARTER_TICKS = 1 << 20;
 
   // Connections of banks 0 to 3, so that the run fits a four-bank build
@@ -2918,12 +2919,17 @@ module ganymede_pto_tb;
     int conn_lag_a;
     int conn_lag_z;
     int conn_d;
+    int conn_e;
+    int edge_gaps[6] = '{1, 2, 3, 12, 20, 40};
+    longint limit;
+    int id;
+    ctx_t got;
     logic [21:0] n;
     logic [21:0] want;
     longint loaded;
     longint start;
     int idx;
-    max_cycles = 400_000;
+    max_cycles = 600_000;
     sup_window = 16;
     start_bench(32'h0D00_0000 + $urandom_range(0, 4095));
     log_records = 1'b1;
@@ -3010,6 +3016,43 @@ module ganymede_pto_tb;
     check_unreported(conn_z, 0, "load 2^21 ticks ahead");
     check_unreported(conn_lag_z, 0, "load 2^21 ticks ahead while the sweep lagged");
     check_load_tick(conn_lag_z, n + 22'(HALF_TICKS), "load 2^21 ticks ahead while the sweep lagged");
+
+    // Load 2^21 - 1 ticks past a few cycles before a tick ends, so that its
+    // lane takes it in the next tick, where the same deadline reads 2^21 past.
+    // The load is judged at acceptance and keeps the lane's now_tick. Its file
+    // request reaches the wheel after the next tick's sweep has begun, so the
+    // report may wait for the tick after, unless the load is accepted at least
+    // the 12 cycles before the tick that bound an ACK at the ports (interface,
+    // Where requests meet).
+    note("loads 2^21 - 1 ticks past, accepted 1 to 40 cycles before a tick ends");
+    foreach (edge_gaps[j]) begin
+      conn_e = late_conn(10 + j);
+      next_tick_start();
+      while (!(time_us[3:0] == 4'd15 && time_phase == CYCLES_PER_US - 1 - edge_gaps[j]))
+        tick();
+      n = now_tick();
+      loaded = cyc;
+      load(conn_e, late_ctx(n - 22'(HALF_TICKS - 1)));
+      id = cmd_issue(2'd3, conn_e, '0);
+      cmd_wait(id);
+      got = ctx_t'(cmd_data_of[id][103:0]);
+      if (got.kind != 2'd2 || (got.deadline != n && got.deadline != n + 22'd1))
+        err($sformatf("load 2^21 - 1 ticks past, %0d cycles before tick %0d ends: read returns kind %0d tick %0d",
+                      edge_gaps[j], n, got.kind, got.deadline));
+      if (edge_gaps[j] >= PORT_BOUND_CYCLES)
+        limit = loaded + edge_gaps[j] + LATE_LOAD_REPORT_CYCLES;
+      else
+        limit = loaded + edge_gaps[j] + CYCLES_PER_TICK + LATE_LOAD_REPORT_CYCLES;
+      while (cyc < limit)
+        tick();
+      idx = find_record(conn_e, loaded);
+      if (idx < 0 || rec_log[idx].first_cyc > limit)
+        err($sformatf("load 2^21 - 1 ticks past, %0d cycles before its tick ended: not reported within %0d cycles of the next tick",
+                      edge_gaps[j], limit - loaded - edge_gaps[j]));
+      else
+        note($sformatf("load 2^21 - 1 ticks past, %0d cycles before its tick ended: reported %0d cycles into the next tick",
+                       edge_gaps[j], rec_log[idx].first_cyc - loaded - edge_gaps[j]));
+    end
     log_records = 1'b0;
     drain(20_000);
     check_counters();
