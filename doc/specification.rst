@@ -986,20 +986,48 @@ Budgets
 **Throughput.** An event costs one read and one write on each of its bank's
 SRAMs, so a lane takes at most one event every second cycle. At 8 banks and two
 events a cycle spread evenly, each SRAM is half busy, and the 8-entry bank
-queues absorb the bursts. The throughput run of the testbench measures the
-accepted rate (``FIGURE ack_per_cycle``), which must be at least 1.99.
+queues absorb the bursts. The testbench's ``workload`` run measures the
+accepted rate (``FIGURE ack_per_cycle``), which must be at least 1.99. It
+reads "connections spread evenly" as the banks taken in strict rotation: both
+ports offer an event every cycle, port 0 takes the banks in turn and port 1
+runs half a rotation ahead, and each event picks an entry of its bank
+uniformly at random. About one event in eight files a request at the wheel,
+mostly a deadline that moves a tick earlier. The plusargs ``+pick=uniform``
+and ``+requests=N`` (one request in N events) give other workloads, measured
+in run workload-1 (seeds 1 to 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - events pick
+     - requests
+     - 8 banks
+     - 4 banks
+   * - banks in strict rotation (the sign-off workload)
+     - about one in eight
+     - 2.000
+     - 1.274 to 1.287
+   * - uniformly random built connections
+     - one in 32
+     - 1.992 to 1.993
+     - 1.313 to 1.329
+   * - uniformly random built connections
+     - one in eight
+     - 1.980 to 1.985
+     - 1.151 to 1.171
+
+With connections picked at random, a bank's queue now and then receives more
+than its lane can take, so the rate at one request in eight falls below 1.99.
 
 At four banks each lane must start an event nearly every second cycle, and
-the deadline SRAM's single port becomes the limit. The testbench's workload,
-with its connections in the four built banks, is accepted at 1.27 events a
-cycle. Each port then spends 64% of its cycles on the lane's reads and writes,
-29% on the wheel and 7% idle. About one event in eight of that workload
-files a request, four times the planned one in 32, mostly deadlines that move
-a tick earlier, and each list operation costs about seven port cycles: its
-read and write and two or three link updates, each a read-modify-write. A
-port without idle cycles would still give only 1.37, so four banks fall short
-of the 1.5 that the plan expected. The same run on a four-bank build (``make bench4``) measures 1.274, and the
-queue model gives 1.26.
+the deadline SRAM's single port becomes the limit. Each port then spends 64%
+of its cycles on the lane's reads and writes, 29% on the wheel and 7% idle
+(run function-5),
+and each list operation costs about seven port cycles: its read and write and
+two or three link updates, each a read-modify-write. A port without idle
+cycles would still give only 1.37, so four banks fall short of the 1.5 that
+the plan expected, even at the plan's one request in 32. ``make bench4`` runs
+the sign-off workload on a four-bank build, and the queue model gives 1.26.
 
 **Latency.** Without contention an accepted event's new deadline reaches the
 sweep within 12 cycles:

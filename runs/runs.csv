@@ -121,3 +121,7 @@ trim-make-2,2026-12-28,0f10588 (flow d7e9a24),make finish (trimmed revision) fro
 trim-make-3,2026-12-28,0f10588 (flow 3ab8656),make finish (trimmed revision) from trim-make-1's detailed route: both routed ECO rounds with the route of the changed nets capped at 20 iterations; finishing stage (8 threads),-3.7 (extracted; cmd_rsp_conn[5]),-3.7,+3.2 (extracted),,0,,110680,first round byte for byte trim-make-2's; second round 149 cells and 283 nets; its route left 20 violations after try 1 and 0 after try 2 (301 nets); 0 slew pins; 1 h 35 min; 23.2 GB
 trim-signoff-3,2026-12-28,0f10588 (flow 3ab8656; trim-make-3's layout),signoff run of the trimmed revision with --record (-j 8); own checks and pin comparison beside it (trim-own-3),+3.3 (outputs +4.2),,+3.2 (FF),0,clean,16605,110680,SIGNOFF PASS 29 checks (record written); scan shift and reset pass; layout figures miss ring_clk clock-pin slew 65.0 ps at TT (one tree pin); pins pass; 26.5 min; 15.0 GB
 trim-signoff-4,2026-12-28,0f10588 (flow 13ab1cc; trim-make-3's layout),make signoff-trim (-j 8),+3.3 (outputs +4.2),,+3.2 (FF),0,clean,16605,110680,SIGNOFF PASS 30 checks (record 30 of 30); layout figures judged utilization at the base's 48 to 52% through the nested make (fixed in checks.mk) and miss ring_clk slew; pins pass; 30 min
+formal-1,2026-12-28,de65f60 (and 85eadbd's command unit),make formal: answer multicycle path at eight and four banks,,,,,,,,prove8 and prove4 pass; bad8 and bad4 fail as expected; 85eadbd's unit fails at four banks in step 5 and passes at eight
+function-7,2026-12-28,de65f60,"bench coverage and mutants (signoff run --only lock,design,bench,coverage,mutants -j 4)",,,,,,,,"bench 16 of 16 (the bench of 85eadbd); lines 1319 of 1322 and branches 658 of 659 (the command unit's zero-answer state for a bank that is not built, unreachable at eight banks); mutants all and control 100%; 19 min"
+tests-2,2026-12-28,85eadbd; de65f60; ffe1a0f (bench 22ec4e5),bench: queue_full and late_load at eight and four banks,,,,,,,,queue_full and late_load fail on 85eadbd (no answer with the ACK at E+8 to E+11; load 2^21 - 1 ticks past never reported) and pass on ffe1a0f; the load accepted 1 or 2 cycles before a tick ends fails on de65f60 and passes on ffe1a0f
+workload-1,2026-12-28,ffe1a0f (bench 22ec4e5),"workload run by pick and request share, 8 and 4 banks, seeds 1 to 3",,,,,,,,8 banks: default 2.000; uniform one in 32 1.992 to 1.993; uniform one in 8 1.980 to 1.985; rotation one in 8 2.000. 4 banks: 1.274 to 1.287; 1.313 to 1.329; 1.151 to 1.171; 1.269 to 1.278
