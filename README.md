@@ -236,8 +236,8 @@ platform folder; nothing of the kit is copied here.
 | `make ci` | the test command (what `.ci/run` calls): reference model, bench, coverage and mutants, the formal proof of the multicycle path, then synthesis, floorplan, power grid, placement without the timing-driven passes, the floorplan check and an early sign-off run |
 | `make model` | model self-test, vector check, throughput table |
 | `make bench` | `signoff run` of the bench alone |
-| `make formal` | the proof (sby, k-induction) that the command unit never loads its answer on the edge after its connection register changes, which the functional SDC's only multicycle path rests on, and the same proof failing on a copy of the unit that breaks it |
-| `make bench4` | the workload run on a four-bank build, in `build/bench4`, printing its `FIGURE ack_per_cycle` |
+| `make formal` | the proof (sby, k-induction) that the command unit never loads its answer on the edge after its connection register changes, which the functional SDC's only multicycle path rests on, at eight and at four banks, and the same proof failing on two copies of the unit that break it |
+| `make bench4` | the runs `queue_full` and `late_load` and the workload on a four-bank build, in `build/bench4`, printing the workload's `FIGURE ack_per_cycle` |
 | `make place` | synthesis through timing-driven detailed placement |
 | `make cts`, `make groute`, `make grepair`, `make droute`, `make eco`, `make eco2` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, then two rounds of repairs on the routed database: the first routes every net again, the second only the nets it changes (of every net if that stops on DRT-1231) |
 | `make finish` | fill, final database, netlists, SDC and GDS, from the second routed ECO round's database |
