@@ -222,7 +222,6 @@ module ganymede_pto #(
     wire [15:0]              cfg_gran_us;
     wire [18:0]              cfg_init_rtt_us;
     wire [103:0]             cmd_ctx;
-    wire                     cmd_old;
     wire [NUM_BANKS-1:0]     rsp_valid;
     wire [NUM_BANKS*2-1:0]   rsp_status;
     wire [NUM_BANKS*104-1:0] rsp_ctx;
@@ -328,7 +327,6 @@ module ganymede_pto #(
                 .xr_ready        (xr_ready[k]),
                 .xr_taken        (xr_taken[k]),
                 .cmd_ctx         (cmd_ctx),
-                .cmd_old         (cmd_old),
                 .rsp_valid       (rsp_valid[k]),
                 .rsp_status      (rsp_status[k*2 +: 2]),
                 .rsp_ctx         (rsp_ctx[k*104 +: 104]),
@@ -446,7 +444,6 @@ module ganymede_pto #(
         .cm_op          (cm_op),
         .cm_taken       (cm_taken),
         .cmd_ctx        (cmd_ctx),
-        .cmd_old        (cmd_old),
         .now_tick       (now_tick),
         .rsp_valid      (rsp_valid),
         .rsp_status     (rsp_status),

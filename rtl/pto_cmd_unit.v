@@ -29,7 +29,6 @@ module pto_cmd_unit #(
     input  wire                     cm_taken,
 
     output wire [103:0]             cmd_ctx,
-    output wire                     cmd_old,
     input  wire [21:0]              now_tick,
     input  wire [NUM_BANKS-1:0]     rsp_valid,
     input  wire [NUM_BANKS*2-1:0]   rsp_status,
@@ -158,8 +157,9 @@ module pto_cmd_unit #(
     end
 
     // Flag a loaded deadline tick 2^20 ticks or more past at the accepting edge
-    // The lane then stores now_tick in its place, so that a deadline about to
-    // leave the due window is still due when the sweep meets it.
+    // The load then carries the accepting edge's now_tick in its place, so that
+    // a deadline about to leave the due window is still due when the sweep
+    // meets it.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [21:0] load_age = accept_tick_q - context_q[85:64];
     /* verilator lint_on UNUSEDSIGNAL */
@@ -195,8 +195,7 @@ module pto_cmd_unit #(
     assign cm_valid = mark_q;
     assign cm_conn = conn_q;
     assign cm_op = op_q;
-    assign cmd_ctx = context_q;
-    assign cmd_old = old_q;
+    assign cmd_ctx = {context_q[103:86], old_q ? accept_tick_q : context_q[85:64], context_q[63:0]};
     assign cnt_cmd = count_q;
 
 endmodule

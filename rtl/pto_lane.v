@@ -45,7 +45,6 @@ module pto_lane #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [103:0] cmd_ctx,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire         cmd_old,
     output reg          rsp_valid,
     output wire [1:0]   rsp_status,
     output wire [103:0] rsp_ctx,
@@ -135,7 +134,6 @@ module pto_lane #(
     reg [25:0] now45;
     reg [18:0] slack45;
     reg [21:0] tick_o45;
-    reg [21:0] load_tick45;
     reg [1:0]  kind_o45;
     reg [1:0]  space_o45;
     reg [13:0] mad45;
@@ -353,10 +351,6 @@ module pto_lane #(
     wire [21:0] send_tick3 = now_tick23 - {8'd0, age3};
     wire [14:0] age_left3 = {1'b0, age3} - {14'd0, now_carry3};
 
-    // Store now_tick for a load that the command unit found 2^20 ticks or more past
-    wire [21:0] now_exact3 = now_tick23 - {21'd0, now_carry3};
-    wire [21:0] load_tick3 = cmd_old ? now_exact3 : cmd_ctx[85:64];
-
     // Hold the event through L4 and L5
     wire        stage4_clk;
 
@@ -394,7 +388,6 @@ module pto_lane #(
         now45 <= {now_tick23, now_low23};
         slack45 <= {age_left3, ~now_low23};
         tick_o45 <= dl3[21:0];
-        load_tick45 <= load_tick3;
         kind_o45 <= dl3[23:22];
         space_o45 <= dl3[25:24];
         mad45 <= mad3;
@@ -429,7 +422,7 @@ module pto_lane #(
     // Base and delay of the new deadline; other events keep their tick
     wire        arm_ack4 = ack_ld45 & armed45;
     wire        load4 = cmd45 & (op45 == OP_LOAD);
-    wire [25:0] base4 = arm_ack4 ? send45 : (load4 ? {load_tick45, 4'd0} : {tick_o45, 4'd0});
+    wire [25:0] base4 = arm_ack4 ? send45 : (load4 ? {cmd_ctx[85:64], 4'd0} : {tick_o45, 4'd0});
     wire [24:0] delay4 = arm_ack4 ? (loss45 ? {5'd0, loss_delay4} : pto4) : 25'd0;
 
     always @(posedge clk) begin
