@@ -270,11 +270,10 @@ registered at the west edge) at its accepting edge. A load whose deadline is
 then due is reported when the next tick begins, or when the tick after it
 begins if the load is accepted less than 12 cycles before the next tick.
 A load whose deadline tick ``d`` is then 2^20 ticks or more past, with
-``(now_tick - d) mod 2^22`` from 2^20 to 2^21 - 1, stores instead the
-``now_tick`` at which its lane takes it (the same tick or the next), whatever
-its kind. Such a load is still due when the sweep meets it, and a read before
-its report returns the stored tick. A load less than 2^20 ticks past keeps
-its tick.
+``(now_tick - d) mod 2^22`` from 2^20 to 2^21 - 1, stores that ``now_tick``
+as its deadline tick instead, whatever its kind. Such a load is still due
+when the sweep meets it, and a read before its report returns the stored
+tick. A load less than 2^20 ticks past keeps its tick.
 
 Expiry records
 --------------

@@ -107,12 +107,12 @@ A load is filed by the wheel like any other deadline, and the lane never
 reports it, so a load whose deadline has already passed is reported by the
 sweep when the next tick begins (the tick after that for a load accepted in
 the last 12 cycles of a tick). The command unit registers ``now_tick``
-with each command it accepts and flags a load whose deadline tick is then
+with each command it accepts, and for a load whose deadline tick is then
 2^20 ticks or more past (``(now_tick - tick) mod 2^22`` from 2^20 to
-2^21 - 1). The lane stores such a load with its own ``now_tick`` as the
-deadline tick, so that it is still due when the sweep meets it, even when a
-tick boundary falls between acceptance and the lane. A load less than 2^20
-ticks past keeps its tick. The sweep's due
+2^21 - 1) it passes that ``now_tick`` to the lane as the deadline tick, so
+that the deadline is still due when the sweep meets it, even when a tick
+boundary falls between acceptance and the lane. A load less than 2^20 ticks
+past keeps its tick. The sweep's due
 test and the lane's check of an expiry event both read the modulo rule, so
 together these hold as long as the sweep lags ``time_us`` by less than 2^20
 ticks, which ``time_us`` counting at real rate guarantees.

@@ -506,9 +506,9 @@ module ganymede_pto_tb;
         n.now_lo = time_at(cyc - 4);
         n.evidence = 1'b0;
 
-        // Keep a deadline 2^20 to 2^21 - 1 ticks past as the lane's now_tick, the
-        // upper end being set when the response is taken. The lane decides a few
-        // cycles after acceptance, so a load right at a tick boundary is ambiguous.
+        // Keep a deadline 2^20 to 2^21 - 1 ticks past as the now_tick of the
+        // accepting edge, the upper end being set when the response is taken,
+        // since the design registers time_us at its edge a cycle or two late.
         past = now_tick_of(time_us) - x.deadline;
         if (past[21:20] == 2'b01) begin
           n.dlo = now_tick_of(time_us);
@@ -3019,7 +3019,7 @@ module ganymede_pto_tb;
 
     // Load 2^21 - 1 ticks past a few cycles before a tick ends, so that its
     // lane takes it in the next tick, where the same deadline reads 2^21 past.
-    // The load is judged at acceptance and keeps the lane's now_tick. Its file
+    // The load is judged at acceptance and keeps that edge's now_tick. Its file
     // request reaches the wheel after the next tick's sweep has begun, so the
     // report may wait for the tick after, unless the load is accepted at least
     // the 12 cycles before the tick that bound an ACK at the ports (interface,
@@ -3036,7 +3036,7 @@ module ganymede_pto_tb;
       id = cmd_issue(2'd3, conn_e, '0);
       cmd_wait(id);
       got = ctx_t'(cmd_data_of[id][103:0]);
-      if (got.kind != 2'd2 || (got.deadline != n && got.deadline != n + 22'd1))
+      if (got.kind != 2'd2 || got.deadline != n)
         err($sformatf("load 2^21 - 1 ticks past, %0d cycles before tick %0d ends: read returns kind %0d tick %0d",
                       edge_gaps[j], n, got.kind, got.deadline));
       if (edge_gaps[j] >= PORT_BOUND_CYCLES)
