@@ -2,10 +2,12 @@ Run tests-2: the directed runs for the two hangs, before and after the mend
 ==========================================================================
 
 ``queue_full`` and ``late_load`` (tb/ganymede_pto_tb.sv) at eight banks, and
-at four banks as ``make bench4`` builds them, on three RTL versions: 85eadbd
-(before the mend), de65f60 (the first mend, the lane judging a load's age) and
-ffe1a0f (the load's age judged at the accepting edge), each with the bench of
-22ec4e5 or an earlier state of it that held the same checks.
+at four banks as ``make bench4`` builds them, on the RTL before the mend
+(85eadbd), the first mend (de65f60, the lane judging a load's age), ffe1a0f
+(the age judged at the accepting edge, the replacement tick kept in a lane
+register) and 8f0a1fe (the same, the replacement tick carried in the command
+unit's context), each with the bench of 22ec4e5 or 3540f7c or an earlier
+state of it that held the same checks.
 
 .. list-table::
    :header-rows: 1
@@ -13,7 +15,7 @@ ffe1a0f (the load's age judged at the accepting edge), each with the bench of
    * - run
      - 85eadbd
      - de65f60
-     - ffe1a0f
+     - ffe1a0f and 8f0a1fe
    * - ``queue_full``, 8 and 4 banks
      - fails: no answer 4,000 cycles after the command with the ACK at E+8 to
        E+11, for a read, an unload and a close (12 errors)
@@ -45,7 +47,8 @@ Lines of the failing runs:
    ERROR cyc 172397 time_us 218105776: load 2^21 - 1 ticks past, 1 cycles before its tick ended: not reported within 12904 cycles of the next tick
 
 Lines of the passing runs on ffe1a0f (``signoff run --only lock,design,bench``
-on 22ec4e5, eight banks):
+on 22ec4e5, eight banks); 8f0a1fe gives the same lines (bench of 3540f7c,
+whose read-back check takes only the accepting edge's now_tick):
 
 .. code-block:: text
 

@@ -41,3 +41,6 @@ With connections picked uniformly at random, a bank's queue now and then
 receives more than its lane can take in a window, so at one request in eight
 the rate falls below the pass line of 1.99, and at four banks even one
 request in 32 gives about 1.33, against the 1.5 of the requirements.
+
+8f0a1fe, whose lanes are again those of the RTL before the mend, gives the
+same default figure at four banks for seed 1 (1.274, ``make bench4``).
