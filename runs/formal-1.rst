@@ -47,7 +47,10 @@ The failing line of the old unit at four banks:
 
    summary:   failed assertion pto_cmd_unit._witness_.check_125 at cmd_answer_props.sv:34.13-34.37 step 5
 
-From de65f60 the unit goes from the check state to a state of its own in
-which that answer loads, so the property holds at both counts, and the
-eight-bank unit is unchanged in behaviour (every bank is built there). A
-runs of ``make formal`` takes about 5 s.
+In de65f60 the unit went from the check state to a state of its own in
+which that answer loaded; from ffe1a0f the answer loads from a register that
+the check state sets, and the bad copy for four banks opens the gate in the
+check state as well. ``make formal`` on ffe1a0f and on 8f0a1fe gives the same
+results as above (``bad8`` and ``bad4`` both fail in step 5), so the property
+holds at both counts, and the eight-bank unit is unchanged in behaviour
+(every bank is built there). A run of ``make formal`` takes about 5 s.
