@@ -126,3 +126,4 @@ function-7,2026-12-28,de65f60,"bench coverage and mutants (signoff run --only lo
 tests-2,2026-12-28,85eadbd; de65f60; ffe1a0f; 8f0a1fe (bench 22ec4e5 and 3540f7c),bench: queue_full and late_load at eight and four banks,,,,,,,,queue_full and late_load fail on 85eadbd (no answer with the ACK at E+8 to E+11; load 2^21 - 1 ticks past never reported) and pass on ffe1a0f and 8f0a1fe; the load accepted 1 or 2 cycles before a tick ends fails on de65f60 and passes on ffe1a0f and 8f0a1fe
 workload-1,2026-12-28,ffe1a0f (bench 22ec4e5),"workload run by pick and request share, 8 and 4 banks, seeds 1 to 3",,,,,,,,8 banks: default 2.000; uniform one in 32 1.992 to 1.993; uniform one in 8 1.980 to 1.985; rotation one in 8 2.000. 4 banks: 1.274 to 1.287; 1.313 to 1.329; 1.151 to 1.171; 1.269 to 1.278
 function-8,2026-12-28,ffe1a0f (tree 22ec4e5),"bench coverage and mutants (signoff run --only lock,design,bench,coverage,mutants -j 4)",,,,,,,,bench 16 of 16 with queue_full and late_load; lines 1322 of 1322 and branches 657 of 657; mutants 30 of 30 (all) and 20 of 20 (control); 20 min
+function-9,2026-12-28,8f0a1fe (tree 3540f7c),"make ci (.ci/run, clean worktree, empty home, SIGNOFF_JOBS=4)",,,,,,,,"bench 16 of 16; lines 1320 of 1320 and branches 655 of 655; mutants 30 of 30 and 20 of 20; formal pass; check_floorplan pass; early sign-off placement, exceptions, constrained, sdc pass; 31 min"

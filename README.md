@@ -5,125 +5,74 @@ keeps the RFC 9002 RTT estimate and one loss or probe timer for each of 2,048
 connections, takes two ACK events a cycle from the receive pipelines, and
 reports each deadline to the retransmit scheduler when its 16 us tick comes.
 It is one flat ASAP7 block, `ganymede_pto`, clocked at 800 MHz, with 16
-`fakeram_256x64` and 2 `fakeram7_64x28` SRAM macros.
+`fakeram_256x64` and 2 `fakeram7_64x28` SRAM macros. A trimmed revision,
+`ganymede_pto_trim`, is the same netlist in an outline less the south strip.
 
-![Routed design](runs/final.png)
+![Placed design](runs/place.png)
 
-The picture is the base revision's routed design of `eco-20`, signed off
-by `signoff-11`: `make-2`'s first routed ECO round and the second round of
-7ed0dff, as written by `flow/scripts/finish.tcl` without supply nets and
-fill and scaled down as `make picture` does: the 16 bank SRAMs in one row
-and the wheel's two SRAMs in the centre gap.
-`runs/place.png` shows the placed design of `place-10` (`make-1`),
-`runs/trim-place.png` the placed trimmed revision (`trim-place-4`, the
-placement that its signed-off layout grew from), and `runs/trim-final.png`
-the trimmed revision's routed design of `trim-make-3`, signed off by
-`trim-signoff-3`:
-
-![Routed trimmed revision](runs/trim-final.png)
+The picture is the base revision's placed design of `make-4` on the RTL of
+8f0a1fe (`build/flow/place.png` scaled as `make picture` does): the 16 bank
+SRAMs in one row and the wheel's two SRAMs in the centre gap. The routed
+pictures `runs/final.png` (`eco-20`) and `runs/trim-final.png`
+(`trim-make-3`), and `runs/trim-place.png` (`trim-place-4`), show the
+layouts of the previous RTL (0f10588), which this RTL supersedes.
 
 ## Status
 
-RTL freeze is declared at the design of commit 0f10588: the clock gates are
-RTL instances of `pto_clock_gate`, the waiting sweep resumes, `PENDING_SETS`
-counts every request, and every register of the RTL survives synthesis under
-its own name. Later RTL changes need a reason from a report, a review or a
-failing test. The outline figures of both revisions come from its
-scan-inserted netlist (specification, Floorplan, Outline at RTL freeze).
+**RTL.** The RTL is frozen again at 8f0a1fe. Against the first freeze
+(0f10588) it mends three defects: a command followed by an ACK event of the
+same connection, while that bank's queue was full, could stop the block for
+good (dispatch); a load of a deadline 2^21 - 1 ticks past stopped the sweep
+for 2^21 ticks (33.5 s), and one just under 2^21 ticks ahead of a lagging
+sweep could do the same (command unit, lane and wheel); and the answer
+multicycle path of the functional SDC was false at four to seven banks
+(command unit). The directed runs `queue_full` and `late_load` fail on the
+RTL before the mends and pass on 8f0a1fe at eight and at four banks
+(`tests-2`, `runs/tests-2.rst`), and `make formal` proves the multicycle
+path at both bank counts and refutes it on two bad copies (`formal-1`). On
+ffe1a0f, whose lanes held the replacement tick of such a load in a register
+that 8f0a1fe moves into the command unit's context, the bench passed all 16
+items, with 100% of lines and branches covered and every mutant caught
+(`function-8`, tree 22ec4e5). On 8f0a1fe `make ci` passes from a clean
+worktree with an empty home folder: bench 16 of 16, every line, branch and
+mutant, the formal check, the floorplan check and the early sign-off run
+(`function-9`, tree 3540f7c).
 
-**The base revision `ganymede_pto` gives SIGNOFF PASS** on `make`'s own
-layout: `signoff-12` (`runs/signoff-12.rst`), `make signoff-revision
-FLOW_REVISION=base` at d7e9a24, the base half of `make signoff`, built the
-hand-off views, ran `signoff run` (29 checks passed, among them setup
-+9.2 ps, hold +3.4 ps at FF, slew 0 pins, DRC, LVS, routing, IR drop,
-clocks, gate-level simulation, mutants, the register comparison with the
-RTL and `record` against `runs/signoff.csv`) and the own checks (scan shift,
-four-state reset, layout figures), all passing, in 1 h 5 min. Its figures
-equal those of `signoff-11` (`runs/signoff-11.rst`), which first signed off
-that layout (`eco-20`, run by hand with 7ed0dff's second ECO round) with
-`--record`. The build folder it read is what `make finish` writes from
-committed files at d7e9a24: `make-1` (40a2cf4) built the stages up to
-detailed routing, `make-3` (db58601) the two routed ECO rounds and the
-finishing stage, whose final DEF and netlist equal `eco-20`'s line for
-line, and `base-grepair-1` (`runs/base-grepair-1.rst`) ran the repairs on
-global routes again with the script of 86d4c83, whose new global route is
-for the trimmed revision alone: its database equals `make-1`'s byte for
-byte, so no later stage changed. Since 3ab8656 the route of a routed ECO
-round's changed nets stops after 20 iterations (`trim-make-2`,
-`runs/trim-make-2.rst`); `eco_route.tcl` enters both rounds' checksums, so
-`make` would now run the base's two routed ECO rounds, finishing stage and
-sign-off again, which has not been done: the base's sign-off stands for the
-flow of d7e9a24. What has not run either is one `make signoff` from an
-empty build folder. No release has been made: `signoff run --release`
-waits for both revisions to pass in one `make signoff` from an empty build
-folder.
+**Layout and sign-off.** Neither revision is signed off on the RTL of
+8f0a1fe, and release 1.0 is not made. LAYOUT_STATE
 
-**Base revision, history of this closure.** `make-1` (`runs/make-1.rst`),
-the base rebuilt by `make finish` from an empty build folder on 40a2cf4 in
-3 h 8 min at 8 threads, failed `signoff-8` on hold (-0.68 ps at two input
-ports) and slew (13 pins at FF). b2383c1 picks the port budgets' reference
-on the extracted routes and repairs inputs with 10 ps of margin, and on
-DRT-1231 routes the stopped pin's net again with the changed nets;
-6d96008 routes again nets that the route left without a wire; def510d gives
-the setup repair 5 ps of margin; 7ed0dff handles violations left by the
-route of the changed nets, as above.
+The previous RTL (0f10588) was signed off in both revisions on layouts that
+this RTL supersedes: `signoff-12` (base, `make`'s layout, flow d7e9a24) and
+`trim-signoff-3` and `trim-signoff-4` (trimmed, `trim-make-3`, flow
+3ab8656), both SIGNOFF PASS with their own checks passing but for the
+trimmed revision's ring_clk slew at one tree pin. Their figures stay in
+`runs/signoff.csv` until the new layouts are recorded, and the table below
+gives them as figures of that RTL.
 
-**The trimmed revision `ganymede_pto_trim` gives SIGNOFF PASS** on
-`make`'s own layout: `trim-signoff-3` (`runs/trim-signoff-3.rst`), run with
-`--record` on the layout of `trim-make-3` (`make finish
-FLOW_REVISION=trim` with the flow of 3ab8656, `runs/trim-make-3.rst`),
-passed all 29 checks that apply, among them the `[frozen]` comparison of its
-logic with the base's netlist (0 changes), equivalence, setup (+3.3 ps,
-outputs +4.2 ps), hold (+3.2 ps at FF), slew (0 pins), DRC, LVS, routing,
-IR drop, clocks, gate-level simulation and mutants. Its scan shift and
-four-state reset checks pass and its pins match the base's (`compare_pins`);
-its layout figures miss on one: the ring_clk clock-pin slew at TT, 65.0 ps
-at the input of one branch buffer against 60 ps, where sign-off, which
-takes the register clock pins, reads 46.5 ps. That pin sits 80 um from its
-trunk driver on a 140 um net of 2.3 kOhm that the tree stage's 90 um
-repeater spacing allows, and read 64.6 ps already on the detailed route;
-it has a row in `signoff/pending`. `trim-signoff-4`
-(`runs/trim-signoff-4.rst`) ran the same layout through `make
-signoff-trim`: SIGNOFF PASS with `record` compared (30 checks). Its layout
-figures judged the utilization against the base's 48 to 52%, since the
-nested make kept the limits that its base-revision parent had exported
-empty; `flow/checks.mk` now treats an empty limit as unset, and the figure
-then passes at 56.15% against 54 to 58%.
-
-**Trimmed revision, history of this closure.** `trim-signoff-1` (on
-`trim-eco-1`, 2998dd8) failed on setup (-24.8 ps), output setup (-24.2 ps),
-slew (98 pins) and `record`. Built again by `make` on `make-1`'s chains,
-the detailed route stopped at 30 violations on M6 at bank 3's deadline SRAM
-pin edge (`trim-droute-2`). Tried and not kept there: M6 held back at the
-16 pin edges or at that edge alone (`trim-route-7` to `trim-route-9`, all
-overflowing the global route), the router's whole schedule again
-(`trim-droute-3`), and the nets of the violations, or all 240 nets within
-2 um of them, routed again on their own guides (`trim-reroute-1`,
-`trim-reroute-2`). The cause (`trim-grepair-1`): the repairs on global
-routes routed their nets against more room than the global route allowed,
-about 2,000 more M6 crossings of the macro row. Since 86d4c83 the trimmed
-revision's repair session first routes the whole design globally, M4 and M6
-holding back 10%, and its detailed route ends clean (`trim-droute-5`,
-`trim-make-1`). Its second routed ECO round then stopped making progress in
-the route of its changed nets, which ran the router's whole schedule: 12
-violations at the 18th iteration and 369 on 172 nets after the 56th, 45
-minutes in (`trim-make-2`, stopped). Since 3ab8656 that route stops after
-20 iterations and hands the nets of its violations to the next try; in
-`trim-make-3` the second try ended clean.
-
-`runs/signoff.csv` holds the figures of `signoff-11` (base) and
-`trim-signoff-3` (trimmed revision). The block is flat, so its sign-off
-timing is its flat timing.
+Figures of the current RTL and bench, each with the commit that its run
+took:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| ACK events accepted per cycle, 8 banks | at least 1.99 | 2.000 | `signoff-2` bench, a52d2c8 |
-| ACK events accepted per cycle, 4 banks | about 1.5 | 1.274 (open) | `make bench4`, `tests-1`, 01d9556 |
-| already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `signoff-2` bench, a52d2c8 |
-| crowded slot of 2,048 entries swept under full ACK load | within the sweep budget (18,004 cycles in that run) | 15,646 cycles | `signoff-2` bench, a52d2c8 |
-| line and branch coverage | 90% | 100% of lines and branches | `function-6`, 86d0e5b |
-| mutants, all modules | 26 of 30 | 30 of 30 | `function-6`, 86d0e5b |
-| mutants, control logic | 14 of 20 | 20 of 20 | `function-6`, 86d0e5b |
+| ACK events accepted per cycle, 8 banks, sign-off workload | at least 1.99 | 2.000 (seeds 1 to 3) | `workload-1`, ffe1a0f; bench of `function-8` |
+| ACK events accepted per cycle, 4 banks | about 1.5 | 1.274 to 1.287 (sign-off workload), 1.313 to 1.329 (uniform, one request in 32; open) | `workload-1`, ffe1a0f; 1.274 by `make bench4` on 8f0a1fe |
+| already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-9` bench, 8f0a1fe |
+| crowded slot of 2,048 entries swept under full ACK load | within the sweep budget (18,004 cycles in that run) | 15,646 cycles | `function-9` bench, 8f0a1fe |
+| command with an ACK of its connection against a full bank queue | answered | 40 to 44 cycles after acceptance (bound 258) | `tests-2`, ffe1a0f and 8f0a1fe |
+| load of a deadline 2^21 - 1 ticks past | reported when the next tick begins | 28 cycles into the next tick; the tick after for a load accepted in the last 12 cycles of a tick | `tests-2`, ffe1a0f and 8f0a1fe |
+| answer multicycle path | proven where it is used | proven at eight and four banks | `formal-1`, 8f0a1fe |
+| line and branch coverage | 90% | 100% of lines and branches | `function-9`, 8f0a1fe |
+| mutants, all modules | 26 of 30 | 30 of 30 | `function-9`, 8f0a1fe |
+| mutants, control logic | 14 of 20 | 20 of 20 | `function-9`, 8f0a1fe |
+| cells of the synthesized netlist | about 100,000, at most 150,000 | 103,669 | `make-4`, 8f0a1fe |
+
+Layout figures of the previous RTL (0f10588), whose layouts this RTL
+supersedes (`runs/signoff.csv` holds the figures of `signoff-11` and
+`trim-signoff-3`; the block is flat, so its sign-off timing is its flat
+timing):
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
 | routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base +9.2 ps (outputs +36.4 ps); trimmed +3.3 ps (outputs +4.2 ps) | `signoff-11` and `signoff-12` on `eco-20`, 7ed0dff and d7e9a24; `trim-signoff-3` on `trim-make-3`, 3ab8656 |
 | routed hold, func and shift | met | base +3.4 ps at FF, +7.2 ps at TT, +10.4 ps at SS; trimmed +3.2 ps at FF, +10.2 ps at TT, +15.4 ps at SS | `signoff-11`, `signoff-12`; `trim-signoff-3` |
 | port skew, clock-pin slew at TT (sign-off, register clock pins) | 62.5 ps, 60 ps | base 14.0 ps (clk, SS), 43.7 ps; trimmed 16.4 ps, 46.5 ps | `signoff-11`, `signoff-12`; `trim-signoff-3` |
@@ -144,85 +93,56 @@ timing is its flat timing.
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- Both revisions by `make signoff` in one piece, and release 1.0. The base
-  is signed off on `make`'s own build folder at the flow of d7e9a24
-  (`signoff-12`), whose stages `make-1`, `make-3` and `base-grepair-1`
-  built; the routed ECO's capped route of 3ab8656 means that `make` would
-  now run its two routed ECO rounds again, which has not run. The trimmed
-  revision is signed off on the layout that `make finish` built at 3ab8656
-  (`trim-signoff-3`, `trim-signoff-4`). `make signoff` from an empty build
-  folder, for both revisions, has not run in one piece, so `signoff run
-  --release` has not been run and release 1.0 is not made.
-- Trimmed revision's layout figures: the ring_clk clock-pin slew at TT
-  misses at one tree pin (65.0 ps against 60 ps, `trim-own-3`), the input of
-  a branch buffer 80 um from its trunk driver on a net of 2.3 kOhm; the tree
-  stage places its repeaters up to 90 um apart. Register clock pins read
-  46.5 ps (`trim-signoff-3`). Not tried: a tighter repeater spacing on the
-  trunk, which reruns both revisions from the tree stage.
-- Hold buffers: 1,456 in `eco-20`, where a balanced tree should need a few
-  hundred: 618 in the tree stage, 701 on global routes and 118 and 19 in the
-  routed ECO rounds, counted in each stage's database (`hold-buffers-2`,
-  `runs/hold-buffers-2.rst`); the first ECO round's `RSZ-0032` line reports
-  6 of its 118, its repair's count having started again midway, which is
-  where the earlier figure of 1,341 came from.
-  Of the 944 chains of hold buffers in its final database, 215 start at
-  input ports, which get 10 ps more hold margin, and 552 at a register's
-  output, 350 of whose ends are scan inputs of the next register in the
-  chain; none drives an SRAM pin (`hold-buffers-1`,
-  `runs/hold-buffers-1.rst`). The chains are stitched by location, so
-  neighbours on different clock leaves see the leaves' skew; stitching
-  them by leaf after the tree is not tried.
-- Flow time. At 8 threads the base takes 3 h 8 min from synthesis to GDS
-  (`make-1`), about 2 h of it in detailed routing and the routed ECO rounds,
-  and its views, sign-off run and own checks 1 h 5 min at 4 jobs
-  (`signoff-12`), so both revisions one after the other would take about
-  8.5 h. Detailed routing and each routed ECO round's route take 20 to 23
-  GB each, so two of them cannot run side by side on this 47 GB machine.
-  What drives the router's memory is not found (`runs/droute-mem.rst`); it
-  follows neither the thread count (19.4 GB at 4 threads against 19.9 GB at
-  8 at the same point of one route, `router-memory-1`,
-  `runs/router-memory-1.rst`) nor the number of nets routed. `make signoff`
-  therefore builds both revisions side by side once the base's
-  clock tree stands, their routes taking turns through a lock file: by the
-  stage times above that comes to about 6.3 h (the trimmed revision's routes
-  waiting for the base's, the base's sign-off run beside them). It has not
-  run in one piece yet.
-- Clock gate enables. The setup paths with the least slack in both
-  revisions end at clock gate enables (the queue entry gates': +9.2 ps in
-  `signoff-11`, +3.3 ps in `trim-signoff-3`), whose clock pins stand a stage
-  above the registers that the balance aligns; the routed ECO delays such a
-  gate's clock within the insertion bound where the registers below it have
-  room.
-- The routed ECO's first round routes every net again
-  (`FLOW_ECO_ROUTE=all`); the whole route moves paths and slews that its
-  repairs had met (`trim-eco-1`: +0.7 ps on the ECO's estimate, -27.2 ps
-  once routed; `make-1`: 11 slew pins after it). The second round routes
-  its changed nets alone, and on DRT-1231, a net left without a wire or
-  violations left it adds those nets and tries again, up to three times,
-  before it routes every net. That route stops after 20 iterations since
-  3ab8656 (`trim-make-2`, `trim-make-3`).
+- Both revisions on the RTL of 8f0a1fe: layout, sign-off, own checks, pin
+  comparison and release 1.0. LAYOUT_OPEN
+- Flow time. At 8 threads the base took 3 h 8 min from synthesis to GDS
+  (`make-1`) and 1 h 5 min for views, sign-off and own checks at 4 jobs
+  (`signoff-12`); the trimmed revision takes about as long. Detailed routing
+  and each routed ECO round's route take 20 to 23 GB, so two cannot run side
+  by side on this 47 GB machine, and `make signoff` lets the routes take
+  turns through a lock file: about 6.5 h for both revisions, more than one
+  working session holds, so the build folder must survive between sessions
+  or the revisions be built in separate ones. What drives the router's
+  memory is not found (`runs/droute-mem.rst`, `router-memory-1`).
+- The trimmed revision's ring_clk clock-pin slew: 65.0 ps at TT against
+  60 ps at one branch buffer's input on `trim-make-3` (row
+  `trim-layout-figures`). Since de65f60 the tree's repeaters stand at most
+  70 um apart, not 90; no trimmed layout has been built with it yet.
+- Hold buffers: 1,456 in `eco-20` (618 in the tree stage, 701 on global
+  routes, 137 in the routed ECO rounds; `hold-buffers-2`), where a balanced
+  tree should need a few hundred; the tree stage of `make-4` inserted 767 on
+  8f0a1fe. The chains are stitched by location, and stitching them by clock
+  leaf is not tried (`hold-buffers-1`).
+- Throughput. At four banks the design accepts 1.27 to 1.33 ACK events a
+  cycle, below the "about 1.5" of the requirements, since the deadline
+  SRAM's single port is the limit (specification, Budgets; row
+  `four-bank-throughput`). At eight banks, connections picked uniformly at
+  random with one file request in eight give 1.980 to 1.985, below 1.99;
+  the sign-off workload reads "connections spread evenly" as the banks taken
+  in rotation (2.000), and uniform picking at the plan's one request in 32
+  gives 1.992 to 1.993 (`workload-1`).
+- A due deadline stays due only while the sweep lags `time_us` by less than
+  2^20 ticks (16.8 s), which `time_us` at real rate keeps to a few ticks
+  (interface, Ports).
+- The setup paths with the least slack end at clock gate enables, whose
+  clock pins stand a stage above the registers that the balance aligns.
+- The routed ECO's first round routes every net again, which moves paths
+  and slews that its repairs had met; the second round routes its changed
+  nets, at most 20 iterations a try (`trim-make-2`, `trim-make-3`).
 - The flow's own extraction and sign-off differ at output ports: the
-  trimmed revision's `cmd_rsp_conn[5]` reads -3.7 ps after the routed ECO
+  trimmed revision's `cmd_rsp_conn[5]` read -3.7 ps after the routed ECO
   (`trim-make-3`) and +4.2 ps in `trim-signoff-3`, since sign-off sets the
   port budgets' reference register on its own extraction.
-- At four banks the design accepts 1.274 ACK events a cycle, below the
-  "about 1.5" of the requirements. The deadline SRAM's single port is the
-  limit (specification, Budgets): 64% of its cycles go to the lane, 29% to
-  the wheel and 7% stay idle, and even a port without idle cycles would give
-  1.37. The block is built with eight banks, where the bench measures 2.000.
 - The sweep of a crowded slot meets its budget of 10 cycles a step
-  (specification, Budgets), not the plan's 5 cycles a step; the crowd run
-  holds it to that budget.
+  (specification, Budgets), not the plan's 5 cycles a step.
 - `cmd_rsp_status` is unknown after reset until the first response. It is
   response data read only with `cmd_rsp_valid`, so the four-state reset check
   leaves it out.
-- The bench's twelve runs take 49 to 57 s in all against the tool's 40 s
+- The bench's twelve runs take 46 to 56 s in all against the tool's 40 s
   budget, which it reports as a note.
 - The input ports' lists and hold-margin procedure are written twice, in
-  `grepair.tcl` and `eco.tcl`. `grepair.tcl` changed for the trimmed
-  revision's global route without the fold, since the trimmed revision's
-  `make` run had already passed that stage when the fold came up; it waits
-  for the next change that reruns both revisions' repairs anyway.
+  `grepair.tcl` and `eco.tcl`; folding them waits for a change that reruns
+  both revisions' repairs anyway.
 
 ## Building
 
