@@ -39,7 +39,11 @@ mutant, the formal check, the floorplan check and the early sign-off run
 (`function-9`, tree 3540f7c).
 
 **Layout and sign-off.** Neither revision is signed off on the RTL of
-8f0a1fe, and release 1.0 is not made. LAYOUT_STATE
+8f0a1fe, and release 1.0 is not made. `make-4` (`runs/make-4.rst`) builds
+the base revision from that RTL's scan-inserted netlist with `make` at 8
+threads, and is in progress: its placement has +45.0 ps of setup slack
+before the tree (102,906 cells, 19,923 scan flops, 4.9% SLVT) and passes the
+floorplan check. The trimmed revision has not been laid out on this RTL.
 
 The previous RTL (0f10588) was signed off in both revisions on layouts that
 this RTL supersedes: `signoff-12` (base, `make`'s layout, flow d7e9a24) and
@@ -94,7 +98,7 @@ timing):
 Open items, each also in `signoff/pending` where a check judges it:
 
 - Both revisions on the RTL of 8f0a1fe: layout, sign-off, own checks, pin
-  comparison and release 1.0. LAYOUT_OPEN
+  comparison and release 1.0 (`make-4` in progress).
 - Flow time. At 8 threads the base took 3 h 8 min from synthesis to GDS
   (`make-1`) and 1 h 5 min for views, sign-off and own checks at 4 jobs
   (`signoff-12`); the trimmed revision takes about as long. Detailed routing
