@@ -266,7 +266,7 @@ eight banks every bank is built. One command is in flight at a time:
 taken.
 
 A load is judged against ``now_tick`` (bits 25 to 4 of ``time_us`` as
-registered at the west edge) at its accepting edge. A load whose deadline is
+sampled two ``clk`` edges before the accepting edge) at its accepting edge. A load whose deadline is
 then due is reported when the next tick begins, or when the tick after it
 begins if the load is accepted less than 12 cycles before the next tick.
 A load whose deadline tick ``d`` is then 2^20 ticks or more past, with

@@ -91,9 +91,11 @@ Until the first sample the lane computes with ``smoothed = initial_rtt`` and
    * - due
      - ``(now_tick - deadline_tick) mod 2^22 < 2^21``
 
-``now`` is ``time_us`` as registered at the west edge, and ``now_tick`` is its
-bits 25 to 4. A deadline tick is due from the first cycle in which
-``time_us >= 16 * tick``, so it is never reported before the deadline. A
+``now`` is ``time_us`` as sampled two ``clk`` edges earlier (the port
+register and the distribution register of the time base, at the west edge),
+and ``now_tick`` is its bits 25 to 4. A deadline tick is due from the first
+cycle in which ``now >= 16 * tick``, two cycles after ``time_us`` reaches
+that count, so it is never reported before the deadline. A
 deadline that re-arms after a report is at least ``now_tick + 1``, so a zero
 probe timeout cannot repeat a report within one tick. The probe delay is
 capped at 32 s, which keeps every armed deadline within the 2^21 ticks
@@ -574,7 +576,7 @@ the receive pipelines to the north and the retransmit scheduler to the south.
      - value
      - derivation
    * - cell area
-     - 15,434 um2
+     - 15,442 um2
      - synthesized netlist with every flop counted as its scan twin
    * - macro area
      - 11,411 um2
@@ -598,7 +600,7 @@ the receive pipelines to the north and the retransmit scheduler to the south.
      - 11.904 um (248 M4 pitches)
      - smallest multiple of the 0.048 um M4 pitch that takes the core to 56%
    * - trimmed core
-     - 496.0 x 96.39 um (357 rows), 56.15%
+     - 496.0 x 96.39 um (357 rows), 56.16%
      - the core height less the strip, cut to whole rows
    * - trimmed die
      - 500.364 x 100.956 um
@@ -613,18 +615,16 @@ width instead and the channels are wider.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at the design of commit 0f10588, which brought the clock
-gates into the RTL and the fixes to the sweep and the pending-set counter
-(the first freeze, at commit c6d8445, gave way to them). Every figure in the
+The RTL is frozen at the design of commit 8f0a1fe. Every figure in the
 table above comes from its scan-inserted netlist, the synthesized netlist with
-every flop counted as its scan twin (19,900 scan flops and 259 clock gates),
-and both revisions are built from that netlist. The base core is 496.044 x
-108.540 um at 49.9% (cells and macros over the core). The trimmed revision
-keeps the north edge where it is and removes a strip of 11.904 um along the
-south edge, which gives 56.00% over the core less the
-strip and 56.15% once the core is cut to 357 whole rows. Placement, clock tree
-and repairs add cells on top of these figures (50.8% after placement in run
-place-8). The floorplan stage derives
+every flop counted as its scan twin (19,923 scan flops and 259 clock gates;
+floorplan stage of run make-4), and both revisions are built from that
+netlist. The base core is 496.044 x 108.540 um at 49.9% (cells and macros
+over the core). The trimmed revision keeps the north edge where it is and
+removes a strip of 11.904 um along the south edge, which gives 56.02% over
+the core less the strip and 56.16% once the core is cut to 357 whole rows
+(run trim-make-4). Placement, clock tree and repairs add cells on top of
+these figures. The floorplan stage derives
 the strip from the netlist each time it runs. In the trimmed die the rows
 and the routing tracks of every layer keep their places measured from the
 north edge, so the rows stay on the M2 track pattern, whose offsets the
@@ -1088,14 +1088,14 @@ late by at most 7,744 cycles. The ``crowd`` run of the testbench holds the
 sweep of its crowded slot to the budget under full ACK load, counting the
 entries that the slot holds when its tick begins.
 
-**Cells.** At 8 banks the scan-inserted netlist of the frozen RTL (0f10588)
-holds 103,095 cells (run make-1, flow 40a2cf4), 19,900 of them scan flops,
-all on the 16 chains (scan shift check of run signoff-11, 7ed0dff). The
-routed base revision holds 108,665 cells, fill and taps aside (layout eco-20,
-counted by the layout figures of run signoff-12 at d7e9a24), and the routed
-trimmed revision 110,680 (run trim-make-3, flow 3ab8656). No bank count from
-4 to 8 comes near the 50,000 cells of the requirements (run synth-banks), so
-the sign-off limits plan 100,000 cells and accept up to 1.5 times that.
+**Cells.** At 8 banks the synthesized netlist of the frozen RTL (8f0a1fe)
+holds 103,669 cells (run make-4), 19,923 of them flops that placement swaps
+for scan flops, all on the 16 chains (scan shift check of run signoff-13).
+The routed base revision holds 108,720 cells, fill and taps aside (layout
+make-4, counted by the layout figures of run signoff-13). The routed
+trimmed revision on this RTL is not yet recorded. No bank count from 4 to 8
+comes near the 50,000 cells of the requirements (run synth-banks), so the
+sign-off limits plan 100,000 cells and accept up to 1.5 times that.
 
 Project checks at sign-off
 --------------------------

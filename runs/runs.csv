@@ -127,3 +127,5 @@ tests-2,2026-12-28,85eadbd; de65f60; ffe1a0f; 8f0a1fe (bench 22ec4e5 and 3540f7c
 workload-1,2026-12-28,ffe1a0f (bench 22ec4e5),"workload run by pick and request share, 8 and 4 banks, seeds 1 to 3",,,,,,,,8 banks: default 2.000; uniform one in 32 1.992 to 1.993; uniform one in 8 1.980 to 1.985; rotation one in 8 2.000. 4 banks: 1.274 to 1.287; 1.313 to 1.329; 1.151 to 1.171; 1.269 to 1.278
 function-8,2026-12-28,ffe1a0f (tree 22ec4e5),"bench coverage and mutants (signoff run --only lock,design,bench,coverage,mutants -j 4)",,,,,,,,bench 16 of 16 with queue_full and late_load; lines 1322 of 1322 and branches 657 of 657; mutants 30 of 30 (all) and 20 of 20 (control); 20 min
 function-9,2026-12-28,8f0a1fe (tree 3540f7c),"make ci (.ci/run, clean worktree, empty home, SIGNOFF_JOBS=4)",,,,,,,,"bench 16 of 16; lines 1320 of 1320 and branches 655 of 655; mutants 30 of 30 and 20 of 20; formal pass; check_floorplan pass; early sign-off placement, exceptions, constrained, sdc pass; 31 min"
+make-4,2026-12-29,8f0a1fe (flow de65f60),"make cts; make finish revision-views (base revision, 8 threads): synthesis to views on the refrozen RTL",+14.0 (extracted),,+3.1 (extracted),,0,16481.8,108720,"placement +45.0 ps, 102,906 cells; tree hold -0.15 ps after 865 hold buffers; global-route repairs -37.1 ps; detailed route 0 violations (61 min, 22.6 GB); ECO round 1 -33.5 ps routed, then whole route 0 violations (its rename to 8_eco.odb by hand after the session ended); round 2 nothing to repair; 0 slew pins; hold buffers 1,687 in all"
+signoff-13,2026-12-29,8f0a1fe (flow de65f60; make-4's layout),signoff run of the base revision with --record (-j 6); own checks beside it (own-5),+14.0 (outputs +45.1),,+3.1 (FF),0,clean,16481.8,108720,"SIGNOFF PASS 28 checks (record written); scan shift, reset and layout figures pass (clk register skew 42.4 ps, clock-pin slew 58.0 ps at TT); IR 1.58%; 87.42 mW; 1 h 29 min"

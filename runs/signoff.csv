@@ -13,20 +13,20 @@ ganymede_pto,bench_wheel_cycles_per_tick,2.61
 ganymede_pto,bench_wheel_out_of_order_reports,16
 ganymede_pto,bench_window_end_ns,56964
 ganymede_pto,bench_window_start_ns,36484
-ganymede_pto,cell_area_um2,16449
+ganymede_pto,cell_area_um2,16481.8
 ganymede_pto,core_area_um2,53840.6
 ganymede_pto,die_area_um2,56471.1
-ganymede_pto,excepted_endpoints,1150
+ganymede_pto,excepted_endpoints,1152
 ganymede_pto,exceptions,18
-ganymede_pto,hold_slack_ns,0.003424
+ganymede_pto,hold_slack_ns,0.003131
 ganymede_pto,max_delays_ns,1.25
 ganymede_pto,multicycles,3
 ganymede_pto,period_ns,1.25
-ganymede_pto,power_mw,87.4847
-ganymede_pto,setup_slack_ns,0.009221
-ganymede_pto,synth_cells,103965
-ganymede_pto,timed_endpoints,84710
-ganymede_pto,wire_length_um,1.10717e+06
+ganymede_pto,power_mw,87.4207
+ganymede_pto,setup_slack_ns,0.013978
+ganymede_pto,synth_cells,103651
+ganymede_pto,timed_endpoints,84876
+ganymede_pto,wire_length_um,1.09205e+06
 ganymede_pto_trim,bench_ack_per_cycle,2
 ganymede_pto_trim,bench_arith_report_cycles,21
 ganymede_pto_trim,bench_crowd_ack_per_cycle,1.989

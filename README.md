@@ -8,14 +8,15 @@ It is one flat ASAP7 block, `ganymede_pto`, clocked at 800 MHz, with 16
 `fakeram_256x64` and 2 `fakeram7_64x28` SRAM macros. A trimmed revision,
 `ganymede_pto_trim`, is the same netlist in an outline less the south strip.
 
-![Placed design](runs/place.png)
+![Routed design](runs/final.png)
 
-The picture is the base revision's placed design of `make-4` on the RTL of
-8f0a1fe (`build/flow/place.png` scaled as `make picture` does): the 16 bank
-SRAMs in one row and the wheel's two SRAMs in the centre gap. The routed
-pictures `runs/final.png` (`eco-20`) and `runs/trim-final.png`
-(`trim-make-3`), and `runs/trim-place.png` (`trim-place-4`), show the
-layouts of the previous RTL (0f10588), which this RTL supersedes.
+The picture is the base revision's final database of `make-4` on the RTL of
+8f0a1fe (`build/flow/final.png` scaled as `make picture` does): the 16 bank
+SRAMs in one row and the wheel's two SRAMs in the centre gap;
+`runs/place.png` is the same run's placement. The trimmed revision's
+pictures `runs/trim-final.png` and `runs/trim-place.png` are of its layout
+on the previous RTL (0f10588, `trim-make-3` and `trim-place-4`) until its
+layout on 8f0a1fe is recorded.
 
 ## Status
 
@@ -38,20 +39,23 @@ worktree with an empty home folder: bench 16 of 16, every line, branch and
 mutant, the formal check, the floorplan check and the early sign-off run
 (`function-9`, tree 3540f7c).
 
-**Layout and sign-off.** Neither revision is signed off on the RTL of
-8f0a1fe, and release 1.0 is not made. `make-4` (`runs/make-4.rst`) builds
-the base revision from that RTL's scan-inserted netlist with `make` at 8
-threads, and is in progress: its placement has +45.0 ps of setup slack
-before the tree (102,906 cells, 19,923 scan flops, 4.9% SLVT) and passes the
-floorplan check. The trimmed revision has not been laid out on this RTL.
+**Layout and sign-off.** The base revision `ganymede_pto` is signed off on
+the RTL of 8f0a1fe: `make` built it from that RTL's scan-inserted netlist at
+8 threads (`make-4`, flow de65f60, `runs/make-4.rst`), and `signoff-13`
+gives SIGNOFF PASS on that layout, with the scan shift, four-state reset and
+layout checks passing (`runs/signoff-13.rst`). The first routed ECO round's
+database of `make-4` was renamed into place by hand after its working
+session ended, the one step of that round that `make` did not run. The
+trimmed revision is being built on the same netlist (`trim-make-4`); it is
+not signed off on this RTL, its pins are not compared with the new base,
+and release 1.0 is not made. `make signoff` has not run in one piece from
+an empty build folder. No ECO script or patch outside the flow's stages is
+kept: both revisions' layouts come from the stages that `make` runs.
 
-The previous RTL (0f10588) was signed off in both revisions on layouts that
-this RTL supersedes: `signoff-12` (base, `make`'s layout, flow d7e9a24) and
-`trim-signoff-3` and `trim-signoff-4` (trimmed, `trim-make-3`, flow
-3ab8656), both SIGNOFF PASS with their own checks passing but for the
-trimmed revision's ring_clk slew at one tree pin. Their figures stay in
-`runs/signoff.csv` until the new layouts are recorded, and the table below
-gives them as figures of that RTL.
+The previous RTL (0f10588) was signed off in both revisions (`signoff-12`
+and `trim-signoff-3`, flows d7e9a24 and 3ab8656) on layouts that this RTL
+supersedes; `runs/signoff.csv` still holds the trimmed revision's figures
+of that layout.
 
 Figures of the current RTL and bench, each with the commit that its run
 took:
@@ -70,35 +74,35 @@ took:
 | mutants, control logic | 14 of 20 | 20 of 20 | `function-9`, 8f0a1fe |
 | cells of the synthesized netlist | about 100,000, at most 150,000 | 103,669 | `make-4`, 8f0a1fe |
 
-Layout figures of the previous RTL (0f10588), whose layouts this RTL
-supersedes (`runs/signoff.csv` holds the figures of `signoff-11` and
-`trim-signoff-3`; the block is flat, so its sign-off timing is its flat
-timing):
+Layout figures of the RTL of 8f0a1fe (the block is flat, so its sign-off
+timing is its flat timing; `runs/signoff.csv` holds the figures of
+`signoff-13`). Base: layout `make-4`, sign-off `signoff-13`, own checks
+`own-5`, all on flow de65f60. Trimmed: not yet recorded on this RTL
+(`trim-make-4` in progress).
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | base +9.2 ps (outputs +36.4 ps); trimmed +3.3 ps (outputs +4.2 ps) | `signoff-11` and `signoff-12` on `eco-20`, 7ed0dff and d7e9a24; `trim-signoff-3` on `trim-make-3`, 3ab8656 |
-| routed hold, func and shift | met | base +3.4 ps at FF, +7.2 ps at TT, +10.4 ps at SS; trimmed +3.2 ps at FF, +10.2 ps at TT, +15.4 ps at SS | `signoff-11`, `signoff-12`; `trim-signoff-3` |
-| port skew, clock-pin slew at TT (sign-off, register clock pins) | 62.5 ps, 60 ps | base 14.0 ps (clk, SS), 43.7 ps; trimmed 16.4 ps, 46.5 ps | `signoff-11`, `signoff-12`; `trim-signoff-3` |
-| slew, capacitance, fanout | Liberty and SDC limits | base 0 pins over, worst slew 0.3068 ns at FF against 0.32 ns; trimmed 0 pins over, worst 0.316 ns at FF | `signoff-11`, `signoff-12`; `trim-signoff-3` |
-| DRC, LVS, IR drop | clean, clean, 2% a rail | clean, clean, 1.58% (VDD) and 1.49% (VSS) on the base; clean, clean, 1.65% and 1.56% on the trimmed revision | `signoff-11`, `signoff-12`; `trim-signoff-3` |
-| power | reported | 87.49 mW (base), 87.87 mW (trimmed) at TT on the workload | `signoff-11`, `signoff-12`; `trim-signoff-3` |
-| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | `eco-20`: 340.3 to 377.4 ps, 37.1 ps; `trim-make-3`: 329.5 to 386.1 ps, 56.6 ps | own checks of `signoff-12`, d7e9a24; `trim-own-3`, 3ab8656 |
-| SRAM clock skew at SS (project's check) | 60 ps | `eco-20` 31.3 ps; `trim-make-3` 51.6 ps | own checks of `signoff-12`; `trim-own-3` |
-| clock-pin slew at TT, every tree pin (project's check) | 60 ps | `eco-20` 58.3 ps (clk), 55.5 ps (ring_clk); `trim-make-3` 58.3 ps (clk), 65.0 ps (ring_clk, one branch buffer's input; open) | own checks of `signoff-12`; `trim-own-3` |
-| pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | pass | `trim-own-3` (`make compare-pins`, `eco-20` against `trim-make-3`), 3ab8656 |
-| hold buffers | a few hundred | base `eco-20`: 618 after the tree, 701 on global routes and 137 in its ECO rounds (1,456; open) | `hold-buffers-2` on `make-3`'s databases, db58601 |
-| detailed routing | clean | base: 0 violations (`droute-7`, 28 min of routing at 8 threads, 22.4 GB; `eco-20`); trimmed: 0 violations (`trim-make-1`, 31 min of routing; `trim-make-3`) | `droute-7`, 40a2cf4; `eco-20`, 7ed0dff; `trim-make-1`, 86d4c83; `trim-make-3`, 3ab8656 |
-| SLVT share | at most 32% of cells | 4.96% (base, `eco-20`), 4.87% (trimmed, `trim-make-3`) | own checks of `signoff-12`; `trim-own-3` |
-| utilization, base outline | 50% | 49.86% from the netlist, 52.10% with taps | `eco-20` layout figures, 7ed0dff |
-| outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | `signoff-2`, a52d2c8 |
-| trimmed outline | 56% | 56.15%, core 496.0 x 96.4 um, die 500.364 x 100.956 um (50,515 um2) | `trim-own-3` layout figures, `trim-signoff-3`, 3ab8656 |
-| cells | about 100,000, at most 150,000 | 108,665 cells routed, fill and taps aside (layout figures' count) | `eco-20`, 7ed0dff |
+| target | specification | base | trimmed | run |
+|---|---|---|---|---|
+| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | +13.98 ps (outputs +45.1 ps) | open | `signoff-13` |
+| routed hold, func and shift | met | +3.13 ps at FF, +9.84 ps at TT, +14.18 ps at SS | open | `signoff-13` |
+| port skew, clock-pin slew at TT (sign-off, register clock pins) | 62.5 ps, 60 ps | 15.2 ps, 47.9 ps | open | `signoff-13` |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.3174 ns at FF against 0.32 ns | open | `signoff-13` |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | clean, clean, 1.58% (VDD) and 1.49% (VSS) | open | `signoff-13` |
+| power | reported | 87.42 mW at TT on the workload | open | `signoff-13` |
+| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | 340.9 to 383.3 ps, 42.4 ps | open | `own-5` |
+| SRAM clock skew at SS (project's check) | 60 ps | 32.3 ps | open | `own-5` |
+| clock-pin slew at TT, every tree pin (project's check) | 60 ps | 58.0 ps (clk), 41.1 ps (ring_clk) | open | `own-5` |
+| pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | | open | |
+| hold buffers | a few hundred | 865 after the tree, 715 on global routes, 107 in the routed ECO rounds (1,687; open) | open | `make-4` |
+| detailed routing | clean | 0 violations (61 min of routing at 8 threads, 22.6 GB) | open | `make-4` |
+| SLVT share | at most 32% of cells | 4.70% | open | `own-5` |
+| utilization | 50% (base), 56% (trimmed) | 49.87% from the netlist, 52.16% with taps | open | `own-5` |
+| outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | core 496.0 x 96.4 um, die 500.364 x 100.956 um (50,515 um2) | `signoff-13`; trimmed floorplan of `trim-make-4` |
+| cells | about 100,000, at most 150,000 | 108,720 routed, fill and taps aside (layout figures' count) | open | `own-5` |
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- Both revisions on the RTL of 8f0a1fe: layout, sign-off, own checks, pin
-  comparison and release 1.0 (`make-4` in progress).
+- The trimmed revision on the RTL of 8f0a1fe: layout, sign-off, own
+  checks, pin comparison, and release 1.0 (`trim-make-4` in progress).
 - Flow time. At 8 threads the base took 3 h 8 min from synthesis to GDS
   (`make-1`) and 1 h 5 min for views, sign-off and own checks at 4 jobs
   (`signoff-12`); the trimmed revision takes about as long. Detailed routing
@@ -112,11 +116,11 @@ Open items, each also in `signoff/pending` where a check judges it:
   60 ps at one branch buffer's input on `trim-make-3` (row
   `trim-layout-figures`). Since de65f60 the tree's repeaters stand at most
   70 um apart, not 90; no trimmed layout has been built with it yet.
-- Hold buffers: 1,456 in `eco-20` (618 in the tree stage, 701 on global
-  routes, 137 in the routed ECO rounds; `hold-buffers-2`), where a balanced
-  tree should need a few hundred; the tree stage of `make-4` inserted 767 on
-  8f0a1fe. The chains are stitched by location, and stitching them by clock
-  leaf is not tried (`hold-buffers-1`).
+- Hold buffers: 1,687 in `make-4`'s base layout (865 in the tree stage,
+  715 on global routes, 107 in the routed ECO rounds), where a balanced tree
+  should need a few hundred; 1,456 in `eco-20` on the previous RTL
+  (`hold-buffers-2`). The chains are stitched by location, and stitching
+  them by clock leaf is not tried (`hold-buffers-1`).
 - Throughput. At four banks the design accepts 1.27 to 1.33 ACK events a
   cycle, below the "about 1.5" of the requirements, since the deadline
   SRAM's single port is the limit (specification, Budgets; row
@@ -142,8 +146,12 @@ Open items, each also in `signoff/pending` where a check judges it:
 - `cmd_rsp_status` is unknown after reset until the first response. It is
   response data read only with `cmd_rsp_valid`, so the four-state reset check
   leaves it out.
-- The bench's twelve runs take 46 to 56 s in all against the tool's 40 s
-  budget, which it reports as a note.
+- The bench's twelve runs take 46 to 60 s in all against the tool's 40 s
+  budget, which it reports as a note (60 s in `signoff-13`).
+- Flow time, base revision on the RTL of 8f0a1fe: `make-4` took about 4 h 35 min
+  from synthesis to views at 8 threads (detailed route 70 min, first routed
+  ECO round 73 min), and `signoff-13` 1 h 29 min at 6 jobs beside the
+  trimmed revision's routes.
 - The input ports' lists and hold-margin procedure are written twice, in
   `grepair.tcl` and `eco.tcl`; folding them waits for a change that reruns
   both revisions' repairs anyway.
