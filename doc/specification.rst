@@ -1090,7 +1090,7 @@ entries that the slot holds when its tick begins.
 
 **Cells.** At 8 banks the synthesized netlist of the frozen RTL (8f0a1fe)
 holds 103,669 cells (run make-4), 19,923 of them flops that placement swaps
-for scan flops, all on the 16 chains (scan shift check of run signoff-13).
+for scan flops, all on the 16 chains (scan shift check own-5).
 The routed base revision holds 108,720 cells, fill and taps aside (layout
 make-4, counted by the layout figures of run signoff-13). The routed
 trimmed revision on this RTL is not yet recorded. No bank count from 4 to 8
