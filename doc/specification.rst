@@ -1092,9 +1092,9 @@ entries that the slot holds when its tick begins.
 holds 103,669 cells (run make-4), 19,923 of them flops that placement swaps
 for scan flops, all on the 16 chains (scan shift check own-5).
 The routed base revision holds 108,720 cells, fill and taps aside (layout
-make-4, counted by the layout figures of run signoff-13). The routed
-trimmed revision on this RTL is not yet recorded. No bank count from 4 to 8
-comes near the 50,000 cells of the requirements (run synth-banks), so the
+make-4, counted by the layout figures of run signoff-13), and the routed
+trimmed revision 110,839 (layout trim-make-4, run trim-signoff-5). No bank
+count from 4 to 8 comes near the 50,000 cells of the requirements (run synth-banks), so the
 sign-off limits plan 100,000 cells and accept up to 1.5 times that.
 
 Project checks at sign-off

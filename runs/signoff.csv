@@ -41,17 +41,17 @@ ganymede_pto_trim,bench_wheel_cycles_per_tick,2.61
 ganymede_pto_trim,bench_wheel_out_of_order_reports,16
 ganymede_pto_trim,bench_window_end_ns,56964
 ganymede_pto_trim,bench_window_start_ns,36484
-ganymede_pto_trim,cell_area_um2,16604.5
+ganymede_pto_trim,cell_area_um2,16641.4
 ganymede_pto_trim,core_area_um2,47813.7
 ganymede_pto_trim,die_area_um2,50514.7
 ganymede_pto_trim,excepted_endpoints,1150
 ganymede_pto_trim,exceptions,18
-ganymede_pto_trim,hold_slack_ns,0.003239
+ganymede_pto_trim,hold_slack_ns,0.003324
 ganymede_pto_trim,max_delays_ns,1.25
 ganymede_pto_trim,multicycles,3
 ganymede_pto_trim,period_ns,1.25
-ganymede_pto_trim,power_mw,87.8673
-ganymede_pto_trim,setup_slack_ns,0.003302
-ganymede_pto_trim,synth_cells,103965
-ganymede_pto_trim,timed_endpoints,84688
-ganymede_pto_trim,wire_length_um,1.20617e+06
+ganymede_pto_trim,power_mw,88.2111
+ganymede_pto_trim,setup_slack_ns,0.002784
+ganymede_pto_trim,synth_cells,103651
+ganymede_pto_trim,timed_endpoints,84886
+ganymede_pto_trim,wire_length_um,1.16501e+06

@@ -15,8 +15,7 @@ The picture is the base revision's final database of `make-4` on the RTL of
 SRAMs in one row and the wheel's two SRAMs in the centre gap;
 `runs/place.png` is the same run's placement. The trimmed revision's
 pictures `runs/trim-final.png` and `runs/trim-place.png` are of its layout
-on the previous RTL (0f10588, `trim-make-3` and `trim-place-4`) until its
-layout on 8f0a1fe is recorded.
+on the same RTL (`trim-make-4`).
 
 ## Status
 
@@ -39,23 +38,33 @@ worktree with an empty home folder: bench 16 of 16, every line, branch and
 mutant, the formal check, the floorplan check and the early sign-off run
 (`function-9`, tree 3540f7c).
 
-**Layout and sign-off.** The base revision `ganymede_pto` is signed off on
-the RTL of 8f0a1fe: `make` built it from that RTL's scan-inserted netlist at
-8 threads (`make-4`, flow de65f60, `runs/make-4.rst`), and `signoff-13`
-gives SIGNOFF PASS on that layout, with the scan shift, four-state reset and
-layout checks passing (`runs/signoff-13.rst`). The first routed ECO round's
-database of `make-4` was renamed into place by hand after its working
-session ended, the one step of that round that `make` did not run. The
-trimmed revision is being built on the same netlist (`trim-make-4`); it is
-not signed off on this RTL, its pins are not compared with the new base,
-and release 1.0 is not made. `make signoff` has not run in one piece from
-an empty build folder. No ECO script or patch outside the flow's stages is
-kept: both revisions' layouts come from the stages that `make` runs.
+**Layout and sign-off.** Both revisions give SIGNOFF PASS on the RTL of
+8f0a1fe, each on the layout that `make` built from that RTL's one
+scan-inserted netlist at 8 threads (flow de65f60), with the scan shift,
+four-state reset and layout checks passing:
 
-The previous RTL (0f10588) was signed off in both revisions (`signoff-12`
-and `trim-signoff-3`, flows d7e9a24 and 3ab8656) on layouts that this RTL
-supersedes; `runs/signoff.csv` still holds the trimmed revision's figures
-of that layout.
+- base `ganymede_pto`: layout `make-4` (`runs/make-4.rst`), sign-off
+  `signoff-13` and own checks `own-5` (`runs/signoff-13.rst`);
+- trimmed `ganymede_pto_trim`: layout `trim-make-4` from `make-4`'s
+  netlist and clock tree (`runs/trim-make-4.rst`), sign-off
+  `trim-signoff-5` and own checks `trim-own-4`
+  (`runs/trim-signoff-5.rst`); its pins agree with the base's (`pins-3`,
+  `runs/pins-3.rst`).
+
+What is not done: the requirements' sign-off run, one `make signoff` from
+a clean checkout through both revisions, has not run in one piece; the
+stages of each layout ran under `make` across two working sessions, and
+the first routed ECO round's database of `make-4` was renamed into place
+by hand after its session ended, the one step of that round that `make`
+did not run. No release is made: `signoff run --release` admits no open
+item, and `four-bank-throughput` is open. No ECO script or patch outside
+the flow's stages is kept: both layouts come from the stages that `make`
+runs. `runs/signoff.csv` holds the figures of `signoff-13` and
+`trim-signoff-5`.
+
+The previous RTL (0f10588) gave SIGNOFF PASS in both revisions
+(`signoff-12` and `trim-signoff-3`, flows d7e9a24 and 3ab8656) on layouts
+that this RTL supersedes.
 
 Figures of the current RTL and bench, each with the commit that its run
 took:
@@ -77,48 +86,50 @@ took:
 Layout figures of the RTL of 8f0a1fe (the block is flat, so its sign-off
 timing is its flat timing; `runs/signoff.csv` holds the figures of
 `signoff-13`). Base: layout `make-4`, sign-off `signoff-13`, own checks
-`own-5`, all on flow de65f60. Trimmed: not yet recorded on this RTL
-(`trim-make-4` in progress).
+`own-5`. Trimmed: layout `trim-make-4`, sign-off `trim-signoff-5`, own
+checks `trim-own-4`, pins `pins-3`. All on flow de65f60.
 
 | target | specification | base | trimmed | run |
 |---|---|---|---|---|
-| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | +13.98 ps (outputs +45.1 ps) | open | `signoff-13` |
-| routed hold, func and shift | met | +3.13 ps at FF, +9.84 ps at TT, +14.18 ps at SS | open | `signoff-13` |
-| port skew, clock-pin slew at TT (sign-off, register clock pins) | 62.5 ps, 60 ps | 15.2 ps, 47.9 ps | open | `signoff-13` |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.3174 ns at FF against 0.32 ns | open | `signoff-13` |
-| DRC, LVS, IR drop | clean, clean, 2% a rail | clean, clean, 1.58% (VDD) and 1.49% (VSS) | open | `signoff-13` |
-| power | reported | 87.42 mW at TT on the workload | open | `signoff-13` |
-| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | 340.9 to 383.3 ps, 42.4 ps | open | `own-5` |
-| SRAM clock skew at SS (project's check) | 60 ps | 32.3 ps | open | `own-5` |
-| clock-pin slew at TT, every tree pin (project's check) | 60 ps | 58.0 ps (clk), 41.1 ps (ring_clk) | open | `own-5` |
-| pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | | open | |
-| hold buffers | a few hundred | 865 after the tree, 715 on global routes, 107 in the routed ECO rounds (1,687; open) | open | `make-4` |
-| detailed routing | clean | 0 violations (61 min of routing at 8 threads, 22.6 GB) | open | `make-4` |
-| SLVT share | at most 32% of cells | 4.70% | open | `own-5` |
-| utilization | 50% (base), 56% (trimmed) | 49.87% from the netlist, 52.16% with taps | open | `own-5` |
-| outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | core 496.0 x 96.4 um, die 500.364 x 100.956 um (50,515 um2) | `signoff-13`; trimmed floorplan of `trim-make-4` |
-| cells | about 100,000, at most 150,000 | 108,720 routed, fill and taps aside (layout figures' count) | open | `own-5` |
+| routed setup, func, SS, 5% OCV, 10% SRAM derate, 40 ps | met | +13.98 ps (outputs +45.1 ps) | +2.78 ps (outputs +50.6 ps) | `signoff-13`, `trim-signoff-5` |
+| routed hold, func and shift | met | +3.13 ps at FF, +9.84 ps at TT, +14.18 ps at SS | +3.32 ps at FF, +7.06 ps at TT, +7.03 ps at SS | `signoff-13`, `trim-signoff-5` |
+| port skew, clock-pin slew at TT (sign-off, register clock pins) | 62.5 ps, 60 ps | 15.2 ps, 47.9 ps | 15.1 ps, 45.6 ps | `signoff-13`, `trim-signoff-5` |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.3174 ns at FF against 0.32 ns | 0 pins over, worst slew 0.3194 ns at FF | `signoff-13`, `trim-signoff-5` |
+| DRC, LVS, IR drop | clean, clean, 2% a rail | clean, clean, 1.58% (VDD) and 1.49% (VSS) | clean, clean, 1.66% (VDD) and 1.56% (VSS) | `signoff-13`, `trim-signoff-5` |
+| power | reported | 87.42 mW at TT on the workload | 88.21 mW | `signoff-13`, `trim-signoff-5` |
+| register insertion and skew at SS, `clk` (project's check) | 400 ps, 60 ps | 340.9 to 383.3 ps, 42.4 ps | 353.4 to 400.0 ps (at the bound), 46.5 ps | `own-5`, `trim-own-4` |
+| SRAM clock skew at SS (project's check) | 60 ps | 32.3 ps | 46.5 ps | `own-5`, `trim-own-4` |
+| clock-pin slew at TT, every tree pin (project's check) | 60 ps | 58.0 ps (clk), 41.1 ps (ring_clk) | 57.7 ps (clk), 43.0 ps (ring_clk) | `own-5`, `trim-own-4` |
+| pins of the trimmed revision against the base | north, east, west unchanged; south in order and spacing | | 134 north, 351 east, 101 west unchanged; 20 south in order and spacing; 31 straps a supply at the same x | `pins-3` |
+| hold buffers | a few hundred | 865 after the tree, 715 on global routes, 107 in the routed ECO rounds (1,687; open) | 1,263, 1,563 and 327 (3,153; open) | `make-4`, `trim-make-4` |
+| detailed routing | clean | 0 violations (61 min of routing at 8 threads, 22.6 GB) | 0 violations (80 min, 21.6 GB) | `make-4`, `trim-make-4` |
+| SLVT share | at most 32% of cells | 4.70% | 4.65% | `own-5`, `trim-own-4` |
+| utilization | 50% (base), 56% (trimmed) | 49.87% from the netlist, 52.16% with taps | 56.16% from the netlist, 59.04% with taps | `own-5`, `trim-own-4` |
+| outline | about 4.5:1, die 53,000 to 57,700 um2 | 4.57:1, core 496.0 x 108.5 um, die 500.364 x 112.860 um (56,471 um2) | core 496.0 x 96.4 um, die 500.364 x 100.956 um (50,515 um2) | `signoff-13`, `trim-signoff-5` |
+| cells | about 100,000, at most 150,000 | 108,720 routed, fill and taps aside (layout figures' count) | 110,839 | `own-5`, `trim-own-4` |
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- The trimmed revision on the RTL of 8f0a1fe: layout, sign-off, own
-  checks, pin comparison, and release 1.0 (`trim-make-4` in progress).
-- Flow time. At 8 threads the base took 3 h 8 min from synthesis to GDS
-  (`make-1`) and 1 h 5 min for views, sign-off and own checks at 4 jobs
-  (`signoff-12`); the trimmed revision takes about as long. Detailed routing
-  and each routed ECO round's route take 20 to 23 GB, so two cannot run side
-  by side on this 47 GB machine, and `make signoff` lets the routes take
-  turns through a lock file: about 6.5 h for both revisions, more than one
-  working session holds, so the build folder must survive between sessions
-  or the revisions be built in separate ones. What drives the router's
-  memory is not found (`runs/droute-mem.rst`, `router-memory-1`).
-- The trimmed revision's ring_clk clock-pin slew: 65.0 ps at TT against
-  60 ps at one branch buffer's input on `trim-make-3` (row
-  `trim-layout-figures`). Since de65f60 the tree's repeaters stand at most
-  70 um apart, not 90; no trimmed layout has been built with it yet.
+- One `make signoff` from a clean checkout, the requirements' sign-off
+  run, has not run in one piece (see flow time below), and no release is
+  made.
+- Flow time. Detailed routing and each routed ECO round's route take 20
+  to 23 GB, so two cannot run side by side on this 47 GB machine, and
+  `make signoff` lets the routes take turns through a lock file. On the
+  RTL of 8f0a1fe the two revisions' detailed routes and routed ECO rounds
+  alone took about 7 h 40 min of such turns (`make-4`, `trim-make-4`), more
+  than one working session holds, so `make signoff` cannot end in one
+  session here; the layouts were built stage by stage with the build
+  folder kept between sessions. What drives the router's memory is not
+  found (`runs/droute-mem.rst`, `router-memory-1`).
+- The trimmed revision's latest clk register at SS reads 400.0 ps
+  against the project's 400 ps insertion bound (`trim-own-4`): it passes
+  with no margin. Its setup slack at SS is +2.78 ps (`trim-signoff-5`).
 - Hold buffers: 1,687 in `make-4`'s base layout (865 in the tree stage,
-  715 on global routes, 107 in the routed ECO rounds), where a balanced tree
-  should need a few hundred; 1,456 in `eco-20` on the previous RTL
+  715 on global routes, 107 in the routed ECO rounds) and 3,153 in
+  `trim-make-4`'s trimmed layout (1,263, 1,563 and 327), where a balanced
+  tree should need a few hundred; the cause of the trimmed layout's larger
+  count is not analysed; 1,456 in `eco-20` on the previous RTL
   (`hold-buffers-2`). The chains are stitched by location, and stitching
   them by clock leaf is not tried (`hold-buffers-1`).
 - Throughput. At four banks the design accepts 1.27 to 1.33 ACK events a
@@ -148,10 +159,13 @@ Open items, each also in `signoff/pending` where a check judges it:
   leaves it out.
 - The bench's twelve runs take 46 to 60 s in all against the tool's 40 s
   budget, which it reports as a note (60 s in `signoff-13`).
-- Flow time, base revision on the RTL of 8f0a1fe: `make-4` took about 4 h 35 min
-  from synthesis to views at 8 threads (detailed route 70 min, first routed
-  ECO round 73 min), and `signoff-13` 1 h 29 min at 6 jobs beside the
-  trimmed revision's routes.
+- Flow time on the RTL of 8f0a1fe at 8 threads: the base's `make-4` took
+  about 4 h 35 min from synthesis to views (detailed route 70 min, first
+  routed ECO round 73 min), and `signoff-13` 1 h 29 min at 6 jobs; the
+  trimmed revision's `trim-make-4` took about 7 h 35 min of stages from
+  floorplan to views (detailed route 93 min, routed ECO rounds 107 min
+  each, the second routing its changed nets twice), and `trim-signoff-5`
+  1 h 1 min at 8 jobs.
 - The input ports' lists and hold-margin procedure are written twice, in
   `grepair.tcl` and `eco.tcl`; folding them waits for a change that reruns
   both revisions' repairs anyway.
