@@ -36,7 +36,7 @@ items, with 100% of lines and branches covered and every mutant caught
 (`function-8`, tree 22ec4e5). On 8f0a1fe `make ci` passes from a clean
 worktree with an empty home folder: bench 16 of 16, every line, branch and
 mutant, the formal check, the floorplan check and the early sign-off run
-(`function-9`, tree 3540f7c).
+(`function-9`, tree 3540f7c; again `function-10`, tree 8e13ac6).
 
 **Layout and sign-off.** Both revisions give SIGNOFF PASS on the RTL of
 8f0a1fe, each on the layout that `make` built from that RTL's one
