@@ -132,3 +132,4 @@ signoff-13,2026-12-29,8f0a1fe (flow de65f60; make-4's layout),signoff run of the
 trim-make-4,2026-12-29,8f0a1fe (flow de65f60),"make grepair, then make finish revision-views (trimmed revision, 8 threads) from make-4's netlist and clock tree",+2.8 (extracted),,+3.3 (extracted),,0,16641.4,110839,"placement +20.0 ps, 102,968 cells; tree hold -0.50 ps after 1,263 hold buffers; global-route repairs -33.5 ps; detailed route 0 violations (80 min, 21.6 GB); ECO round 1 -38.3 ps routed, whole route 0 violations, then -7.6 ps; round 2 +2.8 ps after a second route of its changed nets; 0 slew pins; hold buffers 3,153 in all"
 trim-signoff-5,2026-12-29,8f0a1fe (flow de65f60; trim-make-4's layout),signoff run of the trimmed revision with --record (-j 8); own checks and pin comparison beside it (trim-own-4; pins-3),+2.8 (outputs +50.6),,+3.3 (FF),0,clean,16641.4,110839,"SIGNOFF PASS 29 checks (record written); scan shift, reset and layout figures pass (clk register insertion 353.4 to 400.0 ps, skew 46.5 ps; ring_clk clock-pin slew 43.0 ps at TT); pins agree with make-4's; IR 1.66%; 88.21 mW; 1 h 1 min"
 function-10,2026-12-29,8f0a1fe (tree 8e13ac6),"make ci (.ci/run, clean worktree, empty home, SIGNOFF_JOBS=4)",,,,,,,,"bench 16 of 16; lines 1320 of 1320 and branches 655 of 655; mutants 30 of 30 and 20 of 20; formal pass (proven at eight and four banks, both bad copies refuted); check_floorplan pass; early sign-off placement, exceptions, constrained, sdc pass; 31 min"
+hold-buffers-3,2026-12-29,8f0a1fe (make-4 and trim-make-4 layouts),"hold buffers of both revisions by what they delay (scratch OpenROAD sessions, scripts in the record)",,,,,,,,"base 1,714 hold cells in 1,090 chains, trimmed 3,190 in 2,095; flop to SI chains 413 against 1,394, every other kind within 30; scan links across clock nets 3,233 against 9,689, and only those carry hold buffers"

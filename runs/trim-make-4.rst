@@ -93,7 +93,8 @@ was the worst endpoint before ``repair_timing`` (-39.7 ps).
 Hold buffers in all: 1,263 in the tree stage, 1,563 on global routes, 272
 and 55 in the routed ECO rounds: 3,153, against 1,687 in the base
 revision's ``make-4``; the cause of the difference (1,466 buffers, most
-of them in the tree and global-route stages) was not analysed in this run.
+of them in the tree and global-route stages) was not analysed in this run;
+``hold-buffers-3`` traces it to scan links across clock nets.
 
 Pictures: ``runs/trim-place.png`` (placement) and ``runs/trim-final.png``
 (final database), both scaled by ``make picture FLOW_REVISION=trim``.

@@ -128,8 +128,11 @@ Open items, each also in `signoff/pending` where a check judges it:
 - Hold buffers: 1,687 in `make-4`'s base layout (865 in the tree stage,
   715 on global routes, 107 in the routed ECO rounds) and 3,153 in
   `trim-make-4`'s trimmed layout (1,263, 1,563 and 327), where a balanced
-  tree should need a few hundred; the cause of the trimmed layout's larger
-  count is not analysed; 1,456 in `eco-20` on the previous RTL
+  tree should need a few hundred. The trimmed layout's excess is on scan
+  links: it keeps the base's chain order with its own placement and tree,
+  so 9,689 scan links cross from one clock net to another against the
+  base's 3,233, and 1,394 of them carry hold buffers against 413
+  (`hold-buffers-3`); 1,456 in `eco-20` on the previous RTL
   (`hold-buffers-2`). The chains are stitched by location, and stitching
   them by clock leaf is not tried (`hold-buffers-1`).
 - Throughput. At four banks the design accepts 1.27 to 1.33 ACK events a
