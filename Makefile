@@ -15,7 +15,7 @@ CONFIG       := signoff/ganymede_pto.toml
 SIGNOFF_OUT  := build/signoff/full
 endif
 
-.PHONY: all ci model bench function formal early signoff signoff-trim signoff-revision own-checks bench4 clean picture
+.PHONY: all ci model bench function faults formal early signoff signoff-trim signoff-revision own-checks bench4 clean picture
 
 all: finish views
 
@@ -62,6 +62,48 @@ bench4:
 function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# Faults of the dispatch that the bench must catch
+# Each is a one-line change of rtl/pto_dispatch.v: the marker's count of older
+# entries of one port held still while the marker waits, instead of falling as
+# they leave (ahead0, ahead1), and the compare of one port's oldest entry with
+# the marker's connection taking one bit of the entry behind it (match0,
+# match3). A copy of the RTL with the change builds the bench, whose
+# queue_full run must fail with the line of the case that catches the fault:
+# a read answered late or never while ACKs of its connection follow the
+# command in every cycle, or a read that misses an ACK accepted before it
+# while another connection's ACK waits behind that ACK.
+FAULTS_BUILD ?= build/faults
+FAULTS       := ahead0 ahead1 match0 match3
+FAULT_SED_ahead0  := s/^\( *\)ahead0 <= ahead0 - .*/\1;/
+FAULT_SED_ahead1  := s/^\( *\)ahead1 <= ahead1 - .*/\1;/
+FAULT_SED_match0  := s/(p0_ent_conn\[10:0\] == cm_conn)/(p0_ent_conn[11:0] == cm_conn)/
+FAULT_SED_match3  := s/(p1_ent_conn\[10:0\] == cm_conn)/(p1_ent_conn[11:0] == cm_conn)/
+FAULT_WANT_ahead0 := ACK on ack0 at E-2, ACKs of A in every cycle after E: (answered [0-9]+ cycles after E, bound|no answer)
+FAULT_WANT_ahead1 := ACK on ack1 at E-2, ACKs of A in every cycle after E: (answered [0-9]+ cycles after E, bound|no answer)
+FAULT_WANT_match0 := ACK on ack0 at E-3, ACK of [0-9]+ behind it: ACK accepted before the command, but the context is the state before it
+FAULT_WANT_match3 := ACK on ack1 at E-3, ACK of [0-9]+ behind it: ACK accepted before the command, but the context is the state before it
+FAULT_TARGETS := $(addprefix fault-,$(FAULTS))
+.PHONY: $(FAULT_TARGETS)
+
+faults: $(FAULT_TARGETS)
+	@echo "faults: the queue_full run catches all $(words $(FAULTS)) faults of the dispatch"
+
+$(FAULT_TARGETS): fault-%:
+	rm -rf $(FAULTS_BUILD)/$*
+	mkdir -p $(FAULTS_BUILD)/$*/rtl
+	cp rtl/*.v $(FAULTS_BUILD)/$*/rtl/
+	sed '$(FAULT_SED_$*)' rtl/pto_dispatch.v > $(FAULTS_BUILD)/$*/rtl/pto_dispatch.v
+	test "$$(diff rtl/pto_dispatch.v $(FAULTS_BUILD)/$*/rtl/pto_dispatch.v | grep -c '^>')" = 1
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
+	  --top-module ganymede_pto_tb --Mdir $(FAULTS_BUILD)/$*/obj -o bench -Isim -Itb -I$(FAULTS_BUILD)/$*/rtl \
+	  $(FAULTS_BUILD)/$*/rtl/*.v sim/icg_cell.v \
+	  sim/fakeram_256x64.v sim/fakeram7_64x28.v tb/ganymede_pto_tb_pkg.sv tb/ganymede_pto_tb.sv \
+	  > $(FAULTS_BUILD)/$*/build.log 2>&1
+	$(FAULTS_BUILD)/$*/obj/bench +test=queue_full +period_ns=1.25 > $(FAULTS_BUILD)/$*/queue_full.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(FAULTS_BUILD)/$*/queue_full.log
+	grep -Eq '$(FAULT_WANT_$*)' $(FAULTS_BUILD)/$*/queue_full.log
+	@echo "fault $*: caught by queue_full"; grep -E '$(FAULT_WANT_$*)' $(FAULTS_BUILD)/$*/queue_full.log | head -1
+
 # Proof of the SDC's multicycle path on the command unit's answer
 # The proof must pass on the RTL at eight and at four banks, and must fail on
 # two copies of the command unit: one whose answer gate also opens in the
@@ -96,6 +138,7 @@ early: $(FLOW_BUILD)/4_place.odb
 # Placement there skips the timing-driven passes, which take most of an hour.
 ci:
 	$(MAKE) model function formal
+	$(MAKE) -j 4 faults
 	$(MAKE) place check-floorplan early FLOW_PLACE_MODE=quick
 
 # Full sign-off of both revisions, side by side

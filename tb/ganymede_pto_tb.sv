@@ -2547,10 +2547,28 @@ module ganymede_pto_tb;
   endtask
 
   // Connections A, B and C of the last built bank: ACKs of B and C fill the
-  // bank queue, a command for A is accepted at edge E, and an ACK of A comes
-  // on ack0 at E + offset
-  task automatic full_queue_case(logic [1:0] op, int offset);
+  // bank queue on the other port, a command for A is accepted at edge E, and
+  // an ACK of A comes on port pa at E + offset.
+  //
+  // With behind set, an ACK of C follows A's on port pa in the next cycle and
+  // only B fills the queue. The lane then takes one fill event in about 16
+  // cycles, so A's ACK, accepted before E, still waits behind the older fill
+  // events in pa's intake, with C's behind it, after the marker has been
+  // clear for 8 cycles, and the marker must wait for it all the same. C's
+  // number is odd, as every connection of the last bank is at 8 and 4 banks.
+  //
+  // With stream set, ACKs of A that sample no RTT follow on port pa in every
+  // cycle that the port takes them, from E + 1 until the answer or
+  // FULL_QUEUE_ANSWER_CYCLES after E. They arrive after the command and must
+  // not hold its marker back (specification, Ordering). With time_us held
+  // still they leave A's context as its first ACK left it.
+  task automatic full_queue_case(logic [1:0] op, int offset, int pa = 0, bit behind = 1'b0, bit stream = 1'b0);
     int bank;
+    int pf;
+    longint acc_before;
+    longint acc_a;
+    bit a_sent;
+    ack_t again;
     int conn_a;
     int conn_b;
     int conn_c;
@@ -2579,7 +2597,12 @@ module ganymede_pto_tb;
     conn_a = 40 + bank;
     conn_b = 336 + bank;
     conn_c = 632 + bank;
-    what = $sformatf("%0s of conn %0d, ACK at %0s", op_name(op), conn_a, edge_name(offset));
+    pf = 1 - pa;
+    what = $sformatf("%0s of conn %0d, ACK on ack%0d at %0s", op_name(op), conn_a, pa, edge_name(offset));
+    if (behind)
+      what = {what, $sformatf(", ACK of %0d behind it", conn_c)};
+    if (stream)
+      what = {what, ", ACKs of A in every cycle after E"};
 
     // Load the three connections with a probe deadline far ahead
     ctx = make_ctx(19'd1000, 19'd10, 4'd0, 1'b1, now_tick() + 22'd100_000, 2'd2, 2'd0, 14'd0);
@@ -2603,33 +2626,53 @@ module ganymede_pto_tb;
     wait_cycles(32);
     ring_read(8'h11, dropped0);
 
-    // Offer B and C on ack1 every second cycle up to E + 40, the command at E
-    // and A's ACK on ack0 at E + offset. A push is offered from the next
-    // falling edge, so it meets the second edge from now.
+    // Offer B and C on port pf every second cycle up to E + 40, the command
+    // at E and A's ACK on port pa at E + offset. A push is offered from the
+    // next falling edge, so it meets the second edge from now. The first ACK
+    // that port pa takes after that is A's.
+    again = ack_t'(ack_a);
+    again.sample = 1'b0;
     e = cyc + 2 + FULL_QUEUE_FILL_CYCLES + 2;
     k = 0;
     id = 0;
     refused = 1'b0;
-    while (cyc + 2 <= e + 40) begin
+    a_sent = 1'b0;
+    acc_before = acc_cyc[pa];
+    acc_a = -1;
+    while (cyc + 2 <= e + 40 || (stream && !cmd_done[id] && cyc + 2 <= e + FULL_QUEUE_ANSWER_CYCLES)) begin
       r = int'(cyc + 2 - e);
       if (r == 1 && !refused)
-        err($sformatf("bench error: %s: ack1 still accepting at E, so the bank queue is not full", what));
-      if (ack1_valid && !ack1_ready)
+        err($sformatf("bench error: %s: ack%0d still accepting at E, so the bank queue is not full", what, pf));
+      if (offer_valid[pf] && !(pf == 0 ? ack0_ready : ack1_ready))
         refused = 1'b1;
-      if (r >= -FULL_QUEUE_FILL_CYCLES && r % 2 == 0 && dq[1].size() == 0) begin
-        dq[1].push_back(full_queue_ack((k & 1) ? conn_c : conn_b));
+      if (r >= -FULL_QUEUE_FILL_CYCLES && r <= 40 && r % 2 == 0 && dq[pf].size() == 0) begin
+        dq[pf].push_back(full_queue_ack((k & 1) && !behind ? conn_c : conn_b));
         k++;
       end
       if (r == 0)
         id = cmd_issue(op, conn_a, '0);
-      if (r == offset)
-        dq[0].push_back(ack_a);
+      if (r == offset) begin
+        dq[pa].push_back(ack_a);
+        a_sent = 1'b1;
+      end
+      if (behind && r == offset + 1)
+        dq[pa].push_back(full_queue_ack(conn_c));
+      if (stream && r >= 1 && !cmd_done[id] && dq[pa].size() == 0)
+        dq[pa].push_back(64'(again));
       tick();
+      if (a_sent && acc_a < 0 && acc_cyc[pa] != acc_before)
+        acc_a = acc_cyc[pa];
     end
-    while ((!cmd_done[id] || offer_valid[0] || dq[0].size() > 0) && cyc - e < FULL_QUEUE_WATCH_CYCLES)
+    while ((!cmd_done[id] || offer_valid[pa] || dq[pa].size() > 0) && cyc - e < FULL_QUEUE_WATCH_CYCLES) begin
       tick();
+      if (a_sent && acc_a < 0 && acc_cyc[pa] != acc_before)
+        acc_a = acc_cyc[pa];
+    end
     if (!cmd_acc_cyc.exists(id) || cmd_acc_cyc[id] != e)
       err($sformatf("bench error: %s: command not accepted at edge E", what));
+    if ((behind || stream) && acc_a >= e)
+      err($sformatf("bench error: %s: A's first ACK accepted at %0s, not before the command", what,
+                    edge_name(int'(acc_a - e))));
 
     // Check the answer against the bound
     if (!cmd_done[id]) begin
@@ -2641,7 +2684,7 @@ module ganymede_pto_tb;
     took = cmd_rsp_cyc[id] - e;
     if (took > FULL_QUEUE_ANSWER_CYCLES)
       err($sformatf("%s: answered %0d cycles after E, bound %0d", what, took, FULL_QUEUE_ANSWER_CYCLES));
-    if (offer_valid[0])
+    if (offer_valid[pa] || acc_a < 0)
       err($sformatf("%s: ACK of A not accepted %0d cycles after E", what, cyc - e));
 
     // Check that the context is the state before A's ACK or after it, never a mix
@@ -2652,13 +2695,13 @@ module ganymede_pto_tb;
       if (side < 0)
         err($sformatf("%s: context %h is neither the state before the ACK (%h) nor after it (%h)",
                       what, got, prior_ctx, acked_ctx));
-      else if (acc_cyc[0] < e && side != 1)
+      else if (acc_a < e && side != 1)
         err($sformatf("%s: ACK accepted before the command, but the context is the state before it", what));
-      else if (acc_cyc[0] >= cmd_rsp_cyc[id] && side != 0)
+      else if (acc_a >= cmd_rsp_cyc[id] && side != 0)
         err($sformatf("%s: ACK accepted after the response, but the context shows it", what));
     end
     note($sformatf("%s: ACK accepted at %0s, answered %0d cycles after E, context %0s", what,
-                   edge_name(int'(acc_cyc[0] - e)), took,
+                   edge_name(int'(acc_a - e)), took,
                    side == 0 ? "before the ACK" : side == 1 ? "after the ACK" : "not returned"));
 
     // Check that both ACK ports and the command port accept again
@@ -2730,6 +2773,11 @@ module ganymede_pto_tb;
     foreach (ops[i])
       foreach (offsets[j])
         full_queue_case(ops[i], offsets[j]);
+    note("read of A with A's ACK accepted before it: with an ACK of C behind A's, and with ACKs of A after it");
+    for (int p = 0; p < 2; p++) begin
+      full_queue_case(2'd3, -3, p, 1'b1, 1'b0);
+      full_queue_case(2'd3, -2, p, 1'b0, 1'b1);
+    end
     drain(20_000);
     check_counters();
   endtask
