@@ -38,6 +38,16 @@ worktree with an empty home folder: bench 16 of 16, every line, branch and
 mutant, the formal check, the floorplan check and the early sign-off run
 (`function-9`, tree 3540f7c; again `function-10`, tree 8e13ac6).
 
+**Bench.** The bench of e14fac2 adds four cases to `queue_full`: a read
+whose connection's ACK, accepted before it, waits in its intake with another
+connection's ACK behind it, and a read followed by ACKs of its connection in
+every cycle, each on both ACK ports. They catch four one-line faults of the
+dispatch: `make faults` builds the bench on each and requires `queue_full`
+to fail with its case's line (`tests-3`, `runs/tests-3.rst`). On e14fac2 the bench passes all 16 items with every
+line, branch and mutant (`function-11`). These cases have run on the RTL
+only: the gate-level runs of `signoff-13` and `trim-signoff-5` took the
+bench before them.
+
 **Layout and sign-off.** Both revisions give SIGNOFF PASS on the RTL of
 8f0a1fe, each on the layout that `make` built from that RTL's one
 scan-inserted netlist at 8 threads (flow de65f60), with the scan shift,
@@ -76,11 +86,13 @@ took:
 | already-due deadline to `exp_valid` | 10 cycles (from the 12-cycle bound) | 10 cycles | `function-9` bench, 8f0a1fe |
 | crowded slot of 2,048 entries swept under full ACK load | within the sweep budget (18,004 cycles in that run) | 15,646 cycles | `function-9` bench, 8f0a1fe |
 | command with an ACK of its connection against a full bank queue | answered | 40 to 44 cycles after acceptance (bound 258) | `tests-2`, ffe1a0f and 8f0a1fe |
+| read with its connection's ACK waiting behind older events, another ACK behind it; read with its connection's ACKs in every cycle after it | the earlier ACK takes effect first (interface, Where requests meet); later ACKs never hold the marker back (specification, Ordering) | 75 and 50 cycles after acceptance, on each ACK port, at eight and four banks | `tests-3`, 8f0a1fe, bench of e14fac2 |
+| one-line faults of the dispatch (`make faults`) | caught | 4 of 4, by `queue_full` at eight and four banks | `tests-3`, 8f0a1fe, bench of e14fac2 |
 | load of a deadline 2^21 - 1 ticks past | reported when the next tick begins | 28 cycles into the next tick; the tick after for a load accepted in the last 12 cycles of a tick | `tests-2`, ffe1a0f and 8f0a1fe |
 | answer multicycle path | proven where it is used | proven at eight and four banks | `formal-1`, 8f0a1fe |
-| line and branch coverage | 90% | 100% of lines and branches | `function-9`, 8f0a1fe |
-| mutants, all modules | 26 of 30 | 30 of 30 | `function-9`, 8f0a1fe |
-| mutants, control logic | 14 of 20 | 20 of 20 | `function-9`, 8f0a1fe |
+| line and branch coverage | 90% | 100% of lines and branches (1,320 and 655) | `function-11`, 8f0a1fe, bench of e14fac2 |
+| mutants, all modules | 26 of 30 | 30 of 30 | `function-11`, 8f0a1fe, bench of e14fac2 |
+| mutants, control logic | 14 of 20 | 20 of 20 | `function-11`, 8f0a1fe, bench of e14fac2 |
 | cells of the synthesized netlist | about 100,000, at most 150,000 | 103,669 | `make-4`, 8f0a1fe |
 
 Layout figures of the RTL of 8f0a1fe (the block is flat, so its sign-off
@@ -161,7 +173,11 @@ Open items, each also in `signoff/pending` where a check judges it:
   response data read only with `cmd_rsp_valid`, so the four-state reset check
   leaves it out.
 - The bench's twelve runs take 46 to 60 s in all against the tool's 40 s
-  budget, which it reports as a note (60 s in `signoff-13`).
+  budget, which it reports as a note (60 s in `signoff-13`; 90 s in
+  `function-11`, beside other bench builds).
+- The cases that `queue_full` gained in e14fac2 have not run on the
+  synthesized or routed netlists; the gate-level runs of `signoff-13` and
+  `trim-signoff-5` took the bench before them.
 - Flow time on the RTL of 8f0a1fe at 8 threads: the base's `make-4` took
   about 4 h 35 min from synthesis to views (detailed route 70 min, first
   routed ECO round 73 min), and `signoff-13` 1 h 29 min at 6 jobs; the
@@ -182,10 +198,11 @@ platform folder; nothing of the kit is copied here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): reference model, bench, coverage and mutants, the formal proof of the multicycle path, then synthesis, floorplan, power grid, placement without the timing-driven passes, the floorplan check and an early sign-off run |
+| `make ci` | the test command (what `.ci/run` calls): reference model, bench, coverage and mutants, the formal proof of the multicycle path, the dispatch faults, then synthesis, floorplan, power grid, placement without the timing-driven passes, the floorplan check and an early sign-off run |
 | `make model` | model self-test, vector check, throughput table |
 | `make bench` | `signoff run` of the bench alone |
 | `make formal` | the proof (sby, k-induction) that the command unit never loads its answer on the edge after its connection register changes, which the functional SDC's only multicycle path rests on, at eight and at four banks, and the same proof failing on two copies of the unit that break it |
+| `make faults` | four copies of the RTL, each with a one-line fault of the dispatch, each building the bench, whose `queue_full` run must fail with the line of the case that catches that fault (`build/faults`) |
 | `make bench4` | the runs `queue_full` and `late_load` and the workload on a four-bank build, in `build/bench4`, printing the workload's `FIGURE ack_per_cycle` |
 | `make place` | synthesis through timing-driven detailed placement |
 | `make cts`, `make groute`, `make grepair`, `make droute`, `make eco`, `make eco2` | clock tree, global routing, repairs on global-route parasitics, fill and detailed routing, then two rounds of repairs on the routed database: the first routes every net again, the second only the nets it changes (of every net if that stops on DRT-1231) |
