@@ -135,3 +135,4 @@ function-10,2026-12-29,8f0a1fe (tree 8e13ac6),"make ci (.ci/run, clean worktree,
 hold-buffers-3,2026-12-29,8f0a1fe (make-4 and trim-make-4 layouts),"hold buffers of both revisions by what they delay (scratch OpenROAD sessions, scripts in the record)",,,,,,,,"base 1,714 hold cells in 1,090 chains, trimmed 3,190 in 2,095; flop to SI chains 413 against 1,394, every other kind within 30; scan links across clock nets 3,233 against 9,689, and only those carry hold buffers"
 tests-3,2026-12-30,8f0a1fe (bench and Makefile of e14fac2),"make faults; the same on the bench of a1e17b7; queue_full at four banks on the same faulty copies",,,,,,,,"four one-line dispatch faults: none caught by a1e17b7's bench, all four caught by e14fac2's queue_full at eight and four banks; new cases on 8f0a1fe answer 75 and 50 cycles after acceptance on each ACK port"
 function-11,2026-12-30,8f0a1fe (tree e14fac2),"make function (signoff run --only lock,design,bench,coverage,mutants, -j 8)",,,,,,,,"bench 16 of 16 (90 s beside other bench builds); lines 1320 of 1320 and branches 655 of 655; mutants 30 of 30 and 20 of 20"
+function-12,2026-12-30,8f0a1fe (tree 56da385),"make ci (.ci/run, clean worktree, empty home, SIGNOFF_JOBS=4)",,,,,,,,"bench 16 of 16 (check 154 s); lines and branches 100%; mutants pass; formal pass (proven at eight and four banks, both bad copies refuted); make faults catches all 4; check_floorplan pass; early sign-off pass; 28 min"

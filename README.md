@@ -44,7 +44,9 @@ connection's ACK behind it, and a read followed by ACKs of its connection in
 every cycle, each on both ACK ports. They catch four one-line faults of the
 dispatch: `make faults` builds the bench on each and requires `queue_full`
 to fail with its case's line (`tests-3`, `runs/tests-3.rst`). On e14fac2 the bench passes all 16 items with every
-line, branch and mutant (`function-11`). These cases have run on the RTL
+line, branch and mutant (`function-11`), and `make ci` passes from a clean
+worktree with an empty home folder, `make faults` included (`function-12`,
+tree 56da385). These cases have run on the RTL
 only: the gate-level runs of `signoff-13` and `trim-signoff-5` took the
 bench before them.
 
@@ -174,7 +176,8 @@ Open items, each also in `signoff/pending` where a check judges it:
   leaves it out.
 - The bench's twelve runs take 46 to 60 s in all against the tool's 40 s
   budget, which it reports as a note (60 s in `signoff-13`; 90 s in
-  `function-11`, beside other bench builds).
+  `function-11`, beside other bench builds; the bench check took 154 s at 4
+  jobs in `function-12`, its build included).
 - The cases that `queue_full` gained in e14fac2 have not run on the
   synthesized or routed netlists; the gate-level runs of `signoff-13` and
   `trim-signoff-5` took the bench before them.
